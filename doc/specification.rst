@@ -1,0 +1,491 @@
+Rosehip-PROF specification
+==========================
+
+Rosehip-PROF is the affine refinement engine of the encoder's motion search.
+For each candidate it predicts a CU of up to 32 x 32 luma samples with the
+H.266 affine motion model, refines the prediction with optical flow (PROF),
+and returns the sum of 4x4 Hadamard SATDs against the original CU. Eight
+hardened tiles (``rosehip_tile``) score eight candidates at a time. The top
+(``rosehip``) holds the reference window and the original CU in ten SRAMs,
+forms groups of candidates, broadcasts the reference rows to the tiles and
+returns the costs in command order. The block is a hard macro on ASAP7, closed
+at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
+
+The ports and registers are given in Rosehip-PROF interface. This page gives
+the arithmetic, the rules that decide what the block does, the timing that
+the tiles and the top agree on, and the derivation of the main sizes.
+
+Arithmetic
+----------
+
+All arithmetic is on integers of unbounded width unless a width is given.
+``>>`` is an arithmetic shift (floor division by a power of two). The reference
+is ITU-T H.266 (Versatile video coding), clause 8.5.5.9 (motion vector arrays
+from affine control point motion vectors), 8.5.6.3 (fractional sample
+interpolation), 8.5.6.4 (prediction refinement with optical flow) and 8.5.6.6
+(weighted sample prediction), at a bit depth of 10, for uni-prediction. The
+reference model (``model/rosehip_model.py``) implements this section and is
+the arbiter of every cost.
+
+CU and subblocks
+~~~~~~~~~~~~~~~~
+
+The CU is ``W`` x ``H`` samples with ``W = 8 << width_code`` and
+``H = 8 << height_code`` (8, 16 or 32; a code of 3 acts as 2). It has
+``W/4`` x ``H/4`` subblocks of 4 x 4, numbered in raster order
+(``s = ySb * W/4 + xSb``). Its top-left sample lies at window column
+``origin_x`` and row ``origin_y``.
+
+Affine parameters
+~~~~~~~~~~~~~~~~~
+
+With control-point vectors ``mv0``, ``mv1`` and, for the six-parameter model,
+``mv2`` (18-bit signed, 1/16 sample), ``log2W`` and ``log2H``::
+
+    mvScaleHor = mv0.x << 7
+    mvScaleVer = mv0.y << 7
+    dHorX = (mv1.x - mv0.x) << (7 - log2W)
+    dVerX = (mv1.y - mv0.y) << (7 - log2W)
+    six-parameter:  dHorY = (mv2.x - mv0.x) << (7 - log2H)
+                    dVerY = (mv2.y - mv0.y) << (7 - log2H)
+    four-parameter: dHorY = -dVerX
+                    dVerY =  dHorX
+
+Subblock vector
+~~~~~~~~~~~~~~~
+
+For subblock ``(xSb, ySb)`` with ``xPos = 2 + 4*xSb`` and ``yPos = 2 + 4*ySb``::
+
+    ux = mvScaleHor + dHorX * xPos + dHorY * yPos
+    uy = mvScaleVer + dVerX * xPos + dVerY * yPos
+    rx = round(ux, 7)
+    ry = round(uy, 7)
+    mvx = clip(-131072, 131071, rx)
+    mvy = clip(-131072, 131071, ry)
+
+where ``round(v, n) = (v + (1 << (n-1)) - (v >= 0)) >> n`` (halves round
+toward zero, H.266 clause 8.5.2.14). The unclipped ``rx, ry`` are the rounded
+vectors used by the admission test. The fallback mode of H.266 for wide affine
+spreads is not implemented: every subblock uses its own vector. The controller
+is expected not to send candidates that would trigger it. If it does, the
+cost is that of this section.
+
+The subblock's integer position and phase are::
+
+    xInt = origin_x + 4*xSb + (mvx >> 4)      xFrac = mvx & 15
+    yInt = origin_y + 4*ySb + (mvy >> 4)      yFrac = mvy & 15
+
+Window sample fetch
+~~~~~~~~~~~~~~~~~~~
+
+``ref(x, y) = window[clip(0, 95, y)][clip(0, 95, x)]``, 10-bit unsigned. A
+position outside the window takes the nearest edge sample.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The 6-tap affine luma filter ``f[p][0..5]`` applies to positions ``-2..+3``
+around the integer sample (H.266 table for 4x4 affine luma blocks):
+
+== ===================================
+p  f[p][0..5]
+== ===================================
+0  0, 0, 64, 0, 0, 0
+1  1, -3, 63, 4, -2, 1
+2  1, -5, 62, 8, -3, 1
+3  2, -8, 60, 13, -4, 1
+4  3, -10, 58, 17, -5, 1
+5  3, -11, 52, 26, -8, 2
+6  2, -9, 47, 31, -10, 3
+7  3, -11, 45, 34, -10, 3
+8  3, -11, 40, 40, -11, 3
+9  3, -10, 34, 45, -11, 3
+10 3, -10, 31, 47, -9, 2
+11 2, -8, 26, 52, -11, 3
+12 1, -5, 17, 58, -10, 3
+13 1, -4, 13, 60, -8, 2
+14 1, -3, 8, 62, -5, 1
+15 1, -2, 4, 63, -3, 1
+== ===================================
+
+For ``x, y`` in ``0..3`` the prediction sample ``P(x, y)`` (14-bit
+intermediate precision) is separable, horizontal first::
+
+    h(x, j) = (sum over i of f[xFrac][i] * ref(xInt + x - 2 + i, yInt + j)) >> 2,  j = -2..6
+    P(x, y) = (sum over i of f[yFrac][i] * h(x, y - 2 + i)) >> 6
+
+Phase 0 passes the sample through as ``ref << 4``, so this form is exact for
+integer, horizontal-only and vertical-only vectors too. ``h`` fits in 16 bits
+signed and ``P`` in 17 bits signed.
+
+The PROF border is taken from integer samples at the rounded position, not
+filtered (H.266 clause 8.5.6.3.1)::
+
+    P(x, y) = ref(xInt + (xFrac >> 3) + x, yInt + (yFrac >> 3) + y) << 4
+    for x = -1 or 4 with y = 0..3, and for y = -1 or 4 with x = 0..3
+
+Every sample that a subblock reads lies in columns ``xInt - 2 .. xInt + 6`` and
+rows ``yInt - 2 .. yInt + 6``: the 9 x 9 footprint.
+
+Optical-flow offsets
+~~~~~~~~~~~~~~~~~~~~
+
+The offsets depend on the candidate only, not on the subblock::
+
+    posOffsetX = 6*dHorX + 6*dHorY
+    posOffsetY = 6*dVerX + 6*dVerY
+    dmx(x, y) = clip(-31, 31, round(x*(dHorX << 2) + y*(dHorY << 2) - posOffsetX, 8))
+    dmy(x, y) = clip(-31, 31, round(x*(dVerX << 2) + y*(dVerY << 2) - posOffsetY, 8))
+
+The clip to plus or minus 31 follows the reference software of H.266.
+
+Correction and final sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For ``x, y`` in ``0..3``::
+
+    gx = (P(x+1, y) >> 6) - (P(x-1, y) >> 6)
+    gy = (P(x, y+1) >> 6) - (P(x, y-1) >> 6)
+    dI = clip(-8192, 8191, gx * dmx(x, y) + gy * dmy(x, y))
+    pred(x, y) = clip(0, 1023, (P(x, y) + dI + 8) >> 4)
+
+SATD and cost
+~~~~~~~~~~~~~
+
+For each subblock, ``D = orig - pred`` (4 x 4, signed), ``T = M D M`` with
+``M = [[1,1,1,1],[1,-1,1,-1],[1,1,-1,-1],[1,-1,-1,1]]``, and::
+
+    satd = (sum of |T| over the 16 coefficients + 1) >> 1
+    cost = sum of satd over the CU's subblocks
+
+A subblock's ``satd`` fits in 18 bits and a 32 x 32 CU's cost in 24 bits; the
+result port carries it zero-extended to 32 bits.
+
+Memories and loads
+------------------
+
+Each of the two buffers holds one CU: a set of four window banks
+(``fakeram_256x128``, set A for buffer 0 and set B for buffer 1) and one
+original bank (``fakeram7_64x256``). The window is 96 x 96 samples in eight
+column groups of 12. Column group ``g`` of row ``r`` is in bank ``g mod 4`` at
+address ``2r + g div 4``, sample ``k`` of the group in bits ``10k+9:10k``. A
+16-sample row segment spans at most three consecutive groups, which lie in
+three different banks, so every region row is one read of the four banks of a
+set. The original bank holds subblock ``s`` at address ``s``, sample
+``(x, y)`` in bits ``10m+9:10m`` with ``m = 4y + x``. The fetch writer writes a
+window beat to one bank word, and an original subblock word once its second
+beat has arrived.
+
+The SRAMs are wrapped (``rosehip_window_bank``, ``rosehip_original_bank``).
+Simulation uses the project's own models of ``fakeram_256x128`` and
+``fakeram7_64x256`` (``sim/``), because the kit's models merge a write into
+the old contents (an OR) and return unknown data after a refill. The models
+write and read as a plain synchronous RAM with one cycle of read latency.
+
+Buffer states
+~~~~~~~~~~~~~
+
+=========== ==================================================== ==========================
+State       Meaning                                              Leaves on
+=========== ==================================================== ==========================
+free        Accepts fetch beats                                  Its ``fetch_last`` beat is
+                                                                 written: loaded
+loaded      Load ended, waiting for the geometry copy            A geometry copy requested
+                                                                 after the load ends
+                                                                 completes: ready
+ready       Commands for the buffer may be admitted               A ``cmd_release`` command
+                                                                 for it is admitted:
+                                                                 released
+released    Commands for the buffer wait before admission        The walk of the group that
+                                                                 holds the release command
+                                                                 reads its last region row:
+                                                                 free
+=========== ==================================================== ==========================
+
+Both buffers are free after ``rst_n``.
+
+Fetch input buffer
+~~~~~~~~~~~~~~~~~~
+
+Beats enter a two-entry input buffer. ``fetch_ready`` is a register that is
+high when the buffer holds at most one beat after this cycle and the compute
+logic is out of reset, so it never depends on the beat offered. The head beat
+is written when its buffer is free; otherwise it waits, and every beat behind
+it waits too.
+
+Command queue and groups
+------------------------
+
+Accepted commands enter a 16-entry queue in order. The dispatcher takes
+commands from the queue in order and forms groups, each of at most one
+candidate per enabled tile, all scored against one buffer.
+
+Admission
+~~~~~~~~~
+
+The first command of a group is admitted when its buffer is ready and at least
+one tile enable is set. It fixes the group's buffer and takes a copy of the
+tile enables, which the group uses to close, start and run. A later command
+joins the group when it names the same buffer and passes the admission test
+against the first candidate ``F``: at each of the CU's four corner subblocks
+``(0, 0)``, ``(W/4-1, 0)``, ``(0, H/4-1)`` and ``(W/4-1, H/4-1)``::
+
+    |rx(C) - rx(F)| <= 46  and  |ry(C) - ry(F)| <= 46
+
+on the rounded, unclipped subblock vectors. A command that names a buffer
+that is not ready waits before the admission test, and every command behind
+it waits. This covers a command for a buffer whose load has not ended and a
+command that follows the buffer's ``cmd_release`` (until the next load and its
+geometry copy end).
+
+Proof that every footprint lies in the region
+  ``ux`` and ``uy`` are affine in ``(xSb, ySb)``, so the difference between
+  two candidates is affine and takes its extremes at the corner subblocks.
+  Rounding moves each vector by at most 1/2, so at the corners the unrounded
+  difference is at most 46 + 1 = 47, everywhere inside it is at most 47, and
+  the rounded difference at any subblock is at most 48. Clipping to 18 bits
+  does not increase a difference. Two values within 48 (3 samples) have
+  ``>> 4`` parts within 3 of each other, so every member's integer position
+  lies within -3..+3 of the first candidate's at every subblock, in each
+  component, for either model and for mixed models. Comparing control-point
+  vectors alone is not enough: with the four-parameter model the vertical step
+  is the horizontal one scaled by ``H/W`` (a 16 x 32 CU with control points one
+  sample apart spreads by 4.75 samples at the bottom subblocks).
+
+Closing
+~~~~~~~
+
+A group closes when its newest member has ``cmd_last`` or ``cmd_release``, when
+it holds one member per enabled tile of its copy, or when the next command
+names the other buffer or fails the admission test (that command then opens
+the next group). An open group with no further command stays open.
+
+Start
+~~~~~
+
+A closed group starts when the group before it has started its walk and the
+result collector has a free entry for each member, counting entries of costs
+in flight and costs waiting at the result port. Member ``i`` goes to the
+``i``-th enabled tile of the group's copy (lowest tile number first). The
+dispatcher loads one member a cycle over the candidate bus and then starts
+the walk at least 8 cycles after the last load, and not before the previous
+walk has sent its last row. A tile that holds a candidate always finishes it.
+The group's geometry is the buffer's copy, fixed since it became ready.
+
+Region and broadcast
+--------------------
+
+For each subblock of the walk, in raster order, the feeder reads a region of
+16 x 16 window samples whose top-left corner is at
+``(xInt(F) - 5, yInt(F) - 5)``, with ``F`` the group's first candidate, one row
+a cycle, and broadcasts each row to every tile. Each column and row index of
+the region is clipped to the window as ``ref`` does. With the footprint of
+each member inside columns and rows 0 to 14 of the region (by the proof
+above), the tile captures it from the broadcast.
+
+Broadcast timing (top to tile)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All ``bcast_*`` signals come from the top's broadcast register and reach the
+tile's input register in the next cycle.
+
+================== =================================================================
+Signal             Meaning
+================== =================================================================
+bcast_valid        A region row is presented
+bcast_row_index    Row of the region, 0 to 15
+bcast_row          16 samples of the row, sample ``j`` (region column ``j``) in bits
+                   ``10j+9:10j``
+bcast_original     Row ``bcast_row_index`` of the original subblock, 4 samples, sample
+                   ``x`` in bits ``10x+9:10x``; meaningful for row indices 0 to 3
+bcast_first_x      ``mvx(F) >> 4`` for the subblock, 14 bits signed
+bcast_first_y      ``mvy(F) >> 4`` for the subblock, 14 bits signed
+bcast_walk_start   Row 0 of the walk's first subblock
+================== =================================================================
+
+The rows of a subblock are presented in 16 consecutive cycles. With three
+horizontal lanes the next subblock follows at once (a period of 16 cycles);
+with two lanes two idle cycles follow (a period of 18). Walks follow each
+other at the same period when the next group has started. ``bcast_first_x``
+and ``bcast_first_y`` are held for all rows of a subblock.
+
+A tile in the group computes its footprint's place in the region from its own
+vector: ``ox = (mvx >> 4) - bcast_first_x + 3`` and likewise ``oy``, both in
+0..6, and captures region rows ``oy`` to ``oy + 8``, columns ``ox`` to
+``ox + 8``. The tile holds an assertion of this range, checked on every subblock of every tile in every simulation.
+
+Candidate bus (top to tile)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate fields (``cand_tag`` for the collector entry, the model bit, the
+geometry codes and six 18-bit vectors) are shared by all tiles, and
+``cand_load`` strobes one tile for one cycle. A tile receives at most one
+candidate between two walk starts, at least 8 cycles before the walk that
+scores it. The walk that starts next after a tile's load is that candidate's
+walk. A tile's candidate setup (affine parameters, first subblock vector and
+the offset table) must be complete within those 8 cycles.
+
+Cost return (tile to top)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile raises ``cost_valid`` with ``cost_tag`` and ``cost_value`` from a
+register and holds them until ``cost_taken``. The collector writes the cost
+into its entry ``cost_tag``.
+
+Result collector
+~~~~~~~~~~~~~~~~
+
+The collector has 16 entries in command order, allocated to a group's
+members when the group starts and freed when the cost leaves the result port.
+The head entry is offered on the result port once its cost has arrived.
+
+Latency
+~~~~~~~
+
+The controller's next refinement step waits on one figure: from the cycle in
+which the SRAM outputs carry a candidate's last region row to the cycle in
+which its cost is first offered on the result port, at most 30 cycles when no
+other cost is waiting. The budget for three lanes, with the footprint in the
+last nine region rows:
+
+=========================================================== ====== =====
+Step                                                        Cycles Total
+=========================================================== ====== =====
+Edge clamp, rotation, broadcast register                    1      1
+Flight along the strip to the tile input register           1      2
+Footprint capture                                           1      3
+Horizontal backlog (12 of 36 outputs left) and two stages   6      9
+Last vertical output row and two stages                     3      12
+Gradient, correction, rounding and clipping                 4      16
+Residual, Hadamard, absolute sum, accumulation              4      20
+Tile cost register, flight to the collector                 2      22
+Result register                                             1      23
+=========================================================== ====== =====
+
+The tile's share is at most 20 cycles from the last row at its ports to
+``cost_valid``. Two lanes add six cycles of horizontal backlog (29), so a
+two-lane tile filters straight from its input register.
+
+Tile datapath
+-------------
+
+``HORIZONTAL_LANES`` (2 or 3) sets the horizontal filter's outputs per cycle.
+A subblock needs 36 horizontal outputs (9 rows of 4) and 16 vertical outputs
+(4 rows of 4, one row a cycle), so the subblock period is 16 cycles with
+three lanes and 18 with two. The parameter is set from the first synthesis to
+come nearest 27,000 cells a tile. The footprint is held in a ping-pong buffer,
+so the filters of one subblock run while the next one is captured.
+
+Register file and configuration copy
+------------------------------------
+
+The registers live on ``hclk``. The compute side keeps a copy of
+``TILE_ENABLE`` and of each buffer's geometry, renewed by a four-phase
+handshake that runs continuously: the compute side raises a request, the
+fabric side captures all three registers into a holding register and raises
+an acknowledge, the compute side copies the holding register once the
+synchronized acknowledge is high and drops the request, and the fabric side
+drops the acknowledge. A request is raised again only after the acknowledge
+has been seen low. The holding register has no reset and changes only while
+the request is high and the acknowledge low, so it is stable whenever the
+compute side reads it. The enables copy is renewed on every round. A buffer's
+geometry copy is taken from the first round whose request rises after the
+buffer's load ended, which moves the buffer from loaded to ready. A round
+takes about 8 ``hclk`` cycles and 6 ``clk`` cycles. STATUS bits pass to
+``hclk`` through two-stage synchronizers.
+
+Resets
+------
+
+Each clock domain has its own reset. It is asserted asynchronously and
+released through a two-stage synchronizer of DFFASRHQNx1 flops, followed by
+two ordinary flops. Only the output of the second ordinary flop resets the
+domain's registers (synchronously) and gates its ready outputs, so that every
+output changes only with its clock, also when the reset is asserted. In
+``test_mode`` the synchronizers are bypassed by the raw reset. The
+synchronizer flops are the only registers off the scan chains.
+
+=================== ============================== ============================================
+Reset               Minimum assertion              Effect
+=================== ============================== ============================================
+``rst_n``           8 ``clk`` cycles, ``clk``      Clears the command queue, groups, tiles,
+                    running                        collector, fetch input buffer and both
+                                                   buffers' states (free). ``cmd_ready`` and
+                                                   ``fetch_ready`` go low 3 edges after the
+                                                   assertion at the latest and rise 5 edges
+                                                   after the release. SRAM contents are kept
+                                                   but no longer counted as loaded.
+``hresetn``         8 ``hclk`` cycles, ``hclk``    Returns the registers to their reset values.
+                    running                        The compute side keeps its copies, and a
+                                                   copy round in flight ends with either the
+                                                   old or the reset values.
+=================== ============================== ============================================
+
+The minimum length covers the synchronizer and delay flops (4 edges), the
+reset distribution register to the tiles and the tiles' own input register
+(2 edges), and two cycles of margin. The four-phase handshake recovers from a
+reset of either side alone, because each side waits for the other's signal
+to return low before it starts a new round.
+
+An AHB address phase that completes while the fabric logic is in reset (for
+example in the first ``hclk`` cycle after ``hresetn`` rises, when the bus
+``hready`` is high) is captured by registers that are not held in reset, and
+its data phase waits with ``hreadyout`` low until the logic leaves reset. The
+access is then performed. The capture flag is cleared while the synchronizer
+output is low and no address phase is captured, so it cannot hold a stale
+value across a reset.
+
+Clocks and port timing
+----------------------
+
+``clk`` enters at the west edge and runs a trunk along the strip. Its tree
+balances the eight tile clock pins (allowing for the tile's own insertion
+delay from its timing view), the top's registers and the SRAM clock pins
+within 100 ps. The SRAM clock pins must be no later than the registers that
+drive them, because the SRAM view has a flat 50 ps hold on every input.
+
+The port delays count from the mean clock arrival at the port registers, not
+from the ``clk`` pin. The SoC must clock the controller's and the fetcher's
+registers at the block's mean port-register arrival, which is reported for
+each corner in the integration notes once the tree is built. An SoC that
+aligns the ``clk`` pin itself with its neighbours' registers misses the port
+budgets by the insertion delay.
+
+Throughput
+----------
+
+With the command queue never empty, each tile scores 16 samples every 16
+cycles, so eight tiles score eight samples a cycle (7.1 with two lanes).
+A controller that waits for every cost of a step before sending the next one
+leaves about 40 idle cycles a step (dispatch, the 23-cycle latency and its
+own turnaround). With eight candidates a step:
+
+====== ======== =================== ==========================
+CU     Subblocks Walk (cycles)      Samples a cycle, waiting
+====== ======== =================== ==========================
+32x32  64       1024                7.7
+32x16  32       512                 7.4
+16x16  16       256                 6.9
+16x8   8        128                 6.1
+8x8    4        64                  4.9
+====== ======== =================== ==========================
+
+A window load takes at least 768 + 2 x (subblocks) beats, which bounds the
+rate for small CUs with few steps: an 8 x 8 CU needs at least eight steps to
+hide the next CU's load.
+
+Sizes and margins
+-----------------
+
+============================ ===================================================================
+Item                         Derivation
+============================ ===================================================================
+Tile outline                 Cell area of the first synthesis, with scan, over 0.58
+Die                          Eight tiles, seven channels of 10 um, a centre of about 230 um and
+                             a west column of about 14 um: about 790 x 131 um
+Broadcast flight             Feeder to the farthest tile pin about 320 um, about 490 ps at SS
+                             with OCV, inside one 889 ps cycle with repeaters in the channels
+IR drop                      3% per rail shared as 1% inside a tile and 2% at the top
+Hold cells                   About 700 at the top for the 672 SRAM input nets (50 ps hold
+                             against 37 to 45 ps of clock-to-output at FF)
+============================ ===================================================================
