@@ -115,8 +115,8 @@ intermediate precision) is separable, horizontal first::
     P(x, y) = (sum over i of f[yFrac][i] * h(x, y - 2 + i)) >> 6
 
 Phase 0 passes the sample through as ``ref << 4``, so this form is exact for
-integer, horizontal-only and vertical-only vectors too. ``h`` fits in 16 bits
-signed and ``P`` in 17 bits signed.
+integer, horizontal-only and vertical-only vectors too. ``h`` lies in -5627..21994 and ``P`` in -15122..31488, so both fit in 16
+bits signed.
 
 The PROF border is taken from integer samples at the rounded position, not
 filtered (H.266 clause 8.5.6.3.1)::
@@ -134,10 +134,12 @@ The offsets depend on the candidate only, not on the subblock::
 
     posOffsetX = 6*dHorX + 6*dHorY
     posOffsetY = 6*dVerX + 6*dVerY
-    dmx(x, y) = clip(-31, 31, round(x*(dHorX << 2) + y*(dHorY << 2) - posOffsetX, 8))
-    dmy(x, y) = clip(-31, 31, round(x*(dVerX << 2) + y*(dVerY << 2) - posOffsetY, 8))
+    dmx(x, y) = clip(-32, 31, round(x*(dHorX << 2) + y*(dHorY << 2) - posOffsetX, 8))
+    dmy(x, y) = clip(-32, 31, round(x*(dVerX << 2) + y*(dVerY << 2) - posOffsetY, 8))
 
-The clip to plus or minus 31 follows the reference software of H.266.
+The limits -32 and 31 are those of H.266 clause 8.5.5.9 (``dmvLimit`` is 32 at
+a bit depth of 10). Note that the reference software of H.266 clips to plus or
+minus 31, so its costs can differ where an offset rounds to -32.
 
 Correction and final sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,7 +260,9 @@ Closing
 A group closes when its newest member has ``cmd_last`` or ``cmd_release``, when
 it holds one member per enabled tile of its copy, or when the next command
 names the other buffer or fails the admission test (that command then opens
-the next group). An open group with no further command stays open.
+the next group). A command that names the other buffer closes the group at
+once, whether or not that buffer is ready. An open group with no further
+command stays open.
 
 Start
 ~~~~~
@@ -346,7 +350,8 @@ The controller's next refinement step waits on one figure: from the cycle in
 which the SRAM outputs carry a candidate's last region row to the cycle in
 which its cost is first offered on the result port, at most 30 cycles when no
 other cost is waiting. The budget for three lanes, with the footprint in the
-last nine region rows:
+last nine region rows (the latest footprint starts at row 6 and ends at
+row 14, so the budget is one cycle pessimistic):
 
 =========================================================== ====== =====
 Step                                                        Cycles Total

@@ -4,11 +4,11 @@ WINDOW_SIZE = 96
 SAMPLE_MAX = 1023
 VECTOR_MIN = -(1 << 17)
 VECTOR_MAX = (1 << 17) - 1
-OFFSET_LIMIT = 31
+OFFSET_MIN = -32
+OFFSET_MAX = 31
 CORRECTION_LIMIT = 8192
 ADMISSION_LIMIT = 46
 REGION_SIZE = 16
-FOOTPRINT_SIZE = 9
 REGION_MARGIN = 5
 
 # 6-tap affine luma filter, ITU-T H.266 table for 4x4 affine luma blocks
@@ -156,8 +156,8 @@ def offsets(cand, geom, parameters=None):
         for x in range(4):
             raw_x = x * (d_hor_x << 2) + y * (d_hor_y << 2) - pos_offset_x
             raw_y = x * (d_ver_x << 2) + y * (d_ver_y << 2) - pos_offset_y
-            dmx[y][x] = clip(-OFFSET_LIMIT, OFFSET_LIMIT, round_shift(raw_x, 8))
-            dmy[y][x] = clip(-OFFSET_LIMIT, OFFSET_LIMIT, round_shift(raw_y, 8))
+            dmx[y][x] = clip(OFFSET_MIN, OFFSET_MAX, round_shift(raw_x, 8))
+            dmy[y][x] = clip(OFFSET_MIN, OFFSET_MAX, round_shift(raw_y, 8))
     return dmx, dmy
 
 
