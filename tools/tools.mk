@@ -1,0 +1,25 @@
+# Tool commands
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+THREADS ?= 8
+
+# Stop a layout run at anything that it drops or guesses, such as a constraint that matches
+# nothing. STA-1122 is let pass: the kit's fast RVT SIMPLE library lacks a group on two
+# XOR and XNOR arcs that the slow one has, and the tool then keeps the slow library's group.
+# STA-1556 is let pass as well: a command that names no corner takes the slow one, which is
+# what setup repair and placement need, and every report names its corner.
+LAYOUT_FLAGS ?= --no-guess --allow STA-1122,STA-1556
+SYNTH_EFFORT ?= medium
+
+# Synthesize: top, file list, constraints, output folder, further variables
+synthesize = SYNTH_TOP=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
+	$(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(4)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Run a layout script: script, build folder, log name, further variables
+layout = FLOW_BUILD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/layout_hooks.tcl $(4) \
+	$(LAYOUT) $(LAYOUT_FLAGS) -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)/$(3).log; test $${PIPESTATUS[0]} -eq 0
