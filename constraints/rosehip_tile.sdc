@@ -50,10 +50,12 @@ set registers [at_mean_arrival clk]
 
 # Broadcast, candidate and reset inputs
 # A top register drives each of these in one cycle, with up to 490 ps of flight to the
-# farthest tile after about 60 ps of clock-to-output.
+# farthest tile after about 60 ps of clock-to-output. The earliest change is that register's
+# clock-to-output at the fast corner, and the top's own timing of the tile views covers the
+# skew between the levels.
 set top_inputs [get_ports {rst_n bcast_* cand_* cost_taken}]
 set_input_delay {*}$registers -max 550 $top_inputs
-set_input_delay {*}$registers -min 0 $top_inputs
+set_input_delay {*}$registers -min 30 $top_inputs
 
 # Cost outputs
 # The collector register at the top captures the cost after up to 490 ps of flight and
@@ -77,8 +79,6 @@ if {$mode ne "shift"} {
 }
 
 # Test inputs
-# scan_en and test_mode are static in both sign-off modes. The layout flow gives them a
-# delay so that their trees are built and timed.
-if {$mode eq "flow"} {
-  set_input_delay {*}$registers 0 [get_ports {scan_en test_mode}]
-}
+# scan_en and test_mode are static in both sign-off modes, and are timed in the layout flow
+# so that their trees are built.
+set_input_delay {*}$registers 0 [get_ports {scan_en test_mode}]

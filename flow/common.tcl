@@ -1,0 +1,163 @@
+# Layout flow library
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_BUILD)
+file mkdir $build
+
+source flow/scan.tcl
+
+# Read technology, cells and timing views
+# Both corners are loaded from the start: slow for setup, fast for hold. Macro views are
+# given as {slow_lib fast_lib lef} triples.
+proc read_views {{macros {}}} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef [lindex $macro 2]
+  }
+
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+      foreach {group release} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+        read_liberty -corner $corner \
+          [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release.lib*]
+      }
+    }
+  }
+  foreach macro $macros {
+    read_liberty -corner slow [lindex $macro 0]
+    read_liberty -corner fast [lindex $macro 1]
+  }
+}
+
+# Read constraints and wire values
+proc read_constraints {sdc} {
+  global platform
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  run_hook after_constraints
+}
+
+# Hooks
+# A tool-specific file named by FLOW_HOOKS may define hook_NAME procs, which run at the
+# named points of the flow.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+proc run_hook {name args} {
+  if {[info commands hook_$name] ne ""} {
+    puts "flow: hook $name $args"
+    hook_$name {*}$args
+  }
+}
+
+# Load a saved stage
+proc load_stage {stage sdc {macros {}}} {
+  global build
+  read_views $macros
+  read_db $build/$stage.odb
+  read_constraints $sdc
+}
+
+# Save a stage as database, DEF and netlist
+proc save_stage {stage} {
+  global build
+  puts "flow: saving $stage"
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+  write_verilog $build/$stage.v
+}
+
+# Report area, utilisation and slow-corner timing
+proc report_stage {stage} {
+  global build
+  set report $build/$stage.timing.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $report
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow >> $report
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cell_area 0.0
+  set cells 0
+  set registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] ne "CORE_WELLTAP"} {
+      incr cells
+    }
+    if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+      incr registers
+    }
+  }
+
+  set wns [worst_slack -max -corner slow]
+  set tns [total_negative_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  set summary [format "%s: cells %d, registers %d, cell area %.1f um2, core %.1f um2, utilisation %.1f %%, WNS %.1f ps, TNS %.1f ps, hold %.1f ps" \
+    $stage $cells $registers $cell_area $core_area [expr {100 * $cell_area / $core_area}] $wns $tns $hold]
+  puts "flow: $summary"
+  set handle [open $build/$stage.summary w]
+  puts $handle $summary
+  close $handle
+  run_hook stage_end $stage
+}
+
+# Fail on gaps in the constraints or the supplies
+# The list of unconstrained endpoints must be empty, and every instance must have its
+# supply pins on VDD and VSS.
+proc check_design {stage} {
+  global build
+  set failures {}
+
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
+    -multiple_clock -loops -generated_clocks > $build/$stage.check_setup.rpt
+  set handle [open $build/$stage.check_setup.rpt]
+  set text [string trim [read $handle]]
+  close $handle
+  if {$text ne ""} {
+    lappend failures "constraints: see $build/$stage.check_setup.rpt"
+  }
+
+  set unpowered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr unpowered
+      }
+    }
+  }
+  if {$unpowered} {
+    lappend failures "supplies: $unpowered supply pins not on a supply net"
+  }
+
+  set illegal 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      incr illegal
+    }
+  }
+  if {$illegal} {
+    lappend failures "macros: $illegal not fixed in place"
+  }
+
+  if {[llength $failures]} {
+    foreach failure $failures {
+      puts "flow: FAIL $failure"
+    }
+    error "flow: $stage checks failed"
+  }
+  puts "flow: $stage checks passed"
+}

@@ -1,0 +1,20 @@
+# Tile placement
+
+source flow/rosehip_tile/setup.tcl
+
+load_stage global_place $sdc
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+estimate_parasitics -placement
+
+# Repair slew, load and setup
+repair_design
+repair_timing -setup
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+save_stage place
+report_stage place

@@ -1,0 +1,24 @@
+# Tile settings
+
+source flow/common.tcl
+
+set design rosehip_tile
+set sdc constraints/rosehip_tile.sdc
+
+# Floorplan
+# The tile is as tall as the strip allows, and its width follows from the cell area.
+set target_utilisation 0.58
+set core_rows 456
+set core_margin 0.54
+set tap_distance 25
+
+# Pins face the centre on the inner edge, which is the east edge at R0.
+set pin_edge right
+set pin_layer M4
+
+# Routing
+set min_layer M2
+set max_layer M5
+
+# Placement
+set place_density 0.66
