@@ -334,7 +334,10 @@ Cost return (tile to top)
 
 The tile raises ``cost_valid`` with ``cost_tag`` and ``cost_value`` from a
 register and holds them until ``cost_taken``. The collector writes the cost
-into its entry ``cost_tag``.
+into its entry ``cost_tag`` and answers with a one-cycle ``cost_taken`` pulse.
+The tile registers ``cost_taken`` first, so ``cost_valid`` falls two edges
+after the pulse, and the collector must not take the same cost again while
+it waits for the fall.
 
 Result collector
 ~~~~~~~~~~~~~~~~
