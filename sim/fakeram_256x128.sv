@@ -1,0 +1,33 @@
+// Window SRAM model
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // Write the whole word, or read it
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+  // Count read edges
+  // Every instance adds to one shared counter, so the increment is blocking.
+  always @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rosehip_sram_trace::window_reads++;
+    end
+  end
+
+endmodule

@@ -1,0 +1,5 @@
+// SRAM read counters
+
+package rosehip_sram_trace;
+  int unsigned window_reads;
+endpackage
