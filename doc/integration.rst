@@ -46,13 +46,13 @@ arrival, which the timing views give for each corner. Aligning the ``clk``
 pin itself with the neighbours' registers leaves the insertion delay of the
 block's tree (about 1 ns to the far tiles) out of the budget.
 
-========== ============================= =======================
-Interface  Budget outside the block      Clock
-========== ============================= =======================
-cmd_, res_ 356 ps                        ``clk``
-fetch_     445 ps                        ``clk``
-AHB-Lite   900 ps                        ``hclk``
-========== ============================= =======================
+====================== ========================== =========
+Interface              Budget outside the block   Clock
+====================== ========================== =========
+``cmd_*``, ``res_*``   356 ps                     ``clk``
+``fetch_*``            445 ps                     ``clk``
+AHB-Lite               900 ps                     ``hclk``
+====================== ========================== =========
 
 Test
 ----

@@ -108,23 +108,22 @@ original CU as it was, and the costs against it are not defined.
 AHB-Lite slave (``hclk``)
 -------------------------
 
-=========== ========= ===============================================================
-Port        Direction Description
-=========== ========= ===============================================================
-hsel        in        Slave select
-haddr[11:0] in        Byte address; bits 1:0 are ignored
-htrans[1:0] in        Transfer type; NONSEQ and SEQ start a transfer
-hwrite      in        1: write
-hsize[2:0]  in        Ignored; every access is a 32-bit word access
-hburst[2:0] in        Ignored
-hprot[3:0]  in        Ignored
-hwdata[31:0] in       Write data, in the data phase
-hready      in        Bus ready; an address phase completes when it is high
-hreadyout   out       Slave ready; low only in the data phase of a transfer that was
-                      accepted while the fabric logic was in reset
-hrdata[31:0] out      Read data in the data phase
-hresp       out       Always 0 (OKAY)
-=========== ========= ===============================================================
+============ ========= ===========================================================================================================
+Port         Direction Description
+============ ========= ===========================================================================================================
+hsel         in        Slave select
+haddr[11:0]  in        Byte address; bits 1:0 are ignored
+htrans[1:0]  in        Transfer type; NONSEQ and SEQ start a transfer
+hwrite       in        1: write
+hsize[2:0]   in        Ignored; every access is a 32-bit word access
+hburst[2:0]  in        Ignored
+hprot[3:0]   in        Ignored
+hwdata[31:0] in        Write data, in the data phase
+hready       in        Bus ready; an address phase completes when it is high
+hreadyout    out       Slave ready; low only in the data phase of a transfer that was accepted while the fabric logic was in reset
+hrdata[31:0] out       Read data in the data phase
+hresp        out       Always 0 (OKAY)
+============ ========= ===========================================================================================================
 
 The slave has no wait states in normal operation. An address phase that
 completes while the fabric logic is still in reset (for example in the first
@@ -215,7 +214,10 @@ All tile enables clear                           No group opens; commands queue 
                                                  starts only with room for all its costs, so the
                                                  command queue fills and ``cmd_ready`` falls
 ``rst_n`` alone                                  Queue, groups, tiles, costs and both buffers'
-                                                 states are cleared. Both buffers are free after
+                                                 states are cleared. ``cmd_ready`` and
+                                                 ``fetch_ready`` fall within 3 edges of the
+                                                 assertion, and a transfer before that is
+                                                 cleared with the rest. Both buffers are free after
                                                  it. The registers keep their values, and the
                                                  next geometry copy takes them
 ``hresetn`` alone                                Registers return to their reset values. A copy

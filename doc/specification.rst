@@ -187,22 +187,25 @@ write and read as a plain synchronous RAM with one cycle of read latency.
 Buffer states
 ~~~~~~~~~~~~~
 
-=========== ==================================================== ==========================
-State       Meaning                                              Leaves on
-=========== ==================================================== ==========================
-free        Accepts fetch beats                                  Its ``fetch_last`` beat is
-                                                                 written: loaded
-loaded      Load ended, waiting for the geometry copy            A geometry copy requested
-                                                                 after the load ends
-                                                                 completes: ready
-ready       Commands for the buffer may be admitted               A ``cmd_release`` command
-                                                                 for it is admitted:
-                                                                 released
-released    Commands for the buffer wait before admission        The walk of the group that
-                                                                 holds the release command
-                                                                 reads its last region row:
-                                                                 free
-=========== ==================================================== ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves on
+   * - free
+     - Accepts fetch beats
+     - Its ``fetch_last`` beat is written: loaded
+   * - loaded
+     - Load ended, waiting for the geometry copy
+     - A geometry copy requested after the load ends completes: ready
+   * - ready
+     - Commands for the buffer may be admitted
+     - A ``cmd_release`` command for it is admitted: released
+   * - released
+     - Commands for the buffer wait before admission
+     - The walk of the group that holds the release command reads its last
+       region row: free
 
 Both buffers are free after ``rst_n``.
 
@@ -421,8 +424,11 @@ Reset               Minimum assertion              Effect
                                                    buffers' states (free). ``cmd_ready`` and
                                                    ``fetch_ready`` go low 3 edges after the
                                                    assertion at the latest and rise 5 edges
-                                                   after the release. SRAM contents are kept
-                                                   but no longer counted as loaded.
+                                                   after the release. A transfer in the edges
+                                                   before they fall is accepted by logic that
+                                                   is still running and is then cleared with
+                                                   the queue. SRAM contents are kept but no
+                                                   longer counted as loaded.
 ``hresetn``         8 ``hclk`` cycles, ``hclk``    Returns the registers to their reset values.
                     running                        The compute side keeps its copies, and a
                                                    copy round in flight ends with either the
@@ -465,18 +471,21 @@ Throughput
 With the command queue never empty, each tile scores 16 samples every 16
 cycles, so eight tiles score eight samples a cycle (7.1 with two lanes).
 A controller that waits for every cost of a step before sending the next one
-leaves about 40 idle cycles a step (dispatch, the 23-cycle latency and its
-own turnaround). With eight candidates a step:
+leaves the block idle between steps: the dispatch pipeline, the eight
+candidate loads and the setup take about 36 cycles before a walk starts, and
+the last cost leaves 23 cycles after the walk's last row. The waiting run of
+the testbench measures 60 cycles a step besides the walk on 32 x 32. With
+eight candidates a step and those 60 cycles:
 
-====== ======== =================== ==========================
-CU     Subblocks Walk (cycles)      Samples a cycle, waiting
-====== ======== =================== ==========================
-32x32  64       1024                7.7
-32x16  32       512                 7.4
-16x16  16       256                 6.9
-16x8   8        128                 6.1
-8x8    4        64                  4.9
-====== ======== =================== ==========================
+====== ========= ============= ==========================
+CU     Subblocks Walk (cycles) Samples a cycle, waiting
+====== ========= ============= ==========================
+32x32  64        1024          7.6 (7.55 measured)
+32x16  32        512           7.2
+16x16  16        256           6.5
+16x8   8         128           5.4
+8x8    4         64            4.1
+====== ========= ============= ==========================
 
 A window load takes at least 768 + 2 x (subblocks) beats, which bounds the
 rate for small CUs with few steps: an 8 x 8 CU needs at least eight steps to
