@@ -20,6 +20,15 @@ synthesize = SYNTH_TOP=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
 	$(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(4)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
-# Run a layout script: script, build folder, log name, further variables
+# The top lets STA-9716 pass for the tile's cost_value pins alone. The cost is 24 bits
+# zero-extended to 32, so the tile's view has no arc on the tied bits 31:24.
+TOP_LAYOUT_FLAGS ?= --allow STA-9716:cost_value
+
+# Run a layout script: script, build folder, log name, further variables, further flags
 layout = FLOW_BUILD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/layout_hooks.tcl $(4) \
-	$(LAYOUT) $(LAYOUT_FLAGS) -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)/$(3).log; test $${PIPESTATUS[0]} -eq 0
+	$(LAYOUT) $(LAYOUT_FLAGS) $(5) -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)/$(3).log; test $${PIPESTATUS[0]} -eq 0
+
+# Timing views let LPN-0006 pass too. The view leaves out the setup false paths to
+# scan_out, and the top cuts the same paths again at its own scan_out ports, so the view is
+# only tighter.
+VIEW_LAYOUT_FLAGS ?= --allow LPN-0006
