@@ -132,3 +132,10 @@ if {$mode ne "shift"} {
 # scan_en and test_mode are static in both sign-off modes, and are timed on clk in the
 # layout flow so that their trees are built.
 set_input_delay {*}$clk_registers 0 [get_ports {scan_en test_mode}]
+# In the layout flow they get five cycles, because the tester holds each for a whole 5 ns
+# shift period before the edge that uses it. In one cycle they would have to cross the strip
+# and every tile's own scan_en tree, which the tile's view gives as over 600 ps of setup.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
+}

@@ -8,8 +8,9 @@ source flow/scan.tcl
 
 # Read technology, cells and timing views
 # Both corners are loaded from the start: slow for setup, fast for hold. Macro views are
-# given as {slow_lib fast_lib lef} triples.
-proc read_views {{macros {}}} {
+# given as {slow_lib fast_lib lef} triples. A timing view is written with its own corner
+# alone, because with both loaded the fast view takes the slow clock-to-output.
+proc read_views {{macros {}} {corners {slow fast}}} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour {R L SL} {
@@ -19,8 +20,9 @@ proc read_views {{macros {}}} {
     read_lef [lindex $macro 2]
   }
 
-  define_corners slow fast
+  define_corners {*}$corners
   foreach {corner tag} {slow SS fast FF} {
+    if {$corner ni $corners} continue
     foreach vt {RVT LVT SLVT} {
       foreach {group release} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
         read_liberty -corner $corner \
@@ -28,9 +30,25 @@ proc read_views {{macros {}}} {
       }
     }
   }
+  # A macro with one view for both corners gets a renamed copy for the fast one, because
+  # one library name cannot be read twice.
+  global build
   foreach macro $macros {
-    read_liberty -corner slow [lindex $macro 0]
-    read_liberty -corner fast [lindex $macro 1]
+    lassign $macro slow_view fast_view
+    if {$slow_view eq $fast_view} {
+      set name [file rootname [file tail $fast_view]]
+      set fast_view $build/${name}_fast.lib
+      set handle [open $slow_view]
+      set text [read $handle]
+      close $handle
+      regsub {library\s*\(\s*[^)]+\)} $text "library(${name}_fast)" text
+      set handle [open $fast_view w]
+      puts -nonewline $handle $text
+      close $handle
+    }
+    foreach corner $corners {
+      read_liberty -corner $corner [expr {$corner eq "slow" ? $slow_view : $fast_view}]
+    }
   }
 }
 
@@ -86,11 +104,16 @@ proc report_stage {stage} {
   set dbu [$block getDbUnitsPerMicron]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set cell_area 0.0
+  set macro_area 0.0
   set cells 0
   set registers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[$master getType] ne "CORE_WELLTAP"} {
       incr cells
@@ -103,8 +126,10 @@ proc report_stage {stage} {
   set wns [worst_slack -max -corner slow]
   set tns [total_negative_slack -max -corner slow]
   set hold [worst_slack -min -corner fast]
-  set summary [format "%s: cells %d, registers %d, cell area %.1f um2, core %.1f um2, utilisation %.1f %%, WNS %.1f ps, TNS %.1f ps, hold %.1f ps" \
-    $stage $cells $registers $cell_area $core_area [expr {100 * $cell_area / $core_area}] $wns $tns $hold]
+  # Utilisation counts the cells over the core that the macros leave free
+  set summary [format "%s: cells %d, registers %d, cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilisation %.1f %%, WNS %.1f ps, TNS %.1f ps, hold %.1f ps" \
+    $stage $cells $registers $cell_area $macro_area $core_area \
+    [expr {100 * $cell_area / ($core_area - $macro_area)}] $wns $tns $hold]
   puts "flow: $summary"
   set handle [open $build/$stage.summary w]
   puts $handle $summary
@@ -112,45 +137,74 @@ proc report_stage {stage} {
   run_hook stage_end $stage
 }
 
-# Fail on gaps in the constraints or the supplies
-# The list of unconstrained endpoints must be empty, and every instance must have its
-# supply pins on VDD and VSS.
-proc check_design {stage} {
+# Fail on gaps in the constraints, the supplies or the macros
+# The list of unconstrained endpoints must be empty, every instance must have its supply
+# pins on VDD and VSS, and every macro must be fixed inside the core, on the manufacturing
+# grid and clear of the others. A floorplan, whose scan inputs are still open, skips the first.
+proc check_design {stage {checks {constraints supplies macros}}} {
   global build
+  set block [ord::get_db_block]
   set failures {}
 
-  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
-    -multiple_clock -loops -generated_clocks > $build/$stage.check_setup.rpt
-  set handle [open $build/$stage.check_setup.rpt]
-  set text [string trim [read $handle]]
-  close $handle
-  if {$text ne ""} {
-    lappend failures "constraints: see $build/$stage.check_setup.rpt"
+  if {"constraints" in $checks} {
+    # Time the design once first, so that library warnings go to the log and not the report
+    worst_slack -max
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
+      -multiple_clock -loops -generated_clocks > $build/$stage.check_setup.rpt
+    set handle [open $build/$stage.check_setup.rpt]
+    set text [string trim [read $handle]]
+    close $handle
+    if {$text ne ""} {
+      lappend failures "constraints: see $build/$stage.check_setup.rpt"
+    }
   }
 
-  set unpowered 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      set type [[$iterm getMTerm] getSigType]
-      if {$type ni {POWER GROUND}} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne $type} {
-        incr unpowered
+  if {"supplies" in $checks} {
+    set unpowered 0
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+          incr unpowered
+        }
       }
     }
-  }
-  if {$unpowered} {
-    lappend failures "supplies: $unpowered supply pins not on a supply net"
-  }
-
-  set illegal 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-      incr illegal
+    if {$unpowered} {
+      lappend failures "supplies: $unpowered supply pins not on a supply net"
     }
   }
-  if {$illegal} {
-    lappend failures "macros: $illegal not fixed in place"
+
+  if {"macros" in $checks} {
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros {}
+    set illegal 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}
+          || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+          || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+          || $x % $grid || $y % $grid} {
+        puts "flow: illegal macro [$inst getName]"
+        incr illegal
+      }
+      foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+          puts "flow: macros [$inst getName] and [$other getName] overlap"
+          incr illegal
+        }
+      }
+      lappend macros $inst
+    }
+    if {$illegal} {
+      lappend failures "macros: $illegal illegal or overlapping"
+    }
   }
 
   if {[llength $failures]} {
