@@ -233,6 +233,7 @@ module rosehip_tb;
   int     clk_edges_high = 0;
   bit     clk_reset_acted = 1'b0;
   int     grace_handshakes = 0;
+  longint idle_walk_cycles = 0;
   bit     result_held = 1'b0;
   logic [7:0]  held_id = '0;
   logic [31:0] held_cost = '0;
@@ -647,6 +648,8 @@ module rosehip_tb;
     reads = longint'(rosehip_sram_trace::window_reads) - reads_base;
     if (reads != previous_reads)
       last_read_cycle = cycle;
+    else if (reads > 0 && row_group < seq_groups)
+      idle_walk_cycles++;
     if (track_walks) begin
       if (reads - previous_reads > 4 || reads % 4 != 0)
         fail($sformatf("window reads went from %0d to %0d in one cycle", previous_reads, reads));
@@ -733,11 +736,12 @@ module rosehip_tb;
       edges = (clk_edges_high < 1000) ? clk_edges_high + 1 : clk_edges_high;
       clk_edges_high = edges;
       clk_edges_low = 0;
-      if (clk_reset_acted && edges <= 5 && (cmd_ready || fetch_ready || res_valid))
+      // The synchronizer's two edges are bypassed in test mode
+      if (clk_reset_acted && edges <= (test_mode ? 3 : 5) && (cmd_ready || fetch_ready || res_valid))
         fail($sformatf("cmd_ready %b fetch_ready %b res_valid %b at edge %0d after rst_n rose",
                        cmd_ready, fetch_ready, res_valid, edges));
-      if (clk_reset_acted && edges == 6 && !(cmd_ready && fetch_ready))
-        fail($sformatf("cmd_ready %b fetch_ready %b still low 6 edges after rst_n rose", cmd_ready, fetch_ready));
+      if (clk_reset_acted && edges == (test_mode ? 4 : 6) && !(cmd_ready && fetch_ready))
+        fail($sformatf("cmd_ready %b fetch_ready %b still low %0d edges after rst_n rose", cmd_ready, fetch_ready, edges));
       if (result_held && (!res_valid || res_id !== held_id || res_cost !== held_cost))
         fail($sformatf("result changed before it was taken: ID 0x%02h cost %0d became valid %b ID 0x%02h cost %0d",
                        held_id, held_cost, res_valid, res_id, res_cost));
@@ -1085,6 +1089,11 @@ module rosehip_tb;
       fail($sformatf("%0d luma samples per 1000 cycles, below the limit of %0d", rate, RATE_LIMIT));
     if (latency_count == 0)
       fail("no cost latency was measured");
+
+    // Check that the walks followed each other with no gap
+    $display("%0d cycles without a region row between the first and the last walk", idle_walk_cycles);
+    if (idle_walk_cycles != 0)
+      fail($sformatf("%0d idle broadcast cycles between walks with the command queue never empty", idle_walk_cycles));
   endtask
 
   task automatic run_random();
@@ -1355,7 +1364,15 @@ module rosehip_tb;
     end
     $display("[%0.3f ns] 8 more rst_n pulses, one a cycle later each time", $realtime);
 
+    // Finish with the synchronizers bypassed by test_mode
+    repeat (40) @(posedge clk);
+    test_mode = 1'b1;
+    $display("[%0.3f ns] test_mode set, rst_n and hresetn pulsed through the bypass", $realtime);
+    pulse_rst_n(8, 0.25);
+    pulse_hresetn(8, 0, geometry_address(0), geometry_shadow[0]);
+
     wait_complete();
+    test_mode = 1'b0;
   endtask
 
   task automatic run_ahb();
