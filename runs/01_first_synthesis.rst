@@ -6,13 +6,29 @@ filter lanes, at SS with RVT and LVT cells, registers kept as the RTL names
 them and the flow's list of cells not to use. The top was synthesized with the
 eight tiles as black boxes and all ten SRAMs.
 
-======================== ====== ========= ========= =====================
-Netlist                  Cells  Registers Area (um2) Slack at 889 ps (ps)
-======================== ====== ========= ========= =====================
-Tile, three lanes        24,467 5,861     3,862     +10 (estimate)
-Tile, two lanes          23,485 5,686     3,710     +3 (estimate)
-Top without tiles        18,680 6,005     17,113    not placed
-======================== ====== ========= ========= =====================
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Area (um2)
+     - Slack at 889 ps (ps)
+   * - Tile, three lanes
+     - 24,467
+     - 5,861
+     - 3,862
+     - +10 (estimate)
+   * - Tile, two lanes
+     - 23,485
+     - 5,686
+     - 3,710
+     - +3 (estimate)
+   * - Top without tiles
+     - 18,680
+     - 6,005
+     - 17,113
+     - not placed
 
 Three lanes come nearer the plan's 27,000 cells a tile and keep the subblock
 period at 16 cycles (8 samples a cycle), so ``HORIZONTAL_LANES`` is 3. The
