@@ -1,0 +1,6 @@
+# Simulator commands for the checks
+
+# Each command takes -f FILES and --top TOP after it. Gate-level netlists run in four
+# states from X with the kit's cell models, with their specify blocks left out.
+CHECK_SIMULATE := $(SIMULATOR) sim --threads 4
+CHECK_SIMULATE_GATES := $(CHECK_SIMULATE) -nospecify
