@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 include tools/tools.mk
+include checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -26,8 +27,25 @@ FORCE:
 stamp = mkdir -p $(@D) && { sha256sum $(sort $(filter-out FORCE,$^)) && echo '$(strip $(1))'; } \
 	| sha256sum > $@.new && { cmp -s $@.new $@ || mv $@.new $@; }; status=$$?; rm -f $@.new; exit $$status
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-views tile-picture \
-	top-synth top-floorplan top-global-place top-place top-picture flow-ci tile-clean top-clean
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-eco tile-gds \
+	tile-views tile-picture \
+	top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-gds top-picture \
+	flow-ci tile-clean top-clean
+
+# GDS
+# KLayout streams a level's DEF with the kit's layer map, and merges the cells' GDS and any
+# macro's as instances. The fakeram macros ship no GDS and stay empty cells.
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# Stream: DEF, design, GDS, further LEFs, further GDS
+stream = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(3:.gds=.lyt) --lef-files $(TECH_LEF) $(CELL_LEFS) $(4) --reference-dir $(dir $(1)) \
+	&& GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1) -rd in_files="$(CELL_GDS) $(5)" \
+	-rd seal_file= -rd out_file=$(3) -rd tech_file=$(3:.gds=.lyt) -rd layer_map= \
+	-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3:.gds=_stream.log) \
+	&& klayout -zz -rd gds=$(3) -r flow/pin_metal.py 2>&1 | tee -a $(3:.gds=_stream.log)
 
 # Tile
 TILE_SDC := constraints/rosehip_tile.sdc
@@ -58,15 +76,37 @@ $(TILE_BUILD)/place.stamp: $(TILE_BUILD)/global_place.odb $(TILE_SETUP) flow/ros
 $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp
 	$(call layout,flow/rosehip_tile/place.tcl,$(@D),place)
 
+tile-cts: $(TILE_BUILD)/cts.odb
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/place.odb $(TILE_SETUP) flow/rosehip_tile/cts.tcl FORCE
+	@$(call stamp,$(call layout,flow/rosehip_tile/cts.tcl,$(@D),cts))
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.stamp
+	$(call layout,flow/rosehip_tile/cts.tcl,$(@D),cts)
+
+tile-route: $(TILE_BUILD)/route.odb
+$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/cts.odb $(TILE_SETUP) flow/rosehip_tile/route.tcl FORCE
+	@$(call stamp,$(call layout,flow/rosehip_tile/route.tcl,$(@D),route))
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
+	$(call layout,flow/rosehip_tile/route.tcl,$(@D),route)
+
+tile-eco: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds
+$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.odb $(TILE_SETUP) flow/eco.tcl flow/rosehip_tile/eco.tcl FORCE
+	@$(call stamp,$(call layout,flow/rosehip_tile/eco.tcl,$(@D),final))
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp
+	$(call layout,flow/rosehip_tile/eco.tcl,$(@D),final)
+
+tile-gds: $(TILE_BUILD)/final.gds
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb flow/pin_metal.py
+	$(call stream,$(TILE_BUILD)/final.def,rosehip_tile,$@)
+
 # Tile views for the top
 # Each corner's Liberty view is written in a session of its own, with that corner alone loaded.
 TILE_VIEWS := $(TILE_BUILD)/rosehip_tile.lef $(TILE_BUILD)/rosehip_tile_slow.lib $(TILE_BUILD)/rosehip_tile_fast.lib
-tile-views: $(TILE_VIEWS)
-$(TILE_BUILD)/abstract.stamp: $(TILE_BUILD)/place.odb $(TILE_SETUP) flow/rosehip_tile/abstract.tcl FORCE
+tile-views: $(TILE_VIEWS) $(TILE_BUILD)/rosehip_tile_typical.lib
+$(TILE_BUILD)/abstract.stamp: $(TILE_BUILD)/final.odb $(TILE_SETUP) flow/rosehip_tile/abstract.tcl FORCE
 	@$(call stamp,$(call layout,flow/rosehip_tile/abstract.tcl,$(@D),abstract))
 $(TILE_BUILD)/rosehip_tile.lef: $(TILE_BUILD)/abstract.stamp
 	$(call layout,flow/rosehip_tile/abstract.tcl,$(@D),abstract)
-$(TILE_BUILD)/timing_view.stamp: $(TILE_BUILD)/place.odb $(TILE_SETUP) flow/rosehip_tile/timing_view.tcl FORCE
+$(TILE_BUILD)/timing_view.stamp: $(TILE_BUILD)/final.odb $(TILE_SETUP) flow/rosehip_tile/timing_view.tcl FORCE
 	@$(call stamp,$(call layout,flow/rosehip_tile/timing_view.tcl,$(@D),timing_view,TIMING_VIEW=1,$(VIEW_LAYOUT_FLAGS)))
 $(TILE_BUILD)/rosehip_tile_%.lib: $(TILE_BUILD)/timing_view.stamp
 	$(call layout,flow/rosehip_tile/timing_view.tcl,$(@D),timing_view_$*,VIEW_CORNER=$* TIMING_VIEW=1,$(VIEW_LAYOUT_FLAGS))
@@ -77,7 +117,7 @@ tile-clean:
 # Top
 # The tile stays a black box in synthesis and becomes a hard macro in the layout.
 TOP_SDC := constraints/rosehip.sdc
-TOP_SETUP := flow/rosehip/setup.tcl $(FLOW_LIBRARY) $(TOP_SDC) $(TILE_VIEWS)
+TOP_SETUP := flow/rosehip/setup.tcl flow/rosehip/clock_report.tcl $(FLOW_LIBRARY) $(TOP_SDC) $(TILE_VIEWS)
 TOP_RTL := rtl/rosehip.f $(call sources,rtl/rosehip.f)
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -105,6 +145,12 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/global_place.odb $(TOP_SETUP) flow/rosehi
 	@$(call stamp,$(call layout,flow/rosehip/place.tcl,$(@D),place,TILE_VIEWS=$(TILE_BUILD),$(TOP_LAYOUT_FLAGS)))
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	$(call layout,flow/rosehip/place.tcl,$(@D),place,TILE_VIEWS=$(TILE_BUILD),$(TOP_LAYOUT_FLAGS))
+
+top-cts: $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_SETUP) flow/rosehip/cts.tcl FORCE
+	@$(call stamp,$(call layout,flow/rosehip/cts.tcl,$(@D),cts,TILE_VIEWS=$(TILE_BUILD),$(TOP_LAYOUT_FLAGS)))
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
+	$(call layout,flow/rosehip/cts.tcl,$(@D),cts,TILE_VIEWS=$(TILE_BUILD),$(TOP_LAYOUT_FLAGS))
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -491,6 +491,17 @@ A window load takes at least 768 + 2 x (subblocks) beats, which bounds the
 rate for small CUs with few steps: an 8 x 8 CU needs at least eight steps to
 hide the next CU's load.
 
+Threshold voltage
+-----------------
+
+Synthesis maps to RVT and LVT cells, and timing repair may use SLVT. The SoC's
+leakage budget bounds the mix at each level: SLVT at most 25% and RVT at least
+30% of the level's logic cells, counting neither taps, fill nor macros. Once
+the frozen database closes timing, an ECO at each level swaps cells between
+flavours to meet the bounds while keeping setup and hold met at SS and FF.
+The Vt report (``make check-vt-tile``, ``check-vt-top``) gives the counts and
+the leakage at TT and SS before and after the ECO.
+
 Sizes and margins
 -----------------
 

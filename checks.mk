@@ -1,0 +1,76 @@
+# Design-for-test and implementation checks
+
+include tools/sim_commands.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TILE_BUILD ?= build/flow/rosehip_tile
+TOP_BUILD ?= build/flow/rosehip
+CHECK_BUILD := build/checks
+
+# Stage whose netlist and DEF the checks read
+TILE_CHECK_STAGE ?= place
+TOP_CHECK_STAGE ?= place
+
+.PHONY: checks check-scan-tile check-scan-top check-reset-x check-vt-tile check-vt-top test-checks
+
+checks: check-scan-tile check-scan-top check-reset-x check-vt-tile check-vt-top
+
+# Kit views
+# The releases are those that the layout flow reads. Every file is named, so that a missing
+# one fails the check instead of dropping out of a wildcard.
+CHECK_LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+check_liberty = $(foreach vt,RVT LVT SLVT,$(CHECK_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(CHECK_LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(CHECK_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz))
+CHECK_SRAM_LIBERTY := $(CHECK_LIBERTY_DIR)/fakeram_256x128.lib $(CHECK_LIBERTY_DIR)/fakeram7_64x256.lib
+CHECK_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+CHECK_SRAM_MODELS := sim/rosehip_sram_trace_pkg.sv sim/fakeram_256x128.sv sim/fakeram7_64x256.sv
+
+# Scan shift
+# Shift runs with scan_en and test_mode high and both resets released. Only the four reset
+# synchronizer flops of the top may be off the chains, and the tile has none.
+CHECK_SCAN_SHIFT = python3 checks/scan_shift.py --simulate "$(CHECK_SIMULATE_GATES)" \
+	$(addprefix --liberty ,$(call check_liberty,TT)) --cell-models $(CHECK_CELL_MODELS) \
+	--hold scan_en=1 --hold test_mode=1 --hold rst_n=1 --period-ns 5
+
+check-scan-tile: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb
+	$(CHECK_SCAN_SHIFT) --netlist $(TILE_BUILD)/$(TILE_CHECK_STAGE).v --top rosehip_tile \
+		--chains 4 --clock clk --work $(CHECK_BUILD)/scan_rosehip_tile
+
+check-scan-top: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb
+	$(CHECK_SCAN_SHIFT) --netlist $(TOP_BUILD)/$(TOP_CHECK_STAGE).v --netlist $(TILE_BUILD)/$(TILE_CHECK_STAGE).v \
+		--top rosehip $(addprefix --liberty ,$(CHECK_SRAM_LIBERTY)) $(addprefix --model ,$(CHECK_SRAM_MODELS)) \
+		--chains 36 --clock clk --clock hclk --hold hresetn=1 \
+		--off-chain 'DFFASRHQNx1_ASAP7_75t_*=4' --work $(CHECK_BUILD)/scan_rosehip
+
+# Reset from unknown
+# The top's RTL runs in four states with the project's cell and SRAM models.
+CHECK_RESET_FILE_LIST ?= rtl/rosehip.f
+CHECK_RESET_MODELS := sim/rosehip_sram_trace_pkg.sv $(filter-out sim/rosehip_sram_trace_pkg.sv,$(sort $(wildcard sim/*.sv)))
+
+check-reset-x:
+	python3 checks/reset_unknown.py --simulate "$(CHECK_SIMULATE)" --file-list $(CHECK_RESET_FILE_LIST) \
+		$(addprefix --model ,$(CHECK_RESET_MODELS)) --harness checks/reset_unknown.sv --work $(CHECK_BUILD)/reset
+
+# Threshold voltage mix
+# The specification's bounds hold for the cells of each level, taps, fill and macros aside.
+# They are enforced only with VT_ENFORCE=1, for the ECO's result.
+VT_SLVT_MAX := 25
+VT_RVT_MIN := 30
+CHECK_VT_REPORT = python3 checks/vt_report.py $(addprefix --typical ,$(call check_liberty,TT)) \
+	$(addprefix --slow ,$(call check_liberty,SS)) --slvt-max $(VT_SLVT_MAX) --rvt-min $(VT_RVT_MIN) \
+	$(if $(VT_ENFORCE),--enforce)
+
+check-vt-tile: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb
+	$(CHECK_VT_REPORT) --def $(TILE_BUILD)/$(TILE_CHECK_STAGE).def --out $(CHECK_BUILD)/vt_rosehip_tile_$(TILE_CHECK_STAGE)
+
+check-vt-top: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
+	$(CHECK_VT_REPORT) --def $(TOP_BUILD)/$(TOP_CHECK_STAGE).def $(addprefix --macro-liberty ,$(CHECK_SRAM_LIBERTY)) \
+		--out $(CHECK_BUILD)/vt_rosehip_$(TOP_CHECK_STAGE)
+
+# Failing-input demonstrations of the checks above
+# The tests damage copies of the netlists, the tile's DEF and the RTL, and run these targets on them.
+test-checks: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
+	TILE_BUILD=$(TILE_BUILD) TILE_CHECK_STAGE=$(TILE_CHECK_STAGE) TOP_BUILD=$(TOP_BUILD) \
+		TOP_CHECK_STAGE=$(TOP_CHECK_STAGE) python3 tests/test_checks.py
