@@ -4,9 +4,13 @@ include = "signoff/rosehip_tile.limits.toml"
 design = "designs/rosehip_tile.json"
 patience = 3
 
+[vars]
+tile_build = "build/flow/rosehip_tile"
+
 [files]
-synth = "build/flow/rosehip_tile/synth.v"
-def = "build/flow/rosehip_tile/place.def"
+synth = "$tile_build/synth.v"
+def = "$tile_build/final.def"
+gds = "$tile_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -58,3 +62,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cost_value[24]", "cost_value[25]", "cost_value[26]", "cost_value[27]", "cost_value[28]", "cost_value[29]", "cost_value[30]", "cost_value[31]"]
+reason = "a 32 x 32 CU's cost fits in 24 bits, and the port keeps the result port's 32-bit width"
+
+[[allow]]
+what = "unread_input"
+names = ["bcast_first_x", "bcast_first_y"]
+reason = "the capture needs only the low three bits of the offset; the upper bits feed the footprint-range assertion in simulation"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer to bypass; the port keeps the test interface the same at every level"
