@@ -34,7 +34,8 @@ stamp = mkdir -p $(@D) && { sha256sum $(sort $(filter-out FORCE,$^)) && echo '$(
 
 # GDS
 # KLayout streams a level's DEF with the kit's layer map, and merges the cells' GDS and any
-# macro's as instances. The fakeram macros ship no GDS and stay empty cells.
+# macro's as instances. The fakeram macros ship no GDS and stay empty cells. Fences and
+# placement blockages are left out of the stream, because no deck knows their layers.
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -42,6 +43,8 @@ CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavou
 # Stream: DEF, design, GDS, further LEFs, further GDS
 stream = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	--output $(3:.gds=.lyt) --lef-files $(TECH_LEF) $(CELL_LEFS) $(4) --reference-dir $(dir $(1)) \
+	&& sed -i -e 's|<produce-regions>true|<produce-regions>false|' \
+	-e 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' $(3:.gds=.lyt) \
 	&& GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1) -rd in_files="$(CELL_GDS) $(5)" \
 	-rd seal_file= -rd out_file=$(3) -rd tech_file=$(3:.gds=.lyt) -rd layer_map= \
 	-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3:.gds=_stream.log) \
@@ -117,7 +120,7 @@ tile-clean:
 # Top
 # The tile stays a black box in synthesis and becomes a hard macro in the layout.
 TOP_SDC := constraints/rosehip.sdc
-TOP_SETUP := flow/rosehip/setup.tcl flow/rosehip/clock_report.tcl $(FLOW_LIBRARY) $(TOP_SDC) $(TILE_VIEWS)
+TOP_SETUP := flow/rosehip/setup.tcl flow/rosehip/clock_report.tcl flow/rosehip/sram_clock.tcl $(FLOW_LIBRARY) $(TOP_SDC) $(TILE_VIEWS)
 TOP_RTL := rtl/rosehip.f $(call sources,rtl/rosehip.f)
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -152,25 +155,44 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_SETUP) flow/rosehip/cts.tcl
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call layout,flow/rosehip/cts.tcl,$(@D),cts,TILE_VIEWS=$(TILE_BUILD),$(TOP_LAYOUT_FLAGS))
 
+top-route: $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb $(TOP_SETUP) flow/rosehip/route.tcl FORCE
+	@$(call stamp,$(call layout,flow/rosehip/route.tcl,$(@D),route,TILE_VIEWS=$(TILE_BUILD),$(TOP_LAYOUT_FLAGS)))
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
+	$(call layout,flow/rosehip/route.tcl,$(@D),route,TILE_VIEWS=$(TILE_BUILD),$(TOP_LAYOUT_FLAGS))
+
+top-eco: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb $(TOP_SETUP) flow/eco.tcl flow/rosehip/eco.tcl FORCE
+	@$(call stamp,$(call layout,flow/rosehip/eco.tcl,$(@D),final,TILE_VIEWS=$(TILE_BUILD),$(TOP_LAYOUT_FLAGS)))
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
+	$(call layout,flow/rosehip/eco.tcl,$(@D),final,TILE_VIEWS=$(TILE_BUILD),$(TOP_LAYOUT_FLAGS))
+
+# The top's GDS takes the tile's as a cell of its own.
+top-gds: $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TILE_BUILD)/final.gds flow/pin_metal.py
+	$(call stream,$(TOP_BUILD)/final.def,rosehip,$@,$(TILE_BUILD)/rosehip_tile.lef $(SRAM_LEFS),$(TILE_BUILD)/final.gds)
+
 top-clean:
 	rm -rf $(TOP_BUILD)
 
 # Pictures
-# OpenROAD draws the saved DEF of a stage, since the layout databases are not its own.
+# OpenROAD draws the final DEF of a level, routing included, since the layout databases
+# are not its own.
 picture = LEF_FILES="$(2)" DEF_FILE=$(1) IMAGE_FILE=$(1:.def=.png) QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(1:.def=_picture.log)
 
-tile-picture: $(TILE_BUILD)/place.png
-$(TILE_BUILD)/picture.stamp: $(TILE_BUILD)/place.odb flow/picture.tcl FORCE
+tile-picture: $(TILE_BUILD)/final.png
+$(TILE_BUILD)/picture.stamp: $(TILE_BUILD)/final.odb flow/picture.tcl FORCE
 	@$(call stamp)
-$(TILE_BUILD)/place.png: $(TILE_BUILD)/picture.stamp
-	$(call picture,$(TILE_BUILD)/place.def)
+$(TILE_BUILD)/final.png: $(TILE_BUILD)/picture.stamp
+	$(call picture,$(TILE_BUILD)/final.def)
 
-top-picture: $(TOP_BUILD)/place.png
-$(TOP_BUILD)/picture.stamp: $(TOP_BUILD)/place.odb $(TILE_BUILD)/rosehip_tile.lef flow/picture.tcl FORCE
+top-picture: $(TOP_BUILD)/final.png
+$(TOP_BUILD)/picture.stamp: $(TOP_BUILD)/final.odb $(TILE_BUILD)/rosehip_tile.lef flow/picture.tcl FORCE
 	@$(call stamp)
-$(TOP_BUILD)/place.png: $(TOP_BUILD)/picture.stamp
-	$(call picture,$(TOP_BUILD)/place.def,$(TILE_BUILD)/rosehip_tile.lef $(SRAM_LEFS))
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/picture.stamp
+	$(call picture,$(TOP_BUILD)/final.def,$(TILE_BUILD)/rosehip_tile.lef $(SRAM_LEFS))
 
 # Continuous integration: the tile through global placement
 flow-ci: tile-global-place
+include ci.mk
