@@ -12,7 +12,9 @@ THREADS ?= 8
 # XOR and XNOR arcs that the slow one has, and the tool then keeps the slow library's group.
 # STA-1556 is let pass as well: a command that names no corner takes the slow one, which is
 # what setup repair and placement need, and every report names its corner.
-LAYOUT_FLAGS ?= --no-guess --allow STA-1122,STA-1556
+# DRT-9890 is let pass in routing: the technology LEF gives M5 and the pad layer window
+# density limits, which no router step holds and the kit's DRC deck does not check either.
+LAYOUT_FLAGS ?= --no-guess --allow STA-1122,STA-1556,DRT-9890
 SYNTH_EFFORT ?= medium
 
 # Synthesize: top, file list, constraints, output folder, further variables
