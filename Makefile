@@ -196,3 +196,4 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/picture.stamp
 # Continuous integration: the tile through global placement
 flow-ci: tile-global-place
 include ci.mk
+include signoff.mk

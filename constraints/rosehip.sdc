@@ -79,13 +79,30 @@ set_input_delay {*}$hclk_registers -min 0 $bus_inputs
 set_output_delay {*}$hclk_registers -max 900 $bus_outputs
 set_output_delay {*}$hclk_registers -min 0 $bus_outputs
 
+# Inputs that drive nothing
+# The register file decodes word addresses and only the fields that it holds, and the
+# top 8 bits of a fetch beat are unused. In the layout flow these ports count their
+# budgets from the clock alone, because the layout tool lists a port that drives nothing
+# as an unconstrained endpoint once its delay counts from a register's clock pin.
+if {$mode eq "flow"} {
+  set unread_fetch [get_ports {fetch_data[120] fetch_data[121] fetch_data[122] fetch_data[123]
+    fetch_data[124] fetch_data[125] fetch_data[126] fetch_data[127]}]
+  set unread_bus [get_ports {haddr[0] haddr[1] htrans[0] hsize* hburst* hprot* hwdata[15]
+    hwdata[23] hwdata[24] hwdata[25] hwdata[26] hwdata[27] hwdata[28] hwdata[29] hwdata[30] hwdata[31]}]
+  set_input_delay -clock clk -max 445 $unread_fetch
+  set_input_delay -clock clk -min 0 $unread_fetch
+  set_input_delay -clock hclk -max 900 $unread_bus
+  set_input_delay -clock hclk -min 0 $unread_bus
+}
+
 # Resets
 # Both resets are asserted asynchronously and released through two-stage synchronizers,
 # so they have no cycle budget. Each is bounded to one functional period of its clock in
 # every mode, which keeps the wire to its synchronizer and, in test mode, to the flop
-# behind the bypass short.
-set_input_delay {*}$clk_registers 0 [get_ports rst_n]
-set_input_delay {*}$hclk_registers 0 [get_ports hresetn]
+# behind the bypass short. Their delay counts from the clock port, because the bound
+# leaves out clock latency and a reference pin would put the tree's latency back in.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 # The release is retimed by the synchronizer, so the asynchronous reset has no hold check.
@@ -138,4 +155,7 @@ set_input_delay {*}$clk_registers 0 [get_ports {scan_en test_mode}]
 if {$mode eq "flow"} {
   set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
+  # The fabric registers get the same five cycles, in place of the crossing's bound of one
+  # period, which would also count the tree's latency that the port's delay carries.
+  set_max_delay [expr {5 * $clk_period}] -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
 }

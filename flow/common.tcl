@@ -7,9 +7,10 @@ file mkdir $build
 source flow/scan.tcl
 
 # Read technology, cells and timing views
-# Both corners are loaded from the start: slow for setup, fast for hold. Macro views are
-# given as {slow_lib fast_lib lef} triples. A timing view is written with its own corner
-# alone, because with both loaded the fast view takes the slow clock-to-output.
+# Both corners are loaded from the start: slow for setup, fast for hold. The typical
+# corner serves only a timing view of its own. Macro views are given as
+# {slow_lib fast_lib lef} triples. A timing view is written with its own corner alone,
+# because with both loaded the fast view takes the slow clock-to-output.
 proc read_views {{macros {}} {corners {slow fast}}} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -21,7 +22,7 @@ proc read_views {{macros {}} {corners {slow fast}}} {
   }
 
   define_corners {*}$corners
-  foreach {corner tag} {slow SS fast FF} {
+  foreach {corner tag} {slow SS fast FF typical TT} {
     if {$corner ni $corners} continue
     foreach vt {RVT LVT SLVT} {
       foreach {group release} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
@@ -57,6 +58,10 @@ proc read_constraints {sdc} {
   global platform
   read_sdc $sdc
   source $platform/setRC.tcl
+  # The platform gives M8 and M9 no resistance. These are the extraction rules' values,
+  # which the power grid analysis needs.
+  set_layer_rc -layer M8 -resistance 8.4E-03
+  set_layer_rc -layer M9 -resistance 8.9E-03
   run_hook after_constraints
 }
 
@@ -112,6 +117,11 @@ proc report_stage {stage} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    # Fillers and decaps count in neither figure, taps only in the area
+    if {[$master getType] eq "CORE_SPACER"
+        || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
       continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -214,4 +224,64 @@ proc check_design {stage {checks {constraints supplies macros}}} {
     error "flow: $stage checks failed"
   }
   puts "flow: $stage checks passed"
+}
+
+# Report clock insertion delay and skew at each corner
+# The mean arrival at the registers is what the port budgets count from.
+proc report_clock_tree {stage {clocks clk}} {
+  global build
+  set report $build/$stage.clock.rpt
+  set handle [open $report w]
+  foreach corner {slow fast} {
+    foreach clock $clocks {
+      puts $handle "== $clock at $corner"
+      with_output_to_variable latency {report_clock_latency -clock $clock -corner $corner -digits 1}
+      with_output_to_variable setup_skew {report_clock_skew -clock $clock -corner $corner -digits 1}
+      with_output_to_variable hold_skew {report_clock_skew -hold -clock $clock -corner $corner -digits 1}
+      puts $handle "$latency\n$setup_skew\n$hold_skew"
+      puts "flow: $clock at $corner\n$latency\n$setup_skew"
+      set mean [mean_clock_arrival $clock $corner]
+      puts $handle [format "mean register arrival %.1f ps" $mean]
+      puts [format "flow: %s mean register clock arrival %.1f ps at %s" $clock $mean $corner]
+    }
+  }
+  close $handle
+  puts "flow: clock report in $report"
+}
+
+# Filler cells of every flavour, decaps first
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# Check antennas
+# ASAP7's technology LEF states no antenna rules, so there is nothing to check or repair
+# there and the log says so. With rules, any violation left fails the stage.
+proc check_antenna_rules {stage} {
+  global build platform
+  set handle [open $platform/lef/asap7_tech_1x_201209.lef]
+  set rules [regexp -nocase {\mANTENNA} [read $handle]]
+  close $handle
+  if {!$rules} {
+    puts "flow: $stage antenna check not applicable, the technology LEF has no antenna rules"
+    return 0
+  }
+  set violations [check_antennas -report_file $build/$stage.antenna.rpt]
+  puts "flow: $stage antenna violations $violations"
+  if {$violations} {
+    error "flow: $stage has $violations antenna violations"
+  }
+  return 0
+}
+
+# Rising clock arrival at a pin, midway between early and late
+proc clock_pin_arrival {pin corner {clock clk}} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "flow: no rising $clock arrival at [get_full_name $pin] at $corner"
+  }
+  expr {($early + $late) / 2}
 }

@@ -116,7 +116,7 @@ foreach set {0 1} {
     set x [expr {$x - $bank_gap + $feeder_column}]
     set feeder_start [expr {$x - $feeder_column}]
     put [dict get $originals 0] $x $macro_bottom R0
-    put [dict get $originals 1] $x [expr {$macro_bottom + $original_height + $macro_pitch}] R0
+    put [dict get $originals 1] $x [expr {$macro_bottom + $original_height + $original_stack_gap}] R0
     set x [expr {$x + $original_width + $original_gap}]
   }
 }

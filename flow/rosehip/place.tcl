@@ -6,6 +6,9 @@ load_stage global_place $sdc $macros
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 estimate_parasitics -placement
 
+# Buffer every port, so that no port meets logic directly
+buffer_ports
+
 # Repair slew, load and setup
 repair_design
 repair_timing -setup

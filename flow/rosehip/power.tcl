@@ -19,16 +19,18 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2
 
 # Vias
 # The stacks through V6 and the M8 to M9 vias get wider cut pitches than pdngen's own,
-# because ASAP7's deck fails its spacing rules on the default arrays there.
+# because ASAP7's deck fails its spacing rules on the default arrays there. The M5 to M8
+# stacks keep to 8 rows of cuts, so that their M6 pads stay under the deck's largest M6
+# width of 0.64 um across the 1.6 um M8 straps.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
 # The tiles' M5 straps are their supply pins, joined to every M8 strap that crosses them.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells rosehip_tile
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 # SRAMs
 # The SRAMs' supply pins are M4 straps along their width, joined to the M5 straps above.

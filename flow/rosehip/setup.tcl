@@ -22,6 +22,9 @@ set bank_channel 10.0
 set bank_gap 2.0
 set feeder_column 10.0
 set original_gap 4.0
+# The stacked original banks are blocked to their edges on M4, so they stand two M4
+# pitches apart for the wide-metal spacing of 0.072 um, too little for a row between.
+set original_stack_gap 0.096
 set east_margin 1.08
 set macro_bottom 3.504
 set macro_pitch 0.048
@@ -42,3 +45,19 @@ set max_layer M7
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+# The trunk runs along the strip on M6 and M7, over the tiles, and the branches drop to
+# M4 and M5 between the macros. Clock wires are estimated at the resistance of M6 and M7.
+set clock_min_layer M4
+set clock_max_layer M7
+set clock_skew 30
+set hold_margin 5
+# Each SRAM is clocked at least this much ahead of its registers on the global routes
+set sram_clock_lead 10
+# Setup repair aims past zero, to leave room for the difference between the layout
+# tool's extraction and sign-off's.
+set setup_margin 15
+
+source flow/rosehip/clock_report.tcl
+source flow/rosehip/sram_clock.tcl

@@ -2,7 +2,8 @@
 
 source flow/rosehip_tile/setup.tcl
 
-load_stage place $sdc
+set ::clock_tree_built 1
+load_stage final $sdc
 
 # Write the abstract
 # Every layer that the tile uses is blocked over its whole area, so the top routes over it

@@ -22,3 +22,14 @@ set max_layer M5
 
 # Placement
 set place_density 0.66
+
+# Clock tree
+# Clock wires run on M4 and M5, and are estimated at M5's resistance, far below the
+# platform's default for clock nets.
+set clock_min_layer M4
+set clock_max_layer M5
+set clock_skew 20
+set hold_margin 6
+# Setup repair aims past zero, to leave room for the difference between the layout
+# tool's extraction and sign-off's.
+set setup_margin 10

@@ -2,13 +2,17 @@
 
 source flow/rosehip_tile/setup.tcl
 
-# Load the placed tile with one corner
+# Load the routed tile with one corner
+# The view carries the tree's insertion delay, so the constraints are read as after the
+# tree, and the wires are extracted.
 set corner $::env(VIEW_CORNER)
+set ::clock_tree_built 1
 read_views {} $corner
-read_db $build/place.odb
+read_db $build/final.odb
 read_constraints $sdc
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
-estimate_parasitics -placement
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$clock_max_layer
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+puts [format "flow: %s mean register clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
 
 # Write the view
 write_timing_model -corner $corner -library_name ${design}_$corner $build/${design}_$corner.lib
