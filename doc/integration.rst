@@ -18,10 +18,10 @@ West           ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB-Lite, ``scan_*``,
                ``test_mode``
 ============== ===============================================================
 
-Signal pins are on M4 to M7. The macro routes signals up to M7 and uses M8
-and M9 for its power mesh only, so the SoC can route M8 and above over it
-only where the mesh leaves room, and must not route signals on M8 or M9
-across it.
+Signal pins are on M4 (west edge) and M5 (north and south edges). The macro
+routes signals up to M7 and uses M8 and M9 for its power mesh only, so the
+SoC must not route signals on M8 or M9 across it. The supply pins are the M9
+straps, which end on both long edges.
 
 Power
 -----
@@ -42,9 +42,19 @@ reset may be asserted alone. ``hresetn`` must be released synchronously to
 
 Port timing counts from the mean clock arrival at the block's port
 registers. Clock the controller's and the fetcher's registers at that
-arrival, which the timing views give for each corner. Aligning the ``clk``
-pin itself with the neighbours' registers leaves the insertion delay of the
-block's tree (about 1 ns to the far tiles) out of the budget.
+arrival. Aligning the ``clk`` pin itself with the neighbours' registers
+leaves the insertion delay of the block's tree out of the budget.
+
+========= ==============================================
+Corner    Mean ``clk`` arrival at the 423 port registers
+========= ==============================================
+SS        729 ps
+FF        417 ps
+========= ==============================================
+
+The figures come from the routed top of commit 333c851, as the layout
+tool's clock report gives them. The tree reaches the tiles' registers at
+about 700 to 720 ps at SS.
 
 ====================== ========================== =========
 Interface              Budget outside the block   Clock

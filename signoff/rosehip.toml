@@ -4,8 +4,14 @@ include = "signoff/rosehip.limits.toml"
 design = "designs/rosehip.json"
 patience = 4
 
+[vars]
+top_build = "build/flow/rosehip"
+tile_build = "build/flow/rosehip_tile"
+
 [files]
-synth = "build/flow/rosehip/synth.v"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +31,9 @@ model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "rosehip_tile"
+lef = "$tile_build/rosehip_tile.lef"
+gds = "$tile_build/final.gds"
+lib = { slow = "$tile_build/rosehip_tile_slow.lib", typical = "$tile_build/rosehip_tile_typical.lib", fast = "$tile_build/rosehip_tile_fast.lib" }
 
 # Port budgets in shift mode
 # The specification gives budgets for the functional mode only; shift keeps
@@ -65,3 +74,13 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "each reset is released through its domain's two-stage synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata", "res_cost"]
+reason = "register bits that the interface defines as reading 0, and the cost bits above the 24 that a 32 x 32 CU can reach"
+
+[[allow]]
+what = "unread_input"
+names = ["fetch_data", "hsize", "hburst", "hprot", "haddr", "htrans", "hwdata"]
+reason = "bits that the interface says are ignored: fetch_data[127:120] and the unused bits of original beats, hsize, hburst, hprot, haddr[1:0], htrans[0] and the write-data bits of fields that do not exist"

@@ -21,6 +21,14 @@ name = "shift"
 sdc = ["constraints/rosehip_tile.sdc"]
 
 # SRAM models for the top's bench, in which the tile is tested
+# Supply at the top's M8 crossings
+# The top feeds each tile through via stacks where its M8 straps (20 um pitch for each
+# rail) cross the tile's M5 straps (5.4 um pitch), so the drop is judged with point
+# sources there, in the tile's coordinates, and not along the whole length of the pins.
+[power]
+sources.VDD = [["M5", 2.340, 11.036], ["M5", 2.340, 31.036], ["M5", 2.340, 51.036], ["M5", 2.340, 71.036], ["M5", 2.340, 91.036], ["M5", 2.340, 111.036], ["M5", 7.740, 11.036], ["M5", 7.740, 31.036], ["M5", 7.740, 51.036], ["M5", 7.740, 71.036], ["M5", 7.740, 91.036], ["M5", 7.740, 111.036], ["M5", 13.140, 11.036], ["M5", 13.140, 31.036], ["M5", 13.140, 51.036], ["M5", 13.140, 71.036], ["M5", 13.140, 91.036], ["M5", 13.140, 111.036], ["M5", 18.540, 11.036], ["M5", 18.540, 31.036], ["M5", 18.540, 51.036], ["M5", 18.540, 71.036], ["M5", 18.540, 91.036], ["M5", 18.540, 111.036], ["M5", 23.940, 11.036], ["M5", 23.940, 31.036], ["M5", 23.940, 51.036], ["M5", 23.940, 71.036], ["M5", 23.940, 91.036], ["M5", 23.940, 111.036], ["M5", 29.340, 11.036], ["M5", 29.340, 31.036], ["M5", 29.340, 51.036], ["M5", 29.340, 71.036], ["M5", 29.340, 91.036], ["M5", 29.340, 111.036], ["M5", 34.740, 11.036], ["M5", 34.740, 31.036], ["M5", 34.740, 51.036], ["M5", 34.740, 71.036], ["M5", 34.740, 91.036], ["M5", 34.740, 111.036], ["M5", 40.140, 11.036], ["M5", 40.140, 31.036], ["M5", 40.140, 51.036], ["M5", 40.140, 71.036], ["M5", 40.140, 91.036], ["M5", 40.140, 111.036], ["M5", 45.540, 11.036], ["M5", 45.540, 31.036], ["M5", 45.540, 51.036], ["M5", 45.540, 71.036], ["M5", 45.540, 91.036], ["M5", 45.540, 111.036], ["M5", 50.940, 11.036], ["M5", 50.940, 31.036], ["M5", 50.940, 51.036], ["M5", 50.940, 71.036], ["M5", 50.940, 91.036], ["M5", 50.940, 111.036], ["M5", 56.340, 11.036], ["M5", 56.340, 31.036], ["M5", 56.340, 51.036], ["M5", 56.340, 71.036], ["M5", 56.340, 91.036], ["M5", 56.340, 111.036]]
+sources.VSS = [["M5", 1.740, 1.036], ["M5", 1.740, 21.036], ["M5", 1.740, 41.036], ["M5", 1.740, 61.036], ["M5", 1.740, 81.036], ["M5", 1.740, 101.036], ["M5", 1.740, 121.036], ["M5", 7.140, 1.036], ["M5", 7.140, 21.036], ["M5", 7.140, 41.036], ["M5", 7.140, 61.036], ["M5", 7.140, 81.036], ["M5", 7.140, 101.036], ["M5", 7.140, 121.036], ["M5", 12.540, 1.036], ["M5", 12.540, 21.036], ["M5", 12.540, 41.036], ["M5", 12.540, 61.036], ["M5", 12.540, 81.036], ["M5", 12.540, 101.036], ["M5", 12.540, 121.036], ["M5", 17.940, 1.036], ["M5", 17.940, 21.036], ["M5", 17.940, 41.036], ["M5", 17.940, 61.036], ["M5", 17.940, 81.036], ["M5", 17.940, 101.036], ["M5", 17.940, 121.036], ["M5", 23.340, 1.036], ["M5", 23.340, 21.036], ["M5", 23.340, 41.036], ["M5", 23.340, 61.036], ["M5", 23.340, 81.036], ["M5", 23.340, 101.036], ["M5", 23.340, 121.036], ["M5", 28.740, 1.036], ["M5", 28.740, 21.036], ["M5", 28.740, 41.036], ["M5", 28.740, 61.036], ["M5", 28.740, 81.036], ["M5", 28.740, 101.036], ["M5", 28.740, 121.036], ["M5", 34.140, 1.036], ["M5", 34.140, 21.036], ["M5", 34.140, 41.036], ["M5", 34.140, 61.036], ["M5", 34.140, 81.036], ["M5", 34.140, 101.036], ["M5", 34.140, 121.036], ["M5", 39.540, 1.036], ["M5", 39.540, 21.036], ["M5", 39.540, 41.036], ["M5", 39.540, 61.036], ["M5", 39.540, 81.036], ["M5", 39.540, 101.036], ["M5", 39.540, 121.036], ["M5", 44.940, 1.036], ["M5", 44.940, 21.036], ["M5", 44.940, 41.036], ["M5", 44.940, 61.036], ["M5", 44.940, 81.036], ["M5", 44.940, 101.036], ["M5", 44.940, 121.036], ["M5", 50.340, 1.036], ["M5", 50.340, 21.036], ["M5", 50.340, 41.036], ["M5", 50.340, 61.036], ["M5", 50.340, 81.036], ["M5", 50.340, 101.036], ["M5", 50.340, 121.036], ["M5", 55.740, 1.036], ["M5", 55.740, 21.036], ["M5", 55.740, 41.036], ["M5", 55.740, 61.036], ["M5", 55.740, 81.036], ["M5", 55.740, 101.036], ["M5", 55.740, 121.036], ["M5", 61.140, 1.036], ["M5", 61.140, 21.036], ["M5", 61.140, 41.036], ["M5", 61.140, 61.036], ["M5", 61.140, 81.036], ["M5", 61.140, 101.036], ["M5", 61.140, 121.036]]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram_256x128.sv"]
