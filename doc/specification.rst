@@ -445,9 +445,12 @@ An AHB address phase that completes while the fabric logic is in reset (for
 example in the first ``hclk`` cycle after ``hresetn`` rises, when the bus
 ``hready`` is high) is captured by registers that are not held in reset, and
 its data phase waits with ``hreadyout`` low until the logic leaves reset. The
-access is then performed. The capture flag is cleared while the synchronizer
-output is low and no address phase is captured, so it cannot hold a stale
-value across a reset.
+access is then performed. Such a phase waits at most three ``hclk`` cycles
+with the logic in reset, so a captured phase that has waited four cycles in
+reset is stale from before the reset and is dropped. ``hreadyout`` is then
+high for the rest of the reset, as AHB requires. The capture logic reads only
+the delayed reset, never the synchronizer's own output, which falls
+asynchronously.
 
 Clocks and port timing
 ----------------------

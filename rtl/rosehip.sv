@@ -55,7 +55,6 @@ module rosehip
   // Resets
   logic port_reset_n;
   logic reset_n;
-  logic hreset_sync_n;
   logic hreset_n;
   logic unused_sync_reset_n;
 
@@ -71,7 +70,7 @@ module rosehip
     .clk           (hclk),
     .reset_n       (hresetn),
     .test_mode     (test_mode),
-    .sync_reset_n  (hreset_sync_n),
+    .sync_reset_n  (),
     .logic_reset_n (hreset_n)
   );
 
@@ -195,7 +194,6 @@ module rosehip
 
   rosehip_register_file u_register_file (
     .hclk          (hclk),
-    .hreset_sync_n (hreset_sync_n),
     .hreset_n      (hreset_n),
     .scan_en       (scan_en),
     .hsel          (hsel),

@@ -2,7 +2,6 @@
 
 module rosehip_register_file (
   input  logic        hclk,
-  input  logic        hreset_sync_n,
   input  logic        hreset_n,
   input  logic        scan_en,
 
@@ -47,26 +46,29 @@ module rosehip_register_file (
 
   // Capture the address phase
   // These registers are not held in reset, so that a transfer whose address
-  // phase completes while the logic is in reset is performed afterwards.
-  // While the synchronizer output is low, a captured phase that has waited
-  // two cycles is dropped, so no stale flag survives a reset.
+  // phase completes while the logic is in reset is performed afterwards. A
+  // phase captured after the release waits at most three cycles with the
+  // logic in reset, so one that has waited four is stale from before the
+  // reset and is dropped. Only the delayed reset is read here, because the
+  // synchronizer's own output falls asynchronously.
   logic       phase_active;
   logic       phase_write;
   logic [4:0] phase_select;
-  logic [1:0] phase_age;
+  logic [2:0] phase_age;
   logic       stale;
 
-  assign stale = ~hreset_sync_n & phase_age[1];
+  assign stale = ~hreset_n & phase_age[2];
 
   always_ff @(posedge hclk) begin
     if (hready) begin
       phase_active <= hsel & htrans[1];
       phase_write  <= hwrite;
       phase_select <= address_select;
-      phase_age    <= 2'b00;
+      phase_age    <= 3'd0;
     end else begin
       phase_active <= phase_active & ~stale;
-      phase_age    <= {phase_age[0], ~hreset_sync_n};
+      if (!hreset_n && !phase_age[2])
+        phase_age <= phase_age + 3'd1;
     end
   end
 

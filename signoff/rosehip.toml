@@ -38,7 +38,7 @@ lib = { slow = "$tile_build/rosehip_tile_slow.lib", typical = "$tile_build/roseh
 # Port budgets in shift mode
 # The specification gives budgets for the functional mode only; shift keeps
 # the same absolute budgets on the 5 ns clocks, and the scan ports get a fifth
-# of the shift period.
+# of the shift period in both modes.
 [[timing.port]]
 name = ["cmd_*", "res_*"]
 modes = ["shift"]
@@ -59,7 +59,6 @@ output_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
@@ -84,3 +83,21 @@ reason = "register bits that the interface defines as reading 0, and the cost bi
 what = "unread_input"
 names = ["fetch_data", "hsize", "hburst", "hprot", "haddr", "htrans", "hwdata"]
 reason = "bits that the interface says are ignored: fetch_data[127:120] and the unused bits of original beats, hsize, hburst, hprot, haddr[1:0], htrans[0] and the write-data bits of fields that do not exist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_copy.request", "u_config_copy.acknowledge", "u_status_sync.source"]
+reason = "the configuration copy's four-phase request and acknowledge, and the STATUS bits, each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_copy.holding"]
+to = ["u_config_copy.enable_copy", "u_config_copy.g_geometry[*].column", "u_config_copy.g_geometry[*].height", "u_config_copy.g_geometry[*].line", "u_config_copy.g_geometry[*].width"]
+reason = "the holding register is stable while the acknowledge is high, and the compute side copies it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "scan data reaches a flop only with scan_en high, which the functional mode holds low"

@@ -1512,6 +1512,16 @@ module rosehip_tb;
 
   // Main
 
+  // Hold the design's assertions until both resets have acted
+  // The registers start from an arbitrary state, and the first edges come before
+  // the resets reach them, so an assertion there would judge that state.
+  initial begin
+    $assertoff;
+    wait (clk_reset_acted && ahb.checking);
+    repeat (8) @(posedge clk);
+    $asserton;
+  end
+
   initial begin
     int unsigned mix;
     if (!$value$plusargs("test=%s", test_name))
