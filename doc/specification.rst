@@ -448,7 +448,8 @@ its data phase waits with ``hreadyout`` low until the logic leaves reset. The
 access is then performed. Such a phase waits at most three ``hclk`` cycles
 with the logic in reset, so a captured phase that has waited four cycles in
 reset is stale from before the reset and is dropped. ``hreadyout`` is then
-high for the rest of the reset, as AHB requires. The capture logic reads only
+high for the rest of the reset, as AHB requires, from the eighth ``hclk``
+edge of the reset at the latest, whatever state the registers started in. The capture logic reads only
 the delayed reset, never the synchronizer's own output, which falls
 asynchronously.
 

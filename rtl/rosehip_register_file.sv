@@ -49,26 +49,27 @@ module rosehip_register_file (
   // phase completes while the logic is in reset is performed afterwards. A
   // phase captured after the release waits at most three cycles with the
   // logic in reset, so one that has waited four is stale from before the
-  // reset and is dropped. Only the delayed reset is read here, because the
-  // synchronizer's own output falls asynchronously.
+  // reset and is dropped. The age is a shift register rather than a count,
+  // so that it settles from any start state within four cycles of reset.
+  // Only the delayed reset is read here, because the synchronizer's own
+  // output falls asynchronously.
   logic       phase_active;
   logic       phase_write;
   logic [4:0] phase_select;
-  logic [2:0] phase_age;
+  logic [3:0] phase_age;
   logic       stale;
 
-  assign stale = ~hreset_n & phase_age[2];
+  assign stale = ~hreset_n & phase_age[3];
 
   always_ff @(posedge hclk) begin
     if (hready) begin
       phase_active <= hsel & htrans[1];
       phase_write  <= hwrite;
       phase_select <= address_select;
-      phase_age    <= 3'd0;
+      phase_age    <= 4'd0;
     end else begin
       phase_active <= phase_active & ~stale;
-      if (!hreset_n && !phase_age[2])
-        phase_age <= phase_age + 3'd1;
+      phase_age    <= {phase_age[2:0], ~hreset_n};
     end
   end
 

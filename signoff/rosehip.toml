@@ -76,8 +76,8 @@ reason = "each reset is released through its domain's two-stage synchronizer"
 
 [[allow]]
 what = "constant_output"
-names = ["hrdata", "res_cost"]
-reason = "register bits that the interface defines as reading 0, and the cost bits above the 24 that a 32 x 32 CU can reach"
+names = ["hrdata", "res_cost", "hresp"]
+reason = "register bits that the interface defines as reading 0, the cost bits above the 24 that a 32 x 32 CU can reach, and hresp, which is always OKAY"
 
 [[allow]]
 what = "unread_input"

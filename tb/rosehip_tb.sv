@@ -763,7 +763,8 @@ module rosehip_tb;
   always @(posedge hclk) begin
     if (!hresetn) begin
       hclk_edges_low++;
-      if (hclk_edges_low >= 4)
+      // The capture flag settles by the eighth edge of reset from any state
+      if (hclk_edges_low >= 8)
         ahb.checking = 1'b1;
     end else begin
       hclk_edges_low = 0;

@@ -6,14 +6,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, straps and the mesh
-# M5 straps take the rails up and cross the SRAMs' M4 pins. M8 runs along the strip and M9
+# M5 straps take the rails up and cross the SRAMs' M4 pins. They are as wide as the tile's,
+# because at 0.12 um the cells below the banks dropped 2.6 % on VDD, fed over up to 14 um of
+# M5 that also carries the banks' current. M8 runs along the strip and M9
 # across it, so every M9 strap ends on both long edges, where its ends are the supply pins.
 # M9 straps of 1.6 um on a 10 um pitch give each rail 16 % of the layer's tracks, and M8
 # straps on a 20 um pitch cross every tile at most 20 um apart for each rail.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 0.288 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
 
