@@ -4,3 +4,7 @@
 # states from X with the kit's cell models, with their specify blocks left out.
 CHECK_SIMULATE := $(SIMULATOR) sim --threads 4
 CHECK_SIMULATE_GATES := $(CHECK_SIMULATE) -nospecify
+
+# The testbench in four states, for tb/run_bench.sh --simulator
+BENCH_SIMULATE := $(SIMULATOR) sim --timescale 1ns/1ps
+export BENCH_SIMULATE
