@@ -74,3 +74,7 @@ check-vt-top: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
 test-checks: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
 	TILE_BUILD=$(TILE_BUILD) TILE_CHECK_STAGE=$(TILE_CHECK_STAGE) TOP_BUILD=$(TOP_BUILD) \
 		TOP_CHECK_STAGE=$(TOP_CHECK_STAGE) python3 tests/test_checks.py
+
+# Run the testbench in four states
+bench-four-state:
+	tb/run_bench.sh --simulator
