@@ -197,3 +197,4 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/picture.stamp
 flow-ci: tile-global-place
 include ci.mk
 include signoff.mk
+include timing.mk
