@@ -39,7 +39,7 @@ Plan review
      - A synchronizer of scan flops keeps the ready outputs high for three edges after reset assertion, so commands are lost.
      - medium
      - DFFASRHQNx1 synchronizers, the only non-scan flops, bypassed in test mode. Ready outputs are gated by the domain's reset.
-     - ``test=resets`` (``rst_n`` 0.2 ns after an edge). Since R4 up to two handshakes complete while the logic still runs and are cleared with the queue; none completes once the logic is in reset. The scan shift and four-state reset simulations (open).
+     - ``test=resets`` (``rst_n`` 0.2 ns after an edge). Since R4 up to two handshakes complete while the logic still runs and are cleared with the queue; none completes once the logic is in reset. The scan shift simulation (every chain at both levels, only the four synchronizer flops off-chain) and the four-state reset check pass.
    * - 5
      - A waiting controller leaves about 40 idle cycles a step, and 768-beat loads bound small CUs.
      - medium
@@ -59,12 +59,12 @@ Plan review
      - The 2% top IR budget holds only with supply along both long edges and M8 straps at most 25 um apart over the tiles.
      - medium
      - M9 feed on both long edges, at least 15% of M9 for each rail, M8 pitch at most 25 um over the tiles, tile analysed with sources at the M8 crossings.
-     - Top and tile IR runs (open).
+     - Sign-off's IR check: the top drops 1.09% fed along both long edges on M9, the tile 0.54% with point sources at the M8 crossings (sign-off runs of commit acfa945 and d073e7e). A first top grid with 0.12 um M5 straps dropped 2.64% and was widened.
    * - 9
      - A late SRAM clock pin leaves every SRAM input short of its 50 ps hold at FF.
      - low
      - SRAM clock pins no later than their driving registers, about 700 hold cells budgeted.
-     - FF hold report after the top's clock tree (open).
+     - Sign-off's slack check: hold +5.5 ps at FF at the top, every SRAM clock pin no later than its driving registers. The top needed 4,834 hold cells against the 700 budgeted, most on scan links between leaves of its 725 ps tree (runs/03_route.rst).
    * - 10
      - The kit's SRAM models merge writes, so a refilled buffer reads unknown or merged data.
      - low
@@ -97,7 +97,7 @@ Second review
      - An AHB address phase in the first cycle after ``hresetn`` rises is accepted while the register file is in reset, and the write is lost.
      - medium
      - The address phase is captured by registers that are not held in reset. Its data phase waits with ``hreadyout`` low until the logic leaves reset, and the access is then performed.
-     - ``test=resets`` (a write in the first ``hclk`` cycle after ``hresetn``, read back).
+     - ``test=resets`` (a write in the first ``hclk`` cycle after ``hresetn``, read back). Sign-off's crossing check later found the first capture logic reading the synchronizer's own output; it now reads only the delayed reset.
    * - R4
      - The synchronizer output falls asynchronously and reaches ready outputs and register inputs, so neighbours' flops can go metastable.
      - medium
@@ -107,7 +107,7 @@ Second review
      - Port delays have no stated clock reference, while the tree to the far tile is about 1.1 ns long.
      - medium
      - Port delays count from the mean arrival at the port registers. The SoC clocks the controller and fetcher at that arrival, which the integration notes give for each corner.
-     - Sign-off's port-budget check, the integration notes (figures open until the tree is built).
+     - Sign-off's sdc and clocks checks (port registers within 30 ps of their mean), and the integration notes, which give the mean arrival of 709 ps at SS and 404 ps at FF.
    * - R6
      - ``fetch_ready`` would depend on the offered beat's buffer field, 28 ps before that field arrives.
      - medium

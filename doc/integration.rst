@@ -46,15 +46,15 @@ arrival. Aligning the ``clk`` pin itself with the neighbours' registers
 leaves the insertion delay of the block's tree out of the budget.
 
 ========= ==============================================
-Corner    Mean ``clk`` arrival at the 423 port registers
+Corner    Mean ``clk`` arrival at the port registers
 ========= ==============================================
-SS        729 ps
-FF        417 ps
+SS        709 ps
+FF        404 ps
+TT        516 ps
 ========= ==============================================
 
-The figures come from the routed top of commit 333c851, as the layout
-tool's clock report gives them. The tree reaches the tiles' registers at
-about 700 to 720 ps at SS.
+The figures are sign-off's, on the routed top of the RTL freeze (commit
+acfa945), and the port registers lie within 30 ps of that mean.
 
 ====================== ========================== =========
 Interface              Budget outside the block   Clock

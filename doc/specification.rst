@@ -463,7 +463,7 @@ within 100 ps. The SRAM clock pins must be no later than the registers that
 drive them, because the SRAM view has a flat 50 ps hold on every input.
 
 The port delays count from the mean clock arrival at the port registers, not
-from the ``clk`` pin. The SoC must clock the controller's and the fetcher's
+from the ``clk`` pin (709 ps at SS and 404 ps at FF on the routed top). The SoC must clock the controller's and the fetcher's
 registers at the block's mean port-register arrival, which is reported for
 each corner in the integration notes once the tree is built. An SoC that
 aligns the ``clk`` pin itself with its neighbours' registers misses the port
@@ -521,3 +521,10 @@ IR drop                      3% per rail shared as 1% inside a tile and 2% at th
 Hold cells                   About 700 at the top for the 672 SRAM input nets (50 ps hold
                              against 37 to 45 ps of clock-to-output at FF)
 ============================ ===================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit acfa945, after the first whole sign-off runs of
+both levels. From then on an RTL change needs a reason from a report, a
+review or a failing test, and is made as a patch that the ECO flow applies.

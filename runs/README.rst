@@ -52,3 +52,47 @@ otherwise. A record of each run is in the file named in the last column.
      - not run
      - 5,334 cells, 106,970 die
      - 02_placement.rst
+   * - Tile route and final
+     - 333c851
+     - tile
+     - final (routed, GDS)
+     - +23.5
+     - 0
+     - +7.0
+     - 0
+     - 0 (router)
+     - 4,603 cells
+     - 03_route.rst
+   * - Top route and final
+     - 333c851
+     - top
+     - final (routed, GDS)
+     - +24.6
+     - 0
+     - +5.5
+     - 0
+     - 0 (router)
+     - 5,123 cells
+     - 03_route.rst
+   * - Tile sign-off 3
+     - d073e7e
+     - tile
+     - SIGNOFF PASS
+     - +30.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 4,540 cells
+     - 04_signoff.rst
+   * - Top sign-off 3
+     - acfa945
+     - top
+     - SIGNOFF FAIL (levels only)
+     - +28.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 4,522 cells
+     - 04_signoff.rst

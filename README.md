@@ -10,46 +10,47 @@ top holds the reference window and the original CU in ten SRAMs, forms groups
 of candidates, broadcasts the reference rows to the tiles and returns the
 costs in command order. It is a hard macro on ASAP7 at 1.125 GHz.
 
-![Placed top: four tiles each side, the window banks and feeder in the centre](doc/images/rosehip_place.png)
+![Routed top: four tiles each side, the window banks and feeder in the centre](doc/images/rosehip_final.png)
 
 ## Targets and results
 
-Figures are at SS, 0.63 V, 100 C with 5% OCV unless noted, and come from the
-runs named, at the commits given. The design is **not signed off**: the
-levels are placed, not yet routed, and the sign-off command has judged only
-the function and constraint checks so far.
+Figures are at SS, 0.63 V, 100 C with 5% OCV unless noted. Each comes from
+the sign-off command's report of the run named (see `runs/`), on the commit
+given. The RTL is frozen at commit acfa945.
+
+SIGNOFF_STATUS_LINE
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Luma samples per 1,000 cycles, queue never empty | at least 7,100 | 7,984 | bench `test=workload`, 8c1c394 |
-| Cost latency, no other cost waiting | at most 30 cycles | 22 | bench `test=workload`, 8c1c394 |
-| Costs bit-exact against the model | all | all, 9 runs | bench, sign-off `bench`, d7f4836 |
-| Compute clock, tile | 889 ps | +21.3 ps WNS, ideal clock | tile placement, fd92bb3 |
-| Compute clock, top | 889 ps | +50.3 ps WNS, ideal clock | top placement, fd92bb3 |
-| Fabric clock | 2 ns | met with the top at placement | top placement, fd92bb3 |
-| Hold at FF | met | -5.4 ps tile, -60.5 ps top, not repaired | placement, fd92bb3 |
-| Clock skew across tiles and top | at most 100 ps | open, no clock tree yet | |
-| Outline | 6:1 | 815.2 x 131.2 um, 6.21:1 | top floorplan, fd92bb3 |
-| Tile utilization | 58% | 58.2% | tile placement, fd92bb3 |
-| Channels between tiles | at most 12 um | 10 um | top floorplan, fd92bb3 |
-| Routing layers | tile M1-M5, top to M7, M8/M9 power | set in the flow, not routed yet | |
-| Static IR drop | 3% a rail (tile 1%, top 2%) | open | |
-| Vt mix, tile | SLVT at most 25%, RVT at least 30% | 6% SLVT, 63% RVT at placement | tile placement, fd92bb3 |
-| Vt mix, top | SLVT at most 25%, RVT at least 30% | 18% SLVT, 67% RVT at placement | top placement, fd92bb3 |
-| Coverage and mutants | 90% lines and branches; mutant bars | pass | sign-off `coverage,mutants`, d7f4836 |
+| Luma samples per 1,000 cycles, queue never empty | at least 7,100 | 7,984 | top sign-off 3 (bench), acfa945 |
+| Cost latency, no other cost waiting | at most 30 cycles | 22 | top sign-off 3 (bench), acfa945 |
+| Costs bit-exact against the model | all | all, 9 runs, RTL and both netlists | top sign-off 3 (bench, gatesim), acfa945 |
+| Compute clock, setup at SS | 889 ps | +30.3 ps tile, +28.7 ps top | tile sign-off 3, d073e7e; top sign-off 3, acfa945 |
+| Hold at FF | met | +6.7 ps tile, +5.5 ps top | same runs |
+| Fabric clock | 2 ns | met (top slack above covers both clocks) | top sign-off 3, acfa945 |
+| Clock skew, each level's own registers | at most 100 ps | 14 ps tile, 60 ps top | same runs |
+| Clock skew across tiles and top (flat) | at most 100 ps | FLAT_SKEW | FLAT_RUN |
+| Flat setup and hold across the hierarchy | met | FLAT_SLACK | FLAT_RUN |
+| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 709 ps SS, 404 ps FF | top sign-off 3, acfa945 |
+| Outline | 6:1 | 815.2 x 131.2 um, 6.21:1 | top sign-off 3, acfa945 |
+| Tile utilization | 58% | 58.2% placed, 61.2% routed | runs 02 and 03 |
+| Channels between tiles | at most 12 um | 10 um | floorplan check, 333c851 |
+| Routing layers | tile M1-M5, top to M7, M8/M9 power | met (sign-off routing check) | sign-off runs above |
+| Static IR drop | 1% tile, 2% top (3% a rail) | 0.54% tile, 1.09% top | sign-off runs above |
+| Vt mix, tile | SLVT at most 25%, RVT at least 30% | 8.6% SLVT, 63.4% RVT | `make check-vt-tile`, final, acfa945 |
+| Vt mix, top | SLVT at most 25%, RVT at least 30% | 17.5% SLVT, 71.1% RVT | `make check-vt-top`, final, acfa945 |
+| Scan | every register on a chain but the synchronizers | 36 chains shift, 4 flops off-chain | `make check-scan-top`, final, acfa945 |
+| Coverage, mutants | 90% lines and branches; mutant bars | 99.4% / 98.9%; 100% and 95% caught | top sign-off 3, acfa945 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model
-and its cases; the RTL of both levels at full size with three horizontal
-lanes; the testbench (nine runs, all passing, 9 s in Verilator) with coverage
-and mutants passing sign-off's bars; placement of the tile and of the top
-with positive setup slack.
+Closed: the specification, the interface, the review table and the
+integration notes; the reference model and its cases; the RTL of both levels
+at full size with three horizontal lanes, frozen at acfa945; the testbench
+(nine runs, 9 s in Verilator, also passing in four states); both levels taken
+to GDS; CI (`make ci`, about 12 minutes).
 
-Open: clock trees, routing, GDS, the tile's routed views, hold repair, IR
-drop, the whole sign-off runs at both levels, flat timing, the scan shift and
-reset simulations, the Vt ECO and the hand-off views. `signoff/pending` lists
-each open sign-off item with its figure.
+OPEN_LIST
 
 ## Building
 
@@ -59,11 +60,12 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's self-checks, the sign-off function checks at both levels, the tile through global placement with its equivalence proof, early sign-off of both levels and the floorplan check |
-| `make tile-place`, `make top-place` | Synthesis to detailed placement of each level |
-| `tb/run_bench.sh` | The testbench runs in Verilator |
-| `signoff run signoff/rosehip_tile.toml` | Sign-off of the tile; then `signoff/rosehip.toml` for the top |
+| `make ci` | The test command: the model's self-checks, the sign-off command's function checks (lock, design, bench, coverage, mutants) at both levels, the tile through global placement with its equivalence proof, early sign-off of both levels and the floorplan check of the tile |
+| `make tile-gds`, `make top-gds` | Each level from synthesis to its final DEF and GDS (about 3 minutes each) |
+| `make signoff` | Both levels to GDS, the sign-off command on each, and the project's own checks: scan shift, four-state reset, Vt mix, the top's floorplan check, flat timing and cross-level skew |
+| `tb/run_bench.sh` | The testbench runs in Verilator (`make bench-four-state` in four states) |
 
-`build/` holds every built file and is never committed. The documents are
-in `doc/`: the specification, the interface, the integration notes and the
-design review. Runs are recorded in `runs/`.
+`build/` holds every built file and is never committed. The documents are in
+`doc/`: the specification, the interface, the integration notes and the
+design review. Runs are recorded in `runs/`, and `signoff/pending` lists each
+open item with its figure.
