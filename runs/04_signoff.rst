@@ -39,8 +39,16 @@ from its ``report.json``.
      - FAIL, 28 passed (with ``--record``)
      - ``levels``: the tile's passing run predates the register-file change,
        which its bench includes
+   * - Tile 4
+     - acfa945
+     - PASS, 26 passed (with ``--record``)
+     - nothing
+   * - Top 4
+     - acfa945
+     - PASS, 29 passed (with ``--record``)
+     - nothing
 
-Figures of tile run 3 and top run 3:
+Figures of tile run 4 and top run 4 (the top's equal those of run 3):
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +112,40 @@ both resets have acted.
 The tile's IR drop is judged with point sources at the 66 (VDD) and 84 (VSS)
 crossings of the top's M8 straps with its M5 straps, as the IR split
 assumes. Top DRC ran on 36 of the die's windows, the command's sample.
+
+Flat timing and skew
+--------------------
+
+``make flat-timing clock-skew`` read both levels' final netlists with
+parasitics extracted from their final DEFs, at commit acfa945.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Clock spread over all 53,029 ``clk`` registers (ps)
+   * - func SS
+     - +30.3
+     - +14.8
+     - 66.3 (675.4 to 741.7)
+   * - func FF
+     - +277.7
+     - +5.5
+     - 50.7 (373.1 to 423.8)
+   * - shift SS
+     - +228.9
+     - +14.8
+     - 66.3
+   * - shift FF
+     - +577.8
+     - +5.5
+     - 50.7
+
+The worst paths across the tile boundary at SS keep 141 ps (broadcast),
+164 ps (candidate) and 144 ps (cost). Hold inside a tile reads the same
+flat as in the tile's own run. Every SRAM clock pin arrives before the
+registers that drive its inputs. Port paths are reported but do not decide
+the flat verdict, because flat the SDC's mean arrival includes the tiles'
+registers; the top's own sign-off judges the port budgets.

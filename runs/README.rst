@@ -96,3 +96,36 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 4,522 cells
      - 04_signoff.rst
+   * - Tile sign-off 4
+     - acfa945
+     - tile
+     - SIGNOFF PASS
+     - +30.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 4,540 cells
+     - 04_signoff.rst
+   * - Top sign-off 4
+     - acfa945
+     - top
+     - SIGNOFF PASS
+     - +28.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 4,522 cells
+     - 04_signoff.rst
+   * - Flat timing and skew
+     - acfa945
+     - both
+     - flat STA
+     - +30.3
+     - 0
+     - +5.5
+     - not run
+     - not run
+     - 66.3 ps spread
+     - 04_signoff.rst
