@@ -48,6 +48,11 @@ from its ``report.json``.
      - PASS, 29 passed (with ``--record``)
      - nothing
 
+A ``make signoff`` from a clean checkout of commit 8ac7aac rebuilt both
+levels and repeated both verdicts: SIGNOFF PASS for the tile (27 checks,
+with its record now compared) and for the top (30 checks), followed by
+passing scan shift, reset, Vt and floorplan scripts.
+
 Figures of tile run 4 and top run 4 (the top's equal those of run 3):
 
 .. list-table::

@@ -129,3 +129,14 @@ otherwise. A record of each run is in the file named in the last column.
      - not run
      - 66.3 ps spread
      - 04_signoff.rst
+   * - make signoff, clean checkout
+     - 8ac7aac
+     - both
+     - SIGNOFF PASS at both levels
+     - +30.3 tile, +28.7 top
+     - 0
+     - +6.7 tile, +5.5 top
+     - 0
+     - 0
+     - as above
+     - 04_signoff.rst

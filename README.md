@@ -18,13 +18,13 @@ Figures are at SS, 0.63 V, 100 C with 5% OCV unless noted. Each comes from
 the sign-off command's report of the run named (see `runs/`), on the commit
 given. The RTL is frozen at commit acfa945.
 
-Both levels pass the sign-off command whole: `SIGNOFF PASS rosehip_tile` (26
-checks) and `SIGNOFF PASS rosehip` (29 checks, its levels check reading the
-tile's passing run), on the routed builds of commit acfa945, and the
-project's own scripts (scan shift, four-state reset, Vt mix, floorplan, flat
-timing and cross-level skew) pass on the same builds. These were separate
-invocations on one build; a single `make signoff` from a clean checkout has
-not been run yet.
+Both levels pass the sign-off command whole. A `make signoff` from a clean
+checkout of commit 8ac7aac rebuilt both levels to GDS and gave `SIGNOFF PASS
+rosehip_tile` (27 checks) and `SIGNOFF PASS rosehip` (30 checks, its levels
+check reading the tile's passing run), and its scan shift, four-state reset,
+Vt and floorplan scripts passed. Its flat-timing and cross-level skew steps
+had not finished when this commit was made; run separately on the builds of
+commit acfa945 they pass (figures below).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
