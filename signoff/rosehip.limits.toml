@@ -66,3 +66,8 @@ min = 7100.0
 [[goal]]
 figure = "bench_cost_latency_cycles"
 max = 30.0
+
+# Outline at RTL freeze: eight tiles at 58% utilization, 10 um channels and the centre column
+[[goal]]
+figure = "die_area_um2"
+max = 107000.0
