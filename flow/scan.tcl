@@ -188,3 +188,242 @@ proc remove_idle_ties {net} {
   }
   odb::dbNet_destroy $net
 }
+
+# Clock sinks and child nets of a clock net
+# A load is a branch if its cell is a buffer, an inverter or a clock gate, and a sink
+# otherwise. Only scan flops are kept as sinks.
+proc clock_loads {net} {
+  set sinks {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend branches [$output getNet]
+        }
+      }
+    } elseif {[string match SDFH* $master]} {
+      lappend sinks $inst
+    }
+  }
+  return [list $sinks $branches]
+}
+
+proc inst_point {inst} {
+  return [$inst getLocation]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centre_of {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [inst_point $inst] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set count [expr {max(1, [llength $insts])}]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Note the scan flops and their centre under each clock net
+proc clock_subtree {net} {
+  global subtree_flops subtree_centre
+  lassign [clock_loads $net] sinks branches
+  set flops $sinks
+  foreach branch $branches {
+    clock_subtree $branch
+    lappend flops {*}$subtree_flops([$branch getName])
+  }
+  set subtree_flops([$net getName]) $flops
+  set subtree_centre([$net getName]) [centre_of $flops]
+}
+
+# Order the scan flops under a clock net
+# The flops of one leaf net are taken together, nearest first, and the branches of each
+# net are visited nearest first, so that consecutive flops share as much of the tree as
+# the placement allows.
+proc clock_walk {net cursor_name} {
+  global subtree_flops subtree_centre
+  upvar $cursor_name cursor
+  lassign [clock_loads $net] sinks branches
+  set items {}
+  if {[llength $sinks]} {
+    lappend items [list sinks $sinks [centre_of $sinks]]
+  }
+  foreach branch $branches {
+    if {[llength $subtree_flops([$branch getName])]} {
+      lappend items [list branch $branch $subtree_centre([$branch getName])]
+    }
+  }
+
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_gap ""
+    set index 0
+    foreach item $items {
+      set gap [distance [lindex $item 2] $cursor]
+      if {$best_gap eq "" || $gap < $best_gap} {
+        set best $index
+        set best_gap $gap
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind value
+    set items [lreplace $items $best $best]
+    if {$kind eq "branch"} {
+      lappend order {*}[clock_walk $value cursor]
+      continue
+    }
+    while {[llength $value]} {
+      set nearest 0
+      set nearest_gap ""
+      set index 0
+      foreach flop $value {
+        set gap [distance [inst_point $flop] $cursor]
+        if {$nearest_gap eq "" || $gap < $nearest_gap} {
+          set nearest $index
+          set nearest_gap $gap
+        }
+        incr index
+      }
+      set flop [lindex $value $nearest]
+      set value [lreplace $value $nearest $nearest]
+      lappend order $flop
+      set cursor [inst_point $flop]
+    }
+  }
+  return $order
+}
+
+# Remove repeaters left driving nothing
+# Unhooking a scan input can leave the repeaters that led to it idle. Each goes with its
+# output net, back to a net that has other loads, a port or another driver. Port buffers stay.
+proc remove_idle_buffers {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+    set next [[$driver findITerm A] getNet]
+    if {$next ne "NULL" && [llength [$next getBTerms]]} return
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Buffer that a port drives or that drives a port
+proc port_buffer {name} {
+  set port [[[ord::get_db_block] findBTerm $name] getNet]
+  set buffers {}
+  foreach iterm [$port getITerms] {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1 || [llength [$port getITerms]] != 1} {
+    error "scan: port $name is not on one port buffer"
+  }
+  return [lindex $buffers 0]
+}
+
+# Stitch chains again along the clock tree
+# The scan flops of one clock are taken in the order of the walk from its port and cut into
+# chains of equal length. A chain never ends on a synchronizer's first stage: such a flop
+# moves to the next chain's start, or one place earlier in the last chain.
+proc restitch_by_clock {clock_port flops inputs outputs first_stages} {
+  global subtree_flops subtree_centre
+  array unset subtree_flops
+  array unset subtree_centre
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock_port] getNet]
+  clock_subtree $root
+
+  # Walk the tree from the clock pin
+  set wanted [dict create]
+  foreach flop $flops {
+    dict set wanted [$flop getName] 1
+  }
+  set cursor [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+  set cursor [list [$cursor xMin] [$cursor yMin]]
+  set walk {}
+  foreach flop [clock_walk $root cursor] {
+    if {[dict exists $wanted [$flop getName]]} {
+      lappend walk $flop
+    }
+  }
+  if {[llength $walk] != [llength $flops]} {
+    error "scan: the walk from $clock_port reaches [llength $walk] of [llength $flops] scan flops"
+  }
+
+  # Unhook the old links
+  foreach flop $walk {
+    set si [$flop findITerm SI]
+    set net [$si getNet]
+    $si disconnect
+    remove_idle_buffers $net
+  }
+  foreach output $outputs {
+    set input_pin [[port_buffer $output] findITerm A]
+    set net [$input_pin getNet]
+    $input_pin disconnect
+    remove_idle_buffers $net
+  }
+
+  # Cut the walk into chains
+  set chains [llength $inputs]
+  set count [llength $walk]
+  set ordered {}
+  set carry {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set members [concat $carry [lrange $walk $first $last]]
+    set carry {}
+    for {set tries 0} {$tries < 8} {incr tries} {
+      set name [[lindex $members end] getName]
+      set synchronizer 0
+      foreach pattern $first_stages {
+        if {[string match $pattern $name]} {
+          set synchronizer 1
+        }
+      }
+      if {!$synchronizer} break
+      set flop [lindex $members end]
+      set members [lrange $members 0 end-1]
+      if {$chain == $chains - 1} {
+        set members [linsert $members end-1 $flop]
+      } else {
+        set carry [linsert $carry 0 $flop]
+      }
+    }
+    lappend ordered $members
+  }
+
+  # Link each chain from its input buffer to its output buffer
+  set links 0
+  foreach members $ordered input $inputs output $outputs {
+    set net [[[port_buffer $input] findITerm Y] getNet]
+    foreach flop $members {
+      [$flop findITerm SI] connect $net
+      set qn [$flop findITerm QN]
+      set net [$qn getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_relink_[incr links]]
+        $qn connect $net
+      }
+    }
+    [[port_buffer $output] findITerm A] connect $net
+    puts "flow: chain $input -> $output restitched along the $clock_port tree, [llength $members] flops"
+  }
+}

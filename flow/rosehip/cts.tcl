@@ -27,7 +27,8 @@ puts "flow: [llength $srams] SRAM clock pins taken off the tree"
 # The tiles' clock pins are balanced with the insertion delay of their timing view. The
 # skew bound keeps the builder from spending skew on data paths. Inverters are left out
 # so that every net of the tree has the polarity of clk.
-clock_tree_synthesis -max_skew $clock_skew -apply_ndr root_only -no_inverters
+clock_tree_synthesis -max_skew $clock_skew -apply_ndr root_only -no_inverters \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers -distance_between_buffers $clock_buffer_distance
 
 # Hang each SRAM on the register tree
 hang_srams $srams
@@ -38,6 +39,14 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_wire_rc -clock -layers {M6 M7}
 estimate_parasitics -placement
+
+# Stitch the chains again along the tree
+# Chains stitched by location before the tree cross between leaves at almost every link,
+# and each such link needs hold cells for the skew between the leaves. Along the tree, a
+# link crosses leaves only where a leaf's flops end.
+restitch_by_clock clk [scan_flops clk] {scan_in[32] scan_in[33] scan_in[34]} \
+  {scan_out[32] scan_out[33] scan_out[34]} $synchronizer_first_stages
+restitch_by_clock hclk [scan_flops hclk] {scan_in[35]} {scan_out[35]} $synchronizer_first_stages
 
 # Clock each SRAM no later than its registers
 level_sram_clocks placement $sram_clock_lead

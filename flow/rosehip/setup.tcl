@@ -53,8 +53,16 @@ set clock_min_layer M4
 set clock_max_layer M7
 set clock_skew 30
 set hold_margin 5
+# Trunk and branches use the strongest SLVT buffers, spaced about two tiles apart on M6 and
+# M7, to shorten the insertion that the far tiles set for the whole tree.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_buffer_distance 150
 # Each SRAM is clocked at least this much ahead of its registers on the global routes
 set sram_clock_lead 10
+# Scan chains never end on these synchronizer first stages
+set synchronizer_first_stages {u_config_copy.request_sync\[0\]* u_config_copy.acknowledge_sync\[0\]* \
+  u_status_sync.first_stage*}
 # Setup repair aims past zero, to leave room for the difference between the layout
 # tool's extraction and sign-off's.
 set setup_margin 15
