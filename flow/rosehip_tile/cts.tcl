@@ -10,13 +10,20 @@ estimate_parasitics -placement
 # Build the tree
 # The skew bound keeps the builder from spending skew on data paths, so that the gated
 # branches stay balanced against the free ones.
-clock_tree_synthesis -max_skew $clock_skew -apply_ndr root_only
+clock_tree_synthesis -max_skew $clock_skew -apply_ndr root_only -buf_list $clock_buffers
 
 # Read the constraints again
 # With the tree built, the port budgets count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_constraints $sdc
 set_wire_rc -clock -layer $clock_max_layer
+estimate_parasitics -placement
+
+# Stitch the chains again along the tree
+# Chains stitched by location before the tree cross between leaves at almost every link,
+# and each such link needs hold cells for the skew between the leaves.
+restitch_by_clock clk [scan_flops clk] {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
+  {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} {}
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
