@@ -34,3 +34,11 @@ layout = FLOW_BUILD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/layout_ho
 # scan_out, and the top cuts the same paths again at its own scan_out ports, so the view is
 # only tighter.
 VIEW_LAYOUT_FLAGS ?= --allow LPN-0006
+
+# Flat timing across the levels runs in the layout tool's timer, which takes about half a
+# minute a session where sta takes ten.
+TIMER := laypnr
+
+# The top's func and shift constraints hold scan_en and test_mode by case analysis, which
+# stops at the tile's timing view (STA-3793). Those sessions only write constraints.
+VIEW_MODE_LAYOUT_FLAGS ?= --allow STA-3793
