@@ -17,11 +17,16 @@ TOP_TIMING_DEF ?= $(TOP_BUILD)/$(TOP_TIMING_STAGE).def
 TIMING_TILE_LEF ?= $(TILE_BUILD)/rosehip_tile.lef
 TIMING_SDC ?= constraints/rosehip.sdc
 
+TIMING_OUT ?= $(TIMING_BUILD)/report
+
+# Sessions
+# Every mode and corner is a session of its own, and all four run side by side with two
+# threads each, so that a target takes eight threads at most.
 TIMING_MODES ?= func shift
 TIMING_CORNERS ?= SS FF
-TIMING_JOBS ?= 2
-TIMING_STA ?= sta
-TIMING_OUT ?= $(TIMING_BUILD)/report
+TIMING_JOBS ?= 4
+TIMING_THREADS ?= 2
+TIMING_TIMER ?= $(TIMER)
 CLOCK_SKEW_LIMIT := 100
 
 .PHONY: flat-timing clock-skew test-timing-checks
@@ -54,8 +59,8 @@ TIMING_RUN = python3 timing/run_timing.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM
 	--tile-netlist $(TILE_TIMING_NETLIST) --top-netlist $(TOP_TIMING_NETLIST) \
 	--tile-spef SS=$(TILE_SPEF_SS) --tile-spef FF=$(TILE_SPEF_FF) \
 	--top-spef SS=$(TOP_SPEF_SS) --top-spef FF=$(TOP_SPEF_FF) --sdc $(TIMING_SDC) \
-	--modes $(TIMING_MODES) --corners $(TIMING_CORNERS) --jobs $(TIMING_JOBS) --out $(TIMING_OUT) \
-	--sta $(TIMING_STA)
+	--modes $(TIMING_MODES) --corners $(TIMING_CORNERS) --jobs $(TIMING_JOBS) --threads $(TIMING_THREADS) \
+	--out $(TIMING_OUT) --timer "$(TIMING_TIMER)"
 
 flat-timing: $(TIMING_INPUTS)
 	$(TIMING_RUN) flat
@@ -70,4 +75,4 @@ test-timing-checks: $(TIMING_INPUTS)
 	TILE_TIMING_NETLIST=$(TILE_TIMING_NETLIST) TOP_TIMING_NETLIST=$(TOP_TIMING_NETLIST) \
 		TILE_SPEF=$(TILE_SPEF_SS) TOP_SPEF=$(TOP_SPEF_SS) TIMING_SDC=$(TIMING_SDC) \
 		TIMING_REPORT=$(TIMING_OUT) TIMING_BUILD=$(TIMING_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-		python3 tests/test_timing_checks.py
+		TIMING_TIMER="$(TIMING_TIMER)" TIMING_THREADS=$(TIMING_THREADS) python3 tests/test_timing_checks.py

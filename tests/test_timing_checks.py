@@ -21,6 +21,8 @@ TILE_SPEF = os.environ.get('TILE_SPEF', 'build/timing/parasitics/build_flow_rose
 TOP_SPEF = os.environ.get('TOP_SPEF', 'build/timing/parasitics/build_flow_rosehip_final.spef')
 SDC = os.environ.get('TIMING_SDC', 'constraints/rosehip.sdc')
 REPORT = os.environ.get('TIMING_REPORT', 'build/timing/report')
+TIMER = os.environ.get('TIMING_TIMER', '')
+THREADS = os.environ.get('TIMING_THREADS', '2')
 WORK = os.path.join(ROOT, os.environ.get('TIMING_BUILD', 'build/timing'), 'tests')
 
 
@@ -54,7 +56,7 @@ def run(kind, out, *extra, tile_netlist=TILE_NETLIST, top_netlist=TOP_NETLIST, s
     """Run the runner on one mode and corner and return its exit code and output."""
     command = [sys.executable, RUNNER, kind, '--liberty-dir', liberty_dir,
                '--tile-netlist', tile_netlist, '--top-netlist', top_netlist, '--sdc', sdc, '--out', out,
-               '--modes', *modes, '--corners', *corners, '--jobs', '1']
+               '--modes', *modes, '--corners', *corners, '--jobs', '1', '--threads', THREADS, '--timer', TIMER]
     for corner in corners:
         command += ['--tile-spef', f'{corner}={TILE_SPEF}', '--top-spef', f'{corner}={TOP_SPEF}']
     command += list(extra)
@@ -101,6 +103,13 @@ class CheapFailures(unittest.TestCase):
         code, output = run('flat', out, tile_netlist=os.path.join(out, 'none.v'))
         self.assertNotEqual(code, 0, output)
         self.assertIn('tile netlist', output)
+
+    def test_missing_timer(self):
+        print('  a timer that is not installed', flush=True)
+        out = folder('missing_timer')
+        code, output = run('flat', out, '--timer', 'no_such_timer')
+        self.assertNotEqual(code, 0, output)
+        self.assertIn('the timer no_such_timer is not installed', output)
 
     def test_clock_gate_view_without_condition(self):
         print('  a Liberty view whose clock gates lack the arc condition that the runner drops', flush=True)
@@ -153,7 +162,17 @@ class SessionFailures(unittest.TestCase):
         netlist = write(os.path.join(out, 'top.v'), text)
         code, output = run('flat', out, top_netlist=netlist)
         self.assertNotEqual(code, 0, output)
-        self.assertRegex(output, r'could not judge|FAIL')
+        self.assertIn('cells without a Liberty view: rosehip_spare 1', output)
+
+    def test_cell_without_view(self):
+        print('  a top netlist with one hold buffer of a cell that no Liberty file holds', flush=True)
+        out = folder('cell_without_view')
+        match = re.search(r'^ HB1xp67_ASAP7_75t_R (hold\d+) ', read(TOP_NETLIST), re.M)
+        text = replace_once(read(TOP_NETLIST), match.group(0), f' HB1xp67_ASAP7_75t_Q {match.group(1)} ')
+        netlist = write(os.path.join(out, 'top.v'), text)
+        code, output = run('skew', out, top_netlist=netlist)
+        self.assertNotEqual(code, 0, output)
+        self.assertIn('cells without a Liberty view: HB1xp67_ASAP7_75t_Q 1', output)
 
     def test_slow_clock_and_late_clocks(self):
         print('  an 800 ps clock for flat timing, and late clocks at the last tile and one SRAM for skew', flush=True)

@@ -16,6 +16,21 @@ read_verilog $::env(TIMING_TILE_NETLIST)
 read_verilog $::env(TIMING_TOP_NETLIST)
 link_design rosehip
 
+# Stop on a cell without a timing view
+# Fill, decap and tap cells carry no timing and have none.
+set unbound {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+  if {[get_property $cell liberty_cell] eq "NULL"} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(R|L|SL)$} $master]} {
+      dict incr unbound $master
+    }
+  }
+}
+if {[dict size $unbound]} {
+  error "cells without a Liberty view: $unbound"
+}
+
 set tiles [lsort [lmap cell [get_cells -filter "ref_name == rosehip_tile" *] { get_full_name $cell }]]
 if {[llength $tiles] != 8} {
   error "found [llength $tiles] instances of rosehip_tile, expected 8"

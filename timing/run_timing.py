@@ -20,9 +20,6 @@ STANDARD_GROUPS = [('SEQ', '220123', '.lib'), ('INVBUF', '220122', '.lib.gz'), (
 FLAVOURS = ['RVT', 'LVT', 'SLVT']
 SRAM_VIEWS = ['fakeram_256x128.lib', 'fakeram7_64x256.lib']
 
-# Cells that carry no timing and have no Liberty view
-PHYSICAL_ONLY = re.compile(r'^(FILLER\w*|DECAP\w*|TAPCELL\w*)_ASAP7_75t_(R|L|SL)$')
-
 GATE_ARC_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
 CROSSING_INTERFACES = ['broadcast', 'candidate', 'cost']
 
@@ -125,7 +122,8 @@ def run_session(kind, mode, corner, arguments, work, liberty):
         'TIMING_SDC': str(work / 'scripts' / arguments.sdc.name),
     })
     log = reports / 'session.log'
-    command = [arguments.sta, '-no_splash', '-exit', str(work / 'scripts' / SCRIPTS[kind])]
+    command = [arguments.timer, '-no_splash', '-threads', str(arguments.threads), '-exit',
+               str(work / 'scripts' / SCRIPTS[kind])]
     say(f'{kind} {mode} {corner} starts, log in {log}')
     start = time.monotonic()
     with open(log, 'w') as handle:
@@ -142,15 +140,11 @@ def run_session(kind, mode, corner, arguments, work, liberty):
 
 
 # Reading a session
+# The OpenSTA and OpenROAD logs start an error line with Error or [ERROR. The scripts
+# themselves stop on a cell without a timing view.
 def check_log(log):
-    faults = []
-    for line in log.read_text(errors='replace').splitlines():
-        if line.startswith('Error'):
-            faults.append(line)
-        match = re.match(r'Warning 198: .* module (\S+) not found', line)
-        if match and not PHYSICAL_ONLY.match(match.group(1)):
-            faults.append(f'a cell without a Liberty view: {line}')
-    return faults
+    lines = log.read_text(errors='replace').splitlines()
+    return [line for line in lines if re.match(r'(Error\b|\[ERROR\b)', line)]
 
 
 FIELDS = {
@@ -313,7 +307,8 @@ def main():
     parser.add_argument('--timeout', type=float, default=3600)
     parser.add_argument('--skew-limit', type=float, default=100)
     parser.add_argument('--srams', type=int, default=10)
-    parser.add_argument('--sta', default='sta')
+    parser.add_argument('--timer', help='OpenSTA or a tool that takes its commands')
+    parser.add_argument('--threads', type=int, default=2, help='threads of each session')
     parser.add_argument('--judge-only', action='store_true', help='judge the summaries already in --out')
     arguments = parser.parse_args()
 
@@ -337,8 +332,8 @@ def main():
             require(arguments.tile_netlist, 'tile netlist')
             require(arguments.top_netlist, 'top netlist')
             require(arguments.sdc, 'SDC')
-            if shutil.which(arguments.sta) is None:
-                raise CheckError(f'{arguments.sta} is not installed')
+            if not arguments.timer or shutil.which(arguments.timer) is None:
+                raise CheckError(f'the timer {arguments.timer or "(none given)"} is not installed')
             liberty = {corner: prepare_liberty(arguments.liberty_dir, corner, work) for corner in arguments.corners}
             copy_scripts(arguments.sdc, work / 'scripts')
             with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
@@ -353,9 +348,11 @@ def main():
     for mode, corner in sessions:
         reports, code = results[(mode, corner)]
         try:
-            if code != 0:
-                raise CheckError(f'{mode} {corner}: the session ended with {code}, see {reports / "session.log"}')
             log = reports / 'session.log'
+            if code != 0:
+                errors = check_log(log) if log.is_file() else []
+                reason = f' ({errors[0]})' if errors else ''
+                raise CheckError(f'{mode} {corner}: the session ended with {code}{reason}, see {log}')
             if not arguments.judge_only or log.is_file():
                 for fault in check_log(require(log, 'session log')):
                     raise CheckError(f'{mode} {corner}: {fault}')
