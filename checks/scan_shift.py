@@ -229,11 +229,19 @@ def flavour_models(model_dir, work):
     return files
 
 
-def write_harness(path, top, clocks, holds, scan_in, scan_out, width, cycles, period):
+def write_harness(path, top, clocks, holds, scan_in, scan_out, width, cycles, period, stable, settle):
     half = period / 2
     lines = ['`timescale 1ns/1ps', '', 'module scan_shift_harness;', '',
              '  reg clock;', f'  reg [{width - 1}:0] scan_in_bits;', f'  wire [{width - 1}:0] scan_out_bits;',
-             f'  reg [{width - 1}:0] stimulus [0:{cycles - 1}];', '  integer cycle;', '  integer response;', '']
+             f'  reg [{width - 1}:0] stimulus [0:{cycles - 1}];', '  integer cycle;', '  integer response;',
+             '  integer edges_checked;', '  integer unsettled;', '']
+
+    # The mode ports start in functional mode and take their shift value settle ns before the
+    # first edge, so that the harness can hold them to the multicycle of the shift constraints.
+    start = max(settle, period)
+    for name in stable:
+        lines += [f'  reg mode_{name};', f'  realtime mode_{name}_changed;']
+    lines.append('')
     connections = []
     for port in top.ports:
         direction = top.directions[port]
@@ -249,6 +257,8 @@ def write_harness(path, top, clocks, holds, scan_in, scan_out, width, cycles, pe
             value = ''
         elif name in clocks:
             value = 'clock'
+        elif name in stable:
+            value = f'mode_{name}'
         elif name in holds:
             value = f"{{{size}{{1'b{holds[name]}}}}}"
         else:
@@ -257,12 +267,35 @@ def write_harness(path, top, clocks, holds, scan_in, scan_out, width, cycles, pe
     lines.append(f'  {top.name} dut (')
     lines.append(',\n'.join(connections))
     lines.append('  );')
+    lines += ['', '  // Check that each mode port has held its shift value for a shift period at every edge',
+              '  initial edges_checked = 0;', '  initial unsettled = 0;']
+    for name in stable:
+        lines.append(f'  always @(mode_{name}) mode_{name}_changed = $realtime;')
+    if stable:
+        lines += ['', '  always @(posedge clock) begin', '    edges_checked = edges_checked + 1;']
+        for name in stable:
+            lines += [f"    if (mode_{name} !== 1'b{holds[name]} || $realtime - mode_{name}_changed < {period - 0.0005}) begin",
+                      '      unsettled = unsettled + 1;',
+                      '      if (unsettled <= 5)',
+                      f'        $display("shift: ERROR {name} is %b at the edge at %0.3f ns, %0.3f ns after it changed, '
+                      f'less than the {period} ns shift period", mode_{name}, $realtime, $realtime - mode_{name}_changed);',
+                      '    end']
+        lines.append('  end')
+
+        # Leave functional mode settle ns before the first edge
+        lines += ['', '  initial begin']
+        lines += [f"    mode_{name} = 1'b{1 - int(holds[name])};" for name in stable]
+        lines.append(f'    #{start + half - settle};')
+        lines += [f"    mode_{name} = 1'b{holds[name]};" for name in stable]
+        lines.append('  end')
     lines += ['',
               '  // Shift one stimulus word a cycle and record the outputs after each edge',
               '  initial begin',
               "    clock = 1'b0;",
-              f"    scan_in_bits = {{{width}{{1'b0}}}};",
-              '    $readmemb("stimulus.txt", stimulus);',
+              f"    scan_in_bits = {{{width}{{1'b0}}}};"]
+    if stable:
+        lines.append(f'    #{start};')
+    lines += ['    $readmemb("stimulus.txt", stimulus);',
               '    response = $fopen("response.txt", "w");',
               f'    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin',
               '      scan_in_bits = stimulus[cycle];',
@@ -271,6 +304,7 @@ def write_harness(path, top, clocks, holds, scan_in, scan_out, width, cycles, pe
               '      $fdisplay(response, "%b", scan_out_bits);',
               '    end',
               '    $fclose(response);',
+              '    $display("shift: mode ports checked at %0d edges, %0d unsettled", edges_checked, unsettled);',
               f'    $display("shift: {cycles} cycles simulated");',
               '    $finish;',
               '  end', '', 'endmodule', '']
@@ -305,6 +339,11 @@ def main():
     parser.add_argument('--hold', action='append', default=[], help='PORT=0 or PORT=1')
     parser.add_argument('--off-chain', action='append', default=[], help='CELL_PATTERN=COUNT of registers that must be off the chains')
     parser.add_argument('--period-ns', type=float, default=5.0)
+    parser.add_argument('--stable', action='append', default=[],
+                        help='held port that must keep its shift value for a shift period before every edge')
+    parser.add_argument('--settle-ns', type=float, default=None,
+                        help='time from the stable ports reaching their shift value to the first edge (default: one '
+                             'shift period; shorter values are for the check\'s own tests)')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--work', required=True)
     parser.add_argument('--simulate', default=os.environ.get('CHECK_SIMULATE_GATES', ''))
@@ -447,13 +486,22 @@ def main():
             failures.append(f'bad hold {entry}')
             return finish(failures, started)
         holds[name] = value
+    for name in args.stable:
+        if name not in holds or len(top.bits(name)) != 1:
+            failures.append(f'stable port {name} must be a one-bit port with a hold')
+            return finish(failures, started)
+    settle = args.period_ns if args.settle_ns is None else args.settle_ns
+    if not 0 <= settle <= 4 * args.period_ns:
+        failures.append(f'settle time {settle} ns out of range')
+        return finish(failures, started)
     for clock in args.clock:
         if clock not in top.directions:
             failures.append(f'no clock port {clock}')
             return finish(failures, started)
     harness = os.path.join(args.work, 'scan_shift_harness.v')
     try:
-        write_harness(harness, top, set(args.clock), holds, args.scan_in, args.scan_out, width, cycles, args.period_ns)
+        write_harness(harness, top, set(args.clock), holds, args.scan_in, args.scan_out, width, cycles, args.period_ns,
+                      args.stable, settle)
         models = flavour_models(args.cell_models, args.work)
     except (ValueError, OSError) as error:
         failures.append(str(error))
@@ -491,6 +539,17 @@ def main():
         tail = text.strip().splitlines()[-5:]
         failures.append('the simulation did not finish: ' + ' | '.join(tail))
         return finish(failures, started)
+
+    # Read the harness's check of the mode ports
+    if args.stable:
+        settled = re.search(r'shift: mode ports checked at (\d+) edges, (\d+) unsettled', text)
+        if not settled or int(settled.group(1)) != cycles:
+            failures.append(f'the mode ports were not checked at all {cycles} edges')
+        elif int(settled.group(2)):
+            errors = re.findall(r'shift: ERROR (.*)', text)
+            failures.append(f'{settled.group(2)} edges with a mode port unsettled, first: {errors[0] if errors else "not printed"}')
+        else:
+            print(f'shift: {", ".join(args.stable)} settled a shift period before all {cycles} edges ({settle} ns before the first)')
 
     # Compare every chain's output with its input, delayed by its length
     with open(response_path) as handle:

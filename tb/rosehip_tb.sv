@@ -1521,6 +1521,7 @@ module rosehip_tb;
     wait (clk_reset_acted && ahb.checking);
     repeat (8) @(posedge clk);
     $asserton;
+    gates_armed = 1'b1;
   end
 
   initial begin
@@ -1566,6 +1567,7 @@ module rosehip_tb;
     $display("[%0.3f ns] %0d cycles, %0d costs checked, %0d AHB transfers", $realtime, cycle, results_taken,
              ahb.accesses);
     $display("FIGURE cycles %0d", cycle);
+    report_gates($test$plusargs("gate_checks"));
     if (!bench_failed) begin
       $display("BENCH PASS");
       $finish(0);

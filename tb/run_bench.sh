@@ -17,16 +17,19 @@ for argument in "$@"; do
   fi
 done
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # Collect the sources: RTL, the simulation models (packages first), the bench
+# and its clock gate checks, which bind into the design and so stay out of the
+# sign-off bench
 files="$build/files.f"
 {
   cat rtl/rosehip.f
   ls sim/*_pkg.sv
   ls sim/*.sv | grep -v '_pkg\.sv$'
   cat tb/rosehip_tb.f
+  cat tb/rosehip_tb_gates.f
 } > "$files"
 
 if [ "$use_simulator" = 0 ]; then
@@ -60,9 +63,9 @@ for entry in "${runs[@]}"; do
   start=$(date +%s%N)
   # shellcheck disable=SC2086
   if [ "$use_simulator" = 0 ]; then
-    "$build/verilator/Vrosehip_tb" $entry +period_ns=0.889 > "$log" 2>&1
+    "$build/verilator/Vrosehip_tb" $entry +period_ns=0.889 +gate_checks > "$log" 2>&1
   else
-    $BENCH_SIMULATE -f "$files" --top rosehip_tb $entry +period_ns=0.889 > "$log" 2>&1
+    $BENCH_SIMULATE -f "$files" --top rosehip_tb $entry +period_ns=0.889 +gate_checks > "$log" 2>&1
   fi
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   total=$((total + milliseconds))

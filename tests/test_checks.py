@@ -18,7 +18,7 @@ TILE_BUILD = os.environ.get('TILE_BUILD', 'build/flow/rosehip_tile')
 TOP_BUILD = os.environ.get('TOP_BUILD', 'build/flow/rosehip')
 STAGE = os.environ.get('TILE_CHECK_STAGE', 'place')
 TOP_STAGE = os.environ.get('TOP_CHECK_STAGE', 'place')
-WORK = os.path.join(ROOT, 'build', 'checks', 'tests')
+WORK = os.environ.get('CHECK_TEST_WORK', os.path.join(ROOT, 'build', 'checks', 'tests'))
 
 
 def run_make(target, **variables):
@@ -146,6 +146,13 @@ class ScanShiftTest(unittest.TestCase):
         self.assertNotEqual(code, 0, output)
         self.assertIn('shift: FAIL', output)
         self.assertIn(f'{STAGE}.v:', output)
+
+    def test_late_scan_enable(self):
+        print('\n  scan: scan_en and test_mode set 3 ns before the first edge, inside the 5 ns multicycle')
+        code, output = self.scan('scan_late_enable', self.text, SCAN_SETTLE_NS='3')
+        self.assertNotEqual(code, 0, output)
+        self.assertIn('scan_en is 1 at the edge at 7.500 ns, 3.000 ns after it changed', output)
+        self.assertIn('SCAN FAIL', output)
 
     def test_no_simulator(self):
         print('\n  scan: no simulator command')

@@ -1,0 +1,1 @@
+tb/rosehip_tb_gates.sv
