@@ -525,6 +525,16 @@ Hold cells                   About 700 at the top for the 672 SRAM input nets (5
 RTL freeze
 ----------
 
-The RTL is frozen at commit acfa945, after the first whole sign-off runs of
+The RTL was frozen at commit acfa945, after the first whole sign-off runs of
 both levels. From then on an RTL change needs a reason from a report, a
-review or a failing test, and is made as a patch that the ECO flow applies.
+review or a failing test.
+
+One change was made during closure. The testbench's clock-gate check failed
+every run on the corner-vector stages and the dispatcher's decision stage,
+whose gates opened on every cycle in which the decision stage was empty, an
+idle block included. Each of these gates now opens only when a command
+enters its stage (the stage before it is valid). The stage registers hold
+their last command while the stage is empty, which its valid flag already
+marks, so the costs are unchanged. The RTL is frozen again at the commit that
+made this change, and any later change is a patch in ``eco/`` that the ECO
+flow applies.

@@ -27,30 +27,33 @@ module rosehip_corner_vectors (
   logic sum_clock;
   logic corner_clock;
 
+  // Clock each stage only when a command enters it
+  // The stage registers hold their last command while the stage is empty,
+  // which its valid flag already marks.
   rosehip_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (issue),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
   );
 
   rosehip_clock_gate u_slope_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance & read_valid),
     .test_enable (scan_en),
     .gated_clk   (slope_clock)
   );
 
   rosehip_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance & slope_valid),
     .test_enable (scan_en),
     .gated_clk   (sum_clock)
   );
 
   rosehip_clock_gate u_corner_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance & sum_valid),
     .test_enable (scan_en),
     .gated_clk   (corner_clock)
   );

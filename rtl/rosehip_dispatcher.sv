@@ -199,7 +199,7 @@ module rosehip_dispatcher
 
   rosehip_clock_gate u_decision_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance & corner_valid),
     .test_enable (scan_en),
     .gated_clk   (decision_clock)
   );

@@ -140,12 +140,10 @@ package rosehip_tb_pkg;
     endcase
   endfunction
 
-  // Units whose gates open on an empty stage or run continuously, so that
-  // they are not judged against idle stretches
+  // Units whose gates run continuously, so that they are not judged against
+  // idle stretches
   function automatic string gate_exempt(int unit);
     case (unit)
-      UNIT_CORNER_VECTORS: return "the stages are clocked whenever the dispatcher's decision stage is empty";
-      UNIT_DISPATCHER: return "the decision stage is clocked whenever it is empty";
       UNIT_CONFIG_COPY: return "the copy handshake runs continuously";
       default: return "";
     endcase
