@@ -198,3 +198,5 @@ flow-ci: tile-global-place
 include ci.mk
 include signoff.mk
 include timing.mk
+include reports.mk
+include views.mk

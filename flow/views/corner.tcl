@@ -1,0 +1,100 @@
+# Views at one corner
+
+source flow/$::env(VIEW_DESIGN)/setup.tcl
+set source $::env(VIEW_SOURCE)
+set out $::env(VIEW_OUT)
+set corner $::env(VIEW_CORNER)
+
+# Load the routed level with this corner alone
+# With two corners loaded, the fast view would take the slow clock-to-output.
+set ::clock_tree_built 1
+read_views {} $corner
+if {$design eq "rosehip"} {
+  read_lef $tile_views/rosehip_tile.lef
+  read_liberty -corner $corner $tile_views/rosehip_tile_$corner.lib
+  foreach sram {fakeram_256x128 fakeram7_64x256} {
+    read_lef $platform/lef/$sram.lef
+    read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+  }
+}
+read_db $source/final.odb
+read_constraints $::env(VIEW_SDC)
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$clock_max_layer
+
+# Extract the wires
+# ASAP7 has one set of extraction rules, so every corner's SPEF holds the same values.
+set spef $out/${design}_$corner.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+puts "flow: $corner parasitics written to $spef"
+
+# Report the clock arrival at the port registers
+proc port_registers {inputs outputs} {
+  set pins {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+      [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin ne ""} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  dict values $pins
+}
+
+proc mean_port_arrival {clock registers} {
+  global corner
+  if {![llength $registers]} {
+    error "flow: no $clock port registers"
+  }
+  set times [lmap pin $registers {clock_pin_arrival $pin $corner $clock}]
+  list [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+if {$design eq "rosehip"} {
+  set interfaces [list \
+    clk [get_ports {cmd_* res_* fetch_*}] \
+    hclk [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp}]]
+} else {
+  set interfaces [list clk [get_ports {bcast_* cand_* cost_*}]]
+}
+set report $out/${design}_${corner}_clock.rpt
+set handle [open $report w]
+foreach {clock ports} $interfaces {
+  set inputs [get_ports -quiet $ports -filter "direction == input"]
+  set outputs [get_ports -quiet $ports -filter "direction == output"]
+  lassign [mean_port_arrival $clock [port_registers $inputs $outputs]] count mean low high
+  set line [format "%s %s port registers %d mean arrival %.1f ps from %.1f to %.1f ps" \
+    $corner $clock $count $mean $low $high]
+  puts $handle $line
+  puts "flow: $line"
+}
+close $handle
+
+# Write the timing view
+set lib $out/${design}_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner $lib
+
+# Add the corner's operating conditions
+# The view states only the nominal voltage and temperature, so the group is taken from
+# the kit's sequential library of the same corner.
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set handle [open [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${tag}_nldm_*.lib]]
+set kit [read $handle]
+close $handle
+if {![regexp {operating_conditions\s*\(\s*(\w+)\s*\)\s*\{[^\}]*\}} $kit group name]} {
+  error "flow: no operating conditions in the $tag sequential library"
+}
+set handle [open $lib]
+set text [read $handle]
+close $handle
+set anchor [string first "  voltage_map(" $text]
+if {$anchor < 0} {
+  error "flow: no voltage map in $lib"
+}
+set text "[string range $text 0 $anchor-1]  $group\n  default_operating_conditions : $name;\n\n[string range $text $anchor end]"
+set handle [open $lib w]
+puts -nonewline $handle $text
+close $handle
+puts "flow: $corner timing view written to $lib"
