@@ -391,7 +391,7 @@ proc restitch_by_clock {clock_port flops inputs outputs first_stages} {
     set members [concat $carry [lrange $walk $first $last]]
     set carry {}
     for {set tries 0} {$tries < 8} {incr tries} {
-      set name [[lindex $members end] getName]
+      set name [string map {\\ {}} [[lindex $members end] getName]]
       set synchronizer 0
       foreach pattern $first_stages {
         if {[string match $pattern $name]} {
