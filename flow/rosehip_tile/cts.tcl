@@ -10,7 +10,8 @@ estimate_parasitics -placement
 # Build the tree
 # The skew bound keeps the builder from spending skew on data paths, so that the gated
 # branches stay balanced against the free ones.
-clock_tree_synthesis -max_skew $clock_skew -apply_ndr root_only -buf_list $clock_buffers
+clock_tree_synthesis -max_skew $clock_skew -apply_ndr root_only -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size
 
 # Read the constraints again
 # With the tree built, the port budgets count from the mean arrival at the registers.
