@@ -200,3 +200,4 @@ include signoff.mk
 include timing.mk
 include reports.mk
 include views.mk
+include eco.mk

@@ -2,26 +2,33 @@
 
 SIGNOFF_THREADS ?= 6
 SIGNOFF_LOGS := build/signoff/logs
+# Flags for every run, for example --record after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-top layout-checks
+.PHONY: signoff signoff-tiles signoff-tile signoff-top signoff-tile-eco signoff-top-eco release \
+	flat-timing-eco clock-skew-eco
 
-# Run both levels and the own scripts, then judge them together
+# Run every level and the own scripts, then judge them together
 # Every part runs even when one before it fails, so that one run shows all that is
 # still open. The target fails unless each sign-off run says SIGNOFF PASS and each
 # script passes.
 define signoff_part
-echo "signoff: $(1) starts"; \
+echo "signoff: $(1) starts at $$(date +%H:%M:%S)"; \
 if $(MAKE) --no-print-directory TILE_CHECK_STAGE=final TOP_CHECK_STAGE=final $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
   result=PASS; \
 else \
   result=FAIL; \
 fi; \
-echo "signoff: $(1) $$result ($$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log))"; \
+echo "signoff: $(1) $$result at $$(date +%H:%M:%S) ($$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log))"; \
 [ $$result = PASS ] || failed="$$failed $(1)";
 endef
 
-SIGNOFF_PARTS := signoff-tile signoff-top check-scan-tile check-scan-top check-reset-x check-vt-tile \
-	check-vt-top floorplan-top floorplan-test test-checks flat-timing clock-skew
+# The frozen tile and its ECO are judged side by side. The top's ECO times with the
+# parasitics of the frozen top's run, and its levels check reads the post-ECO tile's run,
+# so the top's runs follow in that order.
+SIGNOFF_PARTS := signoff-tiles signoff-top signoff-top-eco vt-report check-scan-tile check-scan-top \
+	check-reset-x check-vt-tile check-vt-top floorplan-top floorplan-test test-checks test-vt-eco \
+	flat-timing-eco clock-skew-eco views test-views
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
@@ -30,12 +37,47 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: not signed off, open:$$failed"; exit 1; fi; \
 	echo "signoff: every level signed off"
 
+signoff-tiles:
+	$(MAKE) --no-print-directory -j 2 signoff-tile signoff-tile-eco
+
 # Judge each level with the sign-off command
-# The tile's run goes to the command's default folder, where the top's levels check finds it.
+# Each run goes to the command's default folder, where the next level's levels check
+# finds it.
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).txt; \
+	tail -n 1 $(SIGNOFF_LOGS)/$(1).txt | grep -q '^SIGNOFF PASS'
+
 signoff-tile: tile-gds tile-views
-	signoff run signoff/rosehip_tile.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_LOGS)/rosehip_tile.txt; \
-	tail -n 1 $(SIGNOFF_LOGS)/rosehip_tile.txt | grep -q '^SIGNOFF PASS'
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_run,rosehip_tile,$(SIGNOFF_FLAGS))
 
 signoff-top: top-gds
-	signoff run signoff/rosehip.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_LOGS)/rosehip.txt; \
-	tail -n 1 $(SIGNOFF_LOGS)/rosehip.txt | grep -q '^SIGNOFF PASS'
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_run,rosehip,$(SIGNOFF_FLAGS))
+
+signoff-tile-eco: tile-vt-eco tile-eco-views
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_run,rosehip_tile_eco,$(SIGNOFF_FLAGS))
+
+signoff-top-eco: top-vt-eco
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_run,rosehip_eco,$(SIGNOFF_FLAGS))
+
+# Release
+# The post-ECO levels are released with the command's release bars, which compare the
+# figures with runs/signoff.csv and allow nothing open. The tile goes first, because the
+# top's levels check reads its run.
+release: tile-vt-eco tile-eco-views top-vt-eco
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_run,rosehip_tile_eco,--release)
+	$(call signoff_run,rosehip_eco,--release)
+
+# Flat timing and skew of the post-ECO levels, which are the ones handed off
+ECO_TIMING_FILES = TILE_TIMING_NETLIST=$(TILE_ECO_BUILD)/final.v TILE_TIMING_DEF=$(TILE_ECO_BUILD)/final.def \
+	TOP_TIMING_NETLIST=$(TOP_ECO_BUILD)/final.v TOP_TIMING_DEF=$(TOP_ECO_BUILD)/final.def \
+	TIMING_TILE_LEF=$(TILE_ECO_BUILD)/rosehip_tile.lef TIMING_OUT=$(TIMING_BUILD)/report_eco
+
+flat-timing-eco: tile-vt-eco tile-eco-views top-vt-eco
+	$(MAKE) --no-print-directory $(ECO_TIMING_FILES) flat-timing
+
+clock-skew-eco: tile-vt-eco tile-eco-views top-vt-eco
+	$(MAKE) --no-print-directory $(ECO_TIMING_FILES) clock-skew

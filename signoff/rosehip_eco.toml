@@ -1,0 +1,124 @@
+# Rosehip-PROF top sign-off after the Vt ECO
+
+include = "signoff/rosehip.limits.toml"
+design = "designs/rosehip.json"
+patience = 4
+
+[vars]
+frozen_build = "build/flow/rosehip"
+top_build = "build/flow/rosehip_eco"
+tile_build = "build/flow/rosehip_tile_eco"
+tile_run = "build/signoff/rosehip_tile_eco"
+
+# The ECO changes no logic, so the frozen synthesis stays the reference.
+[files]
+synth = "$frozen_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
+
+# Frozen routed top
+# The ECO only swaps masters between flavours of one footprint. Every cell and macro keeps
+# its place, and every wire and via is the frozen one.
+[frozen]
+start = "$frozen_build/final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# Leakage after the ECO
+# The figure holds the SRAMs' 1.289 mW, which the ECO leaves alone. The frozen top leaks
+# 1.346 mW at TT on the workload and the post-ECO top 1.306 mW (top sign-off 4 and the
+# top's Vt ECO run), so a figure above this bound has lost most of the ECO.
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.32
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rosehip.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rosehip.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram7_64x256.sv"]
+
+# The post-ECO tile, judged by its own post-ECO run
+[[macro]]
+name = "rosehip_tile"
+lef = "$tile_build/rosehip_tile.lef"
+gds = "$tile_build/final.gds"
+lib = { slow = "$tile_build/rosehip_tile_slow.lib", typical = "$tile_build/rosehip_tile_typical.lib", fast = "$tile_build/rosehip_tile_fast.lib" }
+report = "$tile_run/report.json"
+
+# Port budgets in shift mode
+# The specification gives budgets for the functional mode only; shift keeps
+# the same absolute budgets on the 5 ns clocks, and the scan ports get a fifth
+# of the shift period in both modes.
+[[timing.port]]
+name = ["cmd_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = ["fetch_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hwdata", "hready", "hreadyout", "hrdata", "hresp"]
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is released through its domain's two-stage synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata", "res_cost", "hresp"]
+reason = "register bits that the interface defines as reading 0, the cost bits above the 24 that a 32 x 32 CU can reach, and hresp, which is always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["fetch_data", "hsize", "hburst", "hprot", "haddr", "htrans", "hwdata"]
+reason = "bits that the interface says are ignored: fetch_data[127:120] and the unused bits of original beats, hsize, hburst, hprot, haddr[1:0], htrans[0] and the write-data bits of fields that do not exist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_copy.request", "u_config_copy.acknowledge", "u_status_sync.source"]
+reason = "the configuration copy's four-phase request and acknowledge, and the STATUS bits, each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_copy.holding"]
+to = ["u_config_copy.enable_copy", "u_config_copy.g_geometry[*].column", "u_config_copy.g_geometry[*].height", "u_config_copy.g_geometry[*].line", "u_config_copy.g_geometry[*].width"]
+reason = "the holding register is stable while the acknowledge is high, and the compute side copies it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "scan data reaches a flop only with scan_en high, which the functional mode holds low"
