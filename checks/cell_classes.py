@@ -30,8 +30,9 @@ SYNTH_MACRO = re.compile(r'(^|\.)u_(tile|sram)$')
 # Names that the layout flow gives
 # The tap step names end caps PHY_EDGE_ROW_* and taps TAP_TAPCELL_ROW_*, fill is FILLER_*,
 # the tree builder names its buffers clkbuf_*, the top's SRAM clock step sram_clock_buffer_*,
-# port buffering inputN and outputN, hold repair holdN, and setup and design repair rebufferN
-# and load_slewN for buffers and remapN for logic that it rebuilds. A tie cell is named after
+# port buffering inputN and outputN, hold repair holdN, and setup and design repair rebufferN,
+# load_slewN and wireN (repeaters on long wires) for buffers and remapN for logic that it
+# rebuilds. A tie cell is named after
 # the pin that it feeds, so ties are told by their master alone.
 LAYOUT_RULES = [
     ('taps', re.compile(r'^(PHY_EDGE_ROW_[\d_]+_(Left|Right)_\d+|TAP_TAPCELL_ROW_[\d_]+)$'), TAP),
@@ -39,7 +40,7 @@ LAYOUT_RULES = [
     ('clock tree', re.compile(r'^(clkbuf_[\w]+|sram_clock_buffer_\d+)$'), REPEATER),
     ('hold cells', re.compile(r'^hold\d+$'), REPEATER),
     ('port buffers', re.compile(r'^(input|output)\d+$'), REPEATER),
-    ('repair buffers', re.compile(r'^(rebuffer|load_slew)\d+$'), REPEATER),
+    ('repair buffers', re.compile(r'^(rebuffer|load_slew|wire)\d+$'), REPEATER),
     ('repair logic', re.compile(r'^remap\d+$'), None),
 ]
 
