@@ -26,11 +26,12 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 
 # Leakage after the ECO
 # The figure holds the SRAMs' 1.289 mW, which the ECO leaves alone. The frozen top leaks
-# 1.346 mW at TT on the workload and the post-ECO top 1.306 mW (top sign-off 4 and the
-# top's Vt ECO run), so a figure above this bound has lost most of the ECO.
+# 1.365 mW at TT on the workload and the post-ECO top 1.330 mW (sign-off power checks of
+# commit 3849da1's builds), so its own cells go from 0.076 to 0.041 mW, and a figure above
+# this bound has lost part of the ECO.
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.32
+max = 1.335
 
 [[mode]]
 name = "func"
