@@ -8,8 +8,8 @@ CI_BUILD := build/ci
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps in order, each with the steps whose output it reads
-CI_STEPS := model cases designs bench-tile bench-top flow equivalence equivalence-test early-tile \
-	early-top floorplan-tile
+CI_STEPS := model cases designs configurations cell-classes bench-tile bench-top flow equivalence \
+	equivalence-test early-tile early-top floorplan-tile
 ci_needs_equivalence := flow
 ci_needs_equivalence-test := flow
 ci_needs_early-tile := flow
@@ -70,6 +70,15 @@ ci-cases:
 
 ci-designs:
 	python3 designs/make_designs.py --check
+
+# Sign-off configurations of both levels and of their ECOs
+ci-configurations:
+	for configuration in rosehip_tile rosehip rosehip_tile_eco rosehip_eco; do \
+	  signoff validate signoff/$$configuration.toml || exit 1; \
+	done
+
+# Cell class report on made-up layouts
+ci-cell-classes: test-cell-classes
 
 # Testbench and sources under sign-off
 ci-bench-tile:
