@@ -35,9 +35,10 @@ layout = FLOW_BUILD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/layout_ho
 # only tighter.
 VIEW_LAYOUT_FLAGS ?= --allow LPN-0006
 
-# Flat timing across the levels runs in the layout tool's timer, which takes about half a
-# minute a session where sta takes ten.
-TIMER := laypnr
+# Flat timing across the levels runs in OpenSTA, the sign-off command's timer. laypnr's timer
+# takes half a minute a session where sta takes ten, but on the post-ECO top it read one
+# path 17 ps slower than sta and sign-off.
+TIMER := sta
 
 # The top's func and shift constraints hold scan_en and test_mode by case analysis, which
 # stops at the tile's timing view (STA-3793). Those sessions only write constraints.
