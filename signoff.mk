@@ -72,9 +72,14 @@ release: tile-vt-eco tile-eco-views top-vt-eco
 	$(call signoff_run,rosehip_eco,--release)
 
 # Flat timing and skew of the post-ECO levels, which are the ones handed off
+# Both read the parasitics of the levels' sign-off runs, so that flat timing and sign-off
+# time the same wires.
 ECO_TIMING_FILES = TILE_TIMING_NETLIST=$(TILE_ECO_BUILD)/final.v TILE_TIMING_DEF=$(TILE_ECO_BUILD)/final.def \
 	TOP_TIMING_NETLIST=$(TOP_ECO_BUILD)/final.v TOP_TIMING_DEF=$(TOP_ECO_BUILD)/final.def \
-	TIMING_TILE_LEF=$(TILE_ECO_BUILD)/rosehip_tile.lef TIMING_OUT=$(TIMING_BUILD)/report_eco
+	TIMING_TILE_LEF=$(TILE_ECO_BUILD)/rosehip_tile.lef TIMING_OUT=$(TIMING_BUILD)/report_eco \
+	TILE_SPEF_SS=build/signoff/rosehip_tile_eco/parasitics/SS.spef \
+	TILE_SPEF_FF=build/signoff/rosehip_tile_eco/parasitics/FF.spef \
+	TOP_SPEF_SS=build/signoff/rosehip_eco/parasitics/SS.spef TOP_SPEF_FF=build/signoff/rosehip_eco/parasitics/FF.spef
 
 flat-timing-eco: tile-vt-eco tile-eco-views top-vt-eco
 	$(MAKE) --no-print-directory $(ECO_TIMING_FILES) flat-timing
