@@ -519,8 +519,73 @@ Broadcast flight             Feeder to the farthest tile pin about 320 um, about
                              with OCV, inside one 889 ps cycle with repeaters in the channels
 IR drop                      3% per rail shared as 1% inside a tile and 2% at the top
 Hold cells                   About 700 at the top for the 672 SRAM input nets (50 ps hold
-                             against 37 to 45 ps of clock-to-output at FF)
+                             against 37 to 45 ps of clock-to-output at FF), planned
 ============================ ===================================================================
+
+The plan gave about 27,000 cells a tile and about 14,000 of the top's own,
+about 230,000 as placed. The layout holds 26,845 cells in each tile and
+27,178 in the top, 241,938 in all (the closure run record, commit 3abe8b1),
+which is 5% over the plan. Taps, fill and macros are not counted. The tile
+is on its estimate (24,922 cells synthesized). The top is twice its own, for
+these reasons:
+
+* Its registers (6,257) hold 16 command-queue entries (2,053), the result
+  collector's 16 entries and eight capture registers (824), the
+  corner-vector pipeline (763), the dispatcher (688) and the feeder's two
+  region copies (605). With their logic and 81 clock gates they make 17,905
+  cells, 28% over the estimate.
+* The broadcast, candidate and cost buses cross up to 330 um of the strip,
+  which takes 3,328 repeaters in the channels.
+* Timing and design repair add 3,028 buffers and rebuild 477 gates, and the
+  ports take 411 buffers and 287 ties.
+* 1,308 hold cells remain, against about 700 planned. Of these 854 sit
+  behind input ports, because the port budgets start at 0 ps from the mean
+  port-register arrival and each register's own late branch asks about 20 ps
+  of hold at FF. The SRAM inputs take only 43, because the SRAMs are clocked
+  ahead of their registers.
+
+The planned size is therefore about 27,000 cells for the top and about
+242,000 as placed. Tile placement density is 59.8% routed.
+
+.. list-table:: Top cells as placed, by class (commit 3abe8b1)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Cell area (um2)
+   * - Logic (synthesized), and gates rebuilt by repair
+     - 11,567 and 477
+     - 1,204 and 48
+   * - Registers
+     - 6,257
+     - 2,287
+   * - Clock gates
+     - 81
+     - 43
+   * - Clock tree
+     - 434
+     - 108
+   * - Repeaters on the broadcast, candidate and cost buses
+     - 1,419, 1,082 and 827
+     - 104, 80 and 57
+   * - Other repair buffers
+     - 3,028
+     - 226
+   * - Hold cells
+     - 1,308
+     - 94
+   * - Port buffers
+     - 411
+     - 25
+   * - Ties
+     - 287
+     - 13
+   * - Placed cells
+     - 27,178
+     - 4,288
+   * - Taps and end caps (not counted above)
+     - 13,140
+     - 383
 
 RTL freeze
 ----------
