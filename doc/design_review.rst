@@ -113,3 +113,39 @@ Second review
      - medium
      - A two-entry input buffer, with ``fetch_ready`` from its registered fullness. A beat for a busy buffer waits at the head and blocks those behind it.
      - ``test=review`` (a load waits for its buffer), sign-off timing of ``fetch_ready``.
+
+Closure
+-------
+
+These items came from reading the first signed-off layouts and from the
+testbench's clock-gate check. Each changed the design or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The top held 4,293 hold cells against about 700 planned, 2,716 of them on scan links between flops on different leaves of the tree, and the tile 1,221 of its 1,586.
+     - medium
+     - Both levels stitch their chains again after the tree, along a walk of each clock's tree, and no chain ends on a synchronizer's first stage.
+     - The closure run record (hold cells by class), ``make check-scan-tile`` and ``check-scan-top``, and sign-off's crossing check.
+   * - C2
+     - The port registers saw 709 ps of clock at SS and 404 ps at FF, and the SoC had to track the 305 ps between the corners.
+     - medium
+     - Both trees are built from SLVT buffers, the top's trunk from buffers up to BUFx24 at up to 150 um apart, and the tile's leaves from clusters of 20 flops on buffers up to BUFx12f.
+     - The closure run record (arrival at both corners, hold cells), sign-off's clocks and IR checks, ``make clock-skew``.
+   * - C3
+     - The corner-vector stages and the dispatcher's decision stage were clocked on every cycle with an empty decision stage, an idle block included.
+     - low
+     - Each of these gates opens only when a command enters its stage.
+     - The testbench's clock-gate check (every run), which fails on the old RTL.
+   * - C4
+     - ``scan_en`` and ``test_mode`` have five cycles in the layout constraints, a multicycle inside one clock with no check behind it.
+     - low
+     - The scan shift simulation sets both one shift period ahead and asserts at every edge that they have held that long. The integration notes give the tester the rule.
+     - ``make check-scan-tile``, ``check-scan-top`` and ``test_late_scan_enable`` in ``make test-checks``.
