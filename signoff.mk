@@ -64,12 +64,19 @@ signoff-top-eco: top-vt-eco
 
 # Release
 # The post-ECO levels are released with the command's release bars, which compare the
-# figures with runs/signoff.csv and allow nothing open. The tile goes first, because the
-# top's levels check reads its run.
+# figures with runs/signoff.csv and allow nothing open. The runs go to folders of their
+# own, so that they leave the sign-off runs that the own scripts read in place. The tile
+# goes first, because the top's levels check reads its run.
+RELEASE_OUT := build/signoff/release
+
 release: tile-vt-eco tile-eco-views top-vt-eco
-	@mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_run,rosehip_tile_eco,--release)
-	$(call signoff_run,rosehip_eco,--release)
+	@mkdir -p $(SIGNOFF_LOGS) $(RELEASE_OUT)
+	signoff run signoff/rosehip_tile_eco.toml -j $(SIGNOFF_THREADS) --release --out $(RELEASE_OUT)/rosehip_tile_eco \
+		2>&1 | tee $(SIGNOFF_LOGS)/release_rosehip_tile_eco.txt; \
+	tail -n 1 $(SIGNOFF_LOGS)/release_rosehip_tile_eco.txt | grep -q '^SIGNOFF PASS'
+	signoff run signoff/rosehip_eco.toml -j $(SIGNOFF_THREADS) --release -D tile_run=$(RELEASE_OUT)/rosehip_tile_eco \
+		--out $(RELEASE_OUT)/rosehip_eco 2>&1 | tee $(SIGNOFF_LOGS)/release_rosehip_eco.txt; \
+	tail -n 1 $(SIGNOFF_LOGS)/release_rosehip_eco.txt | grep -q '^SIGNOFF PASS'
 
 # Flat timing and skew of the post-ECO levels, which are the ones handed off
 # Both read the parasitics of the levels' sign-off runs, so that flat timing and sign-off
