@@ -96,3 +96,11 @@ test-vt-eco: $(TILE_ECO_BUILD)/final.odb
 	TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_ECO_BUILD) VT_TILE_BEFORE_RUN=$(VT_TILE_BEFORE_RUN) \
 		VT_TILE_AFTER_RUN=$(VT_TILE_AFTER_RUN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 		python3 tests/test_vt_eco.py
+
+# Pictures of the post-ECO levels
+.PHONY: tile-eco-picture top-eco-picture
+tile-eco-picture: $(TILE_ECO_BUILD)/final.odb
+	$(call picture,$(TILE_ECO_BUILD)/final.def)
+
+top-eco-picture: $(TOP_ECO_BUILD)/final.odb $(TILE_ECO_BUILD)/rosehip_tile.lef
+	$(call picture,$(TOP_ECO_BUILD)/final.def,$(TILE_ECO_BUILD)/rosehip_tile.lef $(SRAM_LEFS))
