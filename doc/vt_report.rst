@@ -10,7 +10,7 @@ setup slack on leakage. At each level it swaps cells one flavour up where
 setup at SS and hold at FF keep their margins, on a copy of the frozen routed
 database. No cell moves and no wire changes, because the three flavours of a
 cell share their outline, pins and routing obstructions. The ECO is recorded
-in ``runs/06_vt_eco.rst``.
+in the Vt ECO run record.
 
 Cells counted
 -------------
@@ -38,8 +38,9 @@ input slews, which the tile's constraints do not model.
 Figures before and after the ECO
 --------------------------------
 
-Before is the frozen layout of commit acfa945. After is the post-ECO layout.
-The last column names where each figure comes from.
+Before is the frozen layout and after is the post-ECO layout, both from the
+clean-checkout ``make signoff`` of commit 10025ad (``make vt-report`` in that
+run). The last column names where each figure comes from.
 
 .. list-table::
    :header-rows: 1
@@ -52,90 +53,95 @@ The last column names where each figure comes from.
      - Bound
      - Source
    * - RVT cells
-     - 17,945 (63.4%)
-     - 22,963 (81.2%)
-     - 21,639 (71.1%)
-     - 26,968 (88.6%)
+     - 16,552 (61.7%)
+     - 21,631 (80.6%)
+     - 19,027 (70.0%)
+     - 23,647 (87.0%)
      - at least 30%
      - DEF
    * - LVT cells
-     - 7,922 (28.0%)
-     - 4,577 (16.2%)
-     - 3,476 (11.4%)
-     - 3,064 (10.1%)
+     - 7,724 (28.8%)
+     - 4,384 (16.3%)
+     - 2,832 (10.4%)
+     - 2,835 (10.4%)
      -
      - DEF
    * - SLVT cells
-     - 2,423 (8.6%)
-     - 750 (2.7%)
-     - 5,317 (17.5%)
-     - 400 (1.3%)
+     - 2,569 (9.6%)
+     - 830 (3.1%)
+     - 5,319 (19.6%)
+     - 696 (2.6%)
      - at most 25%
      - DEF
    * - Cells counted
-     - 28,290
-     - 28,290
-     - 30,432
-     - 30,432
+     - 26,845
+     - 26,845
+     - 27,178
+     - 27,178
      -
      - DEF
    * - Leakage at SS, layout analysis (uW)
-     - 201.6
-     - 137.0
-     - 446.1
-     - 150.4
+     - 309.5
+     - 242.5
+     - 554.5
+     - 295.4
      -
      - ECO session
    * - Leakage at SS, Liberty sum (uW)
-     - 301.8
-     - 186.3
-     - 577.5
-     - 179.5
+     - 416.1
+     - 297.3
+     - 699.0
+     - 347.4
      -
      - DEF and Liberty
    * - Leakage at TT, Liberty sum (uW)
-     - 39.4
-     - 21.8
-     - 87.9
-     - 21.5
+     - 59.1
+     - 40.9
+     - 109.3
+     - 50.3
      -
      - DEF and Liberty
    * - Leakage at TT, workload (mW)
-     - 0.0272
-     - 0.0167
-     - 1.346
-     - 1.306
+     - 0.0439
+     - 0.0331
+     - 1.3650
+     - 1.3298
      -
      - sign-off power
    * - Total power at TT, workload (mW)
-     - 9.773
-     - 9.688
-     - 150.7
-     - 149.8 (estimate)
+     - 9.762
+     - 9.671
+     - 148.713
+     - 147.726
      -
      - sign-off power
+   * - Power of the top's own cells at TT, workload (mW)
+     -
+     -
+     - 10.247
+     - 9.986
+     -
+     - sign-off power, less the tiles' and SRAMs'
    * - Setup WNS at SS (ps)
-     - +30.3
+     - +39.7
+     - +14.1
+     - +44.3
      - +15.0
-     - +28.7
-     - +7.7
      - at least 0
      - sign-off slack
    * - Hold WNS at FF (ps)
-     - +6.7
-     - +6.5
-     - +5.5
-     - +5.5
+     - +8.0
+     - +7.9
+     - +7.7
+     - +7.7
      - at least 0
      - sign-off slack
 
-The figures before come from tile sign-off 4 and top sign-off 4
-(``runs/04_signoff.rst``); the tile's were measured again on the same DEF for
-this table, with equal results. The figures after come from the Vt ECO runs
-in ``runs/06_vt_eco.rst``. The top's total power after the ECO is an estimate,
-because its run counted the top's own cells and SRAMs (72.3 mW) but not the
-tiles, to which 8 x 9.688 mW is added here. The top's own cells took 12.19 mW
-before and 11.91 mW after.
+The top's total power holds the eight tiles' power from their own sign-off
+runs and the SRAMs' from their views. Both clock trees are built from SLVT
+buffers (Closure in the design review), which the ECO leaves alone: 418 of
+the tile's 830 SLVT cells after the ECO and 434 of the top's 696 are clock
+buffers.
 
 Leakage is given three ways, because each has its limits. The layout analysis
 is the ECO session's own power analysis at SS, with an input activity of 0.1

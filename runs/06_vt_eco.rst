@@ -178,3 +178,62 @@ What failed or was not checked
   come from copies of the databases and DEFs that sign-off 4 judged. A
   ``make signoff`` from a clean checkout rebuilds the levels, so its ECO
   figures will differ a little.
+
+Whole runs at commit 10025ad
+----------------------------
+
+After the closure changes, the clean-checkout ``make signoff`` of commit
+10025ad rebuilt both levels, applied both ECOs and ran the sign-off command
+whole on all four configurations (the clean sign-off run record). The top's
+ECO timed on the parasitics of the frozen top's run of the same make.
+
+::
+
+   SIGNOFF PASS rosehip_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rosehip_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile before
+     - Tile after
+     - Top before
+     - Top after
+   * - Cells resized by the ECO (frozen check)
+     -
+     - 6,074
+     -
+     - 6,540
+   * - SLVT cells
+     - 2,569 (9.6%)
+     - 830 (3.1%)
+     - 5,319 (19.6%)
+     - 696 (2.6%)
+   * - Leakage at TT, workload (mW)
+     - 0.0439
+     - 0.0331
+     - 1.3650
+     - 1.3298 (1.289 of it SRAMs)
+   * - Setup WNS at SS, sign-off (ps)
+     - +39.7
+     - +14.1
+     - +44.3
+     - +15.0
+   * - Hold WNS at FF, sign-off (ps)
+     - +8.0
+     - +7.9
+     - +7.7
+     - +7.7
+   * - Total power at TT, workload (mW)
+     - 9.762
+     - 9.671
+     - 148.713
+     - 147.726
+
+The leakage goals (0.035 mW tile, 1.335 mW top) were set from the
+``--only power`` runs on the same builds before the whole runs, and both are
+met. The frozen check found no cell added, removed or moved and no wire
+changed at either level. With the top ECO timing on sign-off's parasitics,
+sign-off read the ECO's own 15 ps setup margin at the top to the tenth of a
+picosecond, where the run on the acfa945 builds above read 7.7 ps.

@@ -1,12 +1,13 @@
 Layout pictures
 ===============
 
-The pictures are generated. ``make top-picture`` and ``make tile-picture``
-draw each level's final DEF with ``flow/picture.tcl`` into
-``build/flow/LEVEL/final.png``, and ImageMagick scales them down::
+The pictures are generated. ``make top-eco-picture`` and ``make tile-eco-picture``
+draw each post-ECO level's final DEF with ``flow/picture.tcl`` into
+``build/flow/LEVEL_eco/final.png`` (``make top-picture`` and ``tile-picture``
+draw the frozen levels), and ImageMagick scales them down::
 
-    convert build/flow/rosehip/final.png -resize 1400x doc/images/rosehip_final.png
-    convert build/flow/rosehip_tile/final.png -resize 300x doc/images/rosehip_tile_final.png
+    convert build/flow/rosehip_eco/final.png -resize 1400x doc/images/rosehip_final.png
+    convert build/flow/rosehip_tile_eco/final.png -resize 300x doc/images/rosehip_tile_final.png
 
 The placed pictures were drawn the same way from ``place.def`` before the
 flow had a clock tree.
@@ -18,11 +19,11 @@ flow had a clock tree.
      - Database
      - Commit
    * - ``rosehip_final.png``
-     - Top, routed, final
-     - acfa945
+     - Top, routed, after the Vt ECO
+     - 10025ad
    * - ``rosehip_tile_final.png``
-     - Tile, routed, final
-     - 333c851
+     - Tile, routed, after the Vt ECO
+     - 10025ad
    * - ``rosehip_place.png``
      - Top, detailed placement
      - fd92bb3
