@@ -140,3 +140,58 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - as above
      - 04_signoff.rst
+   * - Top, restitched chains and SLVT tree
+     - 7bc3bf8
+     - top
+     - final, sign-off timing and a whole run
+     - +64.9
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 27,240 cells (router)
+     - 05_closure.rst
+   * - Tile, SLVT tree with BUFx16f leaves
+     - f0c5616
+     - tile
+     - whole sign-off run, FAIL (IR drop 1.0067%)
+     - +37.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 26,764 cells
+     - 05_closure.rst
+   * - Tile, leaves of 20 on BUFx12f
+     - 61c3c78
+     - tile
+     - sign-off power and IR (0.505%)
+     - +32.9 (router)
+     - 0
+     - +8.1 (router)
+     - 0
+     - not run
+     - 26,845 cells
+     - 05_closure.rst
+   * - Vt ECO on the acfa945 builds
+     - 3849da1
+     - both
+     - sign-off with --only
+     - +15.0 tile, +7.7 top
+     - 0
+     - +6.5 tile, +5.5 top
+     - 0
+     - not run
+     - as frozen
+     - 06_vt_eco.rst
+   * - make signoff, clean checkout, all four configurations
+     - 10025ad
+     - both, frozen and post-ECO
+     - SIGNOFF PASS four times, every own script
+     - +39.7 / +14.1 tile, +44.3 / +15.0 top
+     - 0
+     - +8.0 / +7.9 tile, +7.7 / +7.7 top
+     - 0
+     - 0
+     - 26,845 and 27,178 cells
+     - 07_clean_signoff.rst

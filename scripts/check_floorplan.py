@@ -30,7 +30,8 @@ TARGETS = {
 CHAIN_BALANCE = 0.02
 SYNCHRONIZER_MASTER = re.compile(r"^DFFASRHQN")
 FLOP_MASTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
-BUFFER_MASTER = re.compile(r"^(BUF|HB|INV)")
+# Design repair also drives long scan inputs through clock inverters (CKINVDC)
+BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 # Orientations as (swap x and y, mirror x, mirror y), mirrors first
 ORIENTATIONS = {
