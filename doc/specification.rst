@@ -498,13 +498,14 @@ hide the next CU's load.
 Threshold voltage
 -----------------
 
-Synthesis maps to RVT and LVT cells, and timing repair may use SLVT. The SoC's
-leakage budget bounds the mix at each level: SLVT at most 25% and RVT at least
-30% of the level's logic cells, counting neither taps, fill nor macros. Once
-the frozen database closes timing, an ECO at each level swaps cells between
-flavours to meet the bounds while keeping setup and hold met at SS and FF.
-The Vt report (``make check-vt-tile``, ``check-vt-top``) gives the counts and
-the leakage at TT and SS before and after the ECO.
+Synthesis maps to RVT and LVT cells, timing repair may use SLVT, and both
+clock trees are built from SLVT buffers. The SoC's leakage budget bounds the
+mix at each level: SLVT at most 25% and RVT at least 30% of the level's
+cells, counting neither taps, fill nor macros. The frozen databases already
+meet the bounds, so the ECO at each level swaps cells one flavour up (SLVT to
+LVT to RVT) wherever setup at SS and hold at FF keep the flow's margins, and
+recovers leakage. The Vt report gives the counts, the leakage at SS and TT,
+the power and the slack before and after the ECO (``make vt-report``).
 
 Sizes and margins
 -----------------
