@@ -130,10 +130,18 @@ its IR drop from 1.09% to 0.79%, and the whole block's power at TT from
 Release
 -------
 
-``make release`` (the post-ECO configurations with ``--release``, into
-``build/signoff/release``) ran in the same clone after runs/signoff.csv was
-committed. Its tile run ended with ``SIGNOFF PASS rosehip_tile_eco: 29
-passed``, the record check included. The README gives the top's verdict.
+``make release`` ran in the same clone at commit 99add4c, once
+runs/signoff.csv held the four configurations' figures, on the builds of
+10025ad. It judged the post-ECO tile and top with ``--release`` into
+``build/signoff/release`` in 49 minutes, and its record checks compared
+every main figure with runs/signoff.csv::
+
+   SIGNOFF PASS rosehip_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rosehip_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The verdict lines of every part, of both release runs and of the flat
+timing, skew and Vt report are kept in
+``runs/excerpts/clean_signoff_and_release.txt``.
 
 Not checked
 -----------
