@@ -59,8 +59,14 @@ inverter, so it lost the chain at that cell. The chain itself is whole: the
 scan shift check of the same run shifted all 36 chains. Commit 3206dae
 extends the check's buffer pattern to clock inverters. Run again on the same
 placed top (``make floorplan-top floorplan-test`` at 3206dae), it passes, and
-its tests pass. A second clean-checkout ``make signoff``, without
-``--record``, was started at 3206dae; the README says whether it ended.
+its tests pass.
+
+A second clean-checkout ``make signoff`` ran at commit 3206dae, without
+``--record``, so that each run's record check compared its figures with
+runs/signoff.csv. It started at 07:27:39 and ended at 09:22:23 (115 minutes),
+partly beside the release run, and every part passed::
+
+   signoff: every level signed off
 
 Figures
 -------

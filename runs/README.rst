@@ -195,3 +195,14 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 26,845 and 27,178 cells
      - 07_clean_signoff.rst
+   * - make signoff, clean checkout, record compared
+     - 3206dae
+     - both, frozen and post-ECO
+     - SIGNOFF PASS four times, every own script
+     - as 10025ad
+     - 0
+     - as 10025ad
+     - 0
+     - 0
+     - as 10025ad
+     - 07_clean_signoff.rst

@@ -36,11 +36,11 @@ design repair had put on that long net, while the scan shift check of the
 same run shifted the chain whole. Commit 3206dae mends the check, and on the
 same build the check and its tests pass.
 
-A second clean-checkout `make signoff` at commit 3206dae, comparing with the
-record instead of writing it, had given SIGNOFF PASS on the frozen and
-post-ECO tiles and on the frozen top when this commit was made. Its post-ECO
-top and its own scripts were still running, so one whole pass at a single
-commit with every script passing is not yet shown.
+A second `make signoff` from a clean checkout of commit 3206dae, comparing
+with the record instead of writing it, passed every part: SIGNOFF PASS on
+all four configurations (the record check included) and every own script,
+the top's floorplan check among them. It ended at 09:22:23 after 115 minutes
+(runs/07_clean_signoff.rst). Its builds equal those of 10025ad.
 
 ## Targets and results
 
@@ -86,8 +86,6 @@ ECO of both levels and its report; the hand-off views of both levels
 
 Open:
 
-* One `make signoff` at a single commit with every part passing is not yet
-  shown (Release 1.0 above).
 * The SRAMs have typical-only views and no GDS, so SRAM timing, SRAM power
   and the GDS over the SRAMs are estimates or unchecked.
 * The top still holds 1,308 hold cells against the 700 planned. Of these 854
