@@ -32,9 +32,16 @@ VIEW_TOP_SETUP := flow/rosehip/setup.tcl flow/rosehip/clock_report.tcl flow/rose
 
 views: tile-handoff top-handoff
 
+# Sign-off parasitics of the routed builds
+# The timing views and the handed-off SPEF come from the post-ECO sign-off runs, which
+# must have judged the same DEF. These are the sign-off command's own folders.
+TILE_VIEW_PARASITICS ?= build/signoff/rosehip_tile_eco/parasitics
+TOP_VIEW_PARASITICS ?= build/signoff/rosehip_eco/parasitics
+view_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
 # Views of one level
 # Arguments: design, routed build, hand-off folder, setup files, further inputs, further
-# variables, further flags. The work folder keeps the logs, the driverless constraints of the timing views
+# variables, further flags, sign-off parasitics folder. The work folder keeps the logs, the driverless constraints of the timing views
 # and the constraints as read back.
 define handoff_rules
 $(3)/work/constraints.stamp: $(2)/final.odb $(4) flow/views/constraints.tcl FORCE
@@ -46,11 +53,12 @@ $(3)/work/$(1)_view.sdc: $(3)/work/constraints.stamp
 	$$(call view_layout,flow/views/constraints.tcl,$(3)/work,constraints_view,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) \
 		VIEW_OUT=$(3)/work VIEW_MODE=view TIMING_VIEW=1 $(6),$(7))
 
-$(3)/work/corner.stamp: $(2)/final.odb $(3)/work/$(1)_view.sdc $(4) $(5) flow/views/corner.tcl FORCE
+$(3)/work/corner.stamp: $(2)/final.odb $(3)/work/$(1)_view.sdc $(4) $(5) $(addprefix $(8)/,SS.spef TT.spef FF.spef) $(8)/../report.json \
+		flow/views/corner.tcl FORCE
 	@$$(call stamp,$$(call view_layout,flow/views/corner.tcl,$(3)/work,corner,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) $(6),$$(VIEW_LAYOUT_FLAGS) $(7)))
 $(3)/$(1)_%.lib $(3)/$(1)_%.spef $(3)/$(1)_%_clock.rpt: $(3)/work/corner.stamp
 	$$(call view_layout,flow/views/corner.tcl,$(3)/work,corner_$$*,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) VIEW_OUT=$(3) \
-		VIEW_CORNER=$$* VIEW_SDC=$(3)/work/$(1)_view.sdc $(6),$$(VIEW_LAYOUT_FLAGS) $(7))
+		VIEW_CORNER=$$* VIEW_SDC=$(3)/work/$(1)_view.sdc VIEW_SPEF=$(8)/$$(call view_tag,$$*).spef $(6),$$(VIEW_LAYOUT_FLAGS) $(7))
 
 $(3)/work/abstract.stamp: $(2)/final.odb $(4) flow/views/abstract.tcl FORCE
 	@$$(call stamp,$$(call view_layout,flow/views/abstract.tcl,$(3)/work,abstract,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) $(6),$(7)))
@@ -69,7 +77,7 @@ $(1)_HANDOFF_FILES := $(3)/$(1).gds $(3)/$(1).lef $(3)/$(1).v \
 endef
 
 # Tile
-$(eval $(call handoff_rules,rosehip_tile,$(TILE_VIEW_BUILD),$(TILE_HANDOFF),$(VIEW_TILE_SETUP)))
+$(eval $(call handoff_rules,rosehip_tile,$(TILE_VIEW_BUILD),$(TILE_HANDOFF),$(VIEW_TILE_SETUP),,,,$(TILE_VIEW_PARASITICS)))
 
 $(TILE_HANDOFF)/rosehip_tile.gds: $(TILE_VIEW_BUILD)/final.def flow/pin_metal.py
 	mkdir -p $(@D) && $(call stream,$<,rosehip_tile,$@)
@@ -84,7 +92,7 @@ tile-handoff: $(rosehip_tile_HANDOFF_FILES) checks/views.py
 TILE_HANDOFF_VIEWS := $(TILE_HANDOFF)/rosehip_tile.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/rosehip_tile_$(corner).lib)
 $(eval $(call handoff_rules,rosehip,$(TOP_VIEW_BUILD),$(TOP_HANDOFF),$(VIEW_TOP_SETUP),$(TILE_HANDOFF_VIEWS),\
-	TILE_VIEWS=$(TILE_HANDOFF),$(TOP_LAYOUT_FLAGS)))
+	TILE_VIEWS=$(TILE_HANDOFF),$(TOP_LAYOUT_FLAGS),$(TOP_VIEW_PARASITICS)))
 
 $(TOP_HANDOFF)/rosehip.gds: $(TOP_VIEW_BUILD)/final.def $(TILE_HANDOFF)/rosehip_tile.gds $(TILE_HANDOFF)/rosehip_tile.lef \
 		flow/pin_metal.py

@@ -21,13 +21,21 @@ read_db $source/final.odb
 read_constraints $::env(VIEW_SDC)
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$clock_max_layer
 
-# Extract the wires
-# ASAP7 has one set of extraction rules, so every corner's SPEF holds the same values.
+# Read the sign-off parasitics of the corner
+# The view is timed on the level's sign-off extraction, which is also the SPEF handed off.
+# On the layout tool's own extraction the top's view was up to 61 ps off flat timing on
+# the sign-off parasitics.
+set run [file dirname [file dirname $::env(VIEW_SPEF)]]
+set digest [lindex [exec sha256sum $source/final.def] 0]
+set handle [open $run/report.json]
+if {[string first "\"$digest\"" [read $handle]] < 0} {
+  error "flow: the sign-off run in $run did not judge $source/final.def"
+}
+close $handle
 set spef $out/${design}_$corner.spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
+file copy -force $::env(VIEW_SPEF) $spef
 read_spef $spef
-puts "flow: $corner parasitics written to $spef"
+puts "flow: $corner parasitics of sign-off copied to $spef"
 
 # Report the clock arrival at the port registers
 proc port_registers {inputs outputs} {
