@@ -30,21 +30,12 @@ $(TILE_ECO_BUILD)/final.gds: $(TILE_ECO_BUILD)/final.odb flow/pin_metal.py
 	$(call stream,$(TILE_ECO_BUILD)/final.def,rosehip_tile,$@)
 
 # Post-ECO tile views
-# The tile's own abstract and timing view scripts run on the post-ECO database, each
-# corner's Liberty view in a session of its own.
-TILE_ECO_VIEWS := $(TILE_ECO_BUILD)/rosehip_tile.lef $(TILE_ECO_BUILD)/rosehip_tile_slow.lib \
-	$(TILE_ECO_BUILD)/rosehip_tile_fast.lib
-tile-eco-views: $(TILE_ECO_VIEWS) $(TILE_ECO_BUILD)/rosehip_tile_typical.lib
-
-$(TILE_ECO_BUILD)/abstract.stamp: $(TILE_ECO_BUILD)/final.odb $(TILE_SETUP) flow/rosehip_tile/abstract.tcl FORCE
-	@$(call stamp,$(call layout,flow/rosehip_tile/abstract.tcl,$(@D),abstract))
-$(TILE_ECO_BUILD)/rosehip_tile.lef: $(TILE_ECO_BUILD)/abstract.stamp
-	$(call layout,flow/rosehip_tile/abstract.tcl,$(@D),abstract)
-
-$(TILE_ECO_BUILD)/timing_view.stamp: $(TILE_ECO_BUILD)/final.odb $(TILE_SETUP) flow/rosehip_tile/timing_view.tcl FORCE
-	@$(call stamp,$(call layout,flow/rosehip_tile/timing_view.tcl,$(@D),timing_view,TIMING_VIEW=1,$(VIEW_LAYOUT_FLAGS)))
-$(TILE_ECO_BUILD)/rosehip_tile_%.lib: $(TILE_ECO_BUILD)/timing_view.stamp
-	$(call layout,flow/rosehip_tile/timing_view.tcl,$(@D),timing_view_$*,VIEW_CORNER=$* TIMING_VIEW=1,$(VIEW_LAYOUT_FLAGS))
+# The top's ECO and its sign-off read the tile's hand-off views, which are timed on the
+# post-ECO tile's sign-off parasitics, so that the top times every tile boundary through
+# the same model that the SoC receives. The tile's sign-off run must come first.
+TILE_ECO_VIEWS := $(TILE_HANDOFF)/rosehip_tile.lef $(TILE_HANDOFF)/rosehip_tile_slow.lib \
+	$(TILE_HANDOFF)/rosehip_tile_fast.lib
+tile-eco-views: tile-handoff
 
 # Top
 TOP_ECO_SETUP := flow/rosehip/setup.tcl flow/rosehip/clock_report.tcl flow/rosehip/sram_clock.tcl $(FLOW_LIBRARY) \
@@ -55,16 +46,41 @@ top-vt-eco: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.gds
 $(TOP_ECO_BUILD)/start.odb: $(TOP_BUILD)/final.odb
 	mkdir -p $(@D) && cp $< $@
 
-TOP_ECO_RUN := TILE_VIEWS=$(TILE_ECO_BUILD) VT_FROZEN_RUN=$(TOP_FROZEN_RUN) VT_FROZEN_DEF=$(TOP_BUILD)/final.def
-$(TOP_ECO_BUILD)/final.stamp: $(TOP_ECO_BUILD)/start.odb $(call frozen_run,$(TOP_FROZEN_RUN)) \
-		$(TOP_ECO_SETUP) flow/vt_eco.tcl flow/rosehip/vt_eco.tcl FORCE
-	@$(call stamp,$(call layout,flow/rosehip/vt_eco.tcl,$(@D),final,$(TOP_ECO_RUN),$(TOP_LAYOUT_FLAGS)))
+# The swaps are judged in OpenROAD sessions that load each corner as sign-off does: setup at
+# SS in one, hold and the limits at FF in each mode after the swaps. The layout tool then
+# applies them to the frozen database.
+ECO_TIMER := openroad -no_splash -threads $(THREADS) -exit
+TOP_ECO_RUN := TILE_VIEWS=$(TILE_HANDOFF) VT_FROZEN_RUN=$(TOP_FROZEN_RUN) VT_FROZEN_DEF=$(TOP_BUILD)/final.def \
+	VT_LIBERTY_SLOW=$(TOP_ECO_BUILD)/liberty_slow.txt VT_LIBERTY_FAST=$(TOP_ECO_BUILD)/liberty_fast.txt
+eco_timing = FLOW_BUILD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_ECO_RUN) $(4) $(ECO_TIMER) $(1) 2>&1 | tee $(2)/$(3).log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+$(TOP_ECO_BUILD)/liberty_%.txt: timing/liberty_list.py timing/run_timing.py $(TILE_HANDOFF)/rosehip_tile_%.lib
+	mkdir -p $(@D) && python3 timing/liberty_list.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+		--corner $(if $(filter slow,$*),SS,FF) --work $(@D)/liberty_$* --macro $(TILE_HANDOFF)/rosehip_tile_$*.lib --out $@
+
+TOP_ECO_INPUTS := $(TOP_BUILD)/final.def $(call frozen_run,$(TOP_FROZEN_RUN)) $(TOP_ECO_SETUP) flow/vt_eco.tcl \
+	$(TOP_ECO_BUILD)/liberty_slow.txt $(TOP_ECO_BUILD)/liberty_fast.txt
+$(TOP_ECO_BUILD)/swap.stamp: $(TOP_ECO_INPUTS) flow/rosehip/vt_eco.tcl FORCE
+	@$(call stamp,$(call eco_timing,flow/rosehip/vt_eco.tcl,$(@D),swap))
+$(TOP_ECO_BUILD)/vt_swapped.def: $(TOP_ECO_BUILD)/swap.stamp
+	$(call eco_timing,flow/rosehip/vt_eco.tcl,$(@D),swap)
+
+.PRECIOUS: $(TOP_ECO_BUILD)/liberty_%.txt $(TOP_ECO_BUILD)/hold_%.stamp $(TOP_ECO_BUILD)/hold_%.log
+$(TOP_ECO_BUILD)/hold_%.stamp: $(TOP_ECO_BUILD)/vt_swapped.def $(TOP_ECO_INPUTS) flow/rosehip/vt_eco_hold.tcl FORCE
+	@$(call stamp,$(call eco_timing,flow/rosehip/vt_eco_hold.tcl,$(@D),hold_$*,VT_MODE=$*))
+$(TOP_ECO_BUILD)/hold_%.log: $(TOP_ECO_BUILD)/hold_%.stamp
+	$(call eco_timing,flow/rosehip/vt_eco_hold.tcl,$(@D),hold_$*,VT_MODE=$*)
+
+$(TOP_ECO_BUILD)/final.stamp: $(TOP_ECO_BUILD)/start.odb $(TOP_ECO_BUILD)/vt_swapped.def $(TOP_ECO_BUILD)/hold_func.log \
+		$(TOP_ECO_BUILD)/hold_shift.log $(TOP_ECO_INPUTS) flow/rosehip/vt_eco_apply.tcl FORCE
+	@$(call stamp,$(call layout,flow/rosehip/vt_eco_apply.tcl,$(@D),final,$(TOP_ECO_RUN),$(TOP_LAYOUT_FLAGS)))
 $(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/final.stamp
-	$(call layout,flow/rosehip/vt_eco.tcl,$(@D),final,$(TOP_ECO_RUN),$(TOP_LAYOUT_FLAGS))
+	$(call layout,flow/rosehip/vt_eco_apply.tcl,$(@D),final,$(TOP_ECO_RUN),$(TOP_LAYOUT_FLAGS))
 
 # The post-ECO top's GDS takes the post-ECO tile's as a cell of its own.
 $(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/final.odb $(TILE_ECO_BUILD)/final.gds flow/pin_metal.py
-	$(call stream,$(TOP_ECO_BUILD)/final.def,rosehip,$@,$(TILE_ECO_BUILD)/rosehip_tile.lef $(SRAM_LEFS),$(TILE_ECO_BUILD)/final.gds)
+	$(call stream,$(TOP_ECO_BUILD)/final.def,rosehip,$@,$(TILE_HANDOFF)/rosehip_tile.lef $(SRAM_LEFS),$(TILE_ECO_BUILD)/final.gds)
 
 # Vt report, before and after the ECO
 # Each level's table takes the cell counts from the frozen and the post-ECO DEF, leakage at
@@ -102,5 +118,26 @@ test-vt-eco: $(TILE_ECO_BUILD)/final.odb
 tile-eco-picture: $(TILE_ECO_BUILD)/final.odb
 	$(call picture,$(TILE_ECO_BUILD)/final.def)
 
-top-eco-picture: $(TOP_ECO_BUILD)/final.odb $(TILE_ECO_BUILD)/rosehip_tile.lef
-	$(call picture,$(TOP_ECO_BUILD)/final.def,$(TILE_ECO_BUILD)/rosehip_tile.lef $(SRAM_LEFS))
+top-eco-picture: $(TOP_ECO_BUILD)/final.odb $(TILE_HANDOFF)/rosehip_tile.lef
+	$(call picture,$(TOP_ECO_BUILD)/final.def,$(TILE_HANDOFF)/rosehip_tile.lef $(SRAM_LEFS))
+
+# ECO timing against sign-off
+# The ECO's own sessions time the post-ECO top in each mode at SS and FF, and every path
+# group's worst slack must lie within 1 ps of the post-ECO top's sign-off run, which must
+# have judged the same DEF.
+ECO_TIMING_RUN ?= build/signoff/rosehip_eco
+ECO_TIMING_OUT ?= $(VT_BUILD)/eco_timing
+ECO_TIMING_ARGUMENTS = --def $(TOP_ECO_BUILD)/final.def --run $(ECO_TIMING_RUN) --out $(ECO_TIMING_OUT)
+
+.PHONY: eco-timing test-eco-timing
+eco-timing: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/liberty_slow.txt $(TOP_ECO_BUILD)/liberty_fast.txt \
+		checks/eco_timing.py flow/rosehip/vt_eco_timing.tcl
+	python3 checks/eco_timing.py $(ECO_TIMING_ARGUMENTS) --tile-views $(TILE_HANDOFF) \
+		--liberty-slow $(TOP_ECO_BUILD)/liberty_slow.txt --liberty-fast $(TOP_ECO_BUILD)/liberty_fast.txt \
+		--platform $(PLATFORM_DIR) --timer "openroad -no_splash -threads 2 -exit"
+
+# The test judges copies of the last eco-timing tables with one slack moved, so
+# eco-timing must have run first.
+test-eco-timing: checks/eco_timing.py tests/test_eco_timing.py
+	ECO_TIMING_DEF=$(TOP_ECO_BUILD)/final.def ECO_TIMING_RUN=$(ECO_TIMING_RUN) ECO_TIMING_OUT=$(ECO_TIMING_OUT) \
+		python3 tests/test_eco_timing.py

@@ -21,11 +21,8 @@ proc vt_raised_name {master_name} {
   return $raised
 }
 
-# Read the frozen sign-off run's parasitics
-# The ECO moves no wire, so the run's SS and FF parasitics of the frozen layout hold for
-# every swap, and the ECO then times as sign-off does. The run must have judged exactly
-# the frozen DEF.
-proc vt_read_parasitics {run def} {
+# Check that a sign-off run judged this DEF
+proc vt_check_run {run def} {
   set digest [lindex [exec sha256sum $def] 0]
   set handle [open $run/report.json]
   set text [read $handle]
@@ -33,9 +30,49 @@ proc vt_read_parasitics {run def} {
   if {[string first "\"$digest\"" $text] < 0} {
     error "flow: vt the run in $run did not judge $def"
   }
+}
+
+# Read the frozen sign-off run's parasitics
+# The ECO moves no wire, so the run's SS and FF parasitics of the frozen layout hold for
+# every swap. The run must have judged exactly the frozen DEF.
+proc vt_read_parasitics {run def} {
+  vt_check_run $run $def
   read_spef -corner slow $run/parasitics/SS.spef
   read_spef -corner fast $run/parasitics/FF.spef
   puts "flow: vt parasitics of the run in $run, which judged $def"
+}
+
+# Load one corner and mode of a routed DEF as sign-off times it
+# The run must have judged the DEF named judged, whose wires the loaded DEF keeps. One
+# corner, the run's parasitics of that corner read ahead of the constraints, and the
+# constraints read in the sign-off mode. The constraints choose the port reference
+# register at this corner alone, on these parasitics, as sign-off does. The Liberty list
+# holds the kit's cells with the clock gate condition dropped, as sign-off reads them, and
+# the macros' views of the corner.
+proc vt_load_signoff {corner mode def run judged liberty_list macro_lefs} {
+  global platform sdc
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  define_corners $corner
+  set handle [open $liberty_list]
+  foreach file [split [string trim [read $handle]] \n] {
+    read_liberty -corner $corner $file
+  }
+  close $handle
+  read_def $def
+  vt_check_run $run $judged
+  # The two clocks have no common period, which each path search repeats.
+  suppress_message STA 1010
+  read_spef -corner $corner $run/parasitics/[dict get {slow SS typical TT fast FF} $corner].spef
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  puts "flow: vt $mode mode at $corner on $def with the parasitics of the run in $run"
 }
 
 # Shapes of a master: size, every pin's geometry and the obstructions on wiring layers
@@ -250,7 +287,7 @@ proc vt_limit_instances {} {
   set block [ord::get_db_block]
   set found [dict create]
   set count 0
-  foreach corner {slow fast} {
+  foreach corner [lsort -unique [concat $::vt_setup_corners $::vt_hold_corners]] {
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner}
     foreach line [split $text \n] {
       if {![string match *VIOLATED* $line]} continue
@@ -274,17 +311,43 @@ proc vt_limit_instances {} {
   return [list $count $found]
 }
 
+# Corners that each margin is judged at
+# A session that loads one corner alone leaves the other list empty, and another session
+# judges that corner.
+set vt_setup_corners {slow}
+set vt_hold_corners {fast}
+
+# Worst setup or hold slack over the corners judged, empty with none
+proc vt_worst {side corners} {
+  set worst ""
+  foreach corner $corners {
+    set slack [worst_slack -$side -corner $corner]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc vt_format_slack {slack} {
+  expr {$slack eq "" ? "not judged" : [format "%.1f ps" $slack]}
+}
+
 # Check setup at SS, hold at FF and the electrical limits against the margins
 # Returns a list of what is missed, empty when all are kept.
 proc vt_missed {setup_margin hold_margin} {
   set missed {}
-  set setup [worst_slack -max -corner slow]
-  if {$setup < $setup_margin} {
-    lappend missed [format "setup %.1f ps at SS is under the margin of %s ps" $setup $setup_margin]
+  foreach corner $::vt_setup_corners {
+    set setup [worst_slack -max -corner $corner]
+    if {$setup < $setup_margin} {
+      lappend missed [format "setup %.1f ps at %s is under the margin of %s ps" $setup $corner $setup_margin]
+    }
   }
-  set hold [worst_slack -min -corner fast]
-  if {$hold < $hold_margin} {
-    lappend missed [format "hold %.1f ps at FF is under the margin of %s ps" $hold $hold_margin]
+  foreach corner $::vt_hold_corners {
+    set hold [worst_slack -min -corner $corner]
+    if {$hold < $hold_margin} {
+      lappend missed [format "hold %.1f ps at %s is under the margin of %s ps" $hold $corner $hold_margin]
+    }
   }
   lassign [vt_limit_instances] limits
   if {$limits} {
@@ -302,8 +365,8 @@ proc vt_check_margins {stage setup_margin hold_margin} {
     }
     error "flow: vt $stage misses its margins"
   }
-  puts [format "flow: vt %s keeps its margins, setup %.1f ps at SS, hold %.1f ps at FF" \
-    $stage [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  puts "flow: vt $stage keeps its margins, setup [vt_format_slack [vt_worst max $::vt_setup_corners]],\
+    hold [vt_format_slack [vt_worst min $::vt_hold_corners]]"
 }
 
 # Swap the instances of one batch and revert those that break a margin
@@ -323,13 +386,17 @@ proc vt_swap_batch {batch setup_margin hold_margin} {
 
   while {[dict size $swapped]} {
     set culprits [dict create]
-    if {[worst_slack -max -corner slow] < $setup_margin} {
-      lassign [vt_path_instances max slow $setup_margin] ends found
-      set culprits [dict merge $culprits $found]
+    foreach corner $::vt_setup_corners {
+      if {[worst_slack -max -corner $corner] < $setup_margin} {
+        lassign [vt_path_instances max $corner $setup_margin] ends found
+        set culprits [dict merge $culprits $found]
+      }
     }
-    if {[worst_slack -min -corner fast] < $hold_margin} {
-      lassign [vt_path_instances min fast $hold_margin] ends found
-      set culprits [dict merge $culprits $found]
+    foreach corner $::vt_hold_corners {
+      if {[worst_slack -min -corner $corner] < $hold_margin} {
+        lassign [vt_path_instances min $corner $hold_margin] ends found
+        set culprits [dict merge $culprits $found]
+      }
     }
     lassign [vt_limit_instances] limits found
     if {$limits} {
@@ -412,9 +479,9 @@ proc vt_swap {setup_margin hold_margin keep_ports {batch_size 200} {rounds 3}} {
         }
         incr kept_count [llength $kept]
       }
-      puts [format "flow: vt round %d, %s to %s in batches of %d: %d tried, %d kept, setup %.1f ps, hold %.1f ps" \
+      puts [format "flow: vt round %d, %s to %s in batches of %d: %d tried, %d kept, setup %s, hold %s" \
         $round $flavour [dict get $::vt_next_flavour $flavour] $batch_size $tried $kept_count \
-        [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+        [vt_format_slack [vt_worst max $::vt_setup_corners]] [vt_format_slack [vt_worst min $::vt_hold_corners]]]
       incr round_swaps $kept_count
     }
     if {!$round_swaps} break
@@ -457,11 +524,56 @@ proc vt_report {stage} {
     error "flow: vt the power analysis gave [llength $power] figures, not 24"
   }
   set leakage [expr {[lindex $power 6] + [lindex $power 10] + [lindex $power 14]}]
+  set line [format "%s cells_rvt %d cells_lvt %d cells_slvt %d leakage_slow_w %.6e" \
+    $stage [dict get $counts R] [dict get $counts L] [dict get $counts SL] $leakage]
+  if {"slow" in $::vt_setup_corners} {
+    append line [format " setup_slow_ps %.2f" [worst_slack -max -corner slow]]
+  }
+  if {"fast" in $::vt_hold_corners} {
+    append line [format " hold_fast_ps %.2f" [worst_slack -min -corner fast]]
+  }
   set handle [open $build/vt_eco.summary a]
-  puts $handle [format "%s cells_rvt %d cells_lvt %d cells_slvt %d leakage_slow_w %.6e setup_slow_ps %.2f hold_fast_ps %.2f" \
-    $stage [dict get $counts R] [dict get $counts L] [dict get $counts SL] $leakage \
-    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  puts $handle $line
   close $handle
   puts [format "flow: vt %s RVT %d, LVT %d, SLVT %d, leakage at SS %.2f uW" $stage \
     [dict get $counts R] [dict get $counts L] [dict get $counts SL] [expr {$leakage * 1e6}]]
+}
+
+# Worst slack of each path group, written as a table
+# Groups by the path's ends: input (from a port), output (to a port), tile and SRAM (into
+# a macro pin), register (the rest). Each endpoint counts its worst path.
+proc vt_group_slacks {side corner file} {
+  set worst [dict create]
+  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1]
+  foreach end $ends {
+    set start [get_property $end startpoint]
+    set endpoint [get_property $end endpoint]
+    if {[$start is_top_level_port]} {
+      set group input
+    } elseif {[$endpoint is_top_level_port]} {
+      set group output
+    } else {
+      set master [[sta::sta_to_db_inst [$endpoint instance]] getMaster]
+      if {[$master getName] eq "rosehip_tile"} {
+        set group tile
+      } elseif {[string match fakeram* [$master getName]]} {
+        set group sram
+      } else {
+        set group register
+      }
+    }
+    set slack [get_property $end slack]
+    if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
+      dict set worst $group [list $slack [get_full_name $endpoint] [get_full_name $start]]
+    }
+  }
+  set handle [open $file w]
+  puts $handle "group\tslack_ps\tendpoint\tstartpoint"
+  dict for {group entry} $worst {
+    lassign $entry slack endpoint start
+    puts $handle [format "%s\t%.3f\t%s\t%s" $group $slack $endpoint $start]
+    puts [format "flow: vt %s %s at %s: worst %.2f ps, %s to %s" $group $side $corner $slack $start $endpoint]
+  }
+  close $handle
+  puts "flow: vt [llength $ends] endpoints, group slacks in $file"
 }

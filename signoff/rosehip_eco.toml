@@ -9,6 +9,7 @@ frozen_build = "build/flow/rosehip"
 top_build = "build/flow/rosehip_eco"
 tile_build = "build/flow/rosehip_tile_eco"
 tile_run = "build/signoff/rosehip_tile_eco"
+tile_views = "build/views/rosehip_tile"
 
 # The ECO changes no logic, so the frozen synthesis stays the reference.
 [files]
@@ -50,11 +51,12 @@ name = "fakeram7_64x256"
 model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram7_64x256.sv"]
 
 # The post-ECO tile, judged by its own post-ECO run
+# Its views are the hand-off views, timed on that run's parasitics.
 [[macro]]
 name = "rosehip_tile"
-lef = "$tile_build/rosehip_tile.lef"
+lef = "$tile_views/rosehip_tile.lef"
 gds = "$tile_build/final.gds"
-lib = { slow = "$tile_build/rosehip_tile_slow.lib", typical = "$tile_build/rosehip_tile_typical.lib", fast = "$tile_build/rosehip_tile_fast.lib" }
+lib = { slow = "$tile_views/rosehip_tile_slow.lib", typical = "$tile_views/rosehip_tile_typical.lib", fast = "$tile_views/rosehip_tile_fast.lib" }
 report = "$tile_run/report.json"
 
 # Port budgets in shift mode

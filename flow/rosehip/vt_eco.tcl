@@ -3,17 +3,21 @@
 source flow/rosehip/setup.tcl
 source flow/vt_eco.tcl
 
-# Load the frozen routed top with the tile views of the tile's ECO
-# start.odb is a copy of the frozen final database, which the ECO never writes. The top is
-# timed on the parasitics of its frozen sign-off run, because the layout tool's own
-# extraction read 25 ps more setup slack than sign-off on a broadcast path into a tile.
-# TILE_VIEWS names the post-ECO tile's folder, so that the tiles are timed as they now are.
-set ::clock_tree_built 1
-load_stage start $sdc $macros
-vt_read_parasitics $::env(VT_FROZEN_RUN) $::env(VT_FROZEN_DEF)
+# Load the frozen routed top as sign-off times it at SS
+# The layout tool's own timer reads output paths against a reference register with clock
+# reconvergence credit, and state-dependent arcs under case analysis, differently from
+# sign-off's, so the swaps are judged in OpenROAD. Setup is judged here, at SS in the
+# functional mode, and hold and the fast corner's limits in sessions of their own
+# (vt_eco_hold.tcl), because each corner chooses its own port reference register.
+set vt_setup_corners {slow}
+set vt_hold_corners {}
+set macro_lefs [list $tile_views/rosehip_tile.lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
+vt_load_signoff slow func $::env(VT_FROZEN_DEF) $::env(VT_FROZEN_RUN) $::env(VT_FROZEN_DEF) $::env(VT_LIBERTY_SLOW) \
+  $macro_lefs
 
 # Margins
-# Setup keeps the flow's setup margin, and hold the flow's hold margin.
+# Setup keeps the flow's setup margin. Raising a threshold only slows a data path, so hold
+# is judged once, after the swaps.
 set vt_setup_margin $setup_margin
 set vt_hold_margin $hold_margin
 file delete $build/vt_eco.summary
@@ -24,9 +28,4 @@ vt_report start
 vt_swap $vt_setup_margin $vt_hold_margin 0
 vt_check_margins final $vt_setup_margin $vt_hold_margin
 vt_report final
-
-save_stage final
-check_design final
-report_stage final
-report_clock_tree final {clk hclk}
-report_top_clocks final
+write_def $build/vt_swapped.def

@@ -1,0 +1,14 @@
+# Top ECO timing by path group
+
+source flow/rosehip/setup.tcl
+source flow/vt_eco.tcl
+
+# Load a routed top at one corner and mode, as the ECO does
+set corner $::env(VT_CORNER)
+set mode $::env(VT_MODE)
+set macro_lefs [list $tile_views/rosehip_tile.lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
+vt_load_signoff $corner $mode $::env(VT_DEF) $::env(VT_RUN) $::env(VT_DEF) $::env(VT_LIBERTY) $macro_lefs
+
+# Write the worst slack of each path group
+set side [expr {$corner eq "slow" ? "max" : "min"}]
+vt_group_slacks $side $corner $build/groups_${mode}_$corner.tsv
