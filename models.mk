@@ -1,0 +1,45 @@
+# Timing views against flat timing
+
+# Views, netlists and the constraints that the views were built from
+MODEL_BUILD ?= build/models
+MODEL_OUT ?= $(MODEL_BUILD)/report
+MODEL_TILE_VIEWS ?= $(TILE_HANDOFF)
+MODEL_TOP_VIEWS ?= $(TOP_HANDOFF)
+MODEL_TILE_NETLIST ?= $(TILE_HANDOFF)/rosehip_tile.v
+MODEL_TOP_NETLIST ?= $(TOP_HANDOFF)/rosehip.v
+MODEL_TILE_SDC ?= $(TILE_HANDOFF)/work/rosehip_tile_view.sdc
+MODEL_TOP_SDC ?= $(TOP_HANDOFF)/work/rosehip_view.sdc
+
+# Sign-off parasitics of the post-ECO levels
+# These are the sign-off command's own folders, which make signoff fills before this check.
+MODEL_TILE_PARASITICS ?= build/signoff/rosehip_tile_eco/parasitics
+MODEL_TOP_PARASITICS ?= build/signoff/rosehip_eco/parasitics
+model_spef = $(foreach corner,slow typical fast,--$(1)-spef $(corner)=$(2)/$(call model_tag,$(corner)).spef)
+model_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+
+# Sessions
+# The six sessions of both levels and three corners run four at a time with one thread each.
+MODEL_LEVELS ?= tile top
+MODEL_CORNERS ?= slow typical fast
+MODEL_JOBS ?= 4
+MODEL_TIMER ?= $(TIMER)
+
+MODEL_ARGUMENTS = --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	--tile-views $(MODEL_TILE_VIEWS) --top-views $(MODEL_TOP_VIEWS) \
+	--tile-sdc $(MODEL_TILE_SDC) --top-sdc $(MODEL_TOP_SDC)
+
+.PHONY: model-check test-model-check
+
+model-check: timing/model_check.tcl checks/model_compare.py checks/timing_view.py
+	python3 checks/model_compare.py $(MODEL_ARGUMENTS) --levels $(MODEL_LEVELS) --corners $(MODEL_CORNERS) \
+		--tile-netlist $(MODEL_TILE_NETLIST) --top-netlist $(MODEL_TOP_NETLIST) \
+		$(call model_spef,tile,$(MODEL_TILE_PARASITICS)) $(call model_spef,top,$(MODEL_TOP_PARASITICS)) \
+		--jobs $(MODEL_JOBS) --timer "$(MODEL_TIMER)" --out $(MODEL_OUT)
+
+# Failing-input demonstrations
+# The tests judge copies of the tile's slow figures from the last model-check run against
+# damaged copies of its view, so model-check must have run first.
+test-model-check: checks/model_compare.py checks/timing_view.py tests/test_model_check.py
+	MODEL_TILE_VIEWS=$(MODEL_TILE_VIEWS) MODEL_TOP_VIEWS=$(MODEL_TOP_VIEWS) MODEL_TILE_SDC=$(MODEL_TILE_SDC) \
+		MODEL_TOP_SDC=$(MODEL_TOP_SDC) MODEL_OUT=$(MODEL_OUT) MODEL_BUILD=$(MODEL_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+		python3 tests/test_model_check.py
