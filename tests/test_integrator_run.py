@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+# Failing inputs for the integrator's timing run
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RUNNER = os.path.join(ROOT, 'timing', 'run_integrator.py')
+
+PLATFORM_DIR = os.environ.get('PLATFORM_DIR', '/opt/orfs/flow/platforms/asap7')
+VIEWS = os.path.join(ROOT, os.environ.get('INTEGRATOR_VIEWS', 'build/views/rosehip'))
+NETLIST = os.path.join(ROOT, os.environ.get('INTEGRATOR_NETLIST', 'build/integrator/soc.v'))
+TIMER = os.environ.get('INTEGRATOR_TIMER', 'sta')
+WORK = os.path.join(ROOT, os.environ.get('INTEGRATOR_BUILD', 'build/integrator'), 'tests')
+NOTES = os.path.join(ROOT, 'doc', 'integration.rst')
+
+
+def folder(name):
+    path = os.path.join(WORK, name)
+    shutil.rmtree(path, ignore_errors=True)
+    os.makedirs(path)
+    return path
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def write(path, text):
+    with open(path, 'w') as handle:
+        handle.write(text)
+    return path
+
+
+def run(out, *extra, notes=NOTES):
+    """Run the func sessions at the setup and hold corners and return the exit code and output."""
+    command = [sys.executable, RUNNER, '--views', VIEWS, '--netlist', NETLIST,
+               '--liberty-dir', os.path.join(PLATFORM_DIR, 'lib', 'NLDM'), '--notes', notes,
+               '--modes', 'func', '--corners', 'slow', 'fast', '--jobs', '2', '--threads', '1',
+               '--timer', TIMER, '--out', out, *extra]
+    started = time.time()
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            timeout=900)
+    print(f'    run in {os.path.relpath(out, ROOT)}: exit {result.returncode} after {time.time() - started:.0f} s',
+          flush=True)
+    return result.returncode, result.stdout
+
+
+def largest_delay(output, label):
+    """Largest external delay of one group from the func table of a run."""
+    for line in output.splitlines():
+        if line.strip().startswith(label):
+            fields = line.split()
+            return float(fields[-3])
+    raise AssertionError(f'no {label} row in the output:\n{output}')
+
+
+# Raise every setup constraint of one input pin of a model copy
+def raise_setup(text, pin, step):
+    start = text.index(f'pin("{pin}")')
+    end = text.index('pin("', start + 1)
+    block = text[start:end]
+    parts = re.split(r'(timing_type : setup_rising;)', block)
+    if len(parts) != 3:
+        raise AssertionError(f'{pin} has {len(parts) // 2} setup groups, expected 1')
+    tail = parts[2]
+    close = tail.index('\n      }')
+    raised = re.sub(r'-?\d+\.?\d*', lambda match: f'{float(match.group(0)) + step:g}',
+                    re.sub(r'template_\d+', 'TEMPLATE', tail[:close]))
+    raised = raised.replace('TEMPLATE', re.search(r'template_\d+', tail[:close]).group(0))
+    return text[:start] + parts[0] + parts[1] + raised + tail[close:] + text[end:]
+
+
+class IntegratorRun(unittest.TestCase):
+
+    def test_passes_on_the_views(self):
+        print('  the views as handed off', flush=True)
+        code, output = run(folder('views'))
+        self.assertEqual(code, 0, output)
+        self.assertIn('INTEGRATOR RUN PASS', output)
+
+    def test_model_with_a_raised_setup_fails(self):
+        print('  slow model with the setup of res_ready raised by 200 ps', flush=True)
+        out = folder('raised_setup')
+        text = read(os.path.join(VIEWS, 'rosehip_slow.lib'))
+        model = write(os.path.join(out, 'rosehip_slow.lib'), raise_setup(text, 'res_ready', 200))
+        code, output = run(out, '--model', f'slow={model}')
+        self.assertNotEqual(code, 0, output)
+        self.assertIn('miss: func slow: command inputs and res_ready setup slack', output)
+        self.assertIn('INTEGRATOR RUN FAIL', output)
+
+    def test_budget_over_the_largest_delay_fails(self):
+        print('  fetch input budget just under and just over the largest delay that meets', flush=True)
+        code, output = run(folder('baseline'))
+        self.assertEqual(code, 0, output)
+        largest = largest_delay(output, 'fetch inputs')
+        text = read(os.path.join(VIEWS, 'rosehip_func.sdc'))
+        count = text.count('set_input_delay 445.0000 ')
+        self.assertGreater(count, 100, 'the fetch input budgets are not where the test expects them')
+        for offset, passes in ((-1, True), (1, False)):
+            out = folder(f'budget_{offset:+d}')
+            sdc = write(os.path.join(out, 'rosehip_func.sdc'),
+                        text.replace('set_input_delay 445.0000 ', f'set_input_delay {largest + offset:.1f} '))
+            code, output = run(out, '--sdc', f'func={sdc}')
+            if passes:
+                self.assertEqual(code, 0, output)
+            else:
+                self.assertNotEqual(code, 0, output)
+                self.assertIn('miss: func slow: fetch inputs setup slack', output)
+
+    def test_unknown_constraint_fails(self):
+        print('  standalone constraints with a command that the reader does not know', flush=True)
+        out = folder('unknown_command')
+        text = read(os.path.join(VIEWS, 'rosehip_func.sdc'))
+        sdc = write(os.path.join(out, 'rosehip_func.sdc'), text + '\nset_input_transition 20 [get_ports {cmd_valid}]\n')
+        code, output = run(out, '--sdc', f'func={sdc}')
+        self.assertNotEqual(code, 0, output)
+        self.assertIn('unknown command set_input_transition', output)
+
+    def test_missing_model_fails(self):
+        print('  fast model missing', flush=True)
+        out = folder('missing_model')
+        code, output = run(out, '--model', f'fast={os.path.join(out, "rosehip_fast.lib")}')
+        self.assertNotEqual(code, 0, output)
+        self.assertIn('fast model', output)
+
+    def test_unreadable_arrival_fails(self):
+        print('  integration notes with an arrival in the wrong unit', flush=True)
+        out = folder('notes_unit')
+        text = read(NOTES)
+        self.assertEqual(text.count('     - 323.1 ps'), 1)
+        notes = write(os.path.join(out, 'integration.rst'), text.replace('     - 323.1 ps', '     - 0.3231 ns'))
+        code, output = run(out, notes=notes)
+        self.assertNotEqual(code, 0, output)
+        self.assertIn('unparsed arrival', output)
+
+
+if __name__ == '__main__':
+    print('test-integrator-run: failing inputs for the integrator run', flush=True)
+    unittest.main(verbosity=2)
