@@ -201,3 +201,5 @@ include timing.mk
 include reports.mk
 include views.mk
 include eco.mk
+include models.mk
+include integrator.mk

@@ -26,9 +26,9 @@ endef
 # The frozen tile and its ECO are judged side by side. The top's ECO times with the
 # parasitics of the frozen top's run, and its levels check reads the post-ECO tile's run,
 # so the top's runs follow in that order.
-SIGNOFF_PARTS := signoff-tiles signoff-top signoff-top-eco vt-report check-scan-tile check-scan-top \
-	check-reset-x check-vt-tile check-vt-top floorplan-top floorplan-test test-checks test-vt-eco \
-	flat-timing-eco clock-skew-eco views test-views
+SIGNOFF_PARTS := signoff-tiles signoff-top signoff-top-eco eco-timing test-eco-timing vt-report check-scan-tile \
+	check-scan-top check-reset-x check-vt-tile check-vt-top floorplan-top floorplan-test test-checks test-vt-eco \
+	flat-timing-eco clock-skew-eco views test-views model-check test-model-check integrator-run test-integrator-run
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
@@ -54,7 +54,7 @@ signoff-top: top-gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_run,rosehip,$(SIGNOFF_FLAGS))
 
-signoff-tile-eco: tile-vt-eco tile-eco-views
+signoff-tile-eco: tile-vt-eco
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_run,rosehip_tile_eco,$(SIGNOFF_FLAGS))
 
@@ -83,7 +83,7 @@ release: tile-vt-eco tile-eco-views top-vt-eco
 # time the same wires.
 ECO_TIMING_FILES = TILE_TIMING_NETLIST=$(TILE_ECO_BUILD)/final.v TILE_TIMING_DEF=$(TILE_ECO_BUILD)/final.def \
 	TOP_TIMING_NETLIST=$(TOP_ECO_BUILD)/final.v TOP_TIMING_DEF=$(TOP_ECO_BUILD)/final.def \
-	TIMING_TILE_LEF=$(TILE_ECO_BUILD)/rosehip_tile.lef TIMING_OUT=$(TIMING_BUILD)/report_eco \
+	TIMING_TILE_LEF=$(TILE_HANDOFF)/rosehip_tile.lef TIMING_OUT=$(TIMING_BUILD)/report_eco \
 	TILE_SPEF_SS=build/signoff/rosehip_tile_eco/parasitics/SS.spef \
 	TILE_SPEF_FF=build/signoff/rosehip_tile_eco/parasitics/FF.spef \
 	TOP_SPEF_SS=build/signoff/rosehip_eco/parasitics/SS.spef TOP_SPEF_FF=build/signoff/rosehip_eco/parasitics/FF.spef
