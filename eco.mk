@@ -47,8 +47,8 @@ $(TOP_ECO_BUILD)/start.odb: $(TOP_BUILD)/final.odb
 	mkdir -p $(@D) && cp $< $@
 
 # The swaps are judged in OpenROAD sessions that load each corner as sign-off does: setup at
-# SS in one, hold and the limits at FF in each mode after the swaps. The layout tool then
-# applies them to the frozen database.
+# SS while swapping, then setup at SS and hold at FF in each mode on a fresh load of the
+# swapped layout. The layout tool then applies them to the frozen database.
 ECO_TIMER := openroad -no_splash -threads $(THREADS) -exit
 TOP_ECO_RUN := TILE_VIEWS=$(TILE_HANDOFF) VT_FROZEN_RUN=$(TOP_FROZEN_RUN) VT_FROZEN_DEF=$(TOP_BUILD)/final.def \
 	VT_LIBERTY_SLOW=$(TOP_ECO_BUILD)/liberty_slow.txt VT_LIBERTY_FAST=$(TOP_ECO_BUILD)/liberty_fast.txt
@@ -66,14 +66,15 @@ $(TOP_ECO_BUILD)/swap.stamp: $(TOP_ECO_INPUTS) flow/rosehip/vt_eco.tcl FORCE
 $(TOP_ECO_BUILD)/vt_swapped.def: $(TOP_ECO_BUILD)/swap.stamp
 	$(call eco_timing,flow/rosehip/vt_eco.tcl,$(@D),swap)
 
-.PRECIOUS: $(TOP_ECO_BUILD)/liberty_%.txt $(TOP_ECO_BUILD)/hold_%.stamp $(TOP_ECO_BUILD)/hold_%.log
-$(TOP_ECO_BUILD)/hold_%.stamp: $(TOP_ECO_BUILD)/vt_swapped.def $(TOP_ECO_INPUTS) flow/rosehip/vt_eco_hold.tcl FORCE
-	@$(call stamp,$(call eco_timing,flow/rosehip/vt_eco_hold.tcl,$(@D),hold_$*,VT_MODE=$*))
-$(TOP_ECO_BUILD)/hold_%.log: $(TOP_ECO_BUILD)/hold_%.stamp
-	$(call eco_timing,flow/rosehip/vt_eco_hold.tcl,$(@D),hold_$*,VT_MODE=$*)
+.PRECIOUS: $(TOP_ECO_BUILD)/liberty_%.txt $(TOP_ECO_BUILD)/check_%.stamp $(TOP_ECO_BUILD)/check_%.log
+$(TOP_ECO_BUILD)/check_%.stamp: $(TOP_ECO_BUILD)/vt_swapped.def $(TOP_ECO_INPUTS) flow/rosehip/vt_eco_check.tcl FORCE
+	@$(call stamp,$(call eco_timing,flow/rosehip/vt_eco_check.tcl,$(@D),check_$*,VT_CHECK=$*))
+$(TOP_ECO_BUILD)/check_%.log: $(TOP_ECO_BUILD)/check_%.stamp
+	$(call eco_timing,flow/rosehip/vt_eco_check.tcl,$(@D),check_$*,VT_CHECK=$*)
 
-$(TOP_ECO_BUILD)/final.stamp: $(TOP_ECO_BUILD)/start.odb $(TOP_ECO_BUILD)/vt_swapped.def $(TOP_ECO_BUILD)/hold_func.log \
-		$(TOP_ECO_BUILD)/hold_shift.log $(TOP_ECO_INPUTS) flow/rosehip/vt_eco_apply.tcl FORCE
+TOP_ECO_CHECKS := $(foreach check,func_slow func_fast shift_fast,$(TOP_ECO_BUILD)/check_$(check).log)
+$(TOP_ECO_BUILD)/final.stamp: $(TOP_ECO_BUILD)/start.odb $(TOP_ECO_BUILD)/vt_swapped.def $(TOP_ECO_CHECKS) \
+		$(TOP_ECO_INPUTS) flow/rosehip/vt_eco_apply.tcl FORCE
 	@$(call stamp,$(call layout,flow/rosehip/vt_eco_apply.tcl,$(@D),final,$(TOP_ECO_RUN),$(TOP_LAYOUT_FLAGS)))
 $(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/final.stamp
 	$(call layout,flow/rosehip/vt_eco_apply.tcl,$(@D),final,$(TOP_ECO_RUN),$(TOP_LAYOUT_FLAGS))

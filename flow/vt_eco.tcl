@@ -202,15 +202,18 @@ proc vt_port_cone_cells {} {
 }
 
 # List the instances that may change flavour
-# Taps, tie cells, fill and decaps keep theirs, and so does every cell of the clock tree.
+# Taps, tie cells, fill and decaps keep theirs, and so does every cell of the clock tree
+# and every cell whose master is named in vt_fixed_masters.
 # With keep_ports set, the cells of the port cones keep theirs too. A block does so,
 # because the level above times those paths through the block's views at its own input
 # slews, which the block's constraints do not model.
+set vt_fixed_masters {}
+
 proc vt_candidates {{keep_ports 0}} {
   set tree [vt_clock_tree_cells]
   set ports [expr {$keep_ports ? [vt_port_cone_cells] : [dict create]}]
   set candidates {}
-  set kept [dict create clock_tree 0 physical 0 rvt 0 ports 0]
+  set kept [dict create clock_tree 0 physical 0 rvt 0 ports 0 fixed 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -223,12 +226,15 @@ proc vt_candidates {{keep_ports 0}} {
       dict incr kept ports
     } elseif {[vt_flavour $name] eq "R"} {
       dict incr kept rvt
+    } elseif {[regsub {_ASAP7_75t_\w+$} $name {}] in $::vt_fixed_masters} {
+      dict incr kept fixed
     } else {
       lappend candidates $inst
     }
   }
   puts "flow: vt [llength $candidates] candidates; kept [dict get $kept clock_tree] clock tree cells,\
-    [dict get $kept ports] port cone cells, [dict get $kept physical] taps, ties and fill, [dict get $kept rvt] RVT cells"
+    [dict get $kept ports] port cone cells, [dict get $kept physical] taps, ties and fill, [dict get $kept rvt] RVT cells,\
+    [dict get $kept fixed] cells of fixed masters"
   return $candidates
 }
 
