@@ -46,12 +46,14 @@ Each file is named after its level (``rosehip`` or ``rosehip_tile``, shown as
        views
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-     - Timing model of the routed level, one corner a session, with the
-       kit's operating conditions of that corner
+     - Timing model of the routed level, one corner a session, timed on the
+       level's sign-off parasitics, with the kit's operating conditions of
+       that corner
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - SS, TT, FF
-     - Parasitics of the routed level. ASAP7 has one set of extraction rules,
-       so the three files hold the same values.
+     - Parasitics of the routed level, as the level's sign-off run extracted
+       them. ASAP7 has one set of extraction rules, so the three files hold
+       the same values.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - functional, scan shift
      - Constraints of the mode with every figure resolved. They source no
@@ -64,6 +66,27 @@ both modes. Hold ``scan_en`` and ``test_mode`` at 0 for functional timing and
 at 1 for shift timing. A model leaves out the exceptions that name
 ``-through`` or ``-to`` points, such as the setup false paths to
 ``scan_out``, so it is tighter than the level's own timing on those paths.
+
+Time the models with propagated clocks and an ideal edge at the ``clk`` and
+``hclk`` pins. With ideal clocks the timer takes the model's clock tree path
+arcs off every arc, which counts the block's internal latency twice (a
+``cmd_valid`` setup of -164.8 ps at SS where propagated clocks give +20.8
+ps). The setup and hold tables include the 5% derates of the constraints,
+and the clock-to-output tables do not, so derate the macro's delay arcs in
+your own constraints and not its checks. Uncertainty is left out of the
+models.
+
+Three limits of the models:
+
+* ``scan_in`` has no setup arc, because the models are written under the
+  functional constraints, which cut that setup. Shift-mode setup of
+  ``scan_in`` cannot be timed from the views. It has over 2.8 ns of slack
+  in the block's own shift-mode sign-off.
+* The setup arcs of ``rst_n`` and ``hresetn`` subtract the block's clock
+  latency, where the block's own constraints bound each reset with the
+  latency ignored. Constrain the resets with that difference in mind.
+* The top's slow model states a minimum period of 890.4 ps on ``clk``,
+  over the 889 ps clock. See Checking the views.
 
 The standalone constraints are written by the layout tool after it reads the
 constraints of the mode. Port delays count from the register nearest the mean
@@ -152,8 +175,9 @@ Both must run while their reset is asserted.
 
 Port timing counts from the mean clock arrival at the block's port
 registers. Clock the controller's and the fetcher's registers at the ``clk``
-arrival below, and the AHB-Lite master's at the ``hclk`` arrival. Aligning the
-``clk`` pin itself with the neighbours' registers leaves the insertion delay
+arrival below after the edge at the block's ``clk`` pin, and the AHB-Lite
+master's at the ``hclk`` arrival after the edge at ``hclk``. Aligning the
+clock pin itself with the neighbours' registers leaves the insertion delay
 of the block's tree out of the budget.
 
 .. list-table::
@@ -163,23 +187,28 @@ of the block's tree out of the budget.
      - ``clk``, command, result and fetch registers
      - ``hclk``, AHB-Lite registers
    * - SS
-     - 472.2 ps
-     - 149.8 ps
+     - 450.6 ps
+     - 132.0 ps
    * - TT
-     - 374.4 ps
-     - 117.8 ps
+     - 360.2 ps
+     - 106.1 ps
    * - FF
-     - 323.1 ps
-     - 101.0 ps
+     - 312.9 ps
+     - 92.8 ps
 
-The figures are the mean arrival at the ``clk`` and ``hclk`` port registers,
-with the clock pins driven through the specified BUFx2 cell, as the sign-off
-command measured them on the post-ECO top of the clean-checkout run at commit
-10025ad. Sign-off requires every port register within 30 ps of the mean, and
-measured a port skew of 10.0 ps. The hand-off build writes the same figures for an ideal
-edge at the clock pin, with the spread over the registers, into
-``build/views/rosehip/rosehip_CORNER_clock.rpt``. Before the closure
-(commit acfa945) the ``clk`` arrival was 709 ps at SS and 404 ps at FF.
+The figures are the mean arrival at the port registers for an ideal edge at
+the clock pin, as the hand-off build writes them into
+``build/views/rosehip/rosehip_CORNER_clock.rpt`` (424 ``clk`` and 61
+``hclk`` port registers, from 407.5 to 462.4 ps and from 129.0 to 133.8 ps
+at SS) from the post-ECO top of the clean-checkout run named in the README. Sign-off
+drives the clock pins through the specified BUFx2 cell from an ideal
+source, and there measured the register that the budgets count from at
+472.2, 374.4 and 323.1 ps on ``clk`` and 149.3, 117.9 and 101.0 ps on
+``hclk`` (SS, TT, FF), with a port skew of 10.0 ps. Release 1.0's notes gave the sign-off figures in this table,
+which put a neighbour clocked after an ideal edge at the pin about 22 ps
+late at SS. ``make integrator-run`` passes with either set (Checking the
+views). Before the closure (commit acfa945) the ``clk`` arrival was 709 ps
+at SS and 404 ps at FF.
 
 .. list-table::
    :header-rows: 1

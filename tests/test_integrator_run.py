@@ -134,8 +134,11 @@ class IntegratorRun(unittest.TestCase):
         print('  integration notes with an arrival in the wrong unit', flush=True)
         out = folder('notes_unit')
         text = read(NOTES)
-        self.assertEqual(text.count('     - 323.1 ps'), 1)
-        notes = write(os.path.join(out, 'integration.rst'), text.replace('     - 323.1 ps', '     - 0.3231 ns'))
+        row = re.search(r'\n   \* - FF\n     - ([\d.]+) ps\n', text)
+        self.assertIsNotNone(row, 'no FF row in the clock table of the notes')
+        arrival = float(row.group(1))
+        damaged = text[:row.start(1)] + f'{arrival / 1000:.4f} ns' + text[row.end(1) + 3:]
+        notes = write(os.path.join(out, 'integration.rst'), damaged)
         code, output = run(out, notes=notes)
         self.assertNotEqual(code, 0, output)
         self.assertIn('unparsed arrival', output)
