@@ -58,7 +58,7 @@ signoff-tile-eco: tile-vt-eco
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_run,rosehip_tile_eco,$(SIGNOFF_FLAGS))
 
-signoff-top-eco: top-vt-eco
+signoff-top-eco: top-vt-eco tile-eco-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_run,rosehip_eco,$(SIGNOFF_FLAGS))
 
