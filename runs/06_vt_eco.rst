@@ -160,6 +160,7 @@ What failed or was not checked
   which times the flow's mode with ``scan_en`` free, reads about 8 ps more
   than sign-off's functional mode, before the ECO as well. The cause was not
   diagnosed, so the top's margin on input paths is about 7 ps and not 15.
+  Release 1.1 found and removed it (runs/08_release_1_1.rst).
 * The top's total power after the ECO (72.3 mW) leaves the tiles out, because
   the tile's run behind it was partial. With the tile's 9.688 mW for each of
   the eight copies it is an estimate of 149.8 mW, against 150.7 mW before.

@@ -206,3 +206,14 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - as 10025ad
      - 07_clean_signoff.rst
+   * - make signoff, clean checkout, release 1.1
+     - e8538a8
+     - both, frozen and post-ECO
+     - SIGNOFF PASS four times; every own script but model-check
+     - +39.7 / +14.1 tile, +44.3 / +15.0 top
+     - 0
+     - +8.0 / +7.9 tile, +7.7 / +7.7 top
+     - 0
+     - 0
+     - 26,845 and 27,178 cells
+     - 08_release_1_1.rst

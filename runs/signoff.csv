@@ -26,8 +26,8 @@ rosehip_eco,exceptions,13
 rosehip_eco,hold_slack_ns,0.00774
 rosehip_eco,max_delays_ns,2.889
 rosehip_eco,period_ns,0.889
-rosehip_eco,power_mw,147.726
-rosehip_eco,setup_slack_ns,0.015014
+rosehip_eco,power_mw,147.725
+rosehip_eco,setup_slack_ns,0.015019
 rosehip_eco,synth_cells,18609
 rosehip_eco,timed_endpoints,33356
 rosehip_eco,wire_length_um,687006
