@@ -117,8 +117,9 @@ Second review
 Closure
 -------
 
-These items came from reading the first signed-off layouts and from the
-testbench's clock-gate check. Each changed the design or the flow.
+These items came from reading the first signed-off layouts, from the
+testbench's clock-gate check and from comparing the ECO and the hand-off
+views with sign-off and flat timing. Each changed the design or the flow.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +150,13 @@ testbench's clock-gate check. Each changed the design or the flow.
      - low
      - The scan shift simulation sets both one shift period ahead and asserts at every edge that they have held that long. The integration notes give the tester the rule.
      - ``make check-scan-tile``, ``check-scan-top`` and ``test_late_scan_enable`` in ``make test-checks``.
+   * - C5
+     - The top's ECO read input paths 8.0 ps better and output paths 21.5 ps worse than sign-off, because it chose the port reference register before reading the parasitics and timed with the layout tool's timer.
+     - medium
+     - The top's ECO judges its swaps in sessions that load each corner and mode as sign-off does, keeps the full and half adders, and checks the swapped layout afresh.
+     - ``make eco-timing`` (every group of both modes within 1 ps of sign-off) and ``make test-eco-timing``.
+   * - C6
+     - The hand-off timing models were made on the layout tool's own extraction, and the top's were up to 61 ps off flat timing on the sign-off parasitics. The notes' clock arrivals included the constraints' clock driver.
+     - medium
+     - The views and the handed-off SPEF come from each level's sign-off run, and the top reads the tile's hand-off views. The notes give the arrivals from the clock pin and say how to time the models.
+     - ``make model-check`` (the top's clock-to-output arcs still miss the bound), ``make integrator-run``, and their tests.

@@ -111,6 +111,137 @@ SRAM cells, and are estimates:
   way in the constraints;
 * DRC, LVS and density of the top's GDS over the SRAMs, whose cells are empty.
 
+Checking the views
+------------------
+
+``make model-check`` compares each timing model with static timing of the
+level's post-ECO netlist on its sign-off parasitics, with the constraints
+that the model was written from. For every input it compares the setup and
+hold constraint at each point of the model's 8 x 8 table of clock and data
+slew, and for every output the early and late clock-to-output at each point
+of the table of clock slew and port load, plus one point between the index
+points (clock slew 30 ps, data slew 60 ps, a load midway between the second
+and third index). The bound is 3 ps or 3% of the arc, whichever is larger,
+on the optimistic side (a shorter delay or a looser check than flat
+timing) and 10 ps on the pessimistic side. ``make test-model-check`` shows
+it failing on a copy of the tile's model with one setup arc loosened by
+20 ps. Worst errors in the clean-checkout run named in the README:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Setup and hold, optimistic / pessimistic (ps)
+     - Clock-to-output, optimistic / pessimistic (ps)
+     - Points over the bound
+   * - Tile, SS
+     - 0.21 / 0.10
+     - 2.72 / 3.39
+     - 0
+   * - Tile, TT
+     - 0.10 / 0.17
+     - 2.16 / 2.72
+     - 0
+   * - Tile, FF
+     - 0.10 / 0.18
+     - 1.96 / 2.42
+     - 0
+   * - Top, SS
+     - 0.50 / 10.52
+     - 21.18 / 24.59
+     - 7,900
+   * - Top, TT
+     - 0.50 / 6.80
+     - 14.40 / 16.86
+     - 5,001
+   * - Top, FF
+     - 0.36 / 5.00
+     - 10.72 / 12.50
+     - 1,136
+
+The tile's models meet the bound everywhere. The top's setup and hold
+constraints are within 0.5 ps on the optimistic side. Its clock-to-output
+arcs agree with flat timing within 2.3 ps at zero port load, but the
+model's delay grows faster with the load than flat timing's. At SS the
+late arcs of ``scan_out``, the result outputs and the AHB-Lite outputs are
+up to 24.6, 19.9 and 12.1 ps pessimistic, and the early arcs of the
+AHB-Lite outputs up to 13.9 ps. The early arcs are also up to 21.2 ps
+optimistic, which is inside 3% of these arcs (600 to 1,800 ps). The cause
+was not found. OpenSTA's own model writer was tried on the top at SS, and
+writes constraints without a slew index and one clock-to-output table for
+early and late, so it was not taken. The setup arcs of ``rst_n`` and
+``hresetn`` are up to 10.5 ps pessimistic at SS. Allow for these figures
+when you time the outputs, and see runs/08_release_1_1.rst.
+
+``make integrator-run`` times the top as the SoC sees it, from the
+hand-off views alone. It builds a small netlist around one ``rosehip``
+instance with a register for every data port (the controller's at the
+north edge, the fetcher's at the south, an AHB-Lite master's at the west),
+clocks those registers at the arrivals of the clock table above, and times
+it with the top's model and the standalone constraints of each mode at each
+corner, with propagated clocks and an ideal edge at the block's clock
+pins. Each budget is placed on the neighbour's register as one delay: the
+launch register's clock-to-output is the full budget for setup and 0 ps
+for hold, and the capture register's setup and hold checks carry the
+output budgets. It passes when every group meets setup at SS and hold at FF
+in the functional mode. ``make test-integrator-run`` shows it failing on a
+model with one setup arc raised by 200 ps, on a budget 1 ps over what is
+met, and on unreadable inputs. In the functional mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Setup at SS
+     - Hold at FF
+     - Largest delay met at SS
+   * - Command inputs and ``res_ready``
+     - 356
+     - +52.8
+     - +44.9
+     - 408.8
+   * - Result outputs and ``cmd_ready``
+     - 356
+     - +112.3
+     - +59.3
+     - 468.3
+   * - Fetch inputs
+     - 445
+     - +78.9
+     - +55.2
+     - 523.9
+   * - ``fetch_ready``
+     - 445
+     - +39.8
+     - +115.9
+     - 484.8
+   * - AHB-Lite inputs
+     - 900
+     - +555.6
+     - +22.8
+     - 1,455.6
+   * - AHB-Lite outputs
+     - 900
+     - +550.0
+     - +27.9
+     - 1,450.0
+   * - ``scan_in``, ``scan_out``
+     - 1,000
+     - no setup arc, and 2,831.7 in shift
+     - +36.6, +29.4
+     - 
+
+The worst setup pins are ``res_ready``, ``res_valid``, ``fetch_data[44]``,
+``fetch_ready``, ``hready`` and ``hrdata[2]``. The ports without an arc
+(``fetch_data[127:120]``, unread AHB-Lite bits, ``res_cost[31:24]`` and
+``hresp``) are left out. The SS model's minimum period on ``clk`` (890.4
+ps) is over the 889 ps clock. The block meets 889 ps at sign-off with
+15.0 ps of setup to spare after 27 ps of uncertainty, and with clock
+reconvergence credit turned off its flat timing misses by 40.4 ps, so the
+model's figure appears to leave out that credit. Waive the minimum-period
+check on ``u_rosehip/clk`` at SS, or set it from the sign-off figure.
+
 Placement and pins
 ------------------
 
@@ -316,13 +447,22 @@ queue, and so do the commands behind it.
 What was not checked
 --------------------
 
-* The views were checked for form and against the DEF, and the constraints
-  by reading back. No SoC-level timing run has read the timing models, and
-  no comparison was made between a model and flat timing of the netlist with
-  its SPEF.
+* The views were checked for form and against the DEF, the constraints by
+  reading back, the timing models against flat timing at every index point
+  and the top's model in an SoC-level run (Checking the views). The top's
+  clock-to-output arcs miss the bound with a load at the port, by up to
+  24.6 ps pessimistic, with the cause not found. The models' clock pin
+  groups (minimum period, pulse width, clock tree path) were not compared,
+  and the SS model's minimum period is 1.4 ps over the clock.
+* The integrator run's SoC wires are ideal, and its neighbour registers
+  drive the pins from a DFFHQNx2, not from the BUFx2 of the constraints.
 * The SRAM views are typical only and the SRAM cells are empty, so SRAM
   timing is an estimate and the GDS cannot be checked over the SRAMs (see
-  Hand-off views).
+  Hand-off views). No port path of the top ends or starts at an SRAM (the
+  post-ECO top's sign-off run lists none), so the models' port arcs, the
+  model check and the integrator run do not rest on the SRAM views. The
+  top's minimum period does, because its worst internal setup path at SS
+  starts at an SRAM's read data.
 * The timing models have no power or noise data.
 * No ATPG was run, so the fault coverage of the chains is unknown. The chains
   are proven to shift, not to capture.

@@ -39,8 +39,11 @@ Figures before and after the ECO
 --------------------------------
 
 Before is the frozen layout and after is the post-ECO layout, both from the
-clean-checkout ``make signoff`` of commit 10025ad (``make vt-report`` in that
-run). The last column names where each figure comes from.
+clean-checkout ``make signoff`` of release 1.1 (``make vt-report`` in that
+run, commit e8538a8). The tile's figures equal release 1.0's. At the top the
+ECO now times as sign-off does and keeps the full and half adders at their
+flavour, so it swaps 6,371 cells where release 1.0 swapped 6,540, and the
+layout analysis runs in OpenROAD. The last column names where each figure comes from.
 
 .. list-table::
    :header-rows: 1
@@ -56,21 +59,21 @@ run). The last column names where each figure comes from.
      - 16,552 (61.7%)
      - 21,631 (80.6%)
      - 19,027 (70.0%)
-     - 23,647 (87.0%)
+     - 23,644 (87.0%)
      - at least 30%
      - DEF
    * - LVT cells
      - 7,724 (28.8%)
      - 4,384 (16.3%)
      - 2,832 (10.4%)
-     - 2,835 (10.4%)
+     - 2,751 (10.1%)
      -
      - DEF
    * - SLVT cells
      - 2,569 (9.6%)
      - 830 (3.1%)
      - 5,319 (19.6%)
-     - 696 (2.6%)
+     - 783 (2.9%)
      - at most 25%
      - DEF
    * - Cells counted
@@ -83,43 +86,43 @@ run). The last column names where each figure comes from.
    * - Leakage at SS, layout analysis (uW)
      - 309.5
      - 242.5
-     - 554.5
-     - 295.4
+     - 555.3
+     - 298.0
      -
      - ECO session
    * - Leakage at SS, Liberty sum (uW)
      - 416.1
      - 297.3
      - 699.0
-     - 347.4
+     - 360.6
      -
      - DEF and Liberty
    * - Leakage at TT, Liberty sum (uW)
      - 59.1
      - 40.9
      - 109.3
-     - 50.3
+     - 52.5
      -
      - DEF and Liberty
    * - Leakage at TT, workload (mW)
      - 0.0439
      - 0.0331
      - 1.3650
-     - 1.3298
+     - 1.3305
      -
      - sign-off power
    * - Total power at TT, workload (mW)
      - 9.762
      - 9.671
      - 148.713
-     - 147.726
+     - 147.725
      -
      - sign-off power
    * - Power of the top's own cells at TT, workload (mW)
      -
      -
      - 10.247
-     - 9.986
+     - 9.985
      -
      - sign-off power, less the tiles' and SRAMs'
    * - Setup WNS at SS (ps)
@@ -140,7 +143,7 @@ run). The last column names where each figure comes from.
 The top's total power holds the eight tiles' power from their own sign-off
 runs and the SRAMs' from their views. Both clock trees are built from SLVT
 buffers (Closure in the design review), which the ECO leaves alone: 418 of
-the tile's 830 SLVT cells after the ECO and 434 of the top's 696 are clock
+the tile's 830 SLVT cells after the ECO and 434 of the top's 783 are clock
 buffers.
 
 Leakage is given three ways, because each has its limits. The layout analysis

@@ -19,8 +19,8 @@ flow had a clock tree.
      - Database
      - Commit
    * - ``rosehip_final.png``
-     - Top, routed, after the Vt ECO
-     - 10025ad
+     - Top, routed, after the Vt ECO of release 1.1
+     - e8538a8
    * - ``rosehip_tile_final.png``
      - Tile, routed, after the Vt ECO
      - 10025ad
