@@ -202,8 +202,10 @@ def make_plan(directions, capacitances, checks, clock_ports, slack_ports, path_p
     steps = max([len(values) for values in slews.values()] + [len(values) for values in loads.values()])
     lines = [f'slack {" ".join(slack_ports)}', f'paths {" ".join(path_ports)}', f'outputs {" ".join(outputs)}']
     points = {}
-    for clock_number, clock_slew in enumerate(list(clock_axis) + [BETWEEN_CLOCK]):
-        for step in range(steps):
+    # The clock slew changes fastest, so that the loads change once a step and the flat
+    # session reads the parasitics again only then (timing/model_check.tcl, Set output loads).
+    for step in range(steps):
+        for clock_number, clock_slew in enumerate(list(clock_axis) + [BETWEEN_CLOCK]):
             name = f'c{clock_number}s{step}'
             lines.append(f'point {name}')
             for port in clock_ports:
@@ -266,6 +268,7 @@ def read_results(path):
     flat = {}
     combinational = []
     unloaded = []
+    rereads = []
     annotation = None
     for number, line in enumerate(lines[:-1], 1):
         fields = line.split('\t')
@@ -274,6 +277,9 @@ def read_results(path):
             continue
         if fields[0] == 'unloaded' and len(fields) == 2:
             unloaded.append(fields[1])
+            continue
+        if fields[0] == 'reread' and len(fields) == 2:
+            rereads.append(fields[1])
             continue
         if fields[0] == 'combinational' and len(fields) == 3:
             combinational.append((fields[1], fields[2]))
@@ -293,7 +299,7 @@ def read_results(path):
         raise CheckError(f'{path}:{number}: unparsed line: {line}')
     if annotation is None:
         raise CheckError(f'{path}: no annotation record')
-    return flat, combinational, annotation, unloaded
+    return flat, combinational, annotation, unloaded, rereads
 
 
 def value_of(text):
@@ -403,8 +409,25 @@ def table_lines(rows):
     return header, records, lines
 
 
+# Points whose loads differ from the point before
+# The flat session must have read the parasitics again before each of these, since the
+# timer keeps an output driver's old delay after a new load (timing/model_check.tcl).
+def load_changes(plan_points):
+    changes = []
+    previous = None
+    for name, point in plan_points.items():
+        if point['load'] != previous:
+            changes.append(name)
+        previous = point['load']
+    return changes
+
+
 def judge(session, checks, directions, flat, combinational, counts, plan_points, constraints):
-    annotation, unloaded = counts
+    annotation, unloaded, rereads = counts
+    expected = load_changes(plan_points)
+    if rereads != expected:
+        raise CheckError(f'{session["name"]}: the flat session read the parasitics again before '
+                         f'{len(rereads)} points, where {len(expected)} changed the loads')
     kept, clocks, port_clocks, derates, excepted = constraints
     rows, misses, notes = compare(session, plan_points, checks, session['capacitances'], flat, combinational, clocks, derates)
     header, records, lines = table_lines(rows)
@@ -413,7 +436,7 @@ def judge(session, checks, directions, flat, combinational, counts, plan_points,
     grid = sum(1 for row in rows if row['grid'])
     title = f'{session["design"]} {session["corner"]}: {len(rows)} figures ({grid} at index points, ' \
             f'{len(rows) - grid} between them), {annotation} drivers without parasitics, ' \
-            f'{len(unloaded)} inputs that reach no endpoint'
+            f'{len(unloaded)} inputs that reach no endpoint, parasitics read again at {len(rereads)} load steps'
     text = [title] + lines
     for row in over:
         side = 'optimistic' if row['optimism'] > 0 else 'pessimistic'
@@ -548,8 +571,9 @@ def main():
                     raise CheckError(f'{name}: the session ended with {codes[name]}{reason}, see {log}')
                 for fault in run_timing.check_log(log):
                     raise CheckError(f'{name}: {fault}')
-            flat, combinational, annotation, unloaded = read_results(session['folder'] / 'results.tsv')
-            text, own = judge(session, session['checks'], session['directions'], flat, combinational, (annotation, unloaded),
+            flat, combinational, annotation, unloaded, rereads = read_results(session['folder'] / 'results.tsv')
+            text, own = judge(session, session['checks'], session['directions'], flat, combinational,
+                              (annotation, unloaded, rereads),
                               session['points'], session['constraints'])
             report += text + ['']
             misses[name] = own

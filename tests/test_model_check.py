@@ -83,7 +83,140 @@ def loosen_setup(path):
     return old, new
 
 
+# A small case for the flat session's loads
+# One register drives an output port through a buffer and a resistive net. The flat session
+# times it at one load, then at another, and its figure at the second load must equal that of a
+# session that reads only the second. The liberty is the kit's slow RVT, and the timer is the
+# one that the model check runs.
+TIMER = os.environ.get('MODEL_TIMER', 'sta')
+SESSION_SCRIPT = os.path.join(ROOT, 'timing', 'model_check.tcl')
+SMALL_NETLIST = """module small(clk, d, q);
+  input clk, d;
+  output q;
+  wire qn, ck;
+  BUFx4_ASAP7_75t_R clock_buffer(.A(clk), .Y(ck));
+  DFFHQNx1_ASAP7_75t_R register(.CLK(ck), .D(d), .QN(qn));
+  BUFx2_ASAP7_75t_R driver(.A(qn), .Y(q));
+endmodule
+"""
+SMALL_PARASITICS = """*SPEF "IEEE 1481-1998"
+*DESIGN "small"
+*DATE "none"
+*VENDOR "none"
+*PROGRAM "tests/test_model_check.py"
+*VERSION "1"
+*DESIGN_FLOW "NETLIST_TYPE_VERILOG"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*PORTS
+q O
+
+*D_NET q 12
+*CONN
+*I driver:Y O
+*P q O
+*CAP
+1 driver:Y 2
+2 q:1 8
+3 q 2
+*RES
+1 driver:Y q:1 400
+2 q:1 q 400
+*END
+"""
+SMALL_CONSTRAINTS = """create_clock -name clk -period 889 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports d]
+set_output_delay 0 -clock clk [get_ports q]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+"""
+SMALL_LOADS = (0.0, 23.04, 92.16, 0.0)
+
+
+def small_session(out, loads, script=SESSION_SCRIPT):
+    """Run the flat session on the small case at each load in turn; return the late rise per point."""
+    os.makedirs(out, exist_ok=True)
+    files = {'small.v': SMALL_NETLIST, 'small.spef': SMALL_PARASITICS, 'small.sdc': SMALL_CONSTRAINTS}
+    for name, text in files.items():
+        with open(os.path.join(out, name), 'w') as handle:
+            handle.write(text)
+    plan = ['slack', 'paths', 'outputs q']
+    for number, load in enumerate(loads):
+        plan += [f'point p{number}', 'clock clk 0', f'load {load:g} q', 'measure']
+    with open(os.path.join(out, 'plan.txt'), 'w') as handle:
+        handle.write('\n'.join(plan) + '\n')
+    nldm = os.path.join(PLATFORM_DIR, 'lib', 'NLDM')
+    environment = dict(os.environ)
+    environment.update({
+        'MODEL_DESIGN': 'small', 'MODEL_CORNER': 'slow',
+        'MODEL_LIBERTY': ' '.join(os.path.join(nldm, name) for name in
+                                  ('asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz', 'asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib')),
+        'MODEL_NETLIST': os.path.join(out, 'small.v'), 'MODEL_SPEF': os.path.join(out, 'small.spef'),
+        'MODEL_SDC': os.path.join(out, 'small.sdc'), 'MODEL_PLAN': os.path.join(out, 'plan.txt'),
+        'MODEL_RESULTS': os.path.join(out, 'results.tsv')})
+    result = subprocess.run([TIMER, '-no_splash', '-threads', '1', '-exit', script], env=environment, cwd=out,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=300)
+    if result.returncode != 0:
+        raise AssertionError(f'the flat session on the small case ended with {result.returncode}:\n{result.stdout}')
+    late = {}
+    with open(os.path.join(out, 'results.tsv')) as handle:
+        for line in handle:
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) == 5 and fields[2] == 'late' and fields[3] == 'rise':
+                late[fields[0]] = float(fields[4])
+    return [late[f'p{number}'] for number in range(len(loads))]
+
+
 class ModelCheck(unittest.TestCase):
+    def test_flat_session_follows_each_load(self):
+        print('\n  the flat session must read each load of the small case as a fresh session does', flush=True)
+        out = folder('loads')
+        fresh = [small_session(os.path.join(out, f'fresh_{number}'), [load])[0]
+                 for number, load in enumerate(SMALL_LOADS)]
+        steps = small_session(os.path.join(out, 'steps'), SMALL_LOADS)
+        print('    loads ' + ', '.join(f'{load:g}' for load in SMALL_LOADS) + ' fF: fresh '
+              + ', '.join(f'{value:.2f}' for value in fresh) + ' ps, in one session '
+              + ', '.join(f'{value:.2f}' for value in steps) + ' ps', flush=True)
+        for load, alone, stepped in zip(SMALL_LOADS, fresh, steps):
+            self.assertAlmostEqual(alone, stepped, delta=0.01, msg=f'load {load:g} fF')
+
+    def test_flat_session_without_reading_again_is_wrong(self):
+        print('\n  without reading the parasitics again, the timer must be seen to miss a new load', flush=True)
+        out = folder('loads_kept')
+        with open(SESSION_SCRIPT) as handle:
+            text = handle.read()
+        marker = '  if {!$loads_changed} return\n'
+        self.assertIn(marker, text)
+        script = os.path.join(out, 'model_check_kept.tcl')
+        with open(script, 'w') as handle:
+            handle.write(text.replace(marker, '  set loads_changed 0\n  return\n'))
+        fresh = small_session(os.path.join(out, 'fresh'), [SMALL_LOADS[1]])[0]
+        steps = small_session(os.path.join(out, 'steps'), SMALL_LOADS[:2], script)
+        print(f'    load {SMALL_LOADS[1]:g} fF after {SMALL_LOADS[0]:g} fF: {steps[1]:.2f} ps, fresh {fresh:.2f} ps',
+              flush=True)
+        self.assertGreater(abs(steps[1] - fresh), 1.0)
+
+    def test_missing_reread_fails(self):
+        print('\n  flat figures without a record of reading the parasitics again must fail', flush=True)
+        out = folder('no_reread')
+        results = copy_results(out)
+        with open(results) as handle:
+            lines = handle.read().splitlines()
+        rereads = [number for number, line in enumerate(lines) if line.startswith('reread\t')]
+        self.assertGreater(len(rereads), 1)
+        del lines[rereads[1]]
+        with open(results, 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        code, output = judge(out, copy_views(out))
+        self.assertEqual(code, 1, output)
+        self.assertIn('read the parasitics again', output, output)
+
     def test_unaltered_copy_has_no_miss_on_the_pin(self):
         print(f'\n  the tile view as built, judged on the real run, must raise no miss on {PIN}', flush=True)
         out = folder('unaltered')

@@ -95,7 +95,10 @@ proc measure_paths {point port} {
 }
 
 # Clock to output, early and late
+# The worst arrival is read from the timer's last search, so the search is brought up to date
+# first: a point that reads outputs alone would otherwise find no path.
 proc measure_output {point port} {
+  sta::find_requireds
   set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
   foreach rf {rise fall} {
     foreach {kind min_max} {late max early min} {
@@ -104,6 +107,32 @@ proc measure_output {point port} {
       record $point [get_full_name $port] $kind $rf [sta::time_sta_ui [$path arrival]]
     }
   }
+}
+
+# Set output loads
+# After parasitics are read, OpenSTA 3.1.0 does not time an output port's driver again for a
+# new load on the port: in a small case a second load read the first one's delay, or the
+# net without its parasitics, up to 68 ps off a fresh session. The parasitics are therefore
+# read again before a point whose loads changed, which gave a fresh session's figures there.
+set loads {}
+set loads_changed 0
+proc set_loads {load ports} {
+  global loads loads_changed
+  foreach port $ports {
+    if {![dict exists $loads $port] || [dict get $loads $port] != $load} {
+      dict set loads $port $load
+      set loads_changed 1
+    }
+  }
+  set_load -pin_load $load [get_ports $ports]
+}
+
+proc reread_parasitics {point} {
+  global loads_changed
+  if {!$loads_changed} return
+  read_spef $::env(MODEL_SPEF)
+  set loads_changed 0
+  record reread $point
 }
 
 # Run the plan
@@ -123,9 +152,10 @@ while {[gets $plan line] >= 0} {
     outputs { if {$rest ne ""} { set output_ports [get_ports $rest] } }
     clock { set_input_transition [lindex $rest 1] [get_ports [lindex $rest 0]] }
     slew { set_input_transition [lindex $rest 0] [get_ports [lrange $rest 1 end]] }
-    load { set_load -pin_load [lindex $rest 0] [get_ports [lrange $rest 1 end]] }
+    load { set_loads [lindex $rest 0] [lrange $rest 1 end] }
     point { set point [lindex $rest 0] }
     measure {
+      reread_parasitics $point
       foreach port $slack_ports { measure_slack $point $port }
       foreach port $path_ports { measure_paths $point $port }
       foreach port $output_ports { measure_output $point $port }
