@@ -43,3 +43,14 @@ test-model-check: checks/model_compare.py checks/timing_view.py tests/test_model
 	MODEL_TILE_VIEWS=$(MODEL_TILE_VIEWS) MODEL_TOP_VIEWS=$(MODEL_TOP_VIEWS) MODEL_TILE_SDC=$(MODEL_TILE_SDC) \
 		MODEL_TOP_SDC=$(MODEL_TOP_SDC) MODEL_OUT=$(MODEL_OUT) MODEL_BUILD=$(MODEL_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
 		python3 tests/test_model_check.py
+
+# The two paths behind the top's slow misses, in both timers
+# OpenSTA times flat and signs off; the layout tool's timer writes the models. Both read the
+# model check's own inputs of the top at SS, so model-check must have run first.
+TIMER_PATHS_OUT ?= $(MODEL_BUILD)/timer_paths
+.PHONY: timer-paths
+timer-paths: timing/timer_paths.py timing/timer_paths.tcl
+	python3 timing/timer_paths.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+		--tile-view $(MODEL_TILE_VIEWS)/rosehip_tile_slow.lib --netlist $(MODEL_TOP_NETLIST) \
+		--spef $(MODEL_TOP_PARASITICS)/SS.spef --sdc $(MODEL_OUT)/rosehip_slow/flat.sdc \
+		--timer opensta=$(TIMER) --timer layout=$(LAYOUT) --out $(TIMER_PATHS_OUT)

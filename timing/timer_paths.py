@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Time the two paths on which the top's slow model misses the bound in two timers.
+
+The model check (checks/model_compare.py) compares the top's slow timing model with flat
+timing in OpenSTA. Its two remaining misses trace to one cell on each path that the timer
+writing the models reads differently. This runs timing/timer_paths.tcl in each timer on the
+model check's own inputs and tabulates the arrival and the named cell's delay side by side.
+It fails when a timer does not run or a report line is missing.
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE))
+import run_timing  # noqa: E402
+
+# Path, the cell whose delay differs, the transition at its output
+PATHS = [
+    ('early clock-to-output of hrdata[2], fall', '_21063_/Y'),
+    ('rst_n to the reset delay register', '_33143_/Y'),
+]
+
+
+def read_report(text):
+    figures = {}
+    sections = re.split(r'^paths: ', text, flags=re.M)
+    for name, cell in PATHS:
+        section = next((part for part in sections if part.startswith(name)), None)
+        if section is None:
+            raise RuntimeError(f'no report of the path "{name}"')
+        arrival = re.search(r'^\s+(-?[\d.]+)\s+data arrival time', section, re.M)
+        delay = re.search(rf'^\s+(?:[\d.]+\s+)?[\d.]+\s+(-?[\d.]+)\s+-?[\d.]+ [\^v] {re.escape(cell)} ', section, re.M)
+        if not arrival or not delay:
+            raise RuntimeError(f'the report of "{name}" lacks the arrival or the delay of {cell}')
+        figures[name] = (float(delay.group(1)), float(arrival.group(1)))
+    section = next((part for part in sections if part.startswith('delay tables of _21063_')), '')
+    tables = [float(value) for value in re.findall(r'^A2 \^ -> Y \^\n(?:.*\n)*?Delay = (-?[\d.]+)', section, re.M)]
+    if not tables:
+        raise RuntimeError('no delay table of _21063_ from A2 rising to Y rising')
+    figures['tables'] = (len(tables), min(tables))
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('--liberty-dir', required=True)
+    parser.add_argument('--tile-view', required=True, help="the tile's slow timing model")
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--spef', required=True, help="the post-ECO top's slow sign-off SPEF")
+    parser.add_argument('--sdc', required=True, help="the model check's flat constraints of the top at SS")
+    parser.add_argument('--timer', action='append', required=True, help='name=command, once for each timer')
+    parser.add_argument('--out', type=Path, required=True)
+    arguments = parser.parse_args()
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    liberty = run_timing.prepare_liberty(arguments.liberty_dir, 'SS', arguments.out)
+    liberty.append(Path(arguments.tile_view))
+    for path in [*liberty, Path(arguments.netlist), Path(arguments.spef), Path(arguments.sdc)]:
+        if not path.is_file():
+            print(f'paths: FAIL: {path} is missing')
+            return 1
+    environment = dict(os.environ)
+    environment.update({'PATHS_LIBERTY': ' '.join(str(path) for path in liberty),
+                        'PATHS_NETLIST': arguments.netlist, 'PATHS_SPEF': arguments.spef,
+                        'PATHS_SDC': arguments.sdc})
+    results = {}
+    for entry in arguments.timer:
+        name, _, command = entry.partition('=')
+        report = arguments.out / f'{name}.txt'
+        try:
+            with open(report, 'w') as handle:
+                code = subprocess.run([command, '-no_splash', '-threads', '4', '-exit', str(HERE / 'timer_paths.tcl')],
+                                      env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                      stdin=subprocess.DEVNULL, timeout=1800).returncode
+        except (OSError, subprocess.TimeoutExpired) as error:
+            print(f'paths: FAIL: {name} did not run ({error})')
+            return 1
+        text = report.read_text()
+        if code != 0 or 'paths: end' not in text:
+            print(f'paths: FAIL: {name} ended with {code} before the end of the script, see {report}')
+            return 1
+        try:
+            results[name] = read_report(text)
+        except RuntimeError as error:
+            print(f'paths: FAIL: {name}: {error}, see {report}')
+            return 1
+    names = list(results)
+    print('paths: path; then for each timer the cell delay and the arrival (ps)')
+    for path, cell in PATHS:
+        cells = '  '.join(f'{name} {cell} {results[name][path][0]:.2f} arrival {results[name][path][1]:.2f}'
+                          for name in names)
+        print(f'paths: {path}: {cells}')
+    for name in names:
+        count, fastest = results[name]['tables']
+        print(f'paths: {name} lists {count} tables of _21063_ from A2 rising to Y rising, the fastest {fastest:.2f} ps '
+              f'before derating')
+    print('paths: DONE')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
