@@ -159,4 +159,4 @@ views with sign-off and flat timing. Each changed the design or the flow.
      - The hand-off timing models were made on the layout tool's own extraction, and the top's were up to 61 ps off flat timing on the sign-off parasitics. The notes' clock arrivals included the constraints' clock driver.
      - medium
      - The views and the handed-off SPEF come from each level's sign-off run, and the top reads the tile's hand-off views. The notes give the arrivals from the clock pin and say how to time the models.
-     - ``make model-check`` (the top's clock-to-output arcs still miss the bound), ``make integrator-run``, and their tests.
+     - ``make model-check`` (after the check's own load fault was fixed, the top's slow model still misses the bound on two pessimistic groups, runs/09_model_check_loads.rst), ``make integrator-run``, and their tests.

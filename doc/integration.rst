@@ -125,7 +125,12 @@ and third index). The bound is 3 ps or 3% of the arc, whichever is larger,
 on the optimistic side (a shorter delay or a looser check than flat
 timing) and 10 ps on the pessimistic side. ``make test-model-check`` shows
 it failing on a copy of the tile's model with one setup arc loosened by
-20 ps. Worst errors in the clean-checkout run named in the README:
+20 ps. Before each point whose port loads changed, the flat session reads
+the parasitics again, because OpenSTA 3.1.0 keeps an output driver's delay
+from the load before once parasitics are read; ``make test-model-check``
+shows that on a small case and fails the check when a reading is missing
+(runs/09_model_check_loads.rst). Worst errors in the clean-checkout run of
+commit fefd3fc named in the README:
 
 .. list-table::
    :header-rows: 1
@@ -136,42 +141,46 @@ it failing on a copy of the tile's model with one setup arc loosened by
      - Points over the bound
    * - Tile, SS
      - 0.21 / 0.10
-     - 2.72 / 3.39
+     - 0.09 / 0.57
      - 0
    * - Tile, TT
      - 0.10 / 0.17
-     - 2.16 / 2.72
+     - 0.04 / 0.45
      - 0
    * - Tile, FF
      - 0.10 / 0.18
-     - 1.96 / 2.42
+     - 0.09 / 0.39
      - 0
    * - Top, SS
      - 0.50 / 10.52
-     - 21.18 / 24.59
-     - 7,900
+     - 0.73 / 14.10
+     - 916
    * - Top, TT
      - 0.50 / 6.80
-     - 14.40 / 16.86
-     - 5,001
+     - 0.75 / 9.90
+     - 0
    * - Top, FF
      - 0.36 / 5.00
-     - 10.72 / 12.50
-     - 1,136
+     - 0.58 / 7.42
+     - 0
 
-The tile's models meet the bound everywhere. The top's setup and hold
-constraints are within 0.5 ps on the optimistic side. Its clock-to-output
-arcs agree with flat timing within 2.3 ps at zero port load, but the
-model's delay grows faster with the load than flat timing's. At SS the
-late arcs of ``scan_out``, the result outputs and the AHB-Lite outputs are
-up to 24.6, 19.9 and 12.1 ps pessimistic, and the early arcs of the
-AHB-Lite outputs up to 13.9 ps. The early arcs are also up to 21.2 ps
-optimistic, which is inside 3% of these arcs (600 to 1,800 ps). The cause
-was not found. OpenSTA's own model writer was tried on the top at SS, and
-writes constraints without a slew index and one clock-to-output table for
-early and late, so it was not taken. The setup arcs of ``rst_n`` and
-``hresetn`` are up to 10.5 ps pessimistic at SS. Allow for these figures
-when you time the outputs, and see runs/08_release_1_1.rst.
+The tile's models and the top's TT and FF models meet the bound everywhere.
+The top's slow model misses it in two groups, both on the pessimistic side,
+so ``make model-check`` fails:
+
+* The early clock-to-output arcs of the AHB-Lite outputs are up to 14.10 ps
+  shorter than flat timing (810 points, ``hrdata`` among them).
+* The setup arcs of ``rst_n`` and ``hresetn`` are up to 10.52 ps larger
+  than flat timing (106 points).
+
+Both come from the timer that writes the models, which reads one cell on
+each path (an OA331x1 on ``hrdata[2]``, an OA222x2 behind ``rst_n``) with
+several state-dependent arcs differently from OpenSTA, the sign-off timer:
+34.08 against 47.80 ps on the first, 79.16 against 69.71 ps on the second.
+The same arcs are inside the bound at TT and FF (up to 9.90 and 7.42 ps).
+Timing the hand-off models, allow for up to 14.1 ps of extra early
+clock-to-output pessimism on the AHB-Lite outputs and 10.5 ps of extra
+setup on the resets at SS.
 
 ``make integrator-run`` times the top as the SoC sees it, from the
 hand-off views alone. It builds a small netlist around one ``rosehip``
@@ -450,8 +459,9 @@ What was not checked
 * The views were checked for form and against the DEF, the constraints by
   reading back, the timing models against flat timing at every index point
   and the top's model in an SoC-level run (Checking the views). The top's
-  clock-to-output arcs miss the bound with a load at the port, by up to
-  24.6 ps pessimistic, with the cause not found. The models' clock pin
+  slow model misses the bound on the AHB-Lite early clock-to-output arcs
+  (14.10 ps pessimistic) and the reset setup arcs (10.52 ps pessimistic),
+  both from the model writer's timer. The models' clock pin
   groups (minimum period, pulse width, clock tree path) were not compared,
   and the SS model's minimum period is 1.4 ps over the clock.
 * The integrator run's SoC wires are ideal, and its neighbour registers

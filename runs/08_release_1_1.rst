@@ -185,6 +185,12 @@ own formula, and the difference was not traced further. ``make
 model-check`` therefore fails, and the misses are listed in the
 integration notes (Checking the views) and the README.
 
+The drift with load was later found on the flat side: OpenSTA 3.1.0 keeps
+an output driver's delay from the load before once parasitics are read, so
+every clock-to-output figure after the first load step of this check was
+wrong. runs/09_model_check_loads.rst gives the cause, the fix and the
+figures that replace those above.
+
 The integrator's run
 --------------------
 

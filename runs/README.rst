@@ -217,3 +217,14 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 26,845 and 27,178 cells
      - 08_release_1_1.rst
+   * - make signoff, clean checkout, model check reading loads afresh
+     - fefd3fc
+     - both, frozen and post-ECO
+     - SIGNOFF PASS four times; every own script but model-check (916 points of the top's SS model, pessimistic)
+     - as e8538a8
+     - 0
+     - as e8538a8
+     - 0
+     - 0
+     - as e8538a8
+     - 09_model_check_loads.rst

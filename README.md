@@ -33,20 +33,33 @@ cells it swaps, and how the views are made and checked
   would, from the hand-off views alone.
 
 A `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-e8538a8 rebuilt both levels, both ECOs and the views in 149 minutes and gave
-SIGNOFF PASS on all four configurations: the frozen tile (27 checks), the
-post-ECO tile (28), the frozen top (29) and the post-ECO top (30). Every own
-script passed (among them `make eco-timing`, `make integrator-run` and the
-tests of all three new checks) except `make model-check`, which fails on
-the top's clock-to-output arcs as listed under Open
-(runs/08_release_1_1.rst). Its record is committed as runs/signoff.csv.
-`make release` then judged the same builds with the release bars and the
-record compared: `SIGNOFF PASS rosehip_tile_eco` (29 checks) and `SIGNOFF
-PASS rosehip_eco` (31 checks). The release recipe ran with its build
-prerequisites marked up to date (`make -o tile-vt-eco -o tile-eco-views -o
-top-vt-eco release`), beside the end of the sign-off run. Release 1.1 is
-those builds of commit e8538a8. Later commits change only documents and the
-record. CI (`.ci/run` at e8538a8): 13 passed, 0 failed, 14 min 53 s.
+e8538a8 first rebuilt both levels, both ECOs and the views in 149 minutes
+and gave SIGNOFF PASS on all four configurations, with every own script
+passing except `make model-check` (runs/08_release_1_1.rst). Its record is
+committed as runs/signoff.csv. That model check timed its flat figures
+wrongly after the first port load, because OpenSTA 3.1.0 keeps an output
+driver's delay from the load before once parasitics are read; commit
+fefd3fc makes the check read the parasitics again after each change of
+load, and tests it (runs/09_model_check_loads.rst).
+
+A `make signoff` from a clean checkout of commit fefd3fc, the record
+compared, then rebuilt the same layouts (equal DEF digests) in 162 minutes
+and gave SIGNOFF PASS on all four configurations: the frozen tile (28
+checks), the post-ECO tile (29), the frozen top (30) and the post-ECO top
+(31). Every own script passed (among them `make eco-timing`, `make
+integrator-run` and the tests of all three new checks) except `make
+model-check`, which fails on two groups of the top's slow model, both
+pessimistic, as listed under Open. `make release` then judged the same
+builds with the release bars and the record compared: `SIGNOFF PASS
+rosehip_tile_eco` (29 checks) and `SIGNOFF PASS rosehip_eco` (31 checks). The
+release recipe ran with its build prerequisites marked up to date (`make -o
+tile-vt-eco -o tile-eco-views -o top-vt-eco release`) after the sign-off
+run. Release 1.1 is those builds of commit fefd3fc, whose layouts equal
+those of e8538a8. Later commits add `make timer-paths`, which times the two
+paths behind the model check's remaining misses in both timers and which
+neither `make signoff` nor the release runs, the two rows of
+`signoff/pending`, and documents. CI (`.ci/run` with an empty HOME): 13
+passed, 0 failed, 12 min 29 s at fefd3fc and 12 min 50 s at 87ee6a8.
 
 Release 1.0 is the post-ECO build of commit 10025ad, released by `make
 release` at commit 99add4c (runs/07_clean_signoff.rst). It stays buildable
@@ -58,7 +71,7 @@ release`, about two hours on 15 cores.
 
 Figures are at SS, 0.63 V, 100 C with 5% OCV unless noted, from the post-ECO
 levels of release 1.1. Each comes from the sign-off command's report or the
-own script of the release 1.1 clean run named above, commit e8538a8, unless
+own script of the release 1.1 clean run named above, commit fefd3fc, unless
 the row names another run.
 
 | Target | Specification | Measured | Run |
@@ -75,7 +88,7 @@ the row names another run.
 | Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 472 ps SS, 323 ps FF through the BUFx2 of the constraints, 450.6 and 312.9 ps from the pin (709 and 404 at acfa945) | post-ECO top sign-off (sdc, clocks), hand-off clock reports |
 | Port budgets seen from the SoC | met at SS (setup) and FF (hold) | smallest setup +39.8 ps (`fetch_ready`), hold +22.8 ps (AHB-Lite inputs) | `make integrator-run` |
 | ECO timing against sign-off | every path group within 1 ps | within 0.005 ps, both modes, SS and FF | `make eco-timing` |
-| Timing models against flat timing | 3 ps or 3% optimistic, 10 ps pessimistic | tile within at every corner; top constraints within 0.5 ps, clock-to-output up to 24.6 ps pessimistic (missed) | `make model-check` |
+| Timing models against flat timing | 3 ps or 3% optimistic, 10 ps pessimistic | tile within 0.6 ps at every corner; top within at TT and FF; top at SS 14.10 ps pessimistic on AHB-Lite early clock-to-output and 10.52 ps on reset setup (missed) | `make model-check` |
 | Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 7,686 um2 | goals of both runs |
 | Cells as placed | about 230,000 | 241,938 (8 x 26,845 + 27,178) | specification, Sizes and margins |
 | Tile utilization | 58% | 59.2% (cell area over core), 59.8% by the router | frozen tile sign-off (placement), router |
@@ -99,17 +112,23 @@ levels taken to GDS with their chains stitched along the clock tree; the Vt
 ECO of both levels and its report, the top's timed as sign-off times it and
 checked group by group against sign-off (`make eco-timing`); the hand-off
 views of both levels on the sign-off parasitics (`make views`), the tile's
-models within the bound of flat timing at every corner (`make model-check`)
+models and the top's TT and FF models within the bound of flat timing
+(`make model-check`, its flat session now reading each port load afresh)
 and the top's models in an SoC-level run (`make integrator-run`); CI (`make
 ci`, 13 steps, about 13 minutes).
 
 Open:
 
-* The top's timing models miss the bound of flat timing on clock-to-output
-  arcs with a load at the port, by up to 24.6 ps pessimistic at SS, and on
-  the reset setup arcs by 10.5 ps, so `make model-check` fails. Setup and
-  hold constraints agree within 0.5 ps. The cause of the drift with load
-  was not found (doc/integration.rst, Checking the views).
+* The top's slow timing model misses the bound of flat timing in two
+  groups, both pessimistic: the AHB-Lite outputs' early clock-to-output arcs
+  by up to 14.10 ps and the reset setup arcs by up to 10.52 ps, so `make
+  model-check` fails. The timer that writes the models reads one cell with
+  several state-dependent arcs on each path differently from OpenSTA, the
+  sign-off timer (34.08 against 47.80 ps on an OA331x1, 79.16 against
+  69.71 ps on an OA222x2; why was not found); the only other model writer
+  on the machine writes no slew index (doc/integration.rst, Checking the views;
+  runs/09_model_check_loads.rst). Every other arc of both levels at every
+  corner is within the bound.
 * The top's slow model states a minimum period of 890.4 ps on `clk`, over
   the 889 ps clock that the block meets at sign-off. It appears to leave
   out clock reconvergence credit. The models have no `scan_in` setup arc.
@@ -136,7 +155,9 @@ Open:
   runners of the model check and the integrator run, which repeat parts of
   the flat timing runner.
 
-`signoff/pending` is absent because no sign-off item fails.
+`signoff/pending` holds two rows of the project's own, one for each group
+that the model check misses, with its figure. No item of the sign-off
+command fails.
 
 ## Building
 
@@ -155,6 +176,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 | `make eco-timing` | The top ECO's timing sessions against the post-ECO top's sign-off run, group by group (`make test-eco-timing` shows it failing) |
 | `make model-check` | Every arc of both levels' timing models against flat timing at SS, TT and FF (`make test-model-check`) |
 | `make integrator-run` | The top timed as an SoC would, from its hand-off views alone (`make test-integrator-run`) |
+| `make timer-paths` | The two paths behind the top's slow model misses, in OpenSTA and in the timer that writes the models (after `make model-check`) |
 | `make vt-report` | The Vt report before and after the ECO (doc/vt_report.rst) |
 | `tb/run_bench.sh` | The testbench runs in Verilator with the clock-gate checks (`make bench-four-state` in four states) |
 
