@@ -45,6 +45,16 @@ def copy_results(out):
     return os.path.join(target, 'results.tsv')
 
 
+def edit_results(out, change):
+    """Copy the real figures, pass their lines to change, which edits the list, and write them back."""
+    results = copy_results(out)
+    with open(results) as handle:
+        lines = handle.read().splitlines()
+    change(lines)
+    with open(results, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+
+
 def copy_views(out):
     views = os.path.join(out, 'views')
     os.makedirs(views)
@@ -205,14 +215,13 @@ class ModelCheck(unittest.TestCase):
     def test_missing_reread_fails(self):
         print('\n  flat figures without a record of reading the parasitics again must fail', flush=True)
         out = folder('no_reread')
-        results = copy_results(out)
-        with open(results) as handle:
-            lines = handle.read().splitlines()
-        rereads = [number for number, line in enumerate(lines) if line.startswith('reread\t')]
-        self.assertGreater(len(rereads), 1)
-        del lines[rereads[1]]
-        with open(results, 'w') as handle:
-            handle.write('\n'.join(lines) + '\n')
+
+        def drop_second_reread(lines):
+            rereads = [number for number, line in enumerate(lines) if line.startswith('reread\t')]
+            self.assertGreater(len(rereads), 1)
+            del lines[rereads[1]]
+
+        edit_results(out, drop_second_reread)
         code, output = judge(out, copy_views(out))
         self.assertEqual(code, 1, output)
         self.assertIn('read the parasitics again', output, output)
@@ -250,12 +259,7 @@ class ModelCheck(unittest.TestCase):
     def test_unparsed_line_fails(self):
         print('\n  a results file with a line the check cannot read must fail', flush=True)
         out = folder('unparsed')
-        results = copy_results(out)
-        with open(results) as handle:
-            lines = handle.read().splitlines()
-        lines.insert(2, 'c0s0\tbcast_valid\tsetup\trise')
-        with open(results, 'w') as handle:
-            handle.write('\n'.join(lines) + '\n')
+        edit_results(out, lambda lines: lines.insert(2, 'c0s0\tbcast_valid\tsetup\trise'))
         code, output = judge(out, copy_views(out))
         self.assertEqual(code, 1, output)
         self.assertIn('unparsed line', output, output)
