@@ -58,7 +58,8 @@ run. Release 1.1 is those builds of commit fefd3fc, whose layouts equal
 those of e8538a8. Later commits add `make timer-paths`, which times the two
 paths behind the model check's remaining misses in both timers and which
 neither `make signoff` nor the release runs, the two rows of
-`signoff/pending`, and documents. CI (`.ci/run` with an empty HOME): 13
+`signoff/pending`, a helper shared by two of the model check's tests, and
+documents. CI (`.ci/run` with an empty HOME): 13
 passed, 0 failed, 12 min 29 s at fefd3fc and 12 min 50 s at 87ee6a8.
 
 Release 1.0 is the post-ECO build of commit 10025ad, released by `make
