@@ -15,7 +15,7 @@ TILE_BUILD ?= $(BUILD)/rosehip_tile
 TOP_BUILD ?= $(BUILD)/rosehip
 
 sources = $(if $(wildcard $(1)),$(shell grep -v -e '^\s*//' -e '^\s*+' -e '^\s*$$' $(1)))
-FLOW_LIBRARY := flow/common.tcl flow/scan.tcl tools/layout_hooks.tcl /opt/signoff/sdc.tcl
+FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/spares.tcl tools/layout_hooks.tcl /opt/signoff/sdc.tcl
 
 # Content stamps
 # Each stage depends on a stamp that holds one hash over the content of its inputs and the

@@ -507,6 +507,65 @@ LVT to RVT) wherever setup at SS and hold at FF keep the flow's margins, and
 recovers leakage. The Vt report gives the counts, the leakage at SS and TT,
 the power and the slack before and after the ECO (``make vt-report``).
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a functional fix
+found after tape-out can be made by changing metal and vias alone. Spares are
+grouped in clusters. Each cluster holds enough to build a 2:1 mux, an
+equality bit, an AND-OR term and a register with an enable at the same time,
+and to join that register to a scan chain:
+
+=================== ===== =================================================
+Cell (RVT)          Count Serves as
+=================== ===== =================================================
+``INVx1``           4     select and output inversion, ``QN`` to ``Q``
+``BUFx2``           1     a repeater or a delay
+``NAND2xp5``        3     an AND-OR term as NAND-NAND
+``NOR2xp33``        2     OR terms, a reset gate
+``AOI22xp5``        2     a 2:1 mux with two inverters, one a register's
+                          enable mux
+``OAI22xp5``        1     an OR-AND term
+``XNOR2xp5``        1     an equality bit
+``SDFHx1``          1     a register, the design's own scan flop
+``TIELOx1``         1     ties the inputs of the cluster
+``TIEHIx1``         1     ties the NAND2 and OAI22 inputs high
+=================== ===== =================================================
+
+A cluster is 1.385 um2. Every spare is RVT, so that spares never count
+against the SLVT share, and the ECO leaves them at that flavour.
+
+The spares take between 0.5% and 1% of each level's standard-cell area,
+counting the spares and leaving out taps, fill, SRAMs and tiles. Every
+register of the tile lies within 20 um (Manhattan) of a complete cluster,
+and every register of the top's own logic within 40 um, so that a patch in
+any pipeline stage reaches its spares over a short wire. A cluster's centre
+is the mean of its cells' centres.
+
+The clusters are placed after global placement and scan stitching, in the
+design's own whitespace. The placement script cuts the core into square
+bins (4 um in the tile, 5 um at the top, half a channel between tiles), and
+takes as candidates the bins that are mostly free rows and below the
+global placement's target density. It covers the registers from the one
+that the fewest candidates reach, aiming 2.5 um (tile) or 5 um (top) inside
+the bound to leave room for legalisation and repair, and then spreads more
+clusters, farthest first, up to 0.75% of the area. The detailed placer
+legalises the clusters with the rest of the design, and they are then fixed
+in place.
+
+Every spare is named ``spare_cNN_TYPE_N``, its ties ``spare_cNN_tie_lo`` and
+``spare_cNN_tie_hi``. Every input is tied through a tie cell of its own
+cluster, and every output is left open. The gates, ties and tie nets are
+``dont_touch``. The spare flop is left free, because a fixed flop stops the
+clock tree builder, but its clock, data, scan input and scan enable are
+tied low, so it is off the clock tree and off the scan chains. The spares
+add no port or pin.
+
+``make check-spares`` judges each level's frozen and post-ECO layouts:
+spares by type and flavour, their share of the cell area, the tie of every
+input, open outputs, ``dont_touch`` as the layout session lists it, and the
+largest distance from a register to a complete cluster.
+
 Sizes and margins
 -----------------
 

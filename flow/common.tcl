@@ -5,6 +5,7 @@ set build $::env(FLOW_BUILD)
 file mkdir $build
 
 source flow/scan.tcl
+source flow/spares.tcl
 
 # Read technology, cells and timing views
 # Both corners are loaded from the start: slow for setup, fast for hold. The typical
@@ -93,6 +94,7 @@ proc save_stage {stage} {
   write_db $build/$stage.odb
   write_def $build/$stage.def
   write_verilog $build/$stage.v
+  write_spare_listing $build/$stage.spares
 }
 
 # Report area, utilisation and slow-corner timing
@@ -112,6 +114,9 @@ proc report_stage {stage} {
   set macro_area 0.0
   set cells 0
   set registers 0
+  set spare_area 0.0
+  set spares 0
+  set spare_registers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -125,11 +130,17 @@ proc report_stage {stage} {
       continue
     }
     set cell_area [expr {$cell_area + $area}]
+    set spare [string match spare* [$inst getName]]
+    if {$spare} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
+    }
     if {[$master getType] ne "CORE_WELLTAP"} {
       incr cells
     }
     if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
       incr registers
+      incr spare_registers $spare
     }
   }
 
@@ -137,9 +148,10 @@ proc report_stage {stage} {
   set tns [total_negative_slack -max -corner slow]
   set hold [worst_slack -min -corner fast]
   # Utilisation counts the cells over the core that the macros leave free
-  set summary [format "%s: cells %d, registers %d, cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilisation %.1f %%, WNS %.1f ps, TNS %.1f ps, hold %.1f ps" \
-    $stage $cells $registers $cell_area $macro_area $core_area \
-    [expr {100 * $cell_area / ($core_area - $macro_area)}] $wns $tns $hold]
+  set free_area [expr {$core_area - $macro_area}]
+  set summary [format "%s: cells %d (%d spare), registers %d (%d spare), cell area %.1f um2 (%.1f spare), macro area %.1f um2, core %.1f um2, utilisation %.1f %% (%.1f %% without spares), WNS %.1f ps, TNS %.1f ps, hold %.1f ps" \
+    $stage $cells $spares $registers $spare_registers $cell_area $spare_area $macro_area $core_area \
+    [expr {100 * $cell_area / $free_area}] [expr {100 * ($cell_area - $spare_area) / $free_area}] $wns $tns $hold]
   puts "flow: $summary"
   set handle [open $build/$stage.summary w]
   puts $handle $summary
@@ -164,6 +176,17 @@ proc check_design {stage {checks {constraints supplies macros}}} {
     set handle [open $build/$stage.check_setup.rpt]
     set text [string trim [read $handle]]
     close $handle
+    # Pass over the spare flops, whose clocks are tied off, when they are the only
+    # unclocked pins
+    set spare_clocks {}
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.\n((?:  \S+\n?)+)(.*)$} $text -> count pins rest]} {
+      set pins [split [string trim $pins] \n]
+      set spare_clocks [lsearch -all -inline -regexp $pins {^\s*spare_c\d+_flop_\d+/CLK$}]
+      if {[llength $spare_clocks] == $count && [llength $pins] == $count} {
+        puts "flow: $count spare flops are unclocked, as planned"
+        set text [string trim $rest]
+      }
+    }
     if {$text ne ""} {
       lappend failures "constraints: see $build/$stage.check_setup.rpt"
     }

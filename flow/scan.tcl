@@ -58,7 +58,7 @@ proc scan_flops {{clock ""}} {
   set flops {}
   if {$clock eq ""} {
     foreach inst [$block getInsts] {
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]} {
         lappend flops $inst
       }
     }

@@ -20,6 +20,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Add the spare clusters after the chains, so that no chain takes a spare flop
+insert_spares $spare_reach $spare_margin $spare_share $spare_bin $place_density
+
 estimate_parasitics -placement
 save_stage global_place
 check_design global_place

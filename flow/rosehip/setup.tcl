@@ -46,6 +46,15 @@ set max_layer M7
 # Placement
 set place_density 0.60
 
+# Spares
+# Every register of the top's own logic lies within 40 um of a complete cluster, aimed
+# 5 um closer. The clusters take 0.75% of the standard-cell area, in bins of 5 um, half
+# the width of a channel between tiles.
+set spare_reach 40
+set spare_margin 5
+set spare_share 0.0075
+set spare_bin 5
+
 # Clock tree
 # The trunk runs along the strip on M6 and M7, over the tiles, and the branches drop to
 # M4 and M5 between the macros. Clock wires are estimated at the resistance of M6 and M7.

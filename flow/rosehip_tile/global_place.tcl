@@ -11,6 +11,9 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains on the placed flops
 source flow/rosehip_tile/scan.tcl
 
+# Add the spare clusters after the chains, so that no chain takes a spare flop
+insert_spares $spare_reach $spare_margin $spare_share $spare_bin $place_density
+
 estimate_parasitics -placement
 save_stage global_place
 check_design global_place

@@ -18,6 +18,9 @@ detailed_placement
 improve_placement
 check_placement
 
+# Fix the spares where they were legalised
+fix_spares
+
 estimate_parasitics -placement
 save_stage place
 report_stage place

@@ -23,6 +23,15 @@ set max_layer M5
 # Placement
 set place_density 0.66
 
+# Spares
+# Every register lies within 20 um of a complete cluster, aimed 2.5 um closer to leave
+# room for legalisation and repair. The clusters take 0.75% of the standard-cell area,
+# in bins of 4 um.
+set spare_reach 20
+set spare_margin 2.5
+set spare_share 0.0075
+set spare_bin 4
+
 # Clock tree
 # Clock wires run on M4 and M5, and are estimated at M5's resistance, far below the
 # platform's default for clock nets.
