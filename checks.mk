@@ -74,6 +74,34 @@ check-vt-top: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
 	$(CHECK_VT_REPORT) --def $(TOP_BUILD)/$(TOP_CHECK_STAGE).def $(addprefix --macro-liberty ,$(CHECK_SRAM_LIBERTY)) \
 		--out $(CHECK_BUILD)/vt_rosehip_$(TOP_CHECK_STAGE)
 
+# Spare cells
+# The specification's spare plan: every cluster holds this mix, the spares take 0.5 to
+# 1% of the standard-cell area, and every register lies within 20 um of a complete
+# cluster in the tile and 40 um at the top. Each level's frozen and post-ECO layouts are
+# judged, with the dont_touch listing that the layout session wrote beside the DEF.
+SPARE_MIX := INVx1=4 BUFx2=1 NAND2xp5=3 NOR2xp33=2 AOI22xp5=2 OAI22xp5=1 XNOR2xp5=1 SDFHx1=1 TIELOx1=1 TIEHIx1=1
+CHECK_CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CHECK_SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+TILE_SPARE_LAYOUTS ?= $(TILE_BUILD)/$(TILE_CHECK_STAGE) build/flow/rosehip_tile_eco/final
+TOP_SPARE_LAYOUTS ?= $(TOP_BUILD)/$(TOP_CHECK_STAGE) build/flow/rosehip_eco/final
+CHECK_SPARES = python3 checks/spare_check.py $(addprefix --liberty ,$(call check_liberty,TT)) \
+	$(addprefix --lef ,$(CHECK_CELL_LEFS)) $(addprefix --mix ,$(SPARE_MIX))
+
+.PHONY: check-spares check-spares-tile check-spares-top test-spares
+check-spares: check-spares-tile check-spares-top
+
+check-spares-tile: $(addsuffix .def,$(TILE_SPARE_LAYOUTS))
+	$(foreach layout,$(TILE_SPARE_LAYOUTS),$(CHECK_SPARES) --def $(layout).def --listing $(layout).spares --reach 20 && ) true
+
+check-spares-top: $(addsuffix .def,$(TOP_SPARE_LAYOUTS))
+	$(foreach layout,$(TOP_SPARE_LAYOUTS),$(CHECK_SPARES) --def $(layout).def --listing $(layout).spares --reach 40 \
+		--lef $(TILE_BUILD)/rosehip_tile.lef $(addprefix --lef ,$(CHECK_SRAM_LEFS)) && ) true
+
+# The test judges copies of the tile's frozen layout with one cluster removed and with one
+# spare input left floating.
+test-spares: $(TILE_BUILD)/$(TILE_CHECK_STAGE).def
+	TILE_BUILD=$(TILE_BUILD) TILE_CHECK_STAGE=$(TILE_CHECK_STAGE) python3 tests/test_spare_check.py
+
 # Failing-input demonstrations of the checks above
 # The tests damage copies of the netlists, the tile's DEF and the RTL, and run these targets on them.
 test-checks: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
