@@ -203,3 +203,11 @@ include views.mk
 include eco.mk
 include models.mk
 include integrator.mk
+
+# Pictures with the spare clusters marked
+# KLayout draws each post-ECO level's GDS with a box around every cluster that its DEF places.
+SPARE_PICTURE_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+.PHONY: spare-pictures
+spare-pictures: $(TILE_ECO_BUILD)/final_spares.png $(TOP_ECO_BUILD)/final_spares.png
+%/final_spares.png: %/final.gds flow/spare_picture.py
+	python3 flow/spare_picture.py $*/final.gds $*/final.def $@ $(if $(findstring tile,$*),500,1600) $(SPARE_PICTURE_LEFS)
