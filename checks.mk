@@ -29,7 +29,9 @@ CHECK_SRAM_MODELS := sim/rosehip_sram_trace_pkg.sv sim/fakeram_256x128.sv sim/fa
 
 # Scan shift
 # Shift runs with scan_en and test_mode high and both resets released. Only the four reset
-# synchronizer flops of the top may be off the chains, and the tile has none. The shift
+# synchronizer flops of the top and the spare flops of both levels may be off the chains.
+# The spare flops' clock, scan input and scan enable are tied off, so that a later metal
+# fix can join one to a chain. The shift
 # constraints give scan_en and test_mode a multicycle, so the harness sets them a whole
 # shift period before the first edge and fails any edge that comes sooner. SCAN_SETTLE_NS
 # shortens that time for the check's own test.
@@ -37,7 +39,7 @@ SCAN_SETTLE_NS ?=
 CHECK_SCAN_SHIFT = python3 checks/scan_shift.py --simulate "$(CHECK_SIMULATE_GATES)" \
 	$(addprefix --liberty ,$(call check_liberty,TT)) --cell-models $(CHECK_CELL_MODELS) \
 	--hold scan_en=1 --hold test_mode=1 --hold rst_n=1 --period-ns 5 \
-	--stable scan_en --stable test_mode $(if $(SCAN_SETTLE_NS),--settle-ns $(SCAN_SETTLE_NS))
+	--stable scan_en --stable test_mode $(if $(SCAN_SETTLE_NS),--settle-ns $(SCAN_SETTLE_NS)) --spare '*spare_c*_flop_*'
 
 check-scan-tile: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb
 	$(CHECK_SCAN_SHIFT) --netlist $(TILE_BUILD)/$(TILE_CHECK_STAGE).v --top rosehip_tile \

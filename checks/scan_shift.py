@@ -338,6 +338,8 @@ def main():
     parser.add_argument('--clock', action='append', required=True)
     parser.add_argument('--hold', action='append', default=[], help='PORT=0 or PORT=1')
     parser.add_argument('--off-chain', action='append', default=[], help='CELL_PATTERN=COUNT of registers that must be off the chains')
+    parser.add_argument('--spare', default=None,
+                        help='instance name pattern of spare registers, whose clock and scan inputs are tied off')
     parser.add_argument('--period-ns', type=float, default=5.0)
     parser.add_argument('--stable', action='append', default=[],
                         help='held port that must keep its shift value for a shift period before every edge')
@@ -446,13 +448,20 @@ def main():
     print(f'shift: {len(registers)} registers, {len(chained)} on chains, {len(off_chain)} on none')
     counts = dict.fromkeys(allowed, 0)
     unchained = []
+    spares = 0
     for name, cell in off_chain:
+        if args.spare and fnmatch.fnmatchcase(name, args.spare):
+            print(f'shift:   off chain: {name} ({cell}, spare register: clock and scan inputs tied off)')
+            spares += 1
+            continue
         pattern = next((pattern for pattern in allowed if fnmatch.fnmatchcase(cell, pattern)), None)
         print(f'shift:   off chain: {name} ({cell}{", allowed" if pattern else ""})')
         if pattern is None:
             unchained.append(f'register {name} ({cell})')
         else:
             counts[pattern] += 1
+    if args.spare:
+        print(f'shift: {spares} spare registers off the chains')
     if unchained:
         more = f' and {len(unchained) - 5} more listed above' if len(unchained) > 5 else ''
         failures.append(f'{len(unchained)} registers on no chain: ' + ', '.join(unchained[:5]) + more)
