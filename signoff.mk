@@ -26,8 +26,8 @@ endef
 # The frozen tile and its ECO are judged side by side. The top's ECO times with the
 # parasitics of the frozen top's run, and its levels check reads the post-ECO tile's run,
 # so the top's runs follow in that order.
-SIGNOFF_PARTS := signoff-tiles signoff-top signoff-top-eco eco-timing test-eco-timing vt-report check-scan-tile \
-	check-scan-top check-reset-x check-vt-tile check-vt-top floorplan-top floorplan-test test-checks test-vt-eco \
+SIGNOFF_PARTS := signoff-tiles signoff-top signoff-top-eco eco-timing test-eco-timing vt-report check-spares test-spares \
+	check-scan-tile check-scan-top check-reset-x check-vt-tile check-vt-top floorplan-top floorplan-test test-checks test-vt-eco \
 	flat-timing-eco clock-skew-eco views test-views model-check test-model-check integrator-run test-integrator-run
 
 signoff:
