@@ -396,8 +396,8 @@ Test
 There are 36 scan chains, all muxed-D with rising-edge flops. ``scan_en``
 shifts every chain and enables every clock gate. ``test_mode`` bypasses both
 reset synchronizers with the raw resets, which makes the resets controllable
-from the pins during capture. The four synchronizer flops are the only
-registers off the chains.
+from the pins during capture. The four synchronizer flops and the spare
+flops (see Spare cells) are the only registers off the chains.
 
 .. list-table::
    :header-rows: 1
@@ -437,6 +437,34 @@ for the whole shift. The layout gives the paths from these two inputs five
 ``clk`` cycles (a multicycle of 5 for setup and 4 for hold), because they
 fan out across the strip and through every tile's own tree. The scan shift
 simulation asserts at every clock edge that its own stimulus keeps this rule.
+
+Spare cells
+-----------
+
+Both levels hold spare cells in their base layers, so that a functional fix
+after tape-out needs new metal and via masks only. They sit in clusters of
+17 RVT cells (four inverters, a buffer, three NAND2, two NOR2, two AOI22, an
+OAI22, an XNOR2, an ``SDFHx1`` scan flop and a low and a high tie cell),
+named ``spare_cNN_*``. Each tile holds 28 clusters, so that every tile
+register lies within 20 um of one, and the top holds 22, within 40 um of
+every register of its own logic. The specification's section on spare
+cells gives the plan and its reasons. The pictures below mark the clusters
+of the post-ECO builds in yellow.
+
+.. image:: images/rosehip_tile_spares.png
+   :width: 25%
+
+.. image:: images/rosehip_spares.png
+
+The spares add no port and no pin, and appear in the hand-off netlists and
+the GDS like any other cell. Every input is tied through its cluster's own
+tie cell and every output is open, so the spares switch nothing, carry no
+timing path and draw leakage only (included in the power figures). The
+spare flops' clock, scan input and scan enable are tied low, so they are
+off the clock tree and off the scan chains. Treat the spares as part of the
+macro: do not remove them, and expect them in LVS and in the netlists. A
+later metal-only release that uses spares will say which cells it uses,
+and will give new views.
 
 Software
 --------

@@ -29,6 +29,8 @@ TARGETS = {
 }
 CHAIN_BALANCE = 0.02
 SYNCHRONIZER_MASTER = re.compile(r"^DFFASRHQN")
+# Spare flops have their clock and scan inputs tied off, so they stay off the chains
+SPARE_FLOP = re.compile(r"^spare_c\d+_flop_\d+$")
 FLOP_MASTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 # Design repair also drives long scan inputs through clock inverters (CKINVDC)
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -644,7 +646,8 @@ def check_chains(design, masters):
 
     flops = [name for name, component in components.items() if FLOP_MASTER.match(component["master"])]
     synchronizers = [name for name in flops if SYNCHRONIZER_MASTER.match(components[name]["master"])]
-    off_chain = [name for name in flops if name not in chained and name not in synchronizers]
+    spares = [name for name in flops if SPARE_FLOP.match(plain(name))]
+    off_chain = [name for name in flops if name not in chained and name not in synchronizers and name not in spares]
     if off_chain:
         fail("chains", f"{len(off_chain)} flops are on no chain, such as {plain(off_chain[0])}")
     # Balance the chains of each clock
@@ -664,7 +667,7 @@ def check_chains(design, masters):
     if not broken and not off_chain:
         passed("chains", f"every scan_in[i] reaches scan_out[i]; {chained_flops} flops chained, "
                          f"{through_blocks} chains through hardened blocks, "
-                         f"{len(synchronizers)} reset synchronizer flops off the chains")
+                         f"{len(synchronizers)} reset synchronizer flops and {len(spares)} spare flops off the chains")
 
 
 def check_macros(design, masters, target):
