@@ -30,6 +30,10 @@ TOP_LAYOUT_FLAGS ?= --allow STA-9716:cost_value
 layout = FLOW_BUILD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/layout_hooks.tcl $(4) \
 	$(LAYOUT) $(LAYOUT_FLAGS) $(5) -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)/$(3).log; test $${PIPESTATUS[0]} -eq 0
 
+# Hooks of the hand-off view sessions alone
+# They stay apart from layout_hooks.tcl, which every layout stage's stamp reads.
+VIEW_HOOKS := tools/view_hooks.tcl
+
 # Timing views let LPN-0006 pass too. The view leaves out the setup false paths to
 # scan_out, and the top cuts the same paths again at its own scan_out ports, so the view is
 # only tighter.
