@@ -52,13 +52,27 @@ $(3)/$(1)_%.sdc: $(3)/work/constraints.stamp
 $(3)/work/$(1)_view.sdc: $(3)/work/constraints.stamp
 	$$(call view_layout,flow/views/constraints.tcl,$(3)/work,constraints_view,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) \
 		VIEW_OUT=$(3)/work VIEW_MODE=view TIMING_VIEW=1 $(6),$(7))
+$(3)/work/$(1)_shift_view.sdc: $(3)/work/constraints.stamp
+	$$(call view_layout,flow/views/constraints.tcl,$(3)/work,constraints_shift_view,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) \
+		VIEW_OUT=$(3)/work VIEW_MODE=shift_view SIGNOFF_MODE=shift TIMING_VIEW=1 $(6),$(7) $$(VIEW_MODE_LAYOUT_FLAGS))
 
 $(3)/work/corner.stamp: $(2)/final.odb $(3)/work/$(1)_view.sdc $(4) $(5) $(addprefix $(8)/,SS.spef TT.spef FF.spef) $(8)/../report.json \
-		flow/views/corner.tcl FORCE
+		flow/views/corner.tcl $(VIEW_HOOKS) FORCE
 	@$$(call stamp,$$(call view_layout,flow/views/corner.tcl,$(3)/work,corner,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) $(6),$$(VIEW_LAYOUT_FLAGS) $(7)))
 $(3)/$(1)_%.lib $(3)/$(1)_%.spef $(3)/$(1)_%_clock.rpt: $(3)/work/corner.stamp
 	$$(call view_layout,flow/views/corner.tcl,$(3)/work,corner_$$*,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) VIEW_OUT=$(3) \
-		VIEW_CORNER=$$* VIEW_SDC=$(3)/work/$(1)_view.sdc VIEW_SPEF=$(8)/$$(call view_tag,$$*).spef $(6),$$(VIEW_LAYOUT_FLAGS) $(7))
+		VIEW_CORNER=$$* VIEW_MODEL_MODE=func VIEW_HOOKS=$(VIEW_HOOKS) VIEW_SDC=$(3)/work/$(1)_view.sdc VIEW_SPEF=$(8)/$$(call view_tag,$$*).spef \
+		$(6),$$(VIEW_LAYOUT_FLAGS) $(7))
+
+# Shift-mode timing views
+# The shorter stem makes make take this rule for LEVEL_shift_CORNER.lib over the one above.
+$(3)/work/shift_corner.stamp: $(2)/final.odb $(3)/work/$(1)_shift_view.sdc $(4) $(5) \
+		$(addprefix $(8)/,SS.spef TT.spef FF.spef) $(8)/../report.json flow/views/corner.tcl $(VIEW_HOOKS) FORCE
+	@$$(call stamp,$$(call view_layout,flow/views/corner.tcl,$(3)/work,corner_shift,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) $(6),$$(VIEW_LAYOUT_FLAGS) $(7)))
+$(3)/$(1)_shift_%.lib: $(3)/work/shift_corner.stamp
+	$$(call view_layout,flow/views/corner.tcl,$(3)/work,corner_shift_$$*,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) VIEW_OUT=$(3) \
+		VIEW_CORNER=$$* VIEW_MODEL_MODE=shift VIEW_HOOKS=$(VIEW_HOOKS) VIEW_SDC=$(3)/work/$(1)_shift_view.sdc \
+		VIEW_SPEF=$(8)/$$(call view_tag,$$*).spef $(6),$$(VIEW_LAYOUT_FLAGS) $(7))
 
 $(3)/work/abstract.stamp: $(2)/final.odb $(4) flow/views/abstract.tcl FORCE
 	@$$(call stamp,$$(call view_layout,flow/views/abstract.tcl,$(3)/work,abstract,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) $(6),$(7)))
@@ -72,7 +86,7 @@ $(3)/work/$(1)_%_readback.sdc: $(3)/work/readback_%.stamp
 	$$(call view_layout,flow/views/readback.tcl,$(3)/work,readback_$$*,VIEW_DESIGN=$(1) VIEW_OUT=$(3) VIEW_MODE=$$* $(6),$(7))
 
 $(1)_HANDOFF_FILES := $(3)/$(1).gds $(3)/$(1).lef $(3)/$(1).v \
-	$(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib $(3)/$(1)_$(corner).spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib $(3)/$(1)_shift_$(corner).lib $(3)/$(1)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(3)/$(1)_$(mode).sdc $(3)/work/$(1)_$(mode)_readback.sdc)
 endef
 
@@ -90,7 +104,7 @@ tile-handoff: $(rosehip_tile_HANDOFF_FILES) checks/views.py
 # The top reads the tile's hand-off views, and its GDS takes the tile's hand-off GDS as a
 # cell of its own. The SRAMs have typical views only, and no GDS.
 TILE_HANDOFF_VIEWS := $(TILE_HANDOFF)/rosehip_tile.lef \
-	$(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/rosehip_tile_$(corner).lib)
+	$(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/rosehip_tile_$(corner).lib $(TILE_HANDOFF)/rosehip_tile_shift_$(corner).lib)
 $(eval $(call handoff_rules,rosehip,$(TOP_VIEW_BUILD),$(TOP_HANDOFF),$(VIEW_TOP_SETUP),$(TILE_HANDOFF_VIEWS),\
 	TILE_VIEWS=$(TILE_HANDOFF),$(TOP_LAYOUT_FLAGS),$(TOP_VIEW_PARASITICS)))
 

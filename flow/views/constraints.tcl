@@ -23,18 +23,23 @@ write_sdc -digits 4 $file
 
 # Drop the libraries from driving cells and derated cells
 # The writer names the libraries of this session, the slow corner's and the renamed fast
-# copies of the SRAM views, which a session at one corner lacks. The timing view is
+# copies of the SRAM views, which a session at one corner lacks. The timing views are
 # written without drivers, because a driver on the clock port would be counted into every
 # arc of the view.
+set timing_view [string match *view $view_mode]
 set handle [open $file]
 set lines [split [read $handle] \n]
 close $handle
 set kept {}
 foreach line $lines {
   if {[string match "set_driving_cell *" $line]} {
-    if {$view_mode eq "view"} continue
+    if {$timing_view} continue
     regsub { -library \S+} $line {} line
   }
+  # The shift view leaves scan_en and test_mode free, so that the model has their arcs at
+  # the shift clock. Under the case analysis of the shift constraints they would be
+  # constants and have none.
+  if {$view_mode eq "shift_view" && [string match "set_case_analysis *" $line]} continue
   regsub -all {get_lib_cells \{[^/ ]+/} $line "get_lib_cells \{*/" line
   if {[string match "set_timing_derate *" $line] && $line in $kept} continue
   lappend kept $line

@@ -1,9 +1,16 @@
 # Views at one corner
 
 source flow/$::env(VIEW_DESIGN)/setup.tcl
+source $::env(VIEW_HOOKS)
 set source $::env(VIEW_SOURCE)
 set out $::env(VIEW_OUT)
 set corner $::env(VIEW_CORNER)
+
+# Name the view by mode
+# The functional view keeps the name of release 1.1. The shift view is written from the
+# shift constraints, and the top reads the tile's shift view in it.
+set view_mode $::env(VIEW_MODEL_MODE)
+set view_name [dict get {func {} shift shift_} $view_mode]$corner
 
 # Load the routed level with this corner alone
 # With two corners loaded, the fast view would take the slow clock-to-output.
@@ -11,7 +18,7 @@ set ::clock_tree_built 1
 read_views {} $corner
 if {$design eq "rosehip"} {
   read_lef $tile_views/rosehip_tile.lef
-  read_liberty -corner $corner $tile_views/rosehip_tile_$corner.lib
+  read_liberty -corner $corner $tile_views/rosehip_tile_$view_name.lib
   foreach sram {fakeram_256x128 fakeram7_64x256} {
     read_lef $platform/lef/$sram.lef
     read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
@@ -32,10 +39,21 @@ if {[string first "\"$digest\"" [read $handle]] < 0} {
   error "flow: the sign-off run in $run did not judge $source/final.def"
 }
 close $handle
-set spef $out/${design}_$corner.spef
-file copy -force $::env(VIEW_SPEF) $spef
+if {$view_mode eq "func"} {
+  set spef $out/${design}_$corner.spef
+  file copy -force $::env(VIEW_SPEF) $spef
+  puts "flow: $corner parasitics of sign-off copied to $spef"
+} else {
+  set spef $::env(VIEW_SPEF)
+}
 read_spef $spef
-puts "flow: $corner parasitics of sign-off copied to $spef"
+
+# Time as sign-off does
+# The view sessions' own hook has the timer time each input of a gate on its own, as
+# sign-off's timer does. Timed as switching together, gate inputs tied to one net made the
+# top's slow view 16.4 ps slower on its worst register path than sign-off, and moved two
+# groups of its port arcs by up to 14 ps.
+run_hook timing_view
 
 # Report the clock arrival at the port registers
 proc port_registers {inputs outputs} {
@@ -67,7 +85,10 @@ if {$design eq "rosehip"} {
 } else {
   set interfaces [list clk [get_ports {bcast_* cand_* cost_*}]]
 }
-set report $out/${design}_${corner}_clock.rpt
+set report $out/work/${design}_${view_name}_clock.rpt
+if {$view_mode eq "func"} {
+  set report $out/${design}_${corner}_clock.rpt
+}
 set handle [open $report w]
 foreach {clock ports} $interfaces {
   set inputs [get_ports -quiet $ports -filter "direction == input"]
@@ -81,8 +102,8 @@ foreach {clock ports} $interfaces {
 close $handle
 
 # Write the timing view
-set lib $out/${design}_$corner.lib
-write_timing_model -corner $corner -library_name ${design}_$corner $lib
+set lib $out/${design}_$view_name.lib
+write_timing_model -corner $corner -library_name ${design}_$view_name $lib
 
 # Add the corner's operating conditions
 # The view states only the nominal voltage and temperature, so the group is taken from
@@ -105,4 +126,4 @@ set text "[string range $text 0 $anchor-1]  $group\n  default_operating_conditio
 set handle [open $lib w]
 puts -nonewline $handle $text
 close $handle
-puts "flow: $corner timing view written to $lib"
+puts "flow: $view_mode $corner timing view written to $lib"
