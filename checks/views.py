@@ -10,6 +10,9 @@ import sys
 import tempfile
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from timing_view import ViewError, read_view  # noqa: E402
+
 CORNERS = {'slow': 'SS', 'typical': 'TT', 'fast': 'FF'}
 MODES = ('func', 'shift')
 SDC_QUERIES = {'get_ports', 'get_pins', 'get_clocks', 'get_cells', 'get_nets', 'get_lib_cells',
@@ -104,11 +107,11 @@ def conditions(text, path):
     return found
 
 
-def check_liberty(path, design, corner, expected, layout, problems):
+def check_liberty(path, design, name, corner, expected, layout, problems):
     text = read(path)
     library = re.search(r'^\s*library\s*\(\s*"?([\w.-]+)"?\s*\)', text, re.M)
-    if not library or library.group(1) != f'{design}_{corner}':
-        problems.append(f'{path}: library {library.group(1) if library else None}, expected {design}_{corner}')
+    if not library or library.group(1) != f'{design}_{name}':
+        problems.append(f'{path}: library {library.group(1) if library else None}, expected {design}_{name}')
     cells = re.findall(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
     if cells != [design]:
         problems.append(f'{path}: cells {cells}, expected {design} alone')
@@ -121,6 +124,39 @@ def check_liberty(path, design, corner, expected, layout, problems):
     pins = set(re.findall(r'^\s*pin\s*\(\s*"?([\w\[\]]+)"?\s*\)', text, re.M))
     compare_names(path, 'ports', pins, layout.signal_pins(), problems)
     return f'{found["group"]}, {len(pins)} ports'
+
+
+# Shift arcs
+# A shift view must let the SoC time the chains and the test inputs at the shift clock: setup
+# and hold on every scan_in bit, scan_en and test_mode, and clock-to-output on every scan_out bit.
+# A test input that the functional view gives no arc reaches no register (the tile leaves
+# test_mode unread), and needs none here either.
+def check_shift_arcs(path, functional, layout, problems):
+    try:
+        arcs = read_view(path)[3]
+        read = {arc.pin for arc in read_view(functional)[3]}
+    except ViewError as error:
+        problems.append(str(error))
+        return None
+    kinds = {}
+    for arc in arcs:
+        kinds.setdefault(arc.pin, set()).add(arc.kind)
+    wanted = {}
+    for pin in layout.signal_pins():
+        base = pin.split('[')[0]
+        if base in ('scan_en', 'test_mode') and pin not in read:
+            continue
+        if base in ('scan_in', 'scan_en', 'test_mode'):
+            wanted[pin] = ('setup_rising', 'hold_rising')
+        elif base == 'scan_out':
+            wanted[pin] = ('rising_edge',)
+    if not any(pin.startswith('scan_in') for pin in wanted):
+        problems.append(f'{path}: the DEF has no scan_in pins')
+    for pin, needed in sorted(wanted.items()):
+        for kind in needed:
+            if kind not in kinds.get(pin, set()):
+                problems.append(f'{path}: {pin} has no {kind} arc')
+    return f'{len(wanted)} test pins with their shift arcs'
 
 
 def check_spef(path, design, layout, problems):
@@ -282,6 +318,7 @@ def main():
     base = os.path.join(args.views, args.design)
     views = [f'{base}.gds', f'{base}.lef', f'{base}.v']
     views += [f'{base}_{corner}.{kind}' for corner in CORNERS for kind in ('lib', 'spef')]
+    views += [f'{base}_shift_{corner}.lib' for corner in CORNERS]
     views += [f'{base}_{mode}.sdc' for mode in MODES]
     problems = [f'{path}: missing or empty' for path in views if not os.path.isfile(path) or not os.path.getsize(path)]
     if problems:
@@ -318,7 +355,10 @@ def main():
         except (OSError, ValueError) as error:
             problems.append(str(error))
             expected = {}
-        judge(f'{base}_{corner}.lib', check_liberty, args.design, corner, expected, layout, problems)
+        judge(f'{base}_{corner}.lib', check_liberty, args.design, corner, corner, expected, layout, problems)
+        judge(f'{base}_shift_{corner}.lib', check_liberty, args.design, f'shift_{corner}', corner, expected, layout,
+              problems)
+        judge(f'{base}_shift_{corner}.lib', check_shift_arcs, f'{base}_{corner}.lib', layout, problems)
         judge(f'{base}_{corner}.spef', check_spef, args.design, layout, problems)
 
     kit = []

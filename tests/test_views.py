@@ -94,6 +94,23 @@ class ViewCheck(unittest.TestCase):
         folder = damaged_copy('lib_port', (f'{DESIGN}_fast.lib', once(r'pin\("cost_taken"\)', 'pin("cost_taken_unused")')))
         self.expect_failure(folder, r'fast\.lib: 1 ports of the DEF missing, such as cost_taken')
 
+    def test_shift_view_without_scan_in_setup(self):
+        print('\n  a slow shift view without the setup arc of scan_in[2]')
+
+        def drop_setup(text):
+            pin = text.index('pin("scan_in[2]")')
+            start = text.index('timing_type : setup_rising;', pin)
+            group = text.rindex('timing()', pin, start)
+            depth = 0
+            for end in range(text.index('{', group), len(text)):
+                depth += {'{': 1, '}': -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            return text[:group] + text[end + 1:]
+
+        folder = damaged_copy('shift_scan_in', (f'{DESIGN}_shift_slow.lib', drop_setup))
+        self.expect_failure(folder, r'shift_slow\.lib: scan_in\[2\] has no setup_rising arc')
+
     def test_spef_design(self):
         print('\n  parasitics of another design')
         folder = damaged_copy('spef_design', (f'{DESIGN}_slow.spef', once(r'^\*DESIGN "rosehip_tile"', '*DESIGN "rosehip"')))
