@@ -12,7 +12,8 @@ INTEGRATOR_NETLIST := $(INTEGRATOR_BUILD)/soc.v
 INTEGRATOR_ARRIVALS ?= notes
 
 # Sessions
-# One session a mode and corner, three side by side on one thread each.
+# One session a mode and corner, three side by side on one thread each. Each mode is timed
+# with its own models and judged: setup at SS and hold at FF, and the minimum period.
 INTEGRATOR_MODES ?= func shift
 INTEGRATOR_CORNERS ?= slow typical fast
 INTEGRATOR_JOBS ?= 3
@@ -20,7 +21,7 @@ INTEGRATOR_THREADS ?= 1
 INTEGRATOR_TIMER ?= $(TIMER)
 
 INTEGRATOR_MODELS := $(foreach corner,$(INTEGRATOR_CORNERS),$(INTEGRATOR_VIEWS)/rosehip_$(corner).lib \
-	$(INTEGRATOR_VIEWS)/rosehip_$(corner)_clock.rpt)
+	$(INTEGRATOR_VIEWS)/rosehip_shift_$(corner).lib $(INTEGRATOR_VIEWS)/rosehip_$(corner)_clock.rpt)
 INTEGRATOR_SDCS := $(foreach mode,$(INTEGRATOR_MODES),$(INTEGRATOR_VIEWS)/rosehip_$(mode).sdc)
 
 .PHONY: integrator-run test-integrator-run

@@ -38,11 +38,11 @@ def write(path, text):
     return path
 
 
-def run(out, *extra, notes=NOTES):
-    """Run the func sessions at the setup and hold corners and return the exit code and output."""
+def run(out, *extra, notes=NOTES, mode='func'):
+    """Run the sessions of one mode at the setup and hold corners and return the exit code and output."""
     command = [sys.executable, RUNNER, '--views', VIEWS, '--netlist', NETLIST,
                '--liberty-dir', os.path.join(PLATFORM_DIR, 'lib', 'NLDM'), '--notes', notes,
-               '--modes', 'func', '--corners', 'slow', 'fast', '--jobs', '2', '--threads', '1',
+               '--modes', mode, '--corners', 'slow', 'fast', '--jobs', '2', '--threads', '1',
                '--timer', TIMER, '--out', out, *extra]
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -94,6 +94,37 @@ class IntegratorRun(unittest.TestCase):
         self.assertNotEqual(code, 0, output)
         self.assertIn('miss: func slow: command inputs and res_ready setup slack', output)
         self.assertIn('INTEGRATOR RUN FAIL', output)
+
+    def test_shift_passes_on_the_views(self):
+        print('  the shift models as handed off', flush=True)
+        code, output = run(folder('shift_views'), mode='shift')
+        self.assertEqual(code, 0, output)
+        self.assertIn('INTEGRATOR RUN PASS', output)
+        self.assertNotRegex(output, r'shift: \d+ of \d+ budgeted pins have no setup arc in the model: .*scan_in')
+
+    def test_shift_model_with_a_raised_scan_in_setup_fails(self):
+        print('  slow shift model with the setup of scan_in[33] raised by 4 ns', flush=True)
+        out = folder('shift_raised_setup')
+        text = read(os.path.join(VIEWS, 'rosehip_shift_slow.lib'))
+        model = write(os.path.join(out, 'rosehip_shift_slow.lib'), raise_setup(text, 'scan_in[33]', 4000))
+        code, output = run(out, '--model', f'shift:slow={model}', mode='shift')
+        self.assertNotEqual(code, 0, output)
+        self.assertIn('miss: shift slow: scan_in setup slack', output)
+        self.assertIn('INTEGRATOR RUN FAIL', output)
+
+    def test_minimum_period_over_the_clock_fails(self):
+        print('  slow model with a minimum period on clk over the 889 ps clock', flush=True)
+        out = folder('minimum_period')
+        text = read(os.path.join(VIEWS, 'rosehip_slow.lib'))
+        found = re.search(r'related_pin : "clk";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*'
+                          r'values\("([\d.]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([\d.]+)"\)', text)
+        self.assertIsNotNone(found, 'no minimum period on clk in the slow model')
+        damaged = text[:found.start(1)] + '890.4' + text[found.end(1):found.start(2)] + '890.4' + text[found.end(2):]
+        model = write(os.path.join(out, 'rosehip_slow.lib'), damaged)
+        code, output = run(out, '--model', f'slow={model}')
+        self.assertNotEqual(code, 0, output)
+        self.assertIn('miss: func slow: u_rosehip/clk minimum period of the model 890.4 ps is over the 889.0 ps clock',
+                      output)
 
     def test_budget_over_the_largest_delay_fails(self):
         print('  fetch input budget just under and just over the largest delay that meets', flush=True)

@@ -110,7 +110,7 @@ def run_session(mode, corner, arguments, work, liberty, arrivals):
         'INTEGRATOR_CORNER': corner,
         'INTEGRATOR_REPORTS': str(reports),
         'INTEGRATOR_LIBERTY': ' '.join(str(path) for path in liberty),
-        'INTEGRATOR_MODEL': str(arguments.model[corner]),
+        'INTEGRATOR_MODEL': str(arguments.model[(mode, corner)]),
         'INTEGRATOR_NETLIST': str(arguments.netlist),
         'INTEGRATOR_SDC': str(arguments.sdc[mode]),
         'INTEGRATOR_ARRIVALS': ' '.join(f'{clock} {value}' for clock, value in sorted(arrivals.items())),
@@ -233,8 +233,8 @@ def main():
     parser.add_argument('--views', type=Path, required=True, help='hand-off folder of the macro')
     parser.add_argument('--netlist', type=Path, required=True, help='SoC netlist')
     parser.add_argument('--liberty-dir', required=True)
-    parser.add_argument('--model', action='append', default=[], metavar='CORNER=PATH',
-                        help='timing model of a corner in place of the views\' own')
+    parser.add_argument('--model', action='append', default=[], metavar='[MODE:]CORNER=PATH',
+                        help='timing model of a mode (func unless named) and corner in place of the views\' own')
     parser.add_argument('--sdc', action='append', default=[], metavar='MODE=PATH',
                         help='standalone constraints of a mode in place of the views\' own')
     parser.add_argument('--arrival', action='append', default=[], metavar='CORNER:CLOCK=PS',
@@ -246,7 +246,7 @@ def main():
     parser.add_argument('--corners', nargs='+', default=['slow', 'typical', 'fast'])
     parser.add_argument('--setup-corner', default='slow')
     parser.add_argument('--hold-corner', default='fast')
-    parser.add_argument('--judged-mode', default='func')
+    parser.add_argument('--judged-modes', nargs='+', default=['func', 'shift'])
     parser.add_argument('--out', type=Path, required=True)
     parser.add_argument('--jobs', type=int, default=3)
     parser.add_argument('--threads', type=int, default=1)
@@ -258,14 +258,25 @@ def main():
     misses = []
     try:
         # Collect the inputs
-        models = dict(value.split('=', 1) for value in arguments.model)
-        arguments.model = {corner: Path(models.get(corner, arguments.views / f'rosehip_{corner}.lib'))
-                           for corner in arguments.corners}
+        # Each mode is timed with its own models: the shift models hold the arcs of the chains
+        # and the test inputs at the shift clock, which the functional ones cut.
+        models = {}
+        for value in arguments.model:
+            key, _, path = value.partition('=')
+            mode, _, corner = key.rpartition(':')
+            models[(mode or 'func', corner)] = path
+        names = {'func': 'rosehip_{}.lib', 'shift': 'rosehip_shift_{}.lib'}
+        for mode in arguments.modes:
+            if mode not in names:
+                raise CheckError(f'no models of the mode {mode}')
+        arguments.model = {(mode, corner): Path(models.get((mode, corner),
+                                                           arguments.views / names[mode].format(corner)))
+                           for mode in arguments.modes for corner in arguments.corners}
         constraints = dict(value.split('=', 1) for value in arguments.sdc)
         arguments.sdc = {mode: Path(constraints.get(mode, arguments.views / f'rosehip_{mode}.sdc'))
                          for mode in arguments.modes}
-        for corner, path in arguments.model.items():
-            require(path, f'{corner} model')
+        for (mode, corner), path in arguments.model.items():
+            require(path, f'{mode} {corner} model')
         for mode, path in arguments.sdc.items():
             require(path, f'{mode} constraints')
         require(arguments.netlist, 'SoC netlist')
@@ -291,7 +302,7 @@ def main():
                     raise CheckError(f'no {clock} arrival for the {corner} corner')
             say(f'{corner}: neighbours clocked at ' +
                 ', '.join(f'{clock} {value:.1f} ps' for clock, value in sorted(arrivals[corner].items())))
-        arcs = {corner: model_arcs(path) for corner, path in arguments.model.items()}
+        arcs = {key: model_arcs(path) for key, path in arguments.model.items()}
 
         # Run the sessions
         work = arguments.out
@@ -322,7 +333,7 @@ def main():
             for fault in check_log(log):
                 raise CheckError(f'{mode} {corner}: {fault}')
             pins, periods = read_summary(reports / 'summary.txt')
-            missing = check_pins(mode, corner, pins, arcs[corner], faults)
+            missing = check_pins(mode, corner, pins, arcs[(mode, corner)], faults)
             summaries[(mode, corner)] = pins
             if corner == arguments.setup_corner:
                 for check, ports in missing.items():
@@ -331,6 +342,9 @@ def main():
             for pin, period, limit, margin in periods:
                 report.append(f'{mode} {corner}: {pin} minimum period of the model {limit:.1f} ps '
                               f'against {period:.1f} ps, slack {margin:.1f} ps')
+                if mode in arguments.judged_modes and margin < 0:
+                    misses.append(f'{mode} {corner}: {pin} minimum period of the model {limit:.1f} ps is over '
+                                  f'the {period:.1f} ps clock')
         except CheckError as error:
             faults.append(str(error))
 
@@ -363,8 +377,8 @@ def main():
             line += f'  {worst[1] if worst else "-"}'
             report.append(line)
 
-            # Judge the functional budgets
-            if mode != arguments.judged_mode:
+            # Judge the budgets of each judged mode
+            if mode not in arguments.judged_modes:
                 continue
             for corner, check in ((arguments.setup_corner, 'setup'), (arguments.hold_corner, 'hold')):
                 if corner not in figures:
