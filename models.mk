@@ -9,48 +9,61 @@ MODEL_TILE_NETLIST ?= $(TILE_HANDOFF)/rosehip_tile.v
 MODEL_TOP_NETLIST ?= $(TOP_HANDOFF)/rosehip.v
 MODEL_TILE_SDC ?= $(TILE_HANDOFF)/work/rosehip_tile_view.sdc
 MODEL_TOP_SDC ?= $(TOP_HANDOFF)/work/rosehip_view.sdc
+MODEL_TILE_SHIFT_SDC ?= $(TILE_HANDOFF)/work/rosehip_tile_shift_view.sdc
+MODEL_TOP_SHIFT_SDC ?= $(TOP_HANDOFF)/work/rosehip_shift_view.sdc
 
 # Sign-off parasitics of the post-ECO levels
 # These are the sign-off command's own folders, which make signoff fills before this check.
-MODEL_TILE_PARASITICS ?= build/signoff/rosehip_tile_eco/parasitics
-MODEL_TOP_PARASITICS ?= build/signoff/rosehip_eco/parasitics
+MODEL_TILE_SIGNOFF ?= build/signoff/rosehip_tile_eco
+MODEL_TOP_SIGNOFF ?= build/signoff/rosehip_eco
+MODEL_TILE_PARASITICS ?= $(MODEL_TILE_SIGNOFF)/parasitics
+MODEL_TOP_PARASITICS ?= $(MODEL_TOP_SIGNOFF)/parasitics
 model_spef = $(foreach corner,slow typical fast,--$(1)-spef $(corner)=$(2)/$(call model_tag,$(corner)).spef)
 model_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 # Sessions
-# The six sessions of both levels and three corners run four at a time with one thread each.
+# The twelve sessions of both levels, modes and three corners run four at a time with one
+# thread each.
 MODEL_LEVELS ?= tile top
+MODEL_MODES ?= func shift
 MODEL_CORNERS ?= slow typical fast
 MODEL_JOBS ?= 4
 MODEL_TIMER ?= $(TIMER)
 
 MODEL_ARGUMENTS = --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
 	--tile-views $(MODEL_TILE_VIEWS) --top-views $(MODEL_TOP_VIEWS) \
-	--tile-sdc $(MODEL_TILE_SDC) --top-sdc $(MODEL_TOP_SDC)
+	--tile-sdc $(MODEL_TILE_SDC) --top-sdc $(MODEL_TOP_SDC) \
+	--tile-shift-sdc $(MODEL_TILE_SHIFT_SDC) --top-shift-sdc $(MODEL_TOP_SHIFT_SDC) \
+	--tile-signoff $(MODEL_TILE_SIGNOFF) --top-signoff $(MODEL_TOP_SIGNOFF)
 
 .PHONY: model-check test-model-check
 
 model-check: timing/model_check.tcl checks/model_compare.py checks/timing_view.py
-	python3 checks/model_compare.py $(MODEL_ARGUMENTS) --levels $(MODEL_LEVELS) --corners $(MODEL_CORNERS) \
+	python3 checks/model_compare.py $(MODEL_ARGUMENTS) --levels $(MODEL_LEVELS) --modes $(MODEL_MODES) \
+		--corners $(MODEL_CORNERS) \
 		--tile-netlist $(MODEL_TILE_NETLIST) --top-netlist $(MODEL_TOP_NETLIST) \
 		$(call model_spef,tile,$(MODEL_TILE_PARASITICS)) $(call model_spef,top,$(MODEL_TOP_PARASITICS)) \
 		--jobs $(MODEL_JOBS) --timer "$(MODEL_TIMER)" --out $(MODEL_OUT)
 
 # Failing-input demonstrations
-# The tests judge copies of the tile's slow figures from the last model-check run against
-# damaged copies of its view, so model-check must have run first.
+# The tests judge copies of the tile's slow figures of both modes from the last model-check
+# run against damaged copies of its views, so model-check must have run first.
 test-model-check: checks/model_compare.py checks/timing_view.py tests/test_model_check.py
 	MODEL_TILE_VIEWS=$(MODEL_TILE_VIEWS) MODEL_TOP_VIEWS=$(MODEL_TOP_VIEWS) MODEL_TILE_SDC=$(MODEL_TILE_SDC) \
-		MODEL_TOP_SDC=$(MODEL_TOP_SDC) MODEL_OUT=$(MODEL_OUT) MODEL_BUILD=$(MODEL_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-		python3 tests/test_model_check.py
+		MODEL_TOP_SDC=$(MODEL_TOP_SDC) MODEL_TILE_SHIFT_SDC=$(MODEL_TILE_SHIFT_SDC) \
+		MODEL_TOP_SHIFT_SDC=$(MODEL_TOP_SHIFT_SDC) MODEL_TILE_SIGNOFF=$(MODEL_TILE_SIGNOFF) \
+		MODEL_TOP_SIGNOFF=$(MODEL_TOP_SIGNOFF) MODEL_OUT=$(MODEL_OUT) MODEL_BUILD=$(MODEL_BUILD) \
+		PLATFORM_DIR=$(PLATFORM_DIR) python3 tests/test_model_check.py
 
-# The two paths behind the top's slow misses, in both timers
-# OpenSTA times flat and signs off; the layout tool's timer writes the models. Both read the
-# model check's own inputs of the top at SS, so model-check must have run first.
+# The two paths behind release 1.1's slow misses of the top, in both timers
+# OpenSTA times flat and signs off; the layout tool's timer writes the models, and runs here
+# once as it times by default and once with the view sessions' hooks. All read the model
+# check's own inputs of the top at SS, so model-check must have run first.
 TIMER_PATHS_OUT ?= $(MODEL_BUILD)/timer_paths
 .PHONY: timer-paths
-timer-paths: timing/timer_paths.py timing/timer_paths.tcl
+timer-paths: timing/timer_paths.py timing/timer_paths.tcl $(VIEW_HOOKS)
 	python3 timing/timer_paths.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
 		--tile-view $(MODEL_TILE_VIEWS)/rosehip_tile_slow.lib --netlist $(MODEL_TOP_NETLIST) \
 		--spef $(MODEL_TOP_PARASITICS)/SS.spef --sdc $(MODEL_OUT)/rosehip_slow/flat.sdc \
-		--timer opensta=$(TIMER) --timer layout=$(LAYOUT) --out $(TIMER_PATHS_OUT)
+		--timer opensta=$(TIMER) --timer layout=$(LAYOUT) --timer views=$(LAYOUT) --hooks views=$(VIEW_HOOKS) \
+		--out $(TIMER_PATHS_OUT)

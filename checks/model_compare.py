@@ -22,6 +22,7 @@ from timing_view import ViewError, read_view  # noqa: E402
 
 LEVELS = {'tile': 'rosehip_tile', 'top': 'rosehip'}
 CORNER_TAGS = {'slow': 'SS', 'typical': 'TT', 'fast': 'FF'}
+MODES = ['func', 'shift']
 SCRIPT = ROOT / 'timing' / 'model_check.tcl'
 
 # Between points
@@ -34,6 +35,9 @@ BETWEEN_DATA = 60.0
 OPTIMISM_PS = 3.0
 OPTIMISM_SHARE = 0.03
 PESSIMISM_PS = 10.0
+
+# A minimum period is held to the fixed part of the bound alone, because 3% of a period
+# would hide a miss of 26 ps at SS.
 
 KINDS = ['setup', 'hold', 'late', 'early', 'combinational']
 KIND_NAMES = {'setup': 'setup', 'hold': 'hold', 'late': 'clock-to-output late',
@@ -146,7 +150,14 @@ def view_arcs(path):
     except ViewError as error:
         raise CheckError(str(error))
     checks = {}
+    periods = {}
     for arc in arcs:
+        if arc.kind == 'minimum_period':
+            values = [table.at() for table in arc.tables.values()]
+            if arc.pin in periods or not values:
+                raise CheckError(f'{path}: pin {arc.pin} has {"two" if values else "an empty"} minimum period')
+            periods[arc.pin] = max(values)
+            continue
         if arc.kind in ('setup_rising', 'hold_rising'):
             kind = arc.kind.split('_')[0]
             tables = {rf: arc.tables.get(f'{rf}_constraint') for rf in ('rise', 'fall')}
@@ -156,7 +167,7 @@ def view_arcs(path):
         elif arc.kind in ('combinational', None):
             kind = 'combinational'
             tables = {rf: arc.tables.get(f'cell_{rf}') for rf in ('rise', 'fall')}
-        elif arc.kind in ('min_pulse_width', 'minimum_period', 'min_clock_tree_path', 'max_clock_tree_path'):
+        elif arc.kind in ('min_pulse_width', 'min_clock_tree_path', 'max_clock_tree_path'):
             continue
         else:
             raise CheckError(f'{path}: pin {arc.pin}: arc kind {arc.kind} is not checked here')
@@ -167,7 +178,7 @@ def view_arcs(path):
             if arc.related in arcs_of_pin:
                 raise CheckError(f'{path}: pin {arc.pin} has two {kind} {rf} arcs from {arc.related}')
             arcs_of_pin[arc.related] = table
-    return cell, directions, capacitances, checks
+    return cell, directions, capacitances, checks, periods
 
 
 # Plan of points
@@ -422,6 +433,70 @@ def load_changes(plan_points):
     return changes
 
 
+# Sign-off's worst register path of each clock
+# The sign-off run's timing table lists every setup endpoint with its startpoint and the
+# clock pins of the registers. A path between two pins of one clock that starts at no port
+# sets that clock's figure, its period less the slack. A pin on a macro has no clock pin of
+# its own in the table and takes the clock of the other end.
+def signoff_periods(path):
+    if not path.is_file():
+        raise CheckError(f'sign-off timing table {path} is missing')
+    clocks = {}
+    sinks = {}
+    paths = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split('\t')
+        try:
+            if fields[0] == 'clock':
+                clocks[fields[1]] = float(fields[2]) * 1000
+            elif fields[0] == 'sink':
+                sinks[fields[2].rpartition('/')[0]] = fields[1]
+            elif fields[0] == 'slack' and fields[1:4] == ['max', 'setup', '0']:
+                paths.append((float(fields[4]) * 1000, fields[5], fields[6]))
+        except (IndexError, ValueError):
+            raise CheckError(f'{path}:{number}: unparsed line: {line}')
+    if not clocks or not paths:
+        raise CheckError(f'{path}: no clocks or no setup endpoints')
+    figures = {}
+    for slack, end, start in paths:
+        if '/' not in start:
+            continue
+        own = {sinks.get(pin.rpartition('/')[0]) for pin in (start, end)} - {None}
+        if not own:
+            raise CheckError(f'{path}: no clock for the path from {start} to {end}')
+        if len(own) > 1:
+            continue
+        clock = own.pop()
+        figure = clocks[clock] - slack
+        if clock not in figures or figure > figures[clock][1]:
+            figures[clock] = (clocks[clock], figure, start, end)
+    return figures
+
+
+def judge_periods(session, periods, clocks):
+    lines = []
+    misses = []
+    figures = signoff_periods(session['signoff'])
+    for pin, value in sorted(periods.items()):
+        if pin not in figures:
+            misses.append(f'{pin} minimum period: sign-off has no register path on {pin}')
+            continue
+        period, figure, start, end = figures[pin]
+        error = value - figure
+        verdict = 'within'
+        if -error > OPTIMISM_PS or error > PESSIMISM_PS or value > clocks.get(pin, period):
+            verdict = 'over'
+            side = 'optimistic' if error < 0 else 'pessimistic'
+            misses.append(f'{pin} minimum period: view {value:.2f} ps, sign-off {figure:.2f} ps, '
+                          f'{abs(error):.2f} ps {side}, clock {clocks.get(pin, period):g} ps')
+        lines.append(f'  minimum period {pin}: view {value:.2f} ps, sign-off {figure:.2f} ps ({start} to {end}), '
+                     f'{verdict}')
+    for pin in sorted(set(figures) - set(periods)):
+        if pin in clocks:
+            misses.append(f'{pin} minimum period: sign-off times register paths on {pin}, the view has no period')
+    return lines, misses
+
+
 def judge(session, checks, directions, flat, combinational, counts, plan_points, constraints):
     annotation, unloaded, rereads = counts
     expected = load_changes(plan_points)
@@ -434,10 +509,12 @@ def judge(session, checks, directions, flat, combinational, counts, plan_points,
     over = [row for row in rows if row['optimism'] > row['limit'] or -row['optimism'] > PESSIMISM_PS]
     over.sort(key=lambda row: -max(row['optimism'] - row['limit'], -row['optimism'] - PESSIMISM_PS))
     grid = sum(1 for row in rows if row['grid'])
-    title = f'{session["design"]} {session["corner"]}: {len(rows)} figures ({grid} at index points, ' \
+    title = f'{session["name"]}: {len(rows)} figures ({grid} at index points, ' \
             f'{len(rows) - grid} between them), {annotation} drivers without parasitics, ' \
             f'{len(unloaded)} inputs that reach no endpoint, parasitics read again at {len(rereads)} load steps'
-    text = [title] + lines
+    period_lines, period_misses = judge_periods(session, session['periods'], clocks)
+    text = [title] + lines + period_lines
+    misses += period_misses
     for row in over:
         side = 'optimistic' if row['optimism'] > 0 else 'pessimistic'
         misses.append(f'{row["port"]} {KIND_NAMES[row["kind"]]} {row["rf"]} at {row["where"]}: view '
@@ -478,15 +555,22 @@ def require(path, what):
     return Path(path)
 
 
-def prepare(level, corner, arguments):
+# Session of one level, mode and corner
+# The functional views keep their release 1.1 names. A shift view is named LEVEL_shift_CORNER,
+# is judged against its own constraints, and the top's flat session reads the tile's shift view.
+def prepare(level, mode, corner, arguments):
     design = LEVELS[level]
     views = Path(getattr(arguments, f'{level}_views'))
-    view = require(views / f'{design}_{corner}.lib', 'timing view')
-    folder = arguments.out / f'{design}_{corner}'
+    name = corner if mode == 'func' else f'{mode}_{corner}'
+    view = require(views / f'{design}_{name}.lib', 'timing view')
+    folder = arguments.out / f'{design}_{name}'
     folder.mkdir(parents=True, exist_ok=True)
-    constraints = flat_constraints(read_constraints(require(getattr(arguments, f'{level}_sdc'), 'view constraints')))
+    sdc = getattr(arguments, f'{level}_sdc' if mode == 'func' else f'{level}_{mode}_sdc')
+    if sdc is None:
+        raise CheckError(f'no {mode} view constraints of the {level}')
+    constraints = flat_constraints(read_constraints(require(sdc, 'view constraints')))
     kept, clocks, port_clocks, derates, excepted = constraints
-    cell, directions, capacitances, checks = view_arcs(view)
+    cell, directions, capacitances, checks, periods = view_arcs(view)
     if cell != design:
         raise CheckError(f'{view} holds cell {cell}, not {design}')
     clock_ports = sorted(pin for pin in directions if pin in clocks)
@@ -503,9 +587,10 @@ def prepare(level, corner, arguments):
         if len(port_clocks.get(pin, ())) != 1:
             raise CheckError(f'input {pin} has {len(port_clocks.get(pin, ()))} clocks in the view constraints')
     plan, points = make_plan(directions, capacitances, checks, clock_ports, slack_ports, path_ports)
-    session = {'name': f'{design} {corner}', 'design': design, 'corner': corner, 'folder': folder,
+    signoff = Path(getattr(arguments, f'{level}_signoff')) / 'timing' / mode / CORNER_TAGS[corner] / 'sta.tsv'
+    session = {'name': f'{design} {mode} {corner}', 'design': design, 'corner': corner, 'folder': folder,
                'view': view, 'checks': checks, 'directions': directions, 'capacitances': capacitances, 'points': points,
-               'constraints': constraints, 'clocks': clocks}
+               'constraints': constraints, 'clocks': clocks, 'periods': periods, 'signoff': signoff}
     if not arguments.judge_only:
         (folder / 'flat.sdc').write_text('\n'.join(kept) + '\n')
         (folder / 'plan.txt').write_text(plan)
@@ -517,7 +602,7 @@ def prepare(level, corner, arguments):
         session['netlist'] = require(getattr(arguments, f'{level}_netlist'), f'{level} netlist')
         liberty = run_timing.prepare_liberty(arguments.liberty_dir, CORNER_TAGS[corner], arguments.out)
         if level == 'top':
-            liberty.append(require(Path(arguments.tile_views) / f'rosehip_tile_{corner}.lib', 'tile timing view'))
+            liberty.append(require(Path(arguments.tile_views) / f'rosehip_tile_{name}.lib', 'tile timing view'))
         session['liberty'] = liberty
     return session
 
@@ -526,11 +611,14 @@ def main():
     parser = argparse.ArgumentParser(description='Timing views of the tile and the top against flat timing')
     parser.add_argument('--levels', nargs='+', choices=list(LEVELS), default=list(LEVELS))
     parser.add_argument('--corners', nargs='+', choices=list(CORNER_TAGS), default=list(CORNER_TAGS))
+    parser.add_argument('--modes', nargs='+', choices=MODES, default=MODES)
     parser.add_argument('--liberty-dir', required=True)
     for level in LEVELS:
         parser.add_argument(f'--{level}-views', required=True, help=f'folder of the {level} timing views')
         parser.add_argument(f'--{level}-netlist', type=Path)
         parser.add_argument(f'--{level}-sdc', type=Path, required=True, help='constraints the views were built from')
+        parser.add_argument(f'--{level}-shift-sdc', type=Path, help='constraints the shift views were built from')
+        parser.add_argument(f'--{level}-signoff', type=Path, required=True, help="the level's sign-off run folder")
         parser.add_argument(f'--{level}-spef', action='append', default=[], metavar='CORNER=PATH')
     parser.add_argument('--out', type=Path, required=True)
     parser.add_argument('--jobs', type=int, default=4)
@@ -548,7 +636,8 @@ def main():
         if not arguments.judge_only and (not arguments.timer or shutil.which(arguments.timer) is None):
             raise CheckError(f'the timer {arguments.timer or "(none given)"} is not installed')
         arguments.out.mkdir(parents=True, exist_ok=True)
-        sessions = [prepare(level, corner, arguments) for level in arguments.levels for corner in arguments.corners]
+        sessions = [prepare(level, mode, corner, arguments) for mode in arguments.modes for level in arguments.levels
+                    for corner in arguments.corners]
     except (CheckError, run_timing.CheckError) as error:
         say(f'FAIL: {error}')
         return 1

@@ -17,13 +17,20 @@ TILE_VIEWS = os.environ.get('MODEL_TILE_VIEWS', 'build/views/rosehip_tile')
 TOP_VIEWS = os.environ.get('MODEL_TOP_VIEWS', 'build/views/rosehip')
 TILE_SDC = os.environ.get('MODEL_TILE_SDC', 'build/views/rosehip_tile/work/rosehip_tile_view.sdc')
 TOP_SDC = os.environ.get('MODEL_TOP_SDC', 'build/views/rosehip/work/rosehip_view.sdc')
+TILE_SHIFT_SDC = os.environ.get('MODEL_TILE_SHIFT_SDC', 'build/views/rosehip_tile/work/rosehip_tile_shift_view.sdc')
+TOP_SHIFT_SDC = os.environ.get('MODEL_TOP_SHIFT_SDC', 'build/views/rosehip/work/rosehip_shift_view.sdc')
+TILE_SIGNOFF = os.environ.get('MODEL_TILE_SIGNOFF', 'build/signoff/rosehip_tile_eco')
+TOP_SIGNOFF = os.environ.get('MODEL_TOP_SIGNOFF', 'build/signoff/rosehip_eco')
 REPORT = os.environ.get('MODEL_OUT', 'build/models/report')
 WORK = os.path.join(ROOT, os.environ.get('MODEL_BUILD', 'build/models'), 'tests')
 
 CORNER = 'slow'
 SESSION = f'rosehip_tile_{CORNER}'
 VIEW = f'rosehip_tile_{CORNER}.lib'
+SHIFT_SESSION = f'rosehip_tile_shift_{CORNER}'
+SHIFT_VIEW = f'rosehip_tile_shift_{CORNER}.lib'
 PIN = 'bcast_valid'
+SHIFT_PIN = 'scan_in[1]'
 LOOSER_PS = 20.0
 
 
@@ -34,12 +41,12 @@ def folder(name):
     return path
 
 
-def copy_results(out):
-    """Copy the tile's slow flat figures of the real run into a folder of its own."""
-    source = os.path.join(ROOT, REPORT, SESSION, 'results.tsv')
+def copy_results(out, session=SESSION):
+    """Copy the tile's slow flat figures of one mode of the real run into a folder of its own."""
+    source = os.path.join(ROOT, REPORT, session, 'results.tsv')
     if not os.path.isfile(source):
         raise AssertionError(f'{source} is missing: run make model-check first')
-    target = os.path.join(out, SESSION)
+    target = os.path.join(out, session)
     os.makedirs(target, exist_ok=True)
     shutil.copy(source, target)
     return os.path.join(target, 'results.tsv')
@@ -55,19 +62,20 @@ def edit_results(out, change):
         handle.write('\n'.join(lines) + '\n')
 
 
-def copy_views(out):
+def copy_views(out, view=VIEW):
     views = os.path.join(out, 'views')
     os.makedirs(views)
-    shutil.copy(os.path.join(ROOT, TILE_VIEWS, VIEW), views)
+    shutil.copy(os.path.join(ROOT, TILE_VIEWS, view), views)
     return views
 
 
-def judge(out, views):
-    """Judge the copied figures against the views in views and return the exit code and output."""
-    command = [sys.executable, COMPARE, '--judge-only', '--levels', 'tile', '--corners', CORNER,
+def judge(out, views, mode='func', signoff=TILE_SIGNOFF):
+    """Judge the copied figures of one mode against the views in views and return the exit code and output."""
+    command = [sys.executable, COMPARE, '--judge-only', '--levels', 'tile', '--modes', mode, '--corners', CORNER,
                '--liberty-dir', os.path.join(PLATFORM_DIR, 'lib', 'NLDM'),
                '--tile-views', views, '--tile-sdc', TILE_SDC, '--top-views', TOP_VIEWS, '--top-sdc', TOP_SDC,
-               '--out', out]
+               '--tile-shift-sdc', TILE_SHIFT_SDC, '--top-shift-sdc', TOP_SHIFT_SDC,
+               '--tile-signoff', signoff, '--top-signoff', TOP_SIGNOFF, '--out', out]
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                             timeout=600)
@@ -79,10 +87,10 @@ def judge(out, views):
 # Loosen one setup value of one pin
 # The first value of the pin's setup rise table, at zero clock and data slew, is made smaller,
 # so that the view asks less of the data than flat timing does.
-def loosen_setup(path):
+def loosen_setup(path, pin_name=PIN):
     with open(path) as handle:
         text = handle.read()
-    pin = text.index(f'pin("{PIN}")')
+    pin = text.index(f'pin("{pin_name}")')
     setup = text.index('timing_type : setup_rising;', pin)
     values = text.index('values("', text.index('rise_constraint', setup)) + len('values("')
     end = re.search(r'[,"]', text[values:]).start() + values
@@ -248,6 +256,59 @@ class ModelCheck(unittest.TestCase):
         self.assertIn('TIMING VIEWS FAIL', output, output)
         self.assertRegex(output, rf'miss: .*{re.escape(PIN)} setup rise at clock slew 0 ps, data slew 0 ps: view '
                                  rf'{new:.2f} ps', output)
+
+    def test_shift_looser_setup_fails(self):
+        print(f'\n  {SHIFT_PIN} setup made {LOOSER_PS:g} ps looser in a copy of the tile shift view must fail',
+              flush=True)
+        out = folder('shift_looser_setup')
+        copy_results(out, SHIFT_SESSION)
+        views = copy_views(out, SHIFT_VIEW)
+        old, new = loosen_setup(os.path.join(views, SHIFT_VIEW), SHIFT_PIN)
+        print(f'    {SHIFT_PIN} setup rise at zero slews {old:g} ps -> {new:g} ps', flush=True)
+        code, output = judge(out, views, mode='shift')
+        self.assertEqual(code, 1, output)
+        self.assertIn('TIMING VIEWS FAIL', output, output)
+        self.assertRegex(output, rf'miss: rosehip_tile shift slow: {re.escape(SHIFT_PIN)} setup rise at clock slew 0 ps, '
+                                 rf'data slew 0 ps: view {new:.2f} ps', output)
+
+    def test_shift_view_as_built_has_scan_in_setup(self):
+        print('\n  the tile shift view as built, judged on the real run, must time scan_in setup within the bound',
+              flush=True)
+        out = folder('shift_unaltered')
+        copy_results(out, SHIFT_SESSION)
+        code, output = judge(out, copy_views(out, SHIFT_VIEW), mode='shift')
+        self.assertNotIn('could not judge', output, output)
+        self.assertRegex(output, r'\nscan +setup +\d+ ', output)
+        own = [line for line in output.splitlines() if 'miss:' in line and 'scan_in' in line]
+        self.assertEqual(own, [], output)
+
+    def test_minimum_period_over_signoff_fails(self):
+        print(f'\n  the tile slow view with its minimum period raised by {LOOSER_PS:g} ps must fail', flush=True)
+        out = folder('minimum_period')
+        copy_results(out)
+        views = copy_views(out)
+        path = os.path.join(views, VIEW)
+        with open(path) as handle:
+            text = handle.read()
+        found = re.search(r'timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([\d.]+)"\)', text)
+        self.assertIsNotNone(found, 'no minimum period in the tile slow view')
+        old = float(found.group(1))
+        with open(path, 'w') as handle:
+            handle.write(text[:found.start(1)] + f'{old + LOOSER_PS:g}' + text[found.end(1):])
+        print(f'    minimum period on clk {old:g} ps -> {old + LOOSER_PS:g} ps', flush=True)
+        code, output = judge(out, views)
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, rf'miss: rosehip_tile func slow: clk minimum period: view {old + LOOSER_PS:.2f} ps, '
+                                 r'sign-off [\d.]+ ps, [\d.]+ ps pessimistic', output)
+
+    def test_missing_signoff_table_fails(self):
+        print('\n  a sign-off run folder without its timing table must fail', flush=True)
+        out = folder('no_signoff')
+        copy_results(out)
+        code, output = judge(out, copy_views(out), signoff=os.path.join(out, 'signoff'))
+        self.assertEqual(code, 1, output)
+        self.assertIn('could not judge', output, output)
+        self.assertIn('sign-off timing table', output, output)
 
     def test_missing_figures_fail(self):
         print('\n  a session without its flat figures must fail', flush=True)
