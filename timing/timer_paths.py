@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Time the two paths on which the top's slow model misses the bound in two timers.
+"""Time the two paths of release 1.1's misses of the top's slow model in each timer.
 
 The model check (checks/model_compare.py) compares the top's slow timing model with flat
-timing in OpenSTA. Its two remaining misses trace to one cell on each path that the timer
-writing the models reads differently. This runs timing/timer_paths.tcl in each timer on the
-model check's own inputs and tabulates the arrival and the named cell's delay side by side.
-It fails when a timer does not run or a report line is missing.
+timing in OpenSTA. Release 1.1's two misses traced to one cell on each path that the timer
+writing the models read differently, because it timed gate inputs tied to one net as
+switching together. This runs timing/timer_paths.tcl in each timer on the model check's own
+inputs, a timer with hooks also as the view sessions set it, and tabulates the arrival and
+the named cell's delay side by side. It fails when a timer does not run or a report line is
+missing.
 """
 
 import argparse
@@ -54,6 +56,8 @@ def main():
     parser.add_argument('--spef', required=True, help="the post-ECO top's slow sign-off SPEF")
     parser.add_argument('--sdc', required=True, help="the model check's flat constraints of the top at SS")
     parser.add_argument('--timer', action='append', required=True, help='name=command, once for each timer')
+    parser.add_argument('--hooks', action='append', default=[], help='name=file: the named run sources the view '
+                        'sessions\' hooks')
     parser.add_argument('--out', type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -68,14 +72,21 @@ def main():
     environment.update({'PATHS_LIBERTY': ' '.join(str(path) for path in liberty),
                         'PATHS_NETLIST': arguments.netlist, 'PATHS_SPEF': arguments.spef,
                         'PATHS_SDC': arguments.sdc})
+    hooks = dict(entry.partition('=')[::2] for entry in arguments.hooks)
     results = {}
     for entry in arguments.timer:
         name, _, command = entry.partition('=')
         report = arguments.out / f'{name}.txt'
+        own = dict(environment)
+        if name in hooks:
+            if not Path(hooks[name]).is_file():
+                print(f'paths: FAIL: hooks {hooks[name]} are missing')
+                return 1
+            own['PATHS_HOOKS'] = hooks[name]
         try:
             with open(report, 'w') as handle:
                 code = subprocess.run([command, '-no_splash', '-threads', '4', '-exit', str(HERE / 'timer_paths.tcl')],
-                                      env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                      env=own, stdout=handle, stderr=subprocess.STDOUT,
                                       stdin=subprocess.DEVNULL, timeout=1800).returncode
         except (OSError, subprocess.TimeoutExpired) as error:
             print(f'paths: FAIL: {name} did not run ({error})')

@@ -1,8 +1,8 @@
 # Two paths of the top's slow model check, timed in the session's timer
 # The netlist, the sign-off parasitics and the model check's flat constraints are read as the
-# model check reads them, and the two paths on which the top's slow model misses the bound
-# are reported in full. The same script runs in OpenSTA and in the timer that writes the
-# models.
+# model check reads them, and the two paths on which release 1.1's slow model of the top
+# missed the bound are reported in full. The same script runs in OpenSTA and in the timer
+# that writes the models, with and without the view sessions' hooks.
 
 foreach liberty $::env(PATHS_LIBERTY) {
   read_liberty $liberty
@@ -13,6 +13,12 @@ read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
+
+# Time as the view sessions do, where their hooks are given
+if {[info exists ::env(PATHS_HOOKS)]} {
+  source $::env(PATHS_HOOKS)
+  hook_timing_view
+}
 
 # The model check's point: clock slew 20 ps, data slew 0 ps, 1.1651 fF on hrdata[2]
 set_input_transition 20 [get_ports {clk hclk}]
