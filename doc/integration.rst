@@ -46,9 +46,14 @@ Each file is named after its level (``rosehip`` or ``rosehip_tile``, shown as
        views
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-     - Timing model of the routed level, one corner a session, timed on the
-       level's sign-off parasitics, with the kit's operating conditions of
-       that corner
+     - Timing model of the routed level for the functional mode, one corner
+       a session, timed on the level's sign-off parasitics, with the kit's
+       operating conditions of that corner
+   * - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_typical.lib``,
+       ``LEVEL_shift_fast.lib``
+     - SS, TT, FF
+     - Timing model of the routed level for the scan shift mode at 200 MHz,
+       made as the functional one
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - SS, TT, FF
      - Parasitics of the routed level, as the level's sign-off run extracted
@@ -59,13 +64,27 @@ Each file is named after its level (``rosehip`` or ``rosehip_tile``, shown as
      - Constraints of the mode with every figure resolved. They source no
        file, and are read with the level's netlist.
 
-The timing models are written from the constraints with both test inputs
-free and without the driving cells, because a driving cell on the clock port
-is counted into every arc of a model. Each model therefore holds the arcs of
-both modes. Hold ``scan_en`` and ``test_mode`` at 0 for functional timing and
-at 1 for shift timing. A model leaves out the exceptions that name
-``-through`` or ``-to`` points, such as the setup false paths to
+Read the functional models in your functional mode and the shift models in
+your shift mode. The functional models are written from the layout flow's
+constraints (889 ps on ``clk``), which cut the setup of the chains, so they
+have no setup arc on ``scan_in``. The shift models are written from the
+shift constraints (5 ns on both clocks), and have setup and hold arcs on
+``scan_in``, ``scan_en`` and (at the top) ``test_mode``, and clock-to-output
+arcs on ``scan_out``. Both are written with ``scan_en`` and ``test_mode``
+free, so each also holds the other mode's paths at its own clock, and
+without the driving cells, because a driving cell on the clock port is
+counted into every arc of a model. Hold ``scan_en`` and ``test_mode`` at 0
+for functional timing and at 1 for shift timing, or leave them free in the
+shift mode to time their own arcs. A model leaves out the exceptions that
+name ``-through`` or ``-to`` points, such as the setup false paths to
 ``scan_out``, so it is tighter than the level's own timing on those paths.
+
+Each model's minimum period is the worst register path of its own clock,
+SRAMs and tiles included, as sign-off reads it (873.9 ps on ``clk`` at SS
+for the top, 874.9 ps for the tile). The top's figure leaves out the paths
+inside the tiles, whose minimum period (874.9 ps at SS) stands in the tile's
+model and is 1 ps larger. The models time gate inputs tied to one net as
+switching one at a time, as sign-off does.
 
 Time the models with propagated clocks and an ideal edge at the ``clk`` and
 ``hclk`` pins. With ideal clocks the timer takes the model's clock tree path
@@ -76,17 +95,9 @@ and the clock-to-output tables do not, so derate the macro's delay arcs in
 your own constraints and not its checks. Uncertainty is left out of the
 models.
 
-Three limits of the models:
-
-* ``scan_in`` has no setup arc, because the models are written under the
-  functional constraints, which cut that setup. Shift-mode setup of
-  ``scan_in`` cannot be timed from the views. It has over 2.8 ns of slack
-  in the block's own shift-mode sign-off.
-* The setup arcs of ``rst_n`` and ``hresetn`` subtract the block's clock
-  latency, where the block's own constraints bound each reset with the
-  latency ignored. Constrain the resets with that difference in mind.
-* The top's slow model states a minimum period of 890.4 ps on ``clk``,
-  over the 889 ps clock. See Checking the views.
+The setup arcs of ``rst_n`` and ``hresetn`` subtract the block's clock
+latency, where the block's own constraints bound each reset with the
+latency ignored. Constrain the resets with that difference in mind.
 
 The standalone constraints are written by the layout tool after it reads the
 constraints of the mode. Port delays count from the register nearest the mean
@@ -116,21 +127,26 @@ Checking the views
 
 ``make model-check`` compares each timing model with static timing of the
 level's post-ECO netlist on its sign-off parasitics, with the constraints
-that the model was written from. For every input it compares the setup and
-hold constraint at each point of the model's 8 x 8 table of clock and data
-slew, and for every output the early and late clock-to-output at each point
-of the table of clock slew and port load, plus one point between the index
-points (clock slew 30 ps, data slew 60 ps, a load midway between the second
-and third index). The bound is 3 ps or 3% of the arc, whichever is larger,
-on the optimistic side (a shorter delay or a looser check than flat
-timing) and 10 ps on the pessimistic side. ``make test-model-check`` shows
-it failing on a copy of the tile's model with one setup arc loosened by
-20 ps. Before each point whose port loads changed, the flat session reads
-the parasitics again, because OpenSTA 3.1.0 keeps an output driver's delay
-from the load before once parasitics are read; ``make test-model-check``
-shows that on a small case and fails the check when a reading is missing
-(runs/09_model_check_loads.rst). Worst errors in the clean-checkout run of
-commit fefd3fc named in the README:
+that the model was written from, in both modes. For every input it compares
+the setup and hold constraint at each point of the model's 8 x 8 table of
+clock and data slew, and for every output the early and late
+clock-to-output at each point of the table of clock slew and port load,
+plus one point between the index points (clock slew 30 ps, data slew 60 ps,
+a load midway between the second and third index). The bound is 3 ps or 3%
+of the arc, whichever is larger, on the optimistic side (a shorter delay or
+a looser check than flat timing) and 10 ps on the pessimistic side. The top's
+flat sessions read the tile's models of the same mode. Each model's minimum
+period is held to sign-off's worst register path of the same clock, mode
+and corner, read from the sign-off run's timing table, within 3 ps
+optimistic and 10 ps pessimistic, and never over the clock. Before each
+point whose port loads changed, the flat session reads the parasitics
+again, because OpenSTA 3.1.0 keeps an output driver's delay from the load
+before once parasitics are read (runs/09_model_check_loads.rst). ``make
+test-model-check`` shows the check failing on a copy of the tile's model
+with one setup arc loosened by 20 ps, on a shift model with the setup of
+``scan_in[1]`` loosened by 20 ps, on a minimum period raised by 20 ps, on a
+sign-off run without its timing table, and on a missing reading of the
+parasitics. Worst errors on the release 1.1 layouts (runs/11_view_arcs.rst):
 
 .. list-table::
    :header-rows: 1
@@ -138,64 +154,53 @@ commit fefd3fc named in the README:
    * - Model
      - Setup and hold, optimistic / pessimistic (ps)
      - Clock-to-output, optimistic / pessimistic (ps)
-     - Points over the bound
+     - Minimum period on ``clk``, model / sign-off (ps)
    * - Tile, SS
-     - 0.21 / 0.10
+     - 0.21 / 0.21
      - 0.09 / 0.57
-     - 0
+     - 874.88 / 874.90
    * - Tile, TT
-     - 0.10 / 0.17
+     - 0.10 / 0.20
      - 0.04 / 0.45
-     - 0
+     - 628.75 / 628.67
    * - Tile, FF
      - 0.10 / 0.18
      - 0.09 / 0.39
-     - 0
+     - 497.43 / 497.42
    * - Top, SS
-     - 0.50 / 10.52
-     - 0.73 / 14.10
-     - 916
+     - 0.55 / 0.47
+     - 0.73 / 2.73
+     - 873.93 / 873.98
    * - Top, TT
-     - 0.50 / 6.80
-     - 0.75 / 9.90
-     - 0
+     - 0.50 / 0.66
+     - 0.75 / 2.31
+     - 716.15 / 716.11
    * - Top, FF
-     - 0.36 / 5.00
-     - 0.58 / 7.42
-     - 0
+     - 0.36 / 0.39
+     - 0.58 / 1.26
+     - 628.06 / 628.08
 
-The tile's models and the top's TT and FF models meet the bound everywhere.
-The top's slow model misses it in two groups, both on the pessimistic side,
-so ``make model-check`` fails:
-
-* The early clock-to-output arcs of the AHB-Lite outputs are up to 14.10 ps
-  shorter than flat timing (810 points, ``hrdata`` among them).
-* The setup arcs of ``rst_n`` and ``hresetn`` are up to 10.52 ps larger
-  than flat timing (106 points).
-
-Both come from the timer that writes the models, which reads one cell on
-each path (an OA331x1 on ``hrdata[2]``, an OA222x2 behind ``rst_n``) with
-several state-dependent arcs differently from OpenSTA, the sign-off timer:
-34.08 against 47.80 ps on the first, 79.16 against 69.71 ps on the second.
-The same arcs are inside the bound at TT and FF (up to 9.90 and 7.42 ps).
-Timing the hand-off models, allow for up to 14.1 ps of extra early
-clock-to-output pessimism on the AHB-Lite outputs and 10.5 ps of extra
-setup on the resets at SS.
+Each row holds the worse of the functional and the shift model. Every
+point of every model is within the bound. The top's minimum period on
+``hclk`` is within 0.25 ps of sign-off at each corner.
 
 ``make integrator-run`` times the top as the SoC sees it, from the
 hand-off views alone. It builds a small netlist around one ``rosehip``
 instance with a register for every data port (the controller's at the
-north edge, the fetcher's at the south, an AHB-Lite master's at the west),
-clocks those registers at the arrivals of the clock table above, and times
-it with the top's model and the standalone constraints of each mode at each
-corner, with propagated clocks and an ideal edge at the block's clock
-pins. Each budget is placed on the neighbour's register as one delay: the
-launch register's clock-to-output is the full budget for setup and 0 ps
-for hold, and the capture register's setup and hold checks carry the
-output budgets. It passes when every group meets setup at SS and hold at FF
-in the functional mode. ``make test-integrator-run`` shows it failing on a
-model with one setup arc raised by 200 ps, on a budget 1 ps over what is
-met, and on unreadable inputs. In the functional mode, in ps:
+north edge, the fetcher's at the south, an AHB-Lite master's at the west,
+a tester's at the scan ports), clocks those registers at the arrivals of
+the clock table below, and times it with the top's models and standalone
+constraints of each mode at each corner, with propagated clocks and an
+ideal edge at the block's clock pins. Each budget is placed on the
+neighbour's register as one delay: the launch register's clock-to-output is
+the full budget for setup and 0 ps for hold, and the capture register's
+setup and hold checks carry the output budgets. It passes when every group
+meets setup at SS and hold at FF in both modes, and each model's minimum
+period is within the clock. ``make test-integrator-run`` shows it failing on
+a model with one setup arc raised by 200 ps, on a shift model with the
+``scan_in[33]`` setup raised by 4 ns, on a minimum period over the clock, on
+a budget 1 ps over what is met, and on unreadable inputs. Worst margins, in
+ps:
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +212,9 @@ met, and on unreadable inputs. In the functional mode, in ps:
      - Largest delay met at SS
    * - Command inputs and ``res_ready``
      - 356
-     - +52.8
+     - +53.4
      - +44.9
-     - 408.8
+     - 409.4
    * - Result outputs and ``cmd_ready``
      - 356
      - +112.3
@@ -227,29 +232,33 @@ met, and on unreadable inputs. In the functional mode, in ps:
      - 484.8
    * - AHB-Lite inputs
      - 900
-     - +555.6
+     - +556.0
      - +22.8
-     - 1,455.6
+     - 1,456.0
    * - AHB-Lite outputs
      - 900
      - +550.0
-     - +27.9
+     - +33.1
      - 1,450.0
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in`` (shift mode)
      - 1,000
-     - no setup arc, and 2,831.7 in shift
-     - +36.6, +29.4
-     - 
+     - +2,936.5
+     - +36.6
+     - 3,936.5
+   * - ``scan_out`` (shift mode)
+     - 1,000
+     - +2,831.7
+     - +29.4
+     - 3,831.7
 
-The worst setup pins are ``res_ready``, ``res_valid``, ``fetch_data[44]``,
-``fetch_ready``, ``hready`` and ``hrdata[2]``. The ports without an arc
-(``fetch_data[127:120]``, unread AHB-Lite bits, ``res_cost[31:24]`` and
-``hresp``) are left out. The SS model's minimum period on ``clk`` (890.4
-ps) is over the 889 ps clock. The block meets 889 ps at sign-off with
-15.0 ps of setup to spare after 27 ps of uncertainty, and with clock
-reconvergence credit turned off its flat timing misses by 40.4 ps, so the
-model's figure appears to leave out that credit. Waive the minimum-period
-check on ``u_rosehip/clk`` at SS, or set it from the sign-off figure.
+The first six rows are the functional mode. In the shift mode the same
+groups have over 3.5 ns of setup and the same hold. The worst setup pins
+are ``res_ready``, ``res_valid``, ``fetch_data[44]``, ``fetch_ready``,
+``hready``, ``hrdata[2]``, ``scan_in[25]`` and ``scan_out[29]``. The ports
+without an arc (``fetch_data[127:120]``, unread AHB-Lite bits,
+``res_cost[31:24]`` and ``hresp``) are left out. The models' minimum period
+on ``clk`` (873.9 ps at SS) is within the 889 ps clock with 15.1 ps to
+spare, as the block is at sign-off.
 
 Placement and pins
 ------------------
@@ -457,13 +466,14 @@ What was not checked
 --------------------
 
 * The views were checked for form and against the DEF, the constraints by
-  reading back, the timing models against flat timing at every index point
-  and the top's model in an SoC-level run (Checking the views). The top's
-  slow model misses the bound on the AHB-Lite early clock-to-output arcs
-  (14.10 ps pessimistic) and the reset setup arcs (10.52 ps pessimistic),
-  both from the model writer's timer. The models' clock pin
-  groups (minimum period, pulse width, clock tree path) were not compared,
-  and the SS model's minimum period is 1.4 ps over the clock.
+  reading back, the timing models of both modes against flat timing at
+  every index point and their minimum periods against sign-off, and the
+  top's models in an SoC-level run of both modes (Checking the views). The
+  models' pulse width and clock tree path groups were not compared.
+* Sign-off and the models time gate inputs tied to one net one at a time.
+  Timed as switching together, the top's worst register path at SS misses
+  the 889 ps clock by 1.4 ps, and the early clock-to-output of the AHB-Lite
+  outputs is up to 14 ps shorter (runs/11_view_arcs.rst).
 * The integrator run's SoC wires are ideal, and its neighbour registers
   drive the pins from a DFFHQNx2, not from the BUFx2 of the constraints.
 * The SRAM views are typical only and the SRAM cells are empty, so SRAM
