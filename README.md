@@ -120,19 +120,6 @@ ci`, 13 steps, about 13 minutes).
 
 Open:
 
-* The top's slow timing model misses the bound of flat timing in two
-  groups, both pessimistic: the AHB-Lite outputs' early clock-to-output arcs
-  by up to 14.10 ps and the reset setup arcs by up to 10.52 ps, so `make
-  model-check` fails. The timer that writes the models reads one cell with
-  several state-dependent arcs on each path differently from OpenSTA, the
-  sign-off timer (34.08 against 47.80 ps on an OA331x1, 79.16 against
-  69.71 ps on an OA222x2; why was not found); the only other model writer
-  on the machine writes no slew index (doc/integration.rst, Checking the views;
-  runs/09_model_check_loads.rst). Every other arc of both levels at every
-  corner is within the bound.
-* The top's slow model states a minimum period of 890.4 ps on `clk`, over
-  the 889 ps clock that the block meets at sign-off. It appears to leave
-  out clock reconvergence credit. The models have no `scan_in` setup arc.
 * The SRAMs have typical-only views and no GDS, so SRAM timing, SRAM power
   and the GDS over the SRAMs are estimates or unchecked.
 * The top still holds 1,308 hold cells against the 700 planned. Of these 854
@@ -156,9 +143,10 @@ Open:
   runners of the model check and the integrator run, which repeat parts of
   the flat timing runner.
 
-`signoff/pending` holds two rows of the project's own, one for each group
-that the model check misses, with its figure. No item of the sign-off
-command fails.
+No item of the sign-off command fails. The views of both modes now meet
+`make model-check` on the release 1.1 builds, so its two rows have left
+`signoff/pending`, which is removed; a clean `make signoff` has not been run
+since (runs/11_view_arcs.rst).
 
 ## Building
 
