@@ -42,6 +42,9 @@ close $handle
 if {$view_mode eq "func"} {
   set spef $out/${design}_$corner.spef
   file copy -force $::env(VIEW_SPEF) $spef
+  # Date the copy now, because the copy keeps the sign-off file's date and make would
+  # otherwise redo this session on every run.
+  file mtime $spef [clock seconds]
   puts "flow: $corner parasitics of sign-off copied to $spef"
 } else {
   set spef $::env(VIEW_SPEF)
