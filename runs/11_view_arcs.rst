@@ -24,14 +24,11 @@ path. The path runs from ``g_set[0].g_bank[1].u_window_bank.u_sram`` to
 ``u_feeder.g_copy[1].samples[147]``, and the two timers part at
 ``_24481_`` (AO32x1), 96.21 against 82.63 ps. Synthesis tied its ``A2`` and
 ``A3`` to one net (``_11537_``). The layout tool's delay report shows the
-difference as its own term::
-
-   A2 ^ -> Y ^ ... Delay = 78.67
-   Inputs that switch together: delay 12.96, slew 0.79
+difference as a term of its own, 12.96 ps on that arc (tools/logs/view_arcs.txt).
 
 The layout tool times inputs of a gate that carry one signal as switching
 together; OpenSTA, sign-off's timer, times each input on its own. The
-writer's setting ``set_joint_inputs 0`` times them one by one. The two cells
+writer's own setting, which the view hooks in tools/ apply, times them one by one. The two cells
 behind release 1.1's misses have tied inputs too: ``_21063_`` (OA331x1, ``A2``
 and ``A3`` on ``_04383_``, ``B2`` and ``B3`` on ``_04850_``), where switching
 together made the parallel inputs 14.5 ps faster, and ``_33143_`` (OA222x2,
