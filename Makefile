@@ -109,10 +109,10 @@ $(TILE_BUILD)/abstract.stamp: $(TILE_BUILD)/final.odb $(TILE_SETUP) flow/rosehip
 	@$(call stamp,$(call layout,flow/rosehip_tile/abstract.tcl,$(@D),abstract))
 $(TILE_BUILD)/rosehip_tile.lef: $(TILE_BUILD)/abstract.stamp
 	$(call layout,flow/rosehip_tile/abstract.tcl,$(@D),abstract)
-$(TILE_BUILD)/timing_view.stamp: $(TILE_BUILD)/final.odb $(TILE_SETUP) flow/rosehip_tile/timing_view.tcl FORCE
-	@$(call stamp,$(call layout,flow/rosehip_tile/timing_view.tcl,$(@D),timing_view,TIMING_VIEW=1,$(VIEW_LAYOUT_FLAGS)))
+$(TILE_BUILD)/timing_view.stamp: $(TILE_BUILD)/final.odb $(TILE_SETUP) flow/rosehip_tile/timing_view.tcl $(VIEW_HOOKS) FORCE
+	@$(call stamp,$(call layout,flow/rosehip_tile/timing_view.tcl,$(@D),timing_view,TIMING_VIEW=1 VIEW_HOOKS=$(VIEW_HOOKS),$(VIEW_LAYOUT_FLAGS)))
 $(TILE_BUILD)/rosehip_tile_%.lib: $(TILE_BUILD)/timing_view.stamp
-	$(call layout,flow/rosehip_tile/timing_view.tcl,$(@D),timing_view_$*,VIEW_CORNER=$* TIMING_VIEW=1,$(VIEW_LAYOUT_FLAGS))
+	$(call layout,flow/rosehip_tile/timing_view.tcl,$(@D),timing_view_$*,VIEW_CORNER=$* TIMING_VIEW=1 VIEW_HOOKS=$(VIEW_HOOKS),$(VIEW_LAYOUT_FLAGS))
 
 tile-clean:
 	rm -rf $(TILE_BUILD)

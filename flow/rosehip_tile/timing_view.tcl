@@ -14,6 +14,12 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$clock_
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 puts [format "flow: %s mean register clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
 
+# Time as sign-off does
+# The view sessions' hook has the timer time each input of a gate on its own, as the
+# hand-off views do, so that the top is laid out and signed off on the same arcs.
+source $::env(VIEW_HOOKS)
+run_hook timing_view
+
 # Write the view
 write_timing_model -corner $corner -library_name ${design}_$corner $build/${design}_$corner.lib
 puts "flow: timing view for $corner written"
