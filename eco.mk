@@ -7,24 +7,58 @@ TILE_ECO_BUILD ?= $(BUILD)/rosehip_tile_eco
 TOP_ECO_BUILD ?= $(BUILD)/rosehip_eco
 
 # Sign-off runs of the frozen levels
-# The top's ECO times with the parasitics of the frozen top's sign-off run, so that run
-# must exist and must have judged the frozen DEF. These are the command's own folders.
+# Each level's ECO times with the parasitics of its frozen sign-off run, so that run must
+# exist and must have judged the frozen DEF. These are the command's own folders.
 TILE_FROZEN_RUN ?= build/signoff/rosehip_tile
 TOP_FROZEN_RUN ?= build/signoff/rosehip
 frozen_run = $(1)/report.json $(1)/parasitics/SS.spef $(1)/parasitics/FF.spef
 
 .PHONY: tile-vt-eco tile-eco-views top-vt-eco vt-report test-vt-eco
 
+# ECO timing sessions
+# The swaps are judged in OpenROAD sessions that load each corner as sign-off does: setup at
+# SS while swapping, then setup at SS and hold at FF in each mode on a fresh load of the
+# swapped layout. The layout tool then applies them to the frozen database.
+ECO_TIMER := openroad -no_splash -threads $(THREADS) -exit
+eco_session = FLOW_BUILD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(4) $(ECO_TIMER) $(1) 2>&1 | tee $(2)/$(3).log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Liberty list of one corner: corner, list file, macro views
+liberty_list = mkdir -p $(@D) && python3 timing/liberty_list.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	--corner $(if $(filter slow,$(1)),SS,FF) --work $(basename $(2)) $(addprefix --macro ,$(3)) --out $(2)
+
 # Tile
+# The tile's sessions time on the frozen tile's sign-off run, which must come first.
+TILE_ECO_RUN := VT_FROZEN_RUN=$(TILE_FROZEN_RUN) VT_FROZEN_DEF=$(TILE_BUILD)/final.def \
+	VT_LIBERTY_SLOW=$(TILE_ECO_BUILD)/liberty_slow.txt VT_LIBERTY_FAST=$(TILE_ECO_BUILD)/liberty_fast.txt
+
 tile-vt-eco: $(TILE_ECO_BUILD)/final.odb $(TILE_ECO_BUILD)/final.gds
 
 $(TILE_ECO_BUILD)/start.odb: $(TILE_BUILD)/final.odb
 	mkdir -p $(@D) && cp $< $@
 
-$(TILE_ECO_BUILD)/final.stamp: $(TILE_ECO_BUILD)/start.odb $(TILE_SETUP) flow/vt_eco.tcl flow/rosehip_tile/vt_eco.tcl FORCE
-	@$(call stamp,$(call layout,flow/rosehip_tile/vt_eco.tcl,$(@D),final))
+$(TILE_ECO_BUILD)/liberty_%.txt: timing/liberty_list.py timing/run_timing.py
+	$(call liberty_list,$*,$@)
+
+TILE_ECO_INPUTS := $(TILE_BUILD)/final.def $(call frozen_run,$(TILE_FROZEN_RUN)) $(TILE_SETUP) flow/vt_eco.tcl \
+	$(TILE_ECO_BUILD)/liberty_slow.txt $(TILE_ECO_BUILD)/liberty_fast.txt
+$(TILE_ECO_BUILD)/swap.stamp: $(TILE_ECO_INPUTS) flow/rosehip_tile/vt_eco.tcl FORCE
+	@$(call stamp,$(call eco_session,flow/rosehip_tile/vt_eco.tcl,$(@D),swap,$(TILE_ECO_RUN)))
+$(TILE_ECO_BUILD)/vt_swapped.def: $(TILE_ECO_BUILD)/swap.stamp
+	$(call eco_session,flow/rosehip_tile/vt_eco.tcl,$(@D),swap,$(TILE_ECO_RUN))
+
+.PRECIOUS: $(TILE_ECO_BUILD)/liberty_%.txt $(TILE_ECO_BUILD)/check_%.stamp $(TILE_ECO_BUILD)/check_%.log
+$(TILE_ECO_BUILD)/check_%.stamp: $(TILE_ECO_BUILD)/vt_swapped.def $(TILE_ECO_INPUTS) flow/vt_eco_check.tcl FORCE
+	@$(call stamp,$(call eco_session,flow/vt_eco_check.tcl,$(@D),check_$*,$(TILE_ECO_RUN) VT_DESIGN=rosehip_tile VT_CHECK=$*))
+$(TILE_ECO_BUILD)/check_%.log: $(TILE_ECO_BUILD)/check_%.stamp
+	$(call eco_session,flow/vt_eco_check.tcl,$(@D),check_$*,$(TILE_ECO_RUN) VT_DESIGN=rosehip_tile VT_CHECK=$*)
+
+TILE_ECO_CHECKS := $(foreach check,func_slow func_fast shift_slow shift_fast,$(TILE_ECO_BUILD)/check_$(check).log)
+$(TILE_ECO_BUILD)/final.stamp: $(TILE_ECO_BUILD)/start.odb $(TILE_ECO_BUILD)/vt_swapped.def $(TILE_ECO_CHECKS) \
+		$(TILE_ECO_INPUTS) flow/rosehip_tile/vt_eco_apply.tcl FORCE
+	@$(call stamp,$(call layout,flow/rosehip_tile/vt_eco_apply.tcl,$(@D),final,$(TILE_ECO_RUN)))
 $(TILE_ECO_BUILD)/final.odb: $(TILE_ECO_BUILD)/final.stamp
-	$(call layout,flow/rosehip_tile/vt_eco.tcl,$(@D),final)
+	$(call layout,flow/rosehip_tile/vt_eco_apply.tcl,$(@D),final,$(TILE_ECO_RUN))
 
 $(TILE_ECO_BUILD)/final.gds: $(TILE_ECO_BUILD)/final.odb flow/pin_metal.py
 	$(call stream,$(TILE_ECO_BUILD)/final.def,rosehip_tile,$@)
@@ -46,18 +80,12 @@ top-vt-eco: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.gds
 $(TOP_ECO_BUILD)/start.odb: $(TOP_BUILD)/final.odb
 	mkdir -p $(@D) && cp $< $@
 
-# The swaps are judged in OpenROAD sessions that load each corner as sign-off does: setup at
-# SS while swapping, then setup at SS and hold at FF in each mode on a fresh load of the
-# swapped layout. The layout tool then applies them to the frozen database.
-ECO_TIMER := openroad -no_splash -threads $(THREADS) -exit
 TOP_ECO_RUN := TILE_VIEWS=$(TILE_HANDOFF) VT_FROZEN_RUN=$(TOP_FROZEN_RUN) VT_FROZEN_DEF=$(TOP_BUILD)/final.def \
 	VT_LIBERTY_SLOW=$(TOP_ECO_BUILD)/liberty_slow.txt VT_LIBERTY_FAST=$(TOP_ECO_BUILD)/liberty_fast.txt
-eco_timing = FLOW_BUILD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_ECO_RUN) $(4) $(ECO_TIMER) $(1) 2>&1 | tee $(2)/$(3).log; \
-	test $${PIPESTATUS[0]} -eq 0
+eco_timing = $(call eco_session,$(1),$(2),$(3),$(TOP_ECO_RUN) $(4))
 
 $(TOP_ECO_BUILD)/liberty_%.txt: timing/liberty_list.py timing/run_timing.py $(TILE_HANDOFF)/rosehip_tile_%.lib
-	mkdir -p $(@D) && python3 timing/liberty_list.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
-		--corner $(if $(filter slow,$*),SS,FF) --work $(@D)/liberty_$* --macro $(TILE_HANDOFF)/rosehip_tile_$*.lib --out $@
+	$(call liberty_list,$*,$@,$(TILE_HANDOFF)/rosehip_tile_$*.lib)
 
 TOP_ECO_INPUTS := $(TOP_BUILD)/final.def $(call frozen_run,$(TOP_FROZEN_RUN)) $(TOP_ECO_SETUP) flow/vt_eco.tcl \
 	$(TOP_ECO_BUILD)/liberty_slow.txt $(TOP_ECO_BUILD)/liberty_fast.txt
@@ -67,10 +95,10 @@ $(TOP_ECO_BUILD)/vt_swapped.def: $(TOP_ECO_BUILD)/swap.stamp
 	$(call eco_timing,flow/rosehip/vt_eco.tcl,$(@D),swap)
 
 .PRECIOUS: $(TOP_ECO_BUILD)/liberty_%.txt $(TOP_ECO_BUILD)/check_%.stamp $(TOP_ECO_BUILD)/check_%.log
-$(TOP_ECO_BUILD)/check_%.stamp: $(TOP_ECO_BUILD)/vt_swapped.def $(TOP_ECO_INPUTS) flow/rosehip/vt_eco_check.tcl FORCE
-	@$(call stamp,$(call eco_timing,flow/rosehip/vt_eco_check.tcl,$(@D),check_$*,VT_CHECK=$*))
+$(TOP_ECO_BUILD)/check_%.stamp: $(TOP_ECO_BUILD)/vt_swapped.def $(TOP_ECO_INPUTS) flow/vt_eco_check.tcl FORCE
+	@$(call stamp,$(call eco_timing,flow/vt_eco_check.tcl,$(@D),check_$*,VT_DESIGN=rosehip VT_CHECK=$*))
 $(TOP_ECO_BUILD)/check_%.log: $(TOP_ECO_BUILD)/check_%.stamp
-	$(call eco_timing,flow/rosehip/vt_eco_check.tcl,$(@D),check_$*,VT_CHECK=$*)
+	$(call eco_timing,flow/vt_eco_check.tcl,$(@D),check_$*,VT_DESIGN=rosehip VT_CHECK=$*)
 
 TOP_ECO_CHECKS := $(foreach check,func_slow func_fast shift_fast,$(TOP_ECO_BUILD)/check_$(check).log)
 $(TOP_ECO_BUILD)/final.stamp: $(TOP_ECO_BUILD)/start.odb $(TOP_ECO_BUILD)/vt_swapped.def $(TOP_ECO_CHECKS) \
@@ -108,11 +136,12 @@ vt-report: $(TILE_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.odb
 
 # Failing-input demonstrations
 # The tests damage copies of the tile's report inputs and expect the report to fail, and
-# damage the loaded tile in a layout session and expect the ECO's margin check to fail.
-test-vt-eco: $(TILE_ECO_BUILD)/final.odb
+# damage the frozen tile in a session loaded as the ECO loads it and expect the ECO's
+# margin check to fail.
+test-vt-eco: $(TILE_ECO_BUILD)/final.odb $(TILE_ECO_BUILD)/liberty_slow.txt
 	TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_ECO_BUILD) VT_TILE_BEFORE_RUN=$(VT_TILE_BEFORE_RUN) \
-		VT_TILE_AFTER_RUN=$(VT_TILE_AFTER_RUN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-		python3 tests/test_vt_eco.py
+		VT_TILE_AFTER_RUN=$(VT_TILE_AFTER_RUN) PLATFORM_DIR=$(PLATFORM_DIR) TILE_FROZEN_RUN=$(TILE_FROZEN_RUN) \
+		VT_LIBERTY_SLOW=$(TILE_ECO_BUILD)/liberty_slow.txt ECO_TIMER="$(ECO_TIMER)" python3 tests/test_vt_eco.py
 
 # Pictures of the post-ECO levels
 .PHONY: tile-eco-picture top-eco-picture

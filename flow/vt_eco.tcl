@@ -75,6 +75,14 @@ proc vt_load_signoff {corner mode def run judged liberty_list macro_lefs} {
   puts "flow: vt $mode mode at $corner on $def with the parasitics of the run in $run"
 }
 
+# LEF views of the level's macros, from the setup's {slow_lib fast_lib lef} triples
+proc vt_macro_lefs {} {
+  if {![info exists ::macros]} {
+    return {}
+  }
+  lmap macro $::macros {lindex $macro 2}
+}
+
 # Shapes of a master: size, every pin's geometry and the obstructions on wiring layers
 # The implant layers of the flavour are left out, since they are what differs.
 proc vt_master_shapes {master} {
@@ -203,7 +211,8 @@ proc vt_port_cone_cells {} {
 
 # List the instances that may change flavour
 # Taps, tie cells, fill and decaps keep theirs, and so does every cell of the clock tree
-# and every cell whose master is named in vt_fixed_masters.
+# and every cell whose master is named in vt_fixed_masters. Spare cells (spare*) keep
+# theirs as well, so that a later functional ECO finds them as they were placed.
 # With keep_ports set, the cells of the port cones keep theirs too. A block does so,
 # because the level above times those paths through the block's views at its own input
 # slews, which the block's constraints do not model.
@@ -213,13 +222,15 @@ proc vt_candidates {{keep_ports 0}} {
   set tree [vt_clock_tree_cells]
   set ports [expr {$keep_ports ? [vt_port_cone_cells] : [dict create]}]
   set candidates {}
-  set kept [dict create clock_tree 0 physical 0 rvt 0 ports 0 fixed 0]
+  set kept [dict create clock_tree 0 physical 0 spare 0 rvt 0 ports 0 fixed 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [vt_flavour $name] eq ""} continue
     if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|TIEHI|TIELO|FILLER|DECAP)} $name]} {
       dict incr kept physical
+    } elseif {[string match spare* [$inst getName]]} {
+      dict incr kept spare
     } elseif {[dict exists $tree [$inst getName]]} {
       dict incr kept clock_tree
     } elseif {[dict exists $ports [$inst getName]]} {
@@ -233,8 +244,8 @@ proc vt_candidates {{keep_ports 0}} {
     }
   }
   puts "flow: vt [llength $candidates] candidates; kept [dict get $kept clock_tree] clock tree cells,\
-    [dict get $kept ports] port cone cells, [dict get $kept physical] taps, ties and fill, [dict get $kept rvt] RVT cells,\
-    [dict get $kept fixed] cells of fixed masters"
+    [dict get $kept ports] port cone cells, [dict get $kept physical] taps, ties and fill, [dict get $kept spare] spare cells,\
+    [dict get $kept rvt] RVT cells, [dict get $kept fixed] cells of fixed masters"
   return $candidates
 }
 
@@ -508,6 +519,41 @@ proc vt_swap {setup_margin hold_margin keep_ports {batch_size 200} {rounds 3}} {
   close $handle
   puts "flow: vt $changed cells changed flavour, listed in $build/vt_eco.swaps.tsv"
   return $changed
+}
+
+# Apply the swaps that the ECO's timing sessions chose
+# Each instance must still have its start master, must not be a spare cell, and each
+# flavour step up must keep the outline, pins and obstructions.
+proc vt_apply_swaps {file} {
+  set block [ord::get_db_block]
+  set handle [open $file]
+  gets $handle header
+  set applied 0
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] name start final
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "flow: vt no instance $name in the frozen layout"
+    }
+    if {[string match spare* $name]} {
+      error "flow: vt $name is a spare cell"
+    }
+    if {[[$inst getMaster] getName] ne $start} {
+      error "flow: vt $name is [[$inst getMaster] getName], not $start"
+    }
+    set master [$inst getMaster]
+    while {[$master getName] ne $final} {
+      set master [vt_raised_master $master]
+      if {$master eq "NULL"} {
+        error "flow: vt $final is not a raised master of $start"
+      }
+    }
+    $inst swapMaster $master
+    incr applied
+  }
+  close $handle
+  puts "flow: vt $applied swaps applied"
+  return $applied
 }
 
 # Count the cells by flavour and report leakage at the slow corner

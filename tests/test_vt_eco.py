@@ -17,7 +17,9 @@ TILE_BUILD = os.environ.get('TILE_BUILD', 'build/flow/rosehip_tile')
 TILE_ECO_BUILD = os.environ.get('TILE_ECO_BUILD', 'build/flow/rosehip_tile_eco')
 BEFORE_RUN = os.environ.get('VT_TILE_BEFORE_RUN', 'build/signoff/rosehip_tile/report.json')
 AFTER_RUN = os.environ.get('VT_TILE_AFTER_RUN', 'build/signoff/rosehip_tile_eco/report.json')
-THREADS = os.environ.get('THREADS', '4')
+FROZEN_RUN = os.environ.get('TILE_FROZEN_RUN', 'build/signoff/rosehip_tile')
+LIBERTY_SLOW = os.environ.get('VT_LIBERTY_SLOW', f'{TILE_ECO_BUILD}/liberty_slow.txt')
+TIMER = os.environ.get('ECO_TIMER', 'openroad -no_splash -threads 4 -exit')
 
 
 def folder(name):
@@ -148,16 +150,21 @@ class VtReport(unittest.TestCase):
         self.assertIn('RVT 0.0 % is under 30 %', output)
 
 
-# The margin check of the ECO is run by the layout tool through the make function that
-# the flow uses. The driver damages the loaded tile in two ways and expects the check to
-# fail on each, after passing on the tile as loaded.
+# The margin check of the ECO runs in a timing session loaded as the ECO loads the frozen
+# tile. The driver damages the loaded tile in two ways and expects the check to fail on
+# each, after passing on the tile as loaded, and expects the frozen run to be refused for
+# the post-ECO DEF.
 MARGIN_DRIVER = '''source flow/rosehip_tile/setup.tcl
 source flow/vt_eco.tcl
-set ::clock_tree_built 1
-load_stage start $sdc
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$clock_max_layer
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set vt_setup_corners {slow}
+set vt_hold_corners {}
+vt_load_signoff slow func $::env(VT_FROZEN_DEF) $::env(VT_FROZEN_RUN) $::env(VT_FROZEN_DEF) $::env(VT_LIBERTY_SLOW) {}
 vt_check_margins start $setup_margin $hold_margin
+
+# Refuse the frozen run for another layout
+if {[catch {vt_check_run $::env(VT_FROZEN_RUN) $::env(VT_OTHER_DEF)} message]} {
+  puts "test: other_layout failed: $message"
+}
 
 # Raise every cell of the worst setup path to RVT
 set block [ord::get_db_block]
@@ -188,19 +195,23 @@ class VtMarginCheck(unittest.TestCase):
     def test_margin_check_fails_on_damage(self):
         print('vt margin check on the frozen tile, then after damage')
         work = folder('margins')
-        shutil.copyfile(os.path.join(ROOT, TILE_BUILD, 'final.odb'), os.path.join(work, 'start.odb'))
         driver = os.path.join(work, 'margins.tcl')
         with open(driver, 'w') as handle:
             handle.write(MARGIN_DRIVER)
-        relative = os.path.relpath(work, ROOT)
-        rule = f'vt-margin-test: ; $(call layout,{os.path.relpath(driver, ROOT)},{relative},margins)'
-        command = ['make', '-s', '--no-print-directory', '-f', 'tools/tools.mk', '--eval', rule,
-                   f'PLATFORM_DIR={PLATFORM_DIR}', f'THREADS={THREADS}', 'vt-margin-test']
+        environment = dict(os.environ, FLOW_BUILD=work, PLATFORM_DIR=PLATFORM_DIR, VT_FROZEN_RUN=FROZEN_RUN,
+                           VT_FROZEN_DEF=f'{TILE_BUILD}/final.def', VT_LIBERTY_SLOW=LIBERTY_SLOW,
+                           VT_OTHER_DEF=f'{TILE_ECO_BUILD}/final.def')
+        command = TIMER.split() + [os.path.relpath(driver, ROOT)]
         started = time.time()
-        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1200)
-        print(f'    layout run: exit {result.returncode} after {time.time() - started:.0f} s')
+        result = subprocess.run(command, cwd=ROOT, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True, timeout=1200)
+        print(f'    timing session: exit {result.returncode} after {time.time() - started:.0f} s')
         output = result.stdout
+        with open(os.path.join(work, 'margins.log'), 'w') as handle:
+            handle.write(output)
+        self.assertEqual(result.returncode, 0, output[-3000:])
         self.assertIn('flow: vt start keeps its margins', output)
+        self.assertIn('test: other_layout failed: flow: vt the run', output)
         self.assertIn('flow: FAIL vt slow_path setup', output)
         self.assertIn('test: slow_path failed', output)
         self.assertIn('flow: FAIL vt tight_slew', output)
