@@ -300,12 +300,20 @@ proc vt_path_instances {delay corner margin} {
 }
 
 # Instances at pins over a slew, capacitance or fanout limit, with their nets' drivers
+# The report is captured here and not through with_output_to_variable, which in OpenROAD
+# runs its body in a scope of its own and swallows any error there. Reading the corner
+# variable failed in that scope, so the report was empty and no limit was ever seen.
 proc vt_limit_instances {} {
   set block [ord::get_db_block]
   set found [dict create]
   set count 0
   foreach corner [lsort -unique [concat $::vt_setup_corners $::vt_hold_corners]] {
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner}
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+      error "flow: vt the limit report at $corner failed: $message"
+    }
     foreach line [split $text \n] {
       if {![string match *VIOLATED* $line]} continue
       incr count

@@ -215,6 +215,7 @@ class VtMarginCheck(unittest.TestCase):
         self.assertIn('flow: FAIL vt slow_path setup', output)
         self.assertIn('test: slow_path failed', output)
         self.assertIn('flow: FAIL vt tight_slew', output)
+        self.assertIn('pins over a slew, capacitance or fanout limit', output)
         self.assertIn('test: tight_slew failed', output)
 
 
