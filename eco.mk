@@ -152,22 +152,32 @@ top-eco-picture: $(TOP_ECO_BUILD)/final.odb $(TILE_HANDOFF)/rosehip_tile.lef
 	$(call picture,$(TOP_ECO_BUILD)/final.def,$(TILE_HANDOFF)/rosehip_tile.lef $(SRAM_LEFS))
 
 # ECO timing against sign-off
-# The ECO's own sessions time the post-ECO top in each mode at SS and FF, and every path
-# group's worst slack must lie within 1 ps of the post-ECO top's sign-off run, which must
-# have judged the same DEF.
+# The ECO's own sessions time each post-ECO level in each mode at SS and FF, and every
+# path group's worst slack must lie within 1 ps of that level's post-ECO sign-off run,
+# which must have judged the same DEF. Both levels are compared before the target fails.
 ECO_TIMING_RUN ?= build/signoff/rosehip_eco
+TILE_ECO_TIMING_RUN ?= build/signoff/rosehip_tile_eco
 ECO_TIMING_OUT ?= $(VT_BUILD)/eco_timing
-ECO_TIMING_ARGUMENTS = --def $(TOP_ECO_BUILD)/final.def --run $(ECO_TIMING_RUN) --out $(ECO_TIMING_OUT)
+ECO_TIMING_JOBS ?= 4
+ECO_TIMING = python3 checks/eco_timing.py --platform $(PLATFORM_DIR) --jobs $(ECO_TIMING_JOBS) \
+	--timer "openroad -no_splash -threads 2 -exit"
 
 .PHONY: eco-timing test-eco-timing
-eco-timing: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/liberty_slow.txt $(TOP_ECO_BUILD)/liberty_fast.txt \
-		checks/eco_timing.py flow/rosehip/vt_eco_timing.tcl
-	python3 checks/eco_timing.py $(ECO_TIMING_ARGUMENTS) --tile-views $(TILE_HANDOFF) \
-		--liberty-slow $(TOP_ECO_BUILD)/liberty_slow.txt --liberty-fast $(TOP_ECO_BUILD)/liberty_fast.txt \
-		--platform $(PLATFORM_DIR) --timer "openroad -no_splash -threads 2 -exit"
+eco-timing: $(TILE_ECO_BUILD)/final.odb $(TILE_ECO_BUILD)/liberty_slow.txt $(TILE_ECO_BUILD)/liberty_fast.txt \
+		$(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/liberty_slow.txt $(TOP_ECO_BUILD)/liberty_fast.txt \
+		checks/eco_timing.py flow/vt_eco_timing.tcl flow/vt_eco.tcl
+	status=0; \
+	$(ECO_TIMING) --design rosehip_tile --def $(TILE_ECO_BUILD)/final.def --run $(TILE_ECO_TIMING_RUN) \
+		--out $(ECO_TIMING_OUT)/rosehip_tile --liberty-slow $(TILE_ECO_BUILD)/liberty_slow.txt \
+		--liberty-fast $(TILE_ECO_BUILD)/liberty_fast.txt || status=1; \
+	$(ECO_TIMING) --design rosehip --def $(TOP_ECO_BUILD)/final.def --run $(ECO_TIMING_RUN) \
+		--out $(ECO_TIMING_OUT)/rosehip --tile-views $(TILE_HANDOFF) --liberty-slow $(TOP_ECO_BUILD)/liberty_slow.txt \
+		--liberty-fast $(TOP_ECO_BUILD)/liberty_fast.txt || status=1; \
+	exit $$status
 
-# The test judges copies of the last eco-timing tables with one slack moved, so
-# eco-timing must have run first.
+# The test judges copies of the last eco-timing tables of both levels with one slack
+# moved, so eco-timing must have run first.
 test-eco-timing: checks/eco_timing.py tests/test_eco_timing.py
-	ECO_TIMING_DEF=$(TOP_ECO_BUILD)/final.def ECO_TIMING_RUN=$(ECO_TIMING_RUN) ECO_TIMING_OUT=$(ECO_TIMING_OUT) \
-		python3 tests/test_eco_timing.py
+	ECO_TIMING_DEF=$(TOP_ECO_BUILD)/final.def ECO_TIMING_RUN=$(ECO_TIMING_RUN) \
+		TILE_ECO_TIMING_DEF=$(TILE_ECO_BUILD)/final.def TILE_ECO_TIMING_RUN=$(TILE_ECO_TIMING_RUN) \
+		TILE_FROZEN_DEF=$(TILE_BUILD)/final.def ECO_TIMING_OUT=$(ECO_TIMING_OUT) python3 tests/test_eco_timing.py

@@ -601,7 +601,8 @@ proc vt_report {stage} {
 
 # Worst slack of each path group, written as a table
 # Groups by the path's ends: input (from a port), output (to a port), tile and SRAM (into
-# a macro pin), register (the rest). Each endpoint counts its worst path.
+# a macro pin), clock gate (into a clock gate's enable), register (the rest). Each endpoint
+# counts its worst path.
 proc vt_group_slacks {side corner file} {
   set worst [dict create]
   set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1]
@@ -618,6 +619,8 @@ proc vt_group_slacks {side corner file} {
         set group tile
       } elseif {[string match fakeram* [$master getName]]} {
         set group sram
+      } elseif {[string match ICG* [$master getName]]} {
+        set group clock_gate
       } else {
         set group register
       }

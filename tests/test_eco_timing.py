@@ -8,26 +8,33 @@ import sys
 import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEF = os.environ.get('ECO_TIMING_DEF', 'build/flow/rosehip_eco/final.def')
-RUN = os.environ.get('ECO_TIMING_RUN', 'build/signoff/rosehip_eco')
 OUT = os.environ.get('ECO_TIMING_OUT', 'build/vt/eco_timing')
+LEVELS = {
+    'rosehip': (os.environ.get('ECO_TIMING_DEF', 'build/flow/rosehip_eco/final.def'),
+                os.environ.get('ECO_TIMING_RUN', 'build/signoff/rosehip_eco')),
+    'rosehip_tile': (os.environ.get('TILE_ECO_TIMING_DEF', 'build/flow/rosehip_tile_eco/final.def'),
+                     os.environ.get('TILE_ECO_TIMING_RUN', 'build/signoff/rosehip_tile_eco')),
+}
+FROZEN_TILE_DEF = os.environ.get('TILE_FROZEN_DEF', 'build/flow/rosehip_tile/final.def')
 WORK = os.path.join(ROOT, 'build', 'vt', 'eco_timing_tests')
 
 
-def copy_tables(name):
-    target = os.path.join(WORK, name)
+def copy_tables(design, name):
+    target = os.path.join(WORK, design, name)
     shutil.rmtree(target, ignore_errors=True)
     os.makedirs(target)
     for mode in ('func', 'shift'):
         for corner in ('slow', 'fast'):
-            shutil.copy(os.path.join(ROOT, OUT, f'groups_{mode}_{corner}.tsv'), target)
+            shutil.copy(os.path.join(ROOT, OUT, design, f'groups_{mode}_{corner}.tsv'), target)
     return target
 
 
-def compare(out):
-    command = [sys.executable, 'checks/eco_timing.py', '--def', DEF, '--run', RUN, '--out', out, '--compare-only']
+def compare(design, out, def_file=None):
+    default_def, run = LEVELS[design]
+    command = [sys.executable, 'checks/eco_timing.py', '--design', design, '--def', def_file or default_def,
+               '--run', run, '--out', out, '--compare-only']
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=300)
-    print(f'    eco_timing: exit {result.returncode}')
+    print(f'    eco_timing {design}: exit {result.returncode}')
     return result.returncode, result.stdout
 
 
@@ -49,37 +56,65 @@ def edit(path, group, change):
         handle.write('\n'.join(lines) + '\n')
 
 
+def moved(offset):
+    return lambda fields: [fields[0], f'{float(fields[1]) + offset:.3f}'] + fields[2:]
+
+
 class EcoTiming(unittest.TestCase):
     def test_tables_as_written_pass(self):
-        print('eco timing on the tables of the last run')
-        code, output = compare(copy_tables('clean'))
-        self.assertEqual(code, 0, output)
-        self.assertIn('ECO TIMING PASS', output)
+        for design in LEVELS:
+            print(f'eco timing of {design} on the tables of the last run')
+            code, output = compare(design, copy_tables(design, 'clean'))
+            self.assertEqual(code, 0, output)
+            self.assertIn(f'ECO TIMING PASS {design}', output)
 
     def test_moved_slack_fails(self):
-        print('eco timing with the input group at SS read 1.5 ps better than the session gave')
-        work = copy_tables('moved')
-        edit(os.path.join(work, 'groups_func_slow.tsv'), 'input',
-             lambda fields: [fields[0], f'{float(fields[1]) + 1.5:.3f}'] + fields[2:])
-        code, output = compare(work)
+        print('eco timing of rosehip with the input group at SS read 1.5 ps better than the session gave')
+        work = copy_tables('rosehip', 'moved')
+        edit(os.path.join(work, 'groups_func_slow.tsv'), 'input', moved(1.5))
+        code, output = compare('rosehip', work)
         self.assertEqual(code, 1, output)
         self.assertIn('MISS', output)
 
+    def test_moved_tile_slack_fails(self):
+        for table, group in (('groups_func_slow.tsv', 'register'), ('groups_shift_fast.tsv', 'clock_gate')):
+            print(f'eco timing of rosehip_tile with the {group} group of {table} read 1.5 ps worse')
+            work = copy_tables('rosehip_tile', f'moved_{group}')
+            edit(os.path.join(work, table), group, moved(-1.5))
+            code, output = compare('rosehip_tile', work)
+            self.assertEqual(code, 1, output)
+            self.assertIn('MISS', output)
+            self.assertIn('ECO TIMING FAIL rosehip_tile', output)
+
     def test_missing_group_fails(self):
-        print('eco timing with the output group left out at FF')
-        work = copy_tables('missing')
+        print('eco timing of rosehip with the output group left out at FF')
+        work = copy_tables('rosehip', 'missing')
         edit(os.path.join(work, 'groups_func_fast.tsv'), 'output', lambda fields: None)
-        code, output = compare(work)
+        code, output = compare('rosehip', work)
+        self.assertEqual(code, 1, output)
+        self.assertIn('timed by one side alone', output)
+
+    def test_missing_tile_group_fails(self):
+        print('eco timing of rosehip_tile with the input group left out at SS')
+        work = copy_tables('rosehip_tile', 'missing')
+        edit(os.path.join(work, 'groups_func_slow.tsv'), 'input', lambda fields: None)
+        code, output = compare('rosehip_tile', work)
         self.assertEqual(code, 1, output)
         self.assertIn('timed by one side alone', output)
 
     def test_unread_line_fails(self):
-        print('eco timing with a slack that is not a number')
-        work = copy_tables('unread')
+        print('eco timing of rosehip with a slack that is not a number')
+        work = copy_tables('rosehip', 'unread')
         edit(os.path.join(work, 'groups_shift_fast.tsv'), 'register', lambda fields: [fields[0], 'n/a'] + fields[2:])
-        code, output = compare(work)
+        code, output = compare('rosehip', work)
         self.assertEqual(code, 1, output)
         self.assertIn('unread line', output)
+
+    def test_other_layout_fails(self):
+        print('eco timing of rosehip_tile with the frozen DEF given for the post-ECO run')
+        code, output = compare('rosehip_tile', copy_tables('rosehip_tile', 'frozen'), def_file=FROZEN_TILE_DEF)
+        self.assertEqual(code, 1, output)
+        self.assertIn('did not judge', output)
 
 
 if __name__ == '__main__':
