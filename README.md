@@ -143,8 +143,8 @@ Open:
   outputs. The layout tool's own end-of-stage checks on the applied layout
   leave out setup and hold, which it reads up to 25 ps below sign-off on
   output paths; the ECO's fresh sessions and sign-off judge them. The
-  tile's ECO still times on the layout tool's extraction, which reads the
-  tile's setup below sign-off's.
+  tile's ECO, now timed the same way, keeps its full adders too
+  (runs/12_tile_eco_timing.rst).
 * The testbench's clock-gate checks bind into the design, which the sign-off
   command's design check refuses, so they run in `tb/run_bench.sh` and not
   in the command's bench. The mutants that hold a gate's enable at 1 are
