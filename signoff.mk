@@ -5,7 +5,7 @@ SIGNOFF_LOGS := build/signoff/logs
 # Flags for every run, for example --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tiles signoff-tile signoff-top signoff-tile-eco signoff-top-eco release \
+.PHONY: signoff signoff-top-tile-eco signoff-tile signoff-top signoff-tile-eco signoff-top-eco release \
 	flat-timing-eco clock-skew-eco
 
 # Run every level and the own scripts, then judge them together
@@ -23,10 +23,10 @@ echo "signoff: $(1) $$result at $$(date +%H:%M:%S) ($$(tail -n 1 $(SIGNOFF_LOGS)
 [ $$result = PASS ] || failed="$$failed $(1)";
 endef
 
-# The frozen tile and its ECO are judged side by side. The top's ECO times with the
-# parasitics of the frozen top's run, and its levels check reads the post-ECO tile's run,
-# so the top's runs follow in that order.
-SIGNOFF_PARTS := signoff-tiles signoff-top signoff-top-eco eco-timing test-eco-timing vt-report check-spares test-spares \
+# Each ECO times with the parasitics of its frozen level's run, and the top's levels check
+# reads the tile's runs, so the frozen tile comes first, then the frozen top beside the
+# tile's ECO, then the top's ECO.
+SIGNOFF_PARTS := signoff-tile signoff-top-tile-eco signoff-top-eco eco-timing test-eco-timing vt-report check-spares test-spares \
 	check-scan-tile check-scan-top check-reset-x check-vt-tile check-vt-top floorplan-top floorplan-test test-checks test-vt-eco \
 	flat-timing-eco clock-skew-eco views test-views model-check test-model-check integrator-run test-integrator-run
 
@@ -37,8 +37,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: not signed off, open:$$failed"; exit 1; fi; \
 	echo "signoff: every level signed off"
 
-signoff-tiles:
-	$(MAKE) --no-print-directory -j 2 signoff-tile signoff-tile-eco
+# The tile's ECO times with the parasitics of the frozen tile's run, so that run comes
+# first. The frozen top and the tile's ECO then run side by side.
+signoff-top-tile-eco:
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-tile-eco
 
 # Judge each level with the sign-off command
 # Each run goes to the command's default folder, where the next level's levels check
