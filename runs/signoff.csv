@@ -49,15 +49,15 @@ rosehip_tile,wire_length_um,135244
 rosehip_tile_eco,bench_cost_latency_cycles,22
 rosehip_tile_eco,bench_cycles,31965
 rosehip_tile_eco,bench_luma_samples_per_kcycle,7984
-rosehip_tile_eco,cell_area_um2,4433.22
+rosehip_tile_eco,cell_area_um2,4476.12
 rosehip_tile_eco,core_area_um2,7486.19
 rosehip_tile_eco,die_area_um2,7685.99
 rosehip_tile_eco,excepted_endpoints,8
 rosehip_tile_eco,exceptions,6
-rosehip_tile_eco,hold_slack_ns,0.007937
+rosehip_tile_eco,hold_slack_ns,0.00629
 rosehip_tile_eco,period_ns,0.889
-rosehip_tile_eco,power_mw,9.67137
-rosehip_tile_eco,setup_slack_ns,0.014103
+rosehip_tile_eco,power_mw,9.77416
+rosehip_tile_eco,setup_slack_ns,0.010066
 rosehip_tile_eco,synth_cells,24922
 rosehip_tile_eco,timed_endpoints,23618
-rosehip_tile_eco,wire_length_um,135244
+rosehip_tile_eco,wire_length_um,136222

@@ -23,12 +23,14 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
 
 # Leakage after the ECO
-# The frozen tile leaks 0.0439 mW at TT on the workload and the post-ECO tile 0.0331 mW
-# (sign-off power checks of commit 61c3c78's builds), so a figure above this bound has
-# lost part of the ECO.
+# With the spare cells laid out, the frozen tile leaks 0.0506 mW at TT on the workload and
+# the post-ECO tile 0.0350 mW (sign-off power checks of commit b60014b's development
+# build). Repair on the new placement leaves 1,015 more SLVT cells in the frozen tile than
+# release 1.1's (0.0439 and 0.0331 mW), and the ECO stops at its setup margin, while the
+# spares themselves leak 0.00003 mW. A figure above this bound has lost part of the ECO.
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.035
+max = 0.036
 
 [[mode]]
 name = "func"
