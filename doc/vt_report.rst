@@ -25,25 +25,26 @@ Logic cells and registers                           yes
 Clock tree buffers and clock gates                  yes
 Hold and repair buffers                             yes
 Tie cells                                           yes
+Spare cells (``spare_c*``, all RVT)                 yes
 Taps (``TAPCELL*``)                                 no
 Fill cells and decaps (``FILLER*``, ``DECAP*``)     no
 SRAMs and tile instances                            no
 =================================================== =======
 
-The ECO leaves the clock tree's cells, taps, ties, fill and decaps at their
-flavour, and at the tile also the cells between each port and its first
+The ECO leaves the clock tree's cells, the spares, taps, ties, fill and
+decaps at their flavour, and at the tile also the cells between each port and its first
 register. The top times those tile paths through the tile's views at its own
 input slews, which the tile's constraints do not model.
 
 Figures before and after the ECO
 --------------------------------
 
-Before is the frozen layout and after is the post-ECO layout, both from the
-clean-checkout ``make signoff`` of release 1.1 (``make vt-report`` in that
-run, commit e8538a8). The tile's figures equal release 1.0's. At the top the
-ECO now times as sign-off does and keeps the full and half adders at their
-flavour, so it swaps 6,371 cells where release 1.0 swapped 6,540, and the
-layout analysis runs in OpenROAD. The last column names where each figure comes from.
+Before is the frozen layout and after is the post-ECO layout, both with
+their spare cells, from the clean-checkout ``make signoff`` of release 1.2
+(``make vt-report`` in that run, commit 970e08e). The tile's ECO now times
+as sign-off does, as the top's did in release 1.1, and both keep the full
+and half adders at their flavour. The tile's ECO swaps 5,681 cells and the
+top's 6,349. The last column names where each figure comes from.
 
 .. list-table::
    :header-rows: 1
@@ -56,95 +57,99 @@ layout analysis runs in OpenROAD. The last column names where each figure comes 
      - Bound
      - Source
    * - RVT cells
-     - 16,552 (61.7%)
-     - 21,631 (80.6%)
-     - 19,027 (70.0%)
-     - 23,644 (87.0%)
+     - 17,451 (64.1%)
+     - 22,138 (81.3%)
+     - 19,451 (70.7%)
+     - 24,249 (88.2%)
      - at least 30%
      - DEF
    * - LVT cells
-     - 7,724 (28.8%)
-     - 4,384 (16.3%)
-     - 2,832 (10.4%)
-     - 2,751 (10.1%)
+     - 6,188 (22.7%)
+     - 3,941 (14.5%)
+     - 3,017 (11.0%)
+     - 2,498 (9.1%)
      -
      - DEF
    * - SLVT cells
-     - 2,569 (9.6%)
-     - 830 (3.1%)
-     - 5,319 (19.6%)
-     - 783 (2.9%)
+     - 3,592 (13.2%)
+     - 1,152 (4.2%)
+     - 5,038 (18.3%)
+     - 759 (2.8%)
      - at most 25%
      - DEF
-   * - Cells counted
-     - 26,845
-     - 26,845
-     - 27,178
-     - 27,178
+   * - Cells counted (spares included)
+     - 27,231
+     - 27,231
+     - 27,506
+     - 27,506
      -
      - DEF
    * - Leakage at SS, layout analysis (uW)
-     - 309.5
-     - 242.5
-     - 555.3
-     - 298.0
+     - 352.0
+     - 258.0
+     - 555.9
+     - 285.7
      -
      - ECO session
    * - Leakage at SS, Liberty sum (uW)
-     - 416.1
-     - 297.3
-     - 699.0
-     - 360.6
+     - 489.1
+     - 334.1
+     - 683.5
+     - 345.9
      -
      - DEF and Liberty
    * - Leakage at TT, Liberty sum (uW)
-     - 59.1
-     - 40.9
-     - 109.3
-     - 52.5
+     - 71.8
+     - 46.9
+     - 106.4
+     - 50.0
      -
      - DEF and Liberty
    * - Leakage at TT, workload (mW)
-     - 0.0439
-     - 0.0331
-     - 1.3650
-     - 1.3305
+     - 0.0506
+     - 0.0350
+     - 1.3625
+     - 1.3283
      -
      - sign-off power
    * - Total power at TT, workload (mW)
-     - 9.762
-     - 9.671
-     - 148.713
-     - 147.725
+     - 9.882
+     - 9.774
+     - 149.588
+     - 148.474
      -
      - sign-off power
    * - Power of the top's own cells at TT, workload (mW)
      -
      -
-     - 10.247
-     - 9.985
+     - 10.164
+     - 9.915
      -
      - sign-off power, less the tiles' and SRAMs'
    * - Setup WNS at SS (ps)
-     - +39.7
-     - +14.1
-     - +44.3
+     - +42.8
+     - +10.1
+     - +65.1
      - +15.0
      - at least 0
      - sign-off slack
    * - Hold WNS at FF (ps)
-     - +8.0
-     - +7.9
-     - +7.7
-     - +7.7
+     - +6.3
+     - +6.3
+     - +7.5
+     - +7.5
      - at least 0
      - sign-off slack
 
+Release 1.1's figures were 2,569 and 830 SLVT cells in the tile and 5,319
+and 783 at the top, before and after, with 0.0439 and 0.0331 mW of tile
+leakage and 1.3650 and 1.3305 mW at the top. The frozen tile laid out with
+spares leaves more SLVT cells after repair, which the release 1.2 run
+record explains.
+
 The top's total power holds the eight tiles' power from their own sign-off
 runs and the SRAMs' from their views. Both clock trees are built from SLVT
-buffers (Closure in the design review), which the ECO leaves alone: 418 of
-the tile's 830 SLVT cells after the ECO and 434 of the top's 783 are clock
-buffers.
+buffers (Closure in the design review), which the ECO leaves alone.
 
 Leakage is given three ways, because each has its limits. The layout analysis
 is the ECO session's own power analysis at SS, with an input activity of 0.1
