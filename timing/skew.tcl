@@ -50,12 +50,19 @@ set hclk_registers {}
 foreach cell [all_registers -clock hclk -cells] {
   dict set hclk_registers [get_full_name $cell] 1
 }
+# The spare flops have their clock tied off, so they are counted apart
+set spares 0
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
+  if {[regexp {(^|/)spare_c\d+_flop_\d+$} $name]} {
+    incr spares
+    continue
+  }
   if {![dict exists $arrivals $name] && ![dict exists $sram_arrivals $name] && ![dict exists $hclk_registers $name]} {
     lappend unreached $name
   }
 }
+puts "timing: $spares spare flops without a clock, as planned"
 set unreached [lsort -unique $unreached]
 set unclocked [llength $unreached]
 set handle [open $reports/unclocked.rpt w]
