@@ -228,3 +228,47 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - as e8538a8
      - 09_model_check_loads.rst
+   * - Spare cells, development build
+     - 890c223
+     - both, frozen; tile post-ECO by the old ECO
+     - SIGNOFF PASS tile and post-ECO tile; top failed only record (setup better)
+     - +42.8 / +14.1 tile, +65.1 top
+     - 0
+     - +6.3 / +6.3 tile, +7.5 top
+     - 0
+     - 0
+     - 27,231 and 27,506 cells with spares
+     - 10_spare_cells.rst
+   * - Views with tied inputs timed apart, shift models
+     - 5b5d17b
+     - both, on the release 1.1 layouts
+     - make views, model-check, integrator-run PASS (no sign-off run)
+     - as fefd3fc
+     - 0
+     - as fefd3fc
+     - 0
+     - 0
+     - as fefd3fc
+     - 11_view_arcs.rst
+   * - Tile ECO timed as sign-off times it
+     - 0d490b1
+     - tile, on the release 1.1 frozen tile
+     - SIGNOFF PASS post-ECO tile
+     - +10.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 26,845 cells
+     - 12_tile_eco_timing.rst
+   * - make signoff, clean checkout, release 1.2
+     - 970e08e
+     - both, frozen and post-ECO
+     - SIGNOFF PASS four times, release PASS both; own scripts pass but flat timing and skew, which passed at 58c67c9
+     - +42.8 / +10.1 tile, +65.1 / +15.0 top
+     - 0
+     - +6.3 / +6.3 tile, +7.5 / +7.5 top
+     - 0
+     - 0
+     - 27,231 and 27,506 cells with spares
+     - 13_release_1_2.rst

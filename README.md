@@ -12,67 +12,59 @@ costs in command order. It is a hard macro on ASAP7 at 1.125 GHz.
 
 ![Routed top after the Vt ECO: four tiles each side, the window banks and feeder in the centre](doc/images/rosehip_final.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the post-ECO tile and top handed off with the views that
-`make views` builds (doc/integration.rst). It changes no RTL, no floorplan
-and no wire of release 1.0. It changes how the top's Vt ECO is timed, which
-cells it swaps, and how the views are made and checked
-(runs/08_release_1_1.rst):
+Release 1.2 is the post-ECO tile and top with spare cells designed into
+their base layers, so that a functional fix after tape-out can be made in
+metal alone. The RTL (frozen at 3acabad), the outline, floorplan, pins and
+clocks are release 1.1's. It changes:
 
-* The top's ECO now judges its swaps as sign-off times the top, one corner
-  and mode a session on the frozen run's parasitics. Release 1.0's ECO read
-  input paths 8.0 ps better and output paths 21.5 ps worse than sign-off.
-  `make eco-timing` compares the ECO's sessions with the post-ECO sign-off
-  run for every path group (input, output, register to register, into the
-  tiles and into the SRAMs) at SS and FF in both modes.
-* The timing views and the handed-off SPEF come from each level's sign-off
-  parasitics, and the top's ECO and sign-off read the tile's hand-off views.
-  `make model-check` compares every arc of both levels' models with flat
-  timing at SS, TT and FF, and `make integrator-run` times the top as an SoC
-  would, from the hand-off views alone.
+* Spare cells. Each tile holds 28 clusters of 17 RVT cells (inverters, a
+  buffer, NAND2, NOR2, AOI22, OAI22, XNOR2, an `SDFHx1` scan flop and tie
+  cells), every register within 20 um of one; the top holds 22, every
+  register of its own logic within 40 um. They are placed after global
+  placement in the design's whitespace by `flow/spares.tcl`, and `make
+  check-spares` judges them (the specification, Spare cells;
+  runs/10_spare_cells.rst). The integration notes say how the SoC treats
+  them.
+* The tile's Vt ECO now times as sign-off times it, as the top's does, and
+  `make eco-timing` covers both levels (runs/12_tile_eco_timing.rst).
+* The hand-off models time gate inputs tied to one net one by one, as
+  sign-off does. The top's slow model's minimum period fell from 890.4 to
+  873.9 ps, the model check's two release 1.1 misses are gone, and shift-mode
+  models with `scan_in`, `scan_out`, `scan_en` and `test_mode` arcs are
+  handed off, checked by `make model-check` and `make integrator-run`
+  (runs/11_view_arcs.rst).
 
 A `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-e8538a8 first rebuilt both levels, both ECOs and the views in 149 minutes
-and gave SIGNOFF PASS on all four configurations, with every own script
-passing except `make model-check` (runs/08_release_1_1.rst). Its record is
-committed as runs/signoff.csv. That model check timed its flat figures
-wrongly after the first port load, because OpenSTA 3.1.0 keeps an output
-driver's delay from the load before once parasitics are read; commit
-fefd3fc makes the check read the parasitics again after each change of
-load, and tests it (runs/09_model_check_loads.rst).
+970e08e rebuilt both levels, both ECOs and the views in a fresh clone with
+an empty `build/`, and gave SIGNOFF PASS on all four configurations: the
+frozen tile (27 checks), the post-ECO tile (28), the frozen top (29) and the
+post-ECO top (30), the record being rewritten (runs/13_release_1_2.rst). Its
+record is committed as runs/signoff.csv. The release runs of `make
+release`, on the same builds with the release bars and that record
+compared, gave `SIGNOFF PASS rosehip_tile_eco` (29 checks) and `SIGNOFF
+PASS rosehip_eco` (31 checks). Release 1.2 is those post-ECO builds of commit
+970e08e. Every own script of the run passed except `make flat-timing-eco`
+and `make clock-skew-eco`, which counted the 246 spare flops as registers
+without a clock; commit 58c67c9 counts them apart, and both then passed on
+the same builds. `make model-check` passed on both modes of both levels, every model's minimum period at or under the clock (878.96 ps tile, 874.07 ps top at SS). CI (`.ci/run` with an empty HOME): 13
+passed, 0 failed at 49dddad.
 
-A `make signoff` from a clean checkout of commit fefd3fc, the record
-compared, then rebuilt the same layouts (equal DEF digests) in 162 minutes
-and gave SIGNOFF PASS on all four configurations: the frozen tile (28
-checks), the post-ECO tile (29), the frozen top (30) and the post-ECO top
-(31). Every own script passed (among them `make eco-timing`, `make
-integrator-run` and the tests of all three new checks) except `make
-model-check`, which fails on two groups of the top's slow model, both
-pessimistic, as listed under Open. `make release` then judged the same
-builds with the release bars and the record compared: `SIGNOFF PASS
-rosehip_tile_eco` (29 checks) and `SIGNOFF PASS rosehip_eco` (31 checks). The
-release recipe ran with its build prerequisites marked up to date (`make -o
-tile-vt-eco -o tile-eco-views -o top-vt-eco release`) after the sign-off
-run. Release 1.1 is those builds of commit fefd3fc, whose layouts equal
-those of e8538a8. Later commits add `make timer-paths`, which times the two
-paths behind the model check's remaining misses in both timers and which
-neither `make signoff` nor the release runs, the two rows of
-`signoff/pending`, a helper shared by two of the model check's tests, and
-documents. CI (`.ci/run` with an empty HOME): 13
-passed, 0 failed, 12 min 29 s at fefd3fc and 12 min 50 s at 87ee6a8.
-
-Release 1.0 is the post-ECO build of commit 10025ad, released by `make
-release` at commit 99add4c (runs/07_clean_signoff.rst). It stays buildable
-from its commit: check out 99add4c into a fresh clone, link `build/` to an
-empty folder, and run `make signoff SIGNOFF_FLAGS=--record` and then `make
-release`, about two hours on 15 cores.
+Release 1.1 is the post-ECO build of commit fefd3fc
+(runs/09_model_check_loads.rst). It stays buildable from its commit: check
+out fefd3fc into a fresh clone, link `build/` to an empty folder, and run
+`make signoff` and then `make -o tile-vt-eco -o tile-eco-views -o
+top-vt-eco release`, about three and a half hours on 15 cores. Release 1.0
+is the post-ECO build of commit 10025ad, released at 99add4c, and rebuilds
+the same way from 99add4c with `make signoff SIGNOFF_FLAGS=--record` and
+`make release` (runs/07_clean_signoff.rst).
 
 ## Targets and results
 
 Figures are at SS, 0.63 V, 100 C with 5% OCV unless noted, from the post-ECO
-levels of release 1.1. Each comes from the sign-off command's report or the
-own script of the release 1.1 clean run named above, commit fefd3fc, unless
+levels of release 1.2. Each comes from the sign-off command's report or the
+own script of the release 1.2 clean run named above, commit 970e08e, unless
 the row names another run.
 
 | Target | Specification | Measured | Run |
@@ -80,26 +72,28 @@ the row names another run.
 | Luma samples per 1,000 cycles, queue never empty | at least 7,100 | 7,984 | post-ECO top sign-off (bench) |
 | Cost latency, no other cost waiting | at most 30 cycles | 22 | post-ECO top sign-off (bench) |
 | Costs bit-exact against the model | all | all, 9 runs, RTL and both netlists | sign-off bench and gatesim, both levels |
-| Compute clock, setup at SS | 889 ps | +14.1 ps tile, +15.0 ps top | post-ECO sign-off runs |
-| Hold at FF | met | +7.9 ps tile, +7.7 ps top | post-ECO sign-off runs |
+| Compute clock, setup at SS | 889 ps | +10.1 ps tile, +15.0 ps top | post-ECO sign-off runs |
+| Hold at FF | met | +6.3 ps tile, +7.5 ps top | post-ECO sign-off runs |
 | Fabric clock | 2 ns | met (the top's slack covers both clocks) | post-ECO top sign-off |
-| Clock skew, each level's own registers | at most 100 ps | 18.2 ps tile, 31.1 ps top | post-ECO sign-off runs |
-| Clock skew across tiles and top (flat) | at most 100 ps | 52.3 ps SS, 45.6 ps FF | `make clock-skew-eco` |
-| Flat setup and hold across the hierarchy | met | +14.1 ps setup SS, +7.7 ps hold FF | `make flat-timing-eco` |
-| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 472 ps SS, 323 ps FF through the BUFx2 of the constraints, 450.6 and 312.9 ps from the pin (709 and 404 at acfa945) | post-ECO top sign-off (sdc, clocks), hand-off clock reports |
-| Port budgets seen from the SoC | met at SS (setup) and FF (hold) | smallest setup +39.8 ps (`fetch_ready`), hold +22.8 ps (AHB-Lite inputs) | `make integrator-run` |
-| ECO timing against sign-off | every path group within 1 ps | within 0.005 ps, both modes, SS and FF | `make eco-timing` |
-| Timing models against flat timing | 3 ps or 3% optimistic, 10 ps pessimistic | tile within 0.6 ps at every corner; top within at TT and FF; top at SS 14.10 ps pessimistic on AHB-Lite early clock-to-output and 10.52 ps on reset setup (missed) | `make model-check` |
+| Clock skew, each level's own registers | at most 100 ps | 17.7 ps tile, 40.1 ps top | post-ECO sign-off runs |
+| Clock skew across tiles and top (flat) | at most 100 ps | 55.1 ps SS, 51.1 ps FF | `make clock-skew-eco` (rerun at 58c67c9, see below) |
+| Flat setup and hold across the hierarchy | met | +10.1 ps setup SS, +7.5 ps hold FF | `make flat-timing-eco` (rerun at 58c67c9, see below) |
+| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 475 ps SS, 333 ps FF through the BUFx2 of the constraints, 454.9 and 322.5 ps from the pin (709 and 404 at acfa945) | post-ECO top sign-off (sdc, clocks), hand-off clock reports |
+| Port budgets seen from the SoC | met at SS (setup) and FF (hold) | met in both modes; smallest setup +23.3 ps (`fetch_ready`) | `make integrator-run` |
+| ECO timing against sign-off | every path group within 1 ps | within 0.005 ps at both levels, every group of both modes at SS and FF | `make eco-timing` |
+| Timing models against flat timing | 3 ps or 3% optimistic, 10 ps pessimistic; minimum period at or under 889 ps | met on every arc of both modes at SS, TT and FF; minimum period at SS 878.96 ps tile, 874.07 ps top (sign-off 878.93 and 873.98) | `make model-check` |
 | Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 7,686 um2 | goals of both runs |
-| Cells as placed | about 230,000 | 241,938 (8 x 26,845 + 27,178) | specification, Sizes and margins |
-| Tile utilization | 58% | 59.2% (cell area over core), 59.8% by the router | frozen tile sign-off (placement), router |
+| Cells as placed | about 230,000 | 245,354 (8 x 27,231 + 27,506), of which 4,182 spares; 241,172 without | frozen sign-off runs (placement) |
+| Spare cells, share of standard-cell area | 0.5 to 1% a level | 0.87% tile (28 clusters, 476 cells), 0.70% top (22 clusters, 374 cells), all RVT | `make check-spares` |
+| Spare reach, register to a complete cluster | 20 um tile, 40 um top | 18.3 um tile, 38.2 um top | `make check-spares` |
+| Tile utilization | 58% | 60.3% with spares, 59.8% without (59.2% in release 1.1) | frozen tile sign-off (placement) |
 | Routing layers | tile M1-M5, top to M7, M8/M9 power | met | sign-off routing checks |
-| Static IR drop | 1% tile, 2% top (3% a rail) | 0.50% tile, 0.79% top | post-ECO sign-off runs |
-| Vt mix, tile | SLVT at most 25%, RVT at least 30% | 3.1% SLVT, 80.6% RVT (9.6% and 61.7% before the ECO) | `make vt-report` |
-| Vt mix, top | SLVT at most 25%, RVT at least 30% | 2.9% SLVT, 87.0% RVT (19.6% and 70.0% before the ECO) | `make vt-report` |
-| Leakage at TT on the workload | recovered by the Vt ECO | tile 0.0439 to 0.0331 mW, top 1.365 to 1.3305 mW (SRAMs 1.289 mW of it) | frozen and post-ECO sign-off runs |
-| Power at TT on the workload | | 147.7 mW (top with eight tiles and ten SRAMs) | post-ECO top sign-off |
-| Scan | every register on a chain but the synchronizers | 36 chains shift, 4 flops off-chain | `make check-scan-top` |
+| Static IR drop | 1% tile, 2% top (3% a rail) | 0.52% tile, 0.80% top | post-ECO sign-off runs |
+| Vt mix, tile | SLVT at most 25%, RVT at least 30% | 4.2% SLVT, 81.3% RVT (13.2% and 64.1% before the ECO) | `make vt-report` |
+| Vt mix, top | SLVT at most 25%, RVT at least 30% | 2.8% SLVT, 88.2% RVT (18.3% and 70.7% before the ECO) | `make vt-report` |
+| Leakage at TT on the workload | recovered by the Vt ECO | tile 0.0506 to 0.0350 mW, top 1.3625 to 1.3283 mW (SRAMs 1.289 mW of it) | frozen and post-ECO sign-off runs |
+| Power at TT on the workload | | 148.5 mW (top with eight tiles and ten SRAMs) | post-ECO top sign-off |
+| Scan | every register on a chain but the synchronizers | 36 chains shift; off the chains 4 synchronizer flops and 246 spare flops | `make check-scan-top` |
 | Coverage, mutants | 90% lines and branches; mutant bars | 99.4% / 98.9% (top); 100% and 95% caught (top), 96.7% and 85% (tile) | post-ECO sign-off runs |
 
 ## What is closed and what is open
@@ -109,29 +103,45 @@ integration notes; the reference model and its cases; the RTL of both levels
 at full size with three horizontal lanes, frozen again at commit 3acabad
 after one change found by the testbench (the clock gates of the corner-vector
 and decision stages); the testbench, with its clock-gate idle checks; both
-levels taken to GDS with their chains stitched along the clock tree; the Vt
-ECO of both levels and its report, the top's timed as sign-off times it and
-checked group by group against sign-off (`make eco-timing`); the hand-off
-views of both levels on the sign-off parasitics (`make views`), the tile's
-models and the top's TT and FF models within the bound of flat timing
-(`make model-check`, its flat session now reading each port load afresh)
-and the top's models in an SoC-level run (`make integrator-run`); CI (`make
+levels taken to GDS with their chains stitched along the clock tree and
+spare clusters in their base layers (`make check-spares`); the Vt ECO of
+both levels, timed as sign-off times them and checked group by group
+against sign-off (`make eco-timing`), and its report; the hand-off views of
+both levels and both modes on the sign-off parasitics (`make views`),
+checked against flat timing and sign-off's minimum period (`make
+model-check`) and in an SoC-level run (`make integrator-run`); CI (`make
 ci`, 13 steps, about 13 minutes).
 
 Open:
 
 * The SRAMs have typical-only views and no GDS, so SRAM timing, SRAM power
   and the GDS over the SRAMs are estimates or unchecked.
-* The top still holds 1,308 hold cells against the 700 planned. Of these 854
-  sit behind input ports, whose budgets start at 0 ps from the mean
-  port-register arrival (runs/05_closure.rst).
-* The top's ECO keeps the full and half adders at their flavour, because
+* The top held 1,308 hold cells in release 1.1 against the 700 planned, 854
+  of them behind input ports, whose budgets start at 0 ps from the mean
+  port-register arrival (runs/05_closure.rst). They were not counted again
+  for release 1.2.
+* Both ECOs keep the full and half adders at their flavour, because
   OpenROAD's incremental timing misread a swapped adder's arc between its
-  outputs. The layout tool's own end-of-stage checks on the applied layout
-  leave out setup and hold, which it reads up to 25 ps below sign-off on
-  output paths; the ECO's fresh sessions and sign-off judge them. The
-  tile's ECO, now timed the same way, keeps its full adders too
+  outputs. The layout tool's own end-of-stage report on each applied layout
+  reads setup below sign-off (the release 1.2 tile's -0.6 ps where sign-off
+  reads +10.07 ps, cause not traced), so it is left out of the judgement;
+  the ECOs' fresh sessions and sign-off judge setup and hold
   (runs/12_tile_eco_timing.rst).
+* Sign-off and now the views time gate inputs tied to one net one at a
+  time. Timed as switching together, as the layout tool does by default,
+  the top's worst register path at SS misses 889 ps by 1.4 ps and the
+  AHB-Lite early clock-to-output is up to 14 ps shorter. No check of the
+  flow covers that effect (runs/11_view_arcs.rst).
+* The top model's minimum period covers the top's own register paths; the
+  tiles' own figure stands in the tile's model. The shift models also hold
+  the functional paths, and their `scan_en` and `test_mode` arcs are timed
+  at 5 ns without the layout's five-cycle allowance.
+* The spare placement covers the registers greedily, so the tile holds 28
+  clusters (0.87% of its cell area) where a regular pattern might need
+  fewer. The `dont_touch` flags are read from a listing that the layout
+  session writes beside the DEF, because DEF does not carry them. The
+  post-ECO tile's leakage goal was derived again from the build with
+  spares (0.036 mW; runs/13_release_1_2.rst).
 * The testbench's clock-gate checks bind into the design, which the sign-off
   command's design check refuses, so they run in `tb/run_bench.sh` and not
   in the command's bench. The mutants that hold a gate's enable at 1 are
@@ -139,14 +149,18 @@ Open:
   reset value that is always overwritten) survives both (tb/README.rst).
 * No ATPG was run, so the chains' fault coverage is unknown.
 * Code duplication found by the duplicates tool remains in the horizontal
-  and vertical filter RTL, the per-level layout scripts, and the session
+  and vertical filter RTL, the per-level layout scripts, the session
   runners of the model check and the integrator run, which repeat parts of
-  the flat timing runner.
+  the flat timing runner, the DEF readers of the spare check and the cell
+  class check, and a few repeated steps in the tests of the ECO timing,
+  the model check and the spare check.
+* `flow/eco.tcl` and `flow/common.tcl` read reports through
+  `with_output_to_variable`, which in OpenROAD swallowed an error and gave
+  an empty limit report in the ECO sessions (fixed there). They run only in
+  the layout tool, where a margin test sees them fail, but would need the
+  same change to run in OpenROAD.
 
-No item of the sign-off command fails. The views of both modes now meet
-`make model-check` on the release 1.1 builds, so its two rows have left
-`signoff/pending`, which is removed; a clean `make signoff` has not been run
-since (runs/11_view_arcs.rst).
+No item of the sign-off command fails, and `signoff/pending` holds no row.
 
 ## Building
 
@@ -158,14 +172,16 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 |---|---|
 | `make ci` | The test command: the model's self-checks, the generated files, the four sign-off configurations, the cell class tests, the sign-off command's function checks at both levels, the tile through global placement with its equivalence proof, early sign-off of both levels and the tile's floorplan check |
 | `make tile-gds`, `make top-gds` | Each level from synthesis to its final DEF and GDS (about 2 minutes each) |
-| `make tile-vt-eco`, `make top-vt-eco` | The Vt ECO on a copy of each level's final database (the top's needs the frozen top's sign-off run and the post-ECO tile's, whose parasitics time the tile's views) |
-| `make signoff` | Both levels to GDS, both ECOs, the sign-off command on all four configurations, and every own script (about 117 minutes); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make tile-vt-eco`, `make top-vt-eco` | The Vt ECO on a copy of each level's final database (each needs its frozen level's sign-off run; the top's also the post-ECO tile's, whose parasitics time the tile's views) |
+| `make signoff` | Both levels to GDS, both ECOs, the sign-off command on all four configurations, and every own script (about three hours); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make release` | The post-ECO configurations with the command's release bars |
 | `make views` | The hand-off views of both post-ECO levels (doc/integration.rst), from their sign-off runs' parasitics |
-| `make eco-timing` | The top ECO's timing sessions against the post-ECO top's sign-off run, group by group (`make test-eco-timing` shows it failing) |
-| `make model-check` | Every arc of both levels' timing models against flat timing at SS, TT and FF (`make test-model-check`) |
+| `make eco-timing` | Each level's ECO timing sessions against its post-ECO sign-off run, group by group (`make test-eco-timing` shows it failing) |
+| `make check-spares` | The spare cells of each level's frozen and post-ECO layouts against the specification's spare plan (`make test-spares` shows it failing) |
+| `make spare-pictures` | Pictures of both post-ECO levels with the spare clusters marked |
+| `make model-check` | Every arc of both levels' timing models of both modes against flat timing at SS, TT and FF, and each model's minimum period against sign-off (`make test-model-check`) |
 | `make integrator-run` | The top timed as an SoC would, from its hand-off views alone (`make test-integrator-run`) |
-| `make timer-paths` | The two paths behind the top's slow model misses, in OpenSTA and in the timer that writes the models (after `make model-check`) |
+| `make timer-paths` | The two paths behind release 1.1's slow model misses, in OpenSTA and in the timer that writes the models, with and without the views' hooks (after `make model-check`) |
 | `make vt-report` | The Vt report before and after the ECO (doc/vt_report.rst) |
 | `tb/run_bench.sh` | The testbench runs in Verilator with the clock-gate checks (`make bench-four-state` in four states) |
 
