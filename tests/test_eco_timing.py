@@ -86,21 +86,19 @@ class EcoTiming(unittest.TestCase):
             self.assertIn('MISS', output)
             self.assertIn('ECO TIMING FAIL rosehip_tile', output)
 
-    def test_missing_group_fails(self):
-        print('eco timing of rosehip with the output group left out at FF')
-        work = copy_tables('rosehip', 'missing')
-        edit(os.path.join(work, 'groups_func_fast.tsv'), 'output', lambda fields: None)
-        code, output = compare('rosehip', work)
+    def check_missing_group(self, design, table, group):
+        print(f'eco timing of {design} with the {group} group left out of {table}')
+        work = copy_tables(design, 'missing')
+        edit(os.path.join(work, table), group, lambda fields: None)
+        code, output = compare(design, work)
         self.assertEqual(code, 1, output)
         self.assertIn('timed by one side alone', output)
 
+    def test_missing_group_fails(self):
+        self.check_missing_group('rosehip', 'groups_func_fast.tsv', 'output')
+
     def test_missing_tile_group_fails(self):
-        print('eco timing of rosehip_tile with the input group left out at SS')
-        work = copy_tables('rosehip_tile', 'missing')
-        edit(os.path.join(work, 'groups_func_slow.tsv'), 'input', lambda fields: None)
-        code, output = compare('rosehip_tile', work)
-        self.assertEqual(code, 1, output)
-        self.assertIn('timed by one side alone', output)
+        self.check_missing_group('rosehip_tile', 'groups_func_slow.tsv', 'input')
 
     def test_unread_line_fails(self):
         print('eco timing of rosehip with a slack that is not a number')
