@@ -181,3 +181,5 @@ and post-ECO tile runs, once the development build's post-ECO tile run had
 failed the tile ECO's leakage goal (``fail leakage_power_mw: 0.035037 (at
 most 0.035)``); commit 970e08e derived that goal again. The development
 build's frozen tile and top have the same DEFs as the clean run's.
+
+Report lines of each sign-off run and script are in runs/excerpts/release_1_2.txt.
