@@ -261,6 +261,17 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 26,845 cells
      - 12_tile_eco_timing.rst
+   * - Post-ECO tile by the new ECO, development build; first clean run
+     - b60014b
+     - tile post-ECO
+     - SIGNOFF FAIL (goals: leakage 0.035037 against 0.035 mW); clean run stopped
+     - +10.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 27,231 cells with spares
+     - 13_release_1_2.rst
    * - make signoff, clean checkout, release 1.2
      - 970e08e
      - both, frozen and post-ECO
