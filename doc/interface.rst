@@ -120,9 +120,9 @@ hburst[2:0]  in        Ignored
 hprot[3:0]   in        Ignored
 hwdata[31:0] in        Write data, in the data phase
 hready       in        Bus ready; an address phase completes when it is high
-hreadyout    out       Slave ready; low only in the data phase of a transfer that was accepted while the fabric logic was in reset
+hreadyout    out       Slave ready; low only in the data phase of a transfer that was accepted while the fabric logic was in reset, and (release 1.3) in the first ERROR cycle
 hrdata[31:0] out       Read data in the data phase
-hresp        out       Always 0 (OKAY)
+hresp        out       Release 1.2: always 0 (OKAY). Release 1.3: 1 in the two cycles of an ERROR response
 ============ ========= ===========================================================================================================
 
 The slave has no wait states in normal operation. An address phase that
@@ -136,7 +136,28 @@ Registers
 ~~~~~~~~~
 
 Reads of unmapped addresses return 0. Writes to unmapped or read-only
-addresses are ignored. Every response is OKAY.
+addresses are ignored. The response differs by release:
+
+=========== ==================================================================
+Release     Response
+=========== ==================================================================
+1.2         OKAY to every access
+1.3         ERROR to a read or write of any word from 0x000 to 0xFFC that is
+            not one of the five registers, and to a write to IDENTITY or
+            STATUS. OKAY to every other access, reads of IDENTITY and STATUS
+            included
+=========== ==================================================================
+
+The ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low,
+then ``hresp`` high with ``hreadyout`` high, and the next address phase
+completes in the second cycle. An erroneous access changes no register, and
+``hrdata`` then shows the addressed register, or 0 for a word that is not a
+register. An erroneous access whose address phase completes while the fabric
+logic is in reset waits like any other and gets its ERROR once the logic
+leaves reset. One that meets the assertion of ``hresetn`` and is dropped as
+stale ends with OKAY, as every dropped access does. A reset that starts
+during either ERROR cycle never cuts the response short. The specification
+(section Release 1.3: ERROR response) gives the timing of each case.
 
 ====== ============ ====== ===========================================================
 Offset Name         Access Description

@@ -566,6 +566,107 @@ spares by type and flavour, their share of the cell area, the tie of every
 input, open outputs, ``dont_touch`` as the layout session lists it, and the
 largest distance from a register to a complete cluster.
 
+Release 1.3: ERROR response
+---------------------------
+
+Release 1.3 answers the AHB-Lite ERROR response to an access that the
+register file cannot perform, so that the SoC's bus fabric sees no OKAY for
+an access that did nothing. It is release 1.2's post-ECO tile with a top
+changed in metal and vias up to M5 alone, on the spare cells of release
+1.2. Release 1.2 answers OKAY to every access.
+
+An access is erroneous when its address phase completes (``hready`` high)
+with ``hsel`` high and ``htrans`` NONSEQ or SEQ, and either its word
+(``haddr[11:2]``) is not one of the five registers, or it is a write to
+IDENTITY or STATUS. Every other access is answered as in release 1.2. The
+ERROR response takes two data-phase cycles:
+
+======= ======== ============= ===================================================
+Cycle   ``hresp`` ``hreadyout`` Meaning
+======= ======== ============= ===================================================
+First   1        0             ERROR, the transfer is extended
+Second  1        1             ERROR, the transfer ends; the next address phase
+                               completes in this cycle
+======= ======== ============= ===================================================
+
+An erroneous access changes no register. ``hrdata`` follows the rule of
+every data phase: it shows the addressed register (IDENTITY or STATUS for a
+write to either), or 0 for a word that is not a register, and the master
+ignores it on ERROR. ``hsize``, ``hburst``, ``hprot`` and ``haddr[1:0]`` play
+no part, and IDLE and BUSY transfers get no response, as before. The
+response is the same in shift mode.
+
+Resets meet the response as follows:
+
+=============================================== ===================================================
+Case                                            Outcome
+=============================================== ===================================================
+Erroneous address phase completes while the     Its data phase waits with ``hreadyout`` low and
+fabric logic is in reset (for example in the    ``hresp`` low, as for any access, and the two ERROR
+first ``hclk`` cycle after ``hresetn`` rises)   cycles follow once the logic leaves reset
+Erroneous address phase that has waited four    Dropped as stale, as any such phase, so its data
+cycles in reset                                 phase ends with OKAY and ``hreadyout`` stays high
+                                                for the rest of the reset
+``hresetn`` asserted during the first or the    The response completes in both cycles. The logic
+second ERROR cycle                              reads the delayed reset, which falls two edges
+                                                after ``hresetn`` at the earliest, and the second
+                                                cycle follows the first whatever the reset
+Address phase that completes in the second      Taken as any address phase, also when the
+ERROR cycle                                     delayed reset falls at the end of that cycle (it
+                                                then waits in reset as above)
+=============================================== ===================================================
+
+The response needs one new register, ``response_second``, which is high in
+the second cycle. It has no reset, because it is loaded with zero on every
+edge of the reset. With ``bad`` for an erroneous captured phase:
+
+.. code-block:: text
+
+   bad            = ~|phase_select | phase_write & (select IDENTITY | select STATUS)
+   error          = phase_active & logic out of reset & bad
+   hresp          = error | response_second
+   hreadyout      = (release 1.2 hreadyout & ~error) | response_second
+   next response_second = error & ~response_second
+
+The phase registers hold through the first cycle because ``hready`` is low,
+so ``error`` stays high in the second, and ``response_second`` clears after
+it. Every term is read from a register of the address phase or the delayed
+reset, so no output of the response depends on an input port in the same
+cycle.
+
+Metal-only patch
+~~~~~~~~~~~~~~~~
+
+The change is made on release 1.2's post-ECO top as a gate-level patch of
+spare cells, with the RTL and testbench changes kept as patches in
+``eco/``. The patch takes the inverted outputs (``QN``) of the phase
+registers and of the fabric reset's second delay flop, and the release 1.2
+``hreadyout`` ahead of its port buffer. Its flop is the spare ``SDFHx1``,
+whose ``QN`` gives ``~response_second``. The cluster beside the register
+file holds 3 NAND2, 2 NOR2, 2 AOI22, one OAI22 and 4 inverters, so the
+patch draws its remaining gates and its delay cells from the next
+clusters.
+
+The flop's clock is the ungated ``hclk`` leaf that clocks the phase
+registers. A leaf behind a clock gate (TILE_ENABLE, GEOMETRY or the
+configuration copy) would give the flop no edge while ``hreadyout`` is low,
+so the first ERROR cycle would repeat and the bus would hang. Shift mode
+opens every gate and would hide such a fault, so the bench runs the ERROR
+cases in functional mode.
+
+``hclk`` carries 60 ps of hold uncertainty. The flop's own loop through two
+gates, the scan links to and from it and the path to ``hresp`` are each
+about 30 to 50 ps at FF, so the patch puts spare buffers or inverter pairs
+on them, sized at FF before the ECO's goals are set. The flop joins the
+fabric chain (``scan_in[35]``) by rewiring one link, so the chain grows by
+one register and its inversion changes. ``hresp`` keeps its port buffer,
+whose input moves from the tie cell to the patch.
+
+Only the nets whose pins change are routed again, on M1 to M5, and every
+other wire and via stays as it is. The ECO's own sign-off configuration
+holds the base layers, ports, pins, outline, clock tree (but for the used
+spare flop) and every layer from V5 up to those of release 1.2.
+
 Sizes and margins
 -----------------
 
