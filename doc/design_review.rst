@@ -160,3 +160,146 @@ views with sign-off and flat timing. Each changed the design or the flow.
      - medium
      - The views and the handed-off SPEF come from each level's sign-off run, and the top reads the tile's hand-off views. The notes give the arrivals from the clock pin and say how to time the models.
      - ``make model-check`` (after the check's own load fault was fixed, the top's slow model still misses the bound on two pessimistic groups, runs/09_model_check_loads.rst), ``make integrator-run``, and their tests.
+
+Release 1.3 ERROR response
+--------------------------
+
+The change was reviewed twice before any RTL was written. The plan's own
+review gave rows 11 to 15. A second review worked cases through the
+specification section (Release 1.3: ERROR response) and the planned
+gate-level patch, against the release 1.2 post-ECO netlist and layout, with
+an exhaustive comparison of the gates against the RTL equations, a cycle
+model of the register file over 400 seeds, and small timing decks at SS and
+FF without extracted wiring. It gave rows R13-1 to R13-19, of which those
+marked "no fault" record a case that holds. Bench runs are named in
+``tb/README.rst`` (Release 1.3 runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 11
+     - The tile is tested where it stands, with the top's RTL and bench. With only the unpatched tile runs, the metal-ECO top fails ``levels``.
+     - high
+     - A tile configuration on the release 1.2 post-ECO tile GDS whose bench takes the patched RTL and testbench, and the ECO top's tile macro points at its run. Six configurations in the clean run.
+     - Sign-off ``levels`` of the ECO top.
+   * - 12
+     - A response flop on a gated ``hclk`` leaf (TILE_ENABLE, GEOMETRY, configuration copy) sees no edge during an ERROR, so the first ERROR cycle repeats and the bus hangs. Shift mode opens the gates and hides it.
+     - high
+     - The flop is clocked from ``clknet_leaf_2_hclk``, the ungated leaf of the phase registers (hclk, four buffers, no gate). The record gives its arrival against the AHB port registers.
+     - The release 1.3 bench runs on the ECO netlist, sign-off ``equiv`` and ``clocks``.
+   * - 13
+     - A self-loop through two spare gates is about 46 ps at FF and a scan link about 32 ps, against 60 ps of ``hclk`` hold uncertainty.
+     - high
+     - The patch holds an inverter pair on the flop's D input and a buffer on its scan input, sized at FF before the ECO's goals were set (R13-4 to R13-6).
+     - Sign-off hold at FF in both modes of the ECO top, and the patch table in the run record.
+   * - 14
+     - A response flop off the chains leaves a functional register and the ERROR cone behind it out of full scan.
+     - medium
+     - The flop is appended to the fabric chain by rewiring, and the scan check and integration notes give the chain's new length and inversion.
+     - ``make check-scan-top-metal-eco`` (shift through every chain of the ECO top).
+   * - 15
+     - An ECO configuration that CI runs without coverage and mutants lets a broken ERROR test land.
+     - medium
+     - CI applies the patches and runs bench, coverage and mutants on both release 1.3 configurations.
+     - CI on each landing.
+   * - R13-1
+     - The next cluster (c12) is 78 um from the register file centre to centre, but tile 0's obstructions cover M1 to M5 between them and V5 and above are frozen, so a net to it runs about 129 um.
+     - high
+     - The patch keeps every gate in cluster c10 (R13-2). The ECO script reports each spare's distance, and the record gives the routed length of every rerouted net.
+     - The ECO's spare table and rerouted-net list in the run record.
+   * - R13-2
+     - With the ``hreadyout`` pair in c12, weak spares drive three 129 um nets: about 520 ps of slew at SS against the 320 ps limit, and a NAND2 at its 23 fF load limit.
+     - high
+     - ``hresp`` becomes XNOR(first, QN) and ``hreadyout`` one AOI22, which hold because first and response_second are never high together, and ``phase_active``, ``phase_write`` and ``hreset_n`` are taken in true polarity from existing nets. Every gate then fits c10.
+     - Sign-off electrical (slew, capacitance) at SS and FF on the ECO top.
+   * - R13-3
+     - The same detour would leave ``hreadyout`` about 30 ps of setup at SS, against 696 ps today.
+     - high
+     - As R13-2: no net leaves the west column.
+     - Sign-off setup at SS of the ECO top, flat timing.
+   * - R13-4
+     - The flop's loop (QN, inverter, AOI22, D) comes to 44.8 ps at FF against 59.1 ps, 14.3 ps short.
+     - medium
+     - An inverter pair on D after ``first``, which also covers the paths from the delayed reset and the other leaves.
+     - Sign-off hold at FF, both modes.
+   * - R13-5
+     - A new scan link into the middle of the chain misses hold by about 22 ps at each end, and every existing link already carries a hold cell.
+     - medium
+     - The flop is appended at the chain's tail. The old last flop feeds its scan input through a buffer, and its QN drives ``scan_out[35]`` over a path like today's. The chain grows from 114 to 115 registers and becomes inverting.
+     - Sign-off hold at FF in shift mode, ``make check-scan-top-metal-eco``.
+   * - R13-6
+     - The section claimed 30 to 50 ps on the ``hresp`` path. The path is about 96 ps with 36 ps of hold slack.
+     - low
+     - No delay cell on ``hresp``. Section corrected.
+     - Sign-off output hold of ``hresp`` at FF.
+   * - R13-7
+     - Gate plan against the RTL: every tapped QN is the complement of its register, ``net8911`` is release 1.2's ``hreadyout``, and the OAI22 and AOI22 need their unused inputs moved to the other tie.
+     - no fault
+     - The ECO script connects the ties that the patch names.
+     - Sign-off ``equiv`` and ``rtl`` of the ECO top.
+   * - R13-8
+     - ``hreadyout`` of the gates against the RTL in every state, including the XNOR identity.
+     - no fault
+     - None.
+     - Sign-off ``equiv`` and the bench on the ECO netlist.
+   * - R13-9
+     - Protocol cases: the hole at 0x00C, words up to 0xFFC, writes to the read-only registers, back-to-back errors, IDLE, BUSY, ``hsel`` low and a master that cancels after the first cycle.
+     - no fault
+     - None.
+     - The release 1.3 bench runs.
+   * - R13-10
+     - The only reset timing that the second-cycle register alone decides is ``hresetn`` asserted in the erroneous address phase's own cycle: the delayed reset then falls at the start of the second ERROR cycle. A mutant with ``hresp = error`` passes every other listed case.
+     - medium
+     - A row in the section's reset table and a bench case for it.
+     - The release 1.3 reset run, and sign-off ``mutants`` on the patched RTL.
+   * - R13-11
+     - From an unknown state ``hresp`` can be high in the first two cycles of a reset.
+     - low
+     - The section gives the bound (low from the third edge), and the bench judges ``hresp`` only from then.
+     - Sign-off ``gatesim`` (random and all-ones starts), the four-state reset script on the ECO netlist.
+   * - R13-12
+     - "The same in shift mode" is wrong: with ``scan_en`` high every register shifts and no transfer is served.
+     - low
+     - Reworded: unchanged with ``test_mode`` high, no transfer while ``scan_en`` is high.
+     - Section text.
+   * - R13-13
+     - The tie behind ``hresp`` feeds eight port buffers, not three.
+     - low
+     - Plan text corrected. Seven stay tied.
+     - Sign-off ``structure``.
+   * - R13-14
+     - The release 1.2 configuration allows ``hresp`` as a constant output. A release 1.3 configuration that kept it would hide a patch that left ``hresp`` tied.
+     - low
+     - ``hresp`` is off that allowance in the ECO top's configuration, and the views give it an arc.
+     - Sign-off ``structure``, ``make model-check`` and ``make integrator-run`` on the release 1.3 views.
+   * - R13-15
+     - Clock leaf of the flop (row 12).
+     - no fault
+     - ``clknet_leaf_2_hclk`` has no gate upstream.
+     - As row 12.
+   * - R13-16
+     - Row 11 was not yet in the section or the plan.
+     - medium
+     - The tile configuration is part of the plan (row 11).
+     - As row 11.
+   * - R13-17
+     - Row 13 was stated but not sized against what c10 holds.
+     - medium
+     - Sized in R13-4 to R13-6.
+     - As row 13.
+   * - R13-18
+     - Row 14: the link to rewire was open.
+     - no fault
+     - The tail (R13-5).
+     - As row 14.
+   * - R13-19
+     - Row 15 was not in the plan.
+     - medium
+     - CI runs the release 1.3 configurations' function checks.
+     - As row 15.

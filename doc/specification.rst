@@ -594,7 +594,8 @@ every data phase: it shows the addressed register (IDENTITY or STATUS for a
 write to either), or 0 for a word that is not a register, and the master
 ignores it on ERROR. ``hsize``, ``hburst``, ``hprot`` and ``haddr[1:0]`` play
 no part, and IDLE and BUSY transfers get no response, as before. The
-response is the same in shift mode.
+response is unchanged with ``test_mode`` high. No transfer is served while
+``scan_en`` is high, because every register then shifts.
 
 Resets meet the response as follows:
 
@@ -604,6 +605,9 @@ Case                                            Outcome
 Erroneous address phase completes while the     Its data phase waits with ``hreadyout`` low and
 fabric logic is in reset (for example in the    ``hresp`` low, as for any access, and the two ERROR
 first ``hclk`` cycle after ``hresetn`` rises)   cycles follow once the logic leaves reset
+``hresetn`` asserted in the cycle in which the  Both ERROR cycles are given. The delayed reset
+erroneous address phase completes               falls at the start of the second cycle, which
+                                                the new register alone then drives
 Erroneous address phase that has waited four    Dropped as stale, as any such phase, so its data
 cycles in reset                                 phase ends with OKAY and ``hreadyout`` stays high
                                                 for the rest of the reset
@@ -617,8 +621,10 @@ ERROR cycle                                     delayed reset falls at the end o
 =============================================== ===================================================
 
 The response needs one new register, ``response_second``, which is high in
-the second cycle. It has no reset, because it is loaded with zero on every
-edge of the reset. With ``bad`` for an erroneous captured phase:
+the second cycle. It has no reset, because it loads zero on every edge at
+which the delayed reset is low. From any start state, ``hresp`` is low from
+the third ``hclk`` edge of a reset, and ``hreadyout`` high from the eighth.
+With ``bad`` for an erroneous captured phase:
 
 .. code-block:: text
 
@@ -639,13 +645,16 @@ Metal-only patch
 
 The change is made on release 1.2's post-ECO top as a gate-level patch of
 spare cells, with the RTL and testbench changes kept as patches in
-``eco/``. The patch takes the inverted outputs (``QN``) of the phase
-registers and of the fabric reset's second delay flop, and the release 1.2
-``hreadyout`` ahead of its port buffer. Its flop is the spare ``SDFHx1``,
-whose ``QN`` gives ``~response_second``. The cluster beside the register
-file holds 3 NAND2, 2 NOR2, 2 AOI22, one OAI22 and 4 inverters, so the
-patch draws its remaining gates and its delay cells from the next
-clusters.
+``eco/``. The patch takes the phase registers' outputs, the delayed fabric
+reset and the release 1.2 ``hreadyout`` ahead of its port buffer, and its
+register is the spare ``SDFHx1``, whose ``QN`` gives ``~response_second``.
+Because ``first`` (the next state) and ``response_second`` are never high
+together, ``hresp`` is the XNOR of ``first`` and ``QN``, and ``hreadyout``
+is one AOI22 of ``first``, the inverted release 1.2 ``hreadyout`` and
+``QN``. The whole response then fits the cluster beside the register file.
+The next cluster lies 78 um away across tile 0, whose obstructions cover M1
+to M5, so a net to it would run about 130 um and break the slew limit from
+a spare gate.
 
 The flop's clock is the ungated ``hclk`` leaf that clocks the phase
 registers. A leaf behind a clock gate (TILE_ENABLE, GEOMETRY or the
@@ -654,13 +663,14 @@ so the first ERROR cycle would repeat and the bus would hang. Shift mode
 opens every gate and would hide such a fault, so the bench runs the ERROR
 cases in functional mode.
 
-``hclk`` carries 60 ps of hold uncertainty. The flop's own loop through two
-gates, the scan links to and from it and the path to ``hresp`` are each
-about 30 to 50 ps at FF, so the patch puts spare buffers or inverter pairs
-on them, sized at FF before the ECO's goals are set. The flop joins the
-fabric chain (``scan_in[35]``) by rewiring one link, so the chain grows by
-one register and its inversion changes. ``hresp`` keeps its port buffer,
-whose input moves from the tie cell to the patch.
+``hclk`` carries 60 ps of hold uncertainty. The flop's loop through two
+gates comes to about 45 ps at FF and a scan link over 12 um to about 38 ps,
+so the patch puts an inverter pair on the flop's D input and a buffer on its
+scan input. The path to ``hresp`` is long enough as it is. The flop is
+appended to the fabric chain (``scan_in[35]``): the chain's last register
+now feeds its scan input, and its ``QN`` drives ``scan_out[35]``, so the
+chain grows from 114 to 115 registers and becomes inverting. ``hresp`` keeps
+its port buffer, whose input moves from the tie cell to the patch.
 
 Only the nets whose pins change are routed again, on M1 to M5, and every
 other wire and via stays as it is. The ECO's own sign-off configuration
