@@ -57,6 +57,9 @@ AOI22xp5_ASAP7_75t_R eco_ready (.A1(eco_first), .A2(1'b1), .B1(eco_busy), .B2(ec
 HB1xp67_ASAP7_75t_R output8911 (.A(eco_hreadyout));
 
 // Append the register to the fabric chain
-// The link in gets a buffer for hold at FF, and the register drives scan_out[35].
-BUFx2_ASAP7_75t_R eco_scan_delay (.A(_04263_), .Y(eco_scan_in));
+// Every spare of c10 serves the response, so the link in runs through the next
+// cluster's buffer and back: about 130 um each way round tile 0, which gives
+// the link its hold margin at FF. The register drives scan_out[35].
+BUFx2_ASAP7_75t_R eco_scan_delay (.A(_04263_), .Y(eco_scan_out_far));
+BUFx2_ASAP7_75t_R eco_scan_return (.A(eco_scan_out_far), .Y(eco_scan_in));
 HB1xp67_ASAP7_75t_R output8973 (.A(eco_second_n));
