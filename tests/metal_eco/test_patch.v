@@ -7,3 +7,7 @@ BUFx2_ASAP7_75t_R _33281_ (.A(test_hresp));
 
 // Tap on two existing nets
 NAND2xp5_ASAP7_75t_R test_tap (.A(_04843_), .B(_04845_), .Y(test_tap_n));
+
+// Delay buffer ahead of a hold buffer of the phase register, a timed path
+BUFx2_ASAP7_75t_R test_delay (.A(_04843_), .Y(test_delay_out));
+HB3xp67_ASAP7_75t_R hold14229 (.A(test_delay_out));
