@@ -323,8 +323,11 @@ def check(arguments):
 
     # Check the router's violations
     # The router also judges the held nets, whose wires it reads as separate special
-    # shapes and whose line ends and areas it then counts afresh. Those shapes are the
-    # start's own, so only a violation that names a changed net counts.
+    # shapes, and then counts line ends, corners and areas inside their merged wires. A
+    # violation between held nets alone is such a count on the start's own wires. One
+    # between a rerouted and a held net is judged again by the save stage's rule check on
+    # a fresh read, where every net is regular. Any other violation on a rerouted net,
+    # with another rerouted net, a cell or the supply grid, fails here.
     report = Path(arguments.drc)
     if not report.exists():
         failures.append(f'router DRC: no report {report}')
@@ -333,11 +336,22 @@ def check(arguments):
         violations = re.findall(r'^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)$', text, re.M)
         if len(violations) != len(re.findall(r'^violation type', text, re.M)):
             failures.append(f'router DRC: unread entries in {report}')
-        own = [violation for violation in violations
-               if {source[4:] for source in violation[1].split() if source.startswith('net:')} & changed]
-        for kind, sources, box in own:
+        held_nets = set(start_nets) - changed
+        own = 0
+        beside_held = []
+        for kind, sources, box in violations:
+            nets = {source[4:] for source in sources.split() if source.startswith('net:')}
+            if not nets & changed:
+                continue
+            if (nets - changed) & held_nets:
+                beside_held.append(f'{kind} of {sources} at {box}')
+                continue
+            own += 1
             failures.append(f'router DRC: {kind} of {sources} at {box}')
-        say(f'router DRC: {len(own)} violations on changed nets, {len(violations) - len(own)} between held shapes')
+        for violation in beside_held:
+            say(f'router DRC: beside a held net, for the fresh check: {violation}')
+        say(f'router DRC: {own} violations of rerouted nets alone, {len(beside_held)} beside held nets, '
+            f'{len(violations) - own - len(beside_held)} between held nets')
 
     for failure in failures[:50]:
         say(f'FAIL {failure}')
