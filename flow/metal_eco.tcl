@@ -55,6 +55,7 @@ read_views $macros
 read_def $start_def
 read_constraints $sdc
 set db [ord::get_db]
+set tech [$db getTech]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -340,7 +341,24 @@ foreach name $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "metal eco: $held nets held with $shapes shapes, [expr {[clock seconds] - $started}] s"
+
+# Add the held nets' rectangle patches
+# The wire path iterator leaves out the patches that fill a wire to its minimum area,
+# so they come from the start DEF. Without them the router counted 38,000 violations on
+# the held wires and passed a new wire too near a patch that it did not see.
+exec python3 flow/metal_eco_def.py patches --start $start_def --out $build/metal_eco.patches >@ stdout 2>@ stderr
+set handle [open $build/metal_eco.patches]
+set patches 0
+while {[gets $handle line] >= 0} {
+  lassign [split $line] name layer x1 y1 x2 y2
+  if {$name in $changed} continue
+  set net [$block findNet $name]
+  set swire [lindex [$net getSWires] 0]
+  odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  incr patches
+}
+close $handle
+puts "metal eco: $held nets held with $shapes shapes and $patches patches, [expr {[clock seconds] - $started}] s"
 
 # Route the changed nets on M2 to M5
 set_routing_layers -signal M2-M5

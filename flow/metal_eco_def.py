@@ -148,6 +148,24 @@ def splice(arguments):
     return 0
 
 
+# List the rectangle patches of every routed net
+# DEF writes a patch as 'LAYER ( x y ) RECT ( dx1 dy1 dx2 dy2 )', and the wire path
+# iterator of the database skips them, so the held nets take them from here.
+def patches(arguments):
+    head, parts = read_def(arguments.start)
+    count = 0
+    with open(arguments.out, 'w') as handle:
+        for net, entry in entries_by_name(parts, 'NETS').items():
+            for layer, x, y, dx1, dy1, dx2, dy2 in re.findall(
+                    r'\b(M\d|Pad)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) '
+                    r'RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)', entry):
+                x, y = int(x), int(y)
+                handle.write(f'{net} {layer} {x + int(dx1)} {y + int(dy1)} {x + int(dx2)} {y + int(dy2)}\n')
+                count += 1
+    say(f'{count} rectangle patches listed in {arguments.out}')
+    return 0
+
+
 # Read a gate-level patch: (master, instance, {pin: net})
 def read_patch(path):
     try:
@@ -322,36 +340,21 @@ def check(arguments):
     say(f'spares: {len(used)} used, {len(set(ties) - used)} unused checked')
 
     # Check the router's violations
-    # The router also judges the held nets, whose wires it reads as separate special
-    # shapes, and then counts line ends, corners and areas inside their merged wires. A
-    # violation between held nets alone is such a count on the start's own wires. One
-    # between a rerouted and a held net is judged again by the save stage's rule check on
-    # a fresh read, where every net is regular. Any other violation on a rerouted net,
-    # with another rerouted net, a cell or the supply grid, fails here.
+    # The routing session sees every held wire, patches included, so the router's report
+    # covers held and rerouted nets alike and must be empty.
     report = Path(arguments.drc)
     if not report.exists():
         failures.append(f'router DRC: no report {report}')
     else:
         text = report.read_text()
         violations = re.findall(r'^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)$', text, re.M)
-        if len(violations) != len(re.findall(r'^violation type', text, re.M)):
+        if len(violations) != len(re.findall(r'^violation type', text, re.M)) or (text.strip() and not violations):
             failures.append(f'router DRC: unread entries in {report}')
-        held_nets = set(start_nets) - changed
-        own = 0
-        beside_held = []
-        for kind, sources, box in violations:
-            nets = {source[4:] for source in sources.split() if source.startswith('net:')}
-            if not nets & changed:
-                continue
-            if (nets - changed) & held_nets:
-                beside_held.append(f'{kind} of {sources} at {box}')
-                continue
-            own += 1
+        for kind, sources, box in violations[:20]:
             failures.append(f'router DRC: {kind} of {sources} at {box}')
-        for violation in beside_held:
-            say(f'router DRC: beside a held net, for the fresh check: {violation}')
-        say(f'router DRC: {own} violations of rerouted nets alone, {len(beside_held)} beside held nets, '
-            f'{len(violations) - own - len(beside_held)} between held nets')
+        if len(violations) > 20:
+            failures.append(f'router DRC: {len(violations) - 20} more violations in {report}')
+        say(f'router DRC: {len(violations)} violations')
 
     for failure in failures[:50]:
         say(f'FAIL {failure}')
@@ -372,12 +375,15 @@ def main():
     splice_parser.add_argument('--routed', required=True)
     splice_parser.add_argument('--nets', required=True)
     splice_parser.add_argument('--out', required=True)
+    patches_parser = commands.add_parser('patches')
+    patches_parser.add_argument('--start', required=True)
+    patches_parser.add_argument('--out', required=True)
     check_parser = commands.add_parser('check')
     for option in ['--start', '--final', '--patch', '--spares', '--nets', '--drc', '--lef']:
         check_parser.add_argument(option, required=True)
     arguments = parser.parse_args()
     try:
-        return splice(arguments) if arguments.command == 'splice' else check(arguments)
+        return {'splice': splice, 'patches': patches, 'check': check}[arguments.command](arguments)
     except CheckError as error:
         say(f'FAIL {error}')
         print('METAL ECO CHECKS FAIL')
