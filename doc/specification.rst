@@ -672,7 +672,7 @@ now feeds its scan input, and its ``QN`` drives ``scan_out[35]``, so the
 chain grows from 114 to 115 registers and becomes inverting. ``hresp`` keeps
 its port buffer, whose input moves from the tie cell to the patch.
 
-Only the nets whose pins change are routed again, on M1 to M5, and every
+Only the nets whose pins change are routed again, on M2 to M5, and every
 other wire and via stays as it is. The ECO's own sign-off configuration
 holds the base layers, ports, pins, outline, clock tree (but for the used
 spare flop) and every layer from V5 up to those of release 1.2.
