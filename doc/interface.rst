@@ -120,7 +120,7 @@ hburst[2:0]  in        Ignored
 hprot[3:0]   in        Ignored
 hwdata[31:0] in        Write data, in the data phase
 hready       in        Bus ready; an address phase completes when it is high
-hreadyout    out       Slave ready; low only in the data phase of a transfer that was accepted while the fabric logic was in reset, and (release 1.3) in the first ERROR cycle
+hreadyout    out       Slave ready; low only in the data phase of a transfer that waits for the fabric logic to leave reset, and (release 1.3) in the first ERROR cycle
 hrdata[31:0] out       Read data in the data phase
 hresp        out       Release 1.2: always 0 (OKAY). Release 1.3: 1 in the two cycles of an ERROR response
 ============ ========= ===========================================================================================================

@@ -447,9 +447,12 @@ example in the first ``hclk`` cycle after ``hresetn`` rises, when the bus
 its data phase waits with ``hreadyout`` low until the logic leaves reset. The
 access is then performed. Such a phase waits at most three ``hclk`` cycles
 with the logic in reset, so a captured phase that has waited four cycles in
-reset is stale from before the reset and is dropped. ``hreadyout`` is then
-high for the rest of the reset, as AHB requires, from the eighth ``hclk``
-edge of the reset at the latest, whatever state the registers started in. The capture logic reads only
+reset is stale from before the reset and is dropped, and ``hreadyout``
+rises in the fifth cycle in reset at the latest. For phases captured before
+the reset, ``hreadyout`` is then high for the rest of the reset, as AHB
+requires, from the eighth ``hclk`` edge of the reset at the latest, whatever
+state the registers started in. A phase captured later in the reset waits
+as above. The capture logic reads only
 the delayed reset, never the synchronizer's own output, which falls
 asynchronously.
 
@@ -623,7 +626,8 @@ ERROR cycle                                     delayed reset falls at the end o
 The response needs one new register, ``response_second``, which is high in
 the second cycle. It has no reset, because it loads zero on every edge at
 which the delayed reset is low. From any start state, ``hresp`` is low from
-the third ``hclk`` edge of a reset, and ``hreadyout`` high from the eighth.
+the third ``hclk`` edge of a reset, and ``hreadyout`` follows the rules
+of Resets.
 With ``bad`` for an erroneous captured phase:
 
 .. code-block:: text
