@@ -201,6 +201,7 @@ include timing.mk
 include reports.mk
 include views.mk
 include eco.mk
+include release_1_3.mk
 include metal_eco.mk
 include models.mk
 include integrator.mk
