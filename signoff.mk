@@ -6,7 +6,7 @@ SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-top-tile-eco signoff-tile signoff-top signoff-tile-eco signoff-top-eco release \
-	flat-timing-eco clock-skew-eco
+	signoff-tile-metal-eco signoff-top-metal-eco flat-timing-eco clock-skew-eco
 
 # Run every level and the own scripts, then judge them together
 # Every part runs even when one before it fails, so that one run shows all that is
@@ -25,8 +25,8 @@ endef
 
 # Each ECO times with the parasitics of its frozen level's run, and the top's levels check
 # reads the tile's runs, so the frozen tile comes first, then the frozen top beside the
-# tile's ECO, then the top's ECO.
-SIGNOFF_PARTS := signoff-tile signoff-top-tile-eco signoff-top-eco eco-timing test-eco-timing vt-report check-spares test-spares \
+# tile's ECO, then the top's ECO. Release 1.3 follows, its tile before its top.
+SIGNOFF_PARTS := signoff-tile signoff-top-tile-eco signoff-top-eco signoff-tile-metal-eco signoff-top-metal-eco eco-timing test-eco-timing vt-report check-spares test-spares \
 	check-scan-tile check-scan-top check-reset-x check-vt-tile check-vt-top floorplan-top floorplan-test test-checks test-vt-eco \
 	flat-timing-eco clock-skew-eco views test-views model-check test-model-check integrator-run test-integrator-run
 
@@ -64,21 +64,38 @@ signoff-top-eco: top-vt-eco tile-eco-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_run,rosehip_eco,$(SIGNOFF_FLAGS))
 
+# Release 1.3
+# The tile is the release 1.2 post-ECO tile under the patched bench. The top is the
+# metal-ECO layout with the patched synthesis as its reference.
+signoff-tile-metal-eco: tile-vt-eco release-1-3-sources
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_run,rosehip_tile_metal_eco,$(SIGNOFF_FLAGS))
+
+signoff-top-metal-eco: metal-eco top-metal-eco-synth tile-eco-views
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_run,rosehip_metal_eco,$(SIGNOFF_FLAGS))
+
 # Release
 # The post-ECO levels are released with the command's release bars, which compare the
 # figures with runs/signoff.csv and allow nothing open. The runs go to folders of their
-# own, so that they leave the sign-off runs that the own scripts read in place. The tile
-# goes first, because the top's levels check reads its run.
+# own, so that they leave the sign-off runs that the own scripts read in place. Each tile
+# goes before its top, because the top's levels check reads the tile's run.
 RELEASE_OUT := build/signoff/release
 
-release: tile-vt-eco tile-eco-views top-vt-eco
+# Release run of a tile and then its top: tile configuration, top configuration
+define release_pair
+signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --release --out $(RELEASE_OUT)/$(1) \
+	2>&1 | tee $(SIGNOFF_LOGS)/release_$(1).txt; \
+tail -n 1 $(SIGNOFF_LOGS)/release_$(1).txt | grep -q '^SIGNOFF PASS'
+signoff run signoff/$(2).toml -j $(SIGNOFF_THREADS) --release -D tile_run=$(RELEASE_OUT)/$(1) \
+	--out $(RELEASE_OUT)/$(2) 2>&1 | tee $(SIGNOFF_LOGS)/release_$(2).txt; \
+tail -n 1 $(SIGNOFF_LOGS)/release_$(2).txt | grep -q '^SIGNOFF PASS'
+endef
+
+release: tile-vt-eco tile-eco-views top-vt-eco release-1-3-sources metal-eco top-metal-eco-synth
 	@mkdir -p $(SIGNOFF_LOGS) $(RELEASE_OUT)
-	signoff run signoff/rosehip_tile_eco.toml -j $(SIGNOFF_THREADS) --release --out $(RELEASE_OUT)/rosehip_tile_eco \
-		2>&1 | tee $(SIGNOFF_LOGS)/release_rosehip_tile_eco.txt; \
-	tail -n 1 $(SIGNOFF_LOGS)/release_rosehip_tile_eco.txt | grep -q '^SIGNOFF PASS'
-	signoff run signoff/rosehip_eco.toml -j $(SIGNOFF_THREADS) --release -D tile_run=$(RELEASE_OUT)/rosehip_tile_eco \
-		--out $(RELEASE_OUT)/rosehip_eco 2>&1 | tee $(SIGNOFF_LOGS)/release_rosehip_eco.txt; \
-	tail -n 1 $(SIGNOFF_LOGS)/release_rosehip_eco.txt | grep -q '^SIGNOFF PASS'
+	$(call release_pair,rosehip_tile_eco,rosehip_eco)
+	$(call release_pair,rosehip_tile_metal_eco,rosehip_metal_eco)
 
 # Flat timing and skew of the post-ECO levels, which are the ones handed off
 # Both read the parasitics of the levels' sign-off runs, so that flat timing and sign-off
