@@ -8,8 +8,11 @@ CI_BUILD := build/ci
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps in order, each with the steps whose output it reads
-CI_STEPS := model cases designs configurations cell-classes bench-tile bench-top flow equivalence \
-	equivalence-test early-tile early-top floorplan-tile
+CI_STEPS := model cases release-1-3 designs configurations cell-classes bench-tile bench-top bench-tile-metal-eco \
+	bench-top-metal-eco flow equivalence equivalence-test early-tile early-top floorplan-tile
+ci_needs_designs := release-1-3
+ci_needs_bench-tile-metal-eco := release-1-3
+ci_needs_bench-top-metal-eco := release-1-3
 ci_needs_equivalence := flow
 ci_needs_equivalence-test := flow
 ci_needs_early-tile := flow
@@ -38,7 +41,7 @@ else \
 fi; \
 seconds=$$(( $$(date +%s) - start )); \
 echo "ci: $(1) $$result in $$seconds s"; \
-summary="$$summary$$(printf '%-18s %-5s %5d s' $(1) $${result%%,*} $$seconds)\n"; \
+summary="$$summary$$(printf '%-22s %-5s %5d s' $(1) $${result%%,*} $$seconds)\n"; \
 if [ "$$result" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $(1)"; fi;
 endef
 
@@ -68,12 +71,15 @@ ci-model:
 ci-cases:
 	python3 model/make_cases.py --check
 
+# Release 1.3 sources, patched in a copy
+ci-release-1-3: release-1-3-sources
+
 ci-designs:
 	python3 designs/make_designs.py --check
 
 # Sign-off configurations of both levels and of their ECOs
 ci-configurations:
-	for configuration in rosehip_tile rosehip rosehip_tile_eco rosehip_eco; do \
+	for configuration in rosehip_tile rosehip rosehip_tile_eco rosehip_eco rosehip_tile_metal_eco rosehip_metal_eco; do \
 	  signoff validate signoff/$$configuration.toml || exit 1; \
 	done
 
@@ -86,6 +92,12 @@ ci-bench-tile:
 
 ci-bench-top:
 	$(call signoff_check,signoff/rosehip.toml,$(CI_BUILD)/signoff_top_bench,--only $(BENCH_CHECKS),PARTIAL|PASS)
+
+ci-bench-tile-metal-eco: release-1-3-sources
+	$(call signoff_check,signoff/rosehip_tile_metal_eco.toml,$(CI_BUILD)/signoff_tile_metal_eco_bench,--only $(BENCH_CHECKS),PARTIAL|PASS)
+
+ci-bench-top-metal-eco: release-1-3-sources
+	$(call signoff_check,signoff/rosehip_metal_eco.toml,$(CI_BUILD)/signoff_top_metal_eco_bench,--only $(BENCH_CHECKS),PARTIAL|PASS)
 
 # Tile through global placement
 ci-flow: flow-ci
