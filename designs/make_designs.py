@@ -8,14 +8,18 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-
-def file_list(path):
-    lines = (ROOT / path).read_text().splitlines()
-    return [line.strip() for line in lines if line.strip() and not line.strip().startswith("//")]
+# Release 1.3 reads the copy of the sources that make patches
+RELEASE_1_3 = "build/release_1_3"
 
 
-def bench_runs():
-    lines = (ROOT / "tb/runs.txt").read_text().splitlines()
+def file_list(path, sources=""):
+    lines = (ROOT / sources / path).read_text().splitlines()
+    names = [line.strip() for line in lines if line.strip() and not line.strip().startswith("//")]
+    return [str(pathlib.PurePosixPath(sources) / name) if sources else name for name in names]
+
+
+def bench_runs(sources=""):
+    lines = (ROOT / sources / "tb/runs.txt").read_text().splitlines()
     return [line.strip() for line in lines if line.strip() and not line.startswith("#")]
 
 
@@ -37,10 +41,11 @@ def common(top, files, clocks, reset, sdc, macros):
     }
 
 
-def designs():
-    top_files = file_list("rtl/rosehip.f")
-    tile_files = file_list("rtl/rosehip_tile.f")
-    bench_files = file_list("tb/rosehip_tb.f")
+def level_designs(sources=""):
+    top_files = file_list("rtl/rosehip.f", sources)
+    tile_files = file_list("rtl/rosehip_tile.f", sources)
+    bench_files = file_list("tb/rosehip_tb.f", sources)
+    runs = bench_runs(sources)
     clk = {"port": "clk", "period_ns": 0.889, "target_ns": 0.889}
     hclk = {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
 
@@ -56,7 +61,7 @@ def designs():
         "inc": [],
         "data": ["tests/cases"],
         "seconds": 40,
-        "plusargs": bench_runs(),
+        "plusargs": runs,
     }
 
     # Describe the tile, tested where it stands in the top
@@ -71,9 +76,23 @@ def designs():
         "data": ["tests/cases"],
         "seconds": 40,
         "instance": "dut.g_tile[0].u_tile",
-        "plusargs": bench_runs(),
+        "plusargs": runs,
     }
-    return {"designs/rosehip.json": top, "designs/rosehip_tile.json": tile}
+    return top, tile
+
+
+def designs():
+    top, tile = level_designs()
+    designs = {"designs/rosehip.json": top, "designs/rosehip_tile.json": tile}
+
+    # Describe release 1.3 on the patched copy
+    # The tile is the release 1.2 post-ECO tile, tested where it stands with the patched top.
+    if not (ROOT / RELEASE_1_3 / "rtl/rosehip.f").exists():
+        raise SystemExit(f"{RELEASE_1_3} is missing (run make release-1-3-sources)")
+    top, tile = level_designs(RELEASE_1_3)
+    designs["designs/rosehip_metal_eco.json"] = top
+    designs["designs/rosehip_tile_metal_eco.json"] = tile
+    return designs
 
 
 def main():
