@@ -47,11 +47,14 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Provisional bound. It is to be derived from the nets that the gate-level patch rewires,
-# with the spares' tie nets and the scan link counted, before the first full run.
+# Nets whose pins the gate-level patch changes
+# 16 new nets between the patch's cells, 12 release 1.2 nets that the patch taps or whose
+# pins move (the phase registers' outputs, the delayed reset, release 1.2 hreadyout, the
+# chain's last flop, the hclk leaf and the fabric scan enable), the tie that fed hresp, and
+# the tie nets of clusters c10 and c12. Every other wire is release 1.2's.
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 32
 
 [[mode]]
 name = "func"
