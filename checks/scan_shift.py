@@ -340,6 +340,10 @@ def main():
     parser.add_argument('--off-chain', action='append', default=[], help='CELL_PATTERN=COUNT of registers that must be off the chains')
     parser.add_argument('--spare', default=None,
                         help='instance name pattern of spare registers, whose clock and scan inputs are tied off')
+    parser.add_argument('--spares-on-chain', type=int, default=0,
+                        help='spare registers that a metal fix has joined to the chains')
+    parser.add_argument('--chain', action='append', default=[], metavar='INDEX=LENGTH:inverting|not-inverting',
+                        help='expected length and inversion of one chain')
     parser.add_argument('--period-ns', type=float, default=5.0)
     parser.add_argument('--stable', action='append', default=[],
                         help='held port that must keep its shift value for a shift period before every edge')
@@ -377,6 +381,15 @@ def main():
     design = Design(modules, cells)
     root = Scope(top)
 
+    # Read the expected shapes
+    shapes = {}
+    for entry in args.chain:
+        found = re.fullmatch(r'(\d+)=(\d+):(inverting|not-inverting)', entry)
+        if not found:
+            print(f'shift: FAIL --chain takes INDEX=LENGTH:inverting or INDEX=LENGTH:not-inverting, not {entry}')
+            return 1
+        shapes[int(found.group(1))] = (int(found.group(2)), int(found.group(3) == 'inverting'))
+
     # Trace every chain back from its output
     outputs = [bit for bit in top.port_bits('output') if chain_index(bit, args.scan_out) is not None]
     if len(outputs) != args.chains:
@@ -401,6 +414,19 @@ def main():
             continue
         chains[index] = (flops, inversions % 2)
         print(f'shift: chain {index}: {len(flops)} flops, {"inverting" if inversions % 2 else "not inverting"}')
+
+    # Compare the chains that were given a shape
+    for index, (length, inversion) in sorted(shapes.items()):
+        wanted = f'{length} flops, {"inverting" if inversion else "not inverting"}'
+        if index not in chains:
+            failures.append(f'chain {index} should have {wanted}, and was not traced')
+            continue
+        flops, found = chains[index]
+        if (len(flops), found) != (length, inversion):
+            failures.append(f'chain {index} has {len(flops)} flops, {"inverting" if found else "not inverting"}; '
+                            f'{wanted} expected')
+        else:
+            print(f'shift: chain {index} has the expected {wanted}')
 
     # Check the scan enable of every chained flop, and that no chain crosses a clock or a level
     wrong_enable = []
@@ -445,12 +471,30 @@ def main():
         pattern, _, count = entry.partition('=')
         allowed[pattern] = int(count)
     off_chain = [(scope.name(instance), cell.name) for scope, instance, cell in registers if scope.name(instance) not in chained]
+    places = {scope.name(instance): (scope, instance) for scope, instance, _ in registers}
     print(f'shift: {len(registers)} registers, {len(chained)} on chains, {len(off_chain)} on none')
     counts = dict.fromkeys(allowed, 0)
     unchained = []
     spares = 0
+    on_chain = []
+    if args.spare:
+        for index, (flops, _) in sorted(chains.items()):
+            for position, (scope, instance) in enumerate(flops, 1):
+                if fnmatch.fnmatchcase(scope.name(instance), args.spare):
+                    on_chain.append(scope.name(instance))
+                    print(f'shift:   on chain {index}: {scope.name(instance)} ({instance.cell}, spare register in use, '
+                          f'flop {position} of {len(flops)})')
+    if len(on_chain) != args.spares_on_chain:
+        failures.append(f'{len(on_chain)} spare registers on the chains, {args.spares_on_chain} expected')
     for name, cell in off_chain:
         if args.spare and fnmatch.fnmatchcase(name, args.spare):
+            # A spare register that a fix has clocked must be on a chain, or scan is no longer full
+            scope, instance = places[name]
+            clock = design.source(scope, design.pin_bit(instance, 'CLK'), gates=True) if instance.pins.get('CLK') else (None,)
+            if clock[0] is not None:
+                print(f'shift:   off chain: {name} ({cell}, spare register clocked from {clock[0]})')
+                unchained.append(f'spare register {name} ({cell}), clocked from {clock[0]}')
+                continue
             print(f'shift:   off chain: {name} ({cell}, spare register: clock and scan inputs tied off)')
             spares += 1
             continue
@@ -461,6 +505,8 @@ def main():
         else:
             counts[pattern] += 1
     if args.spare:
+        if args.spares_on_chain or on_chain:
+            print(f'shift: {len(on_chain)} spare registers on the chains, {args.spares_on_chain} expected')
         print(f'shift: {spares} spare registers off the chains')
     if unchained:
         more = f' and {len(unchained) - 5} more listed above' if len(unchained) > 5 else ''
