@@ -8,6 +8,10 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from scan_shift import flavour_models  # noqa: E402
+
 
 def sources(file_list):
     """Read a file list of one path a line, with // comments."""
@@ -22,7 +26,9 @@ def sources(file_list):
 
 def main():
     parser = argparse.ArgumentParser(description='Simulate the top from X through both resets and fail on an unknown control output.')
-    parser.add_argument('--file-list', required=True, help='the RTL file list')
+    parser.add_argument('--file-list', help='the RTL file list')
+    parser.add_argument('--netlist', action='append', default=[], help='gate-level netlist, in place of the RTL')
+    parser.add_argument('--cell-models', help='folder of the kit cell models (RVT), for the netlists')
     parser.add_argument('--model', action='append', default=[], help='simulation models, packages first')
     parser.add_argument('--harness', required=True)
     parser.add_argument('--top', default='reset_unknown')
@@ -39,9 +45,23 @@ def main():
         return 1
 
     # List the sources
+    # A netlist run gives the harness the netlist's names of the tile instances, and the
+    # simulator the kit's cell models for every threshold flavour.
+    if bool(args.file_list) == bool(args.netlist):
+        print('reset: FAIL give either --file-list or --netlist')
+        print('RESET FAIL')
+        return 1
     try:
-        files = sources(args.file_list) + args.model + [args.harness]
-    except OSError as error:
+        if args.netlist:
+            if not args.cell_models:
+                raise ValueError('a netlist run needs --cell-models')
+            missing = [path for path in args.netlist if not os.path.isfile(path)]
+            if missing:
+                raise ValueError(f'missing netlists: {", ".join(missing)}')
+            files = args.model + flavour_models(args.cell_models, args.work) + args.netlist + [args.harness]
+        else:
+            files = sources(args.file_list) + args.model + [args.harness]
+    except (OSError, ValueError) as error:
         print(f'reset: FAIL {error}')
         print('RESET FAIL')
         return 1
@@ -52,12 +72,14 @@ def main():
         return 1
     file_list = os.path.abspath(os.path.join(args.work, 'files.f'))
     with open(file_list, 'w') as handle:
+        if args.netlist:
+            handle.write('+define+RESET_NETLIST\n')
         handle.write('\n'.join(os.path.abspath(path) for path in files) + '\n')
 
     # Simulate
     command = shlex.split(args.simulate) + ['-f', file_list, '--top', args.top]
     log_path = os.path.join(args.work, 'simulation.log')
-    print(f'reset: simulating {len(files)} files, log {log_path}')
+    print(f'reset: simulating {len(files)} files{" of gates" if args.netlist else ""}, log {log_path}')
     try:
         with open(log_path, 'w') as log:
             result = subprocess.run(command, cwd=args.work, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)

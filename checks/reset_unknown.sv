@@ -45,7 +45,14 @@ module reset_unknown;
   logic [35:0]  scan_out;
 
   // A bus with one slave returns that slave's ready
+`ifdef RESET_NETLIST
+  // The bus holds hready high while hresetn is asserted. An unknown hreadyout would
+  // otherwise stay unknown round the loop through hready in the netlist's cells, where the
+  // RTL's if statement takes it as false and leaves the loop.
+  assign hready = hresetn ? hreadyout : 1'b1;
+`else
   assign hready = hreadyout;
+`endif
 
   always #(clk ? CLK_HIGH : CLK_LOW) clk = ~clk;
   always #HCLK_HALF hclk = ~hclk;
@@ -104,9 +111,21 @@ module reset_unknown;
   assign controls[2] = fetch_ready;
   assign controls[3] = hreadyout;
   assign controls[4] = hresp;
+`ifdef RESET_NETLIST
+  // The netlist keeps each tile instance under its generate name as one escaped identifier
+  assign controls[5] = dut.\g_tile[0].u_tile .cost_valid;
+  assign controls[6] = dut.\g_tile[1].u_tile .cost_valid;
+  assign controls[7] = dut.\g_tile[2].u_tile .cost_valid;
+  assign controls[8] = dut.\g_tile[3].u_tile .cost_valid;
+  assign controls[9] = dut.\g_tile[4].u_tile .cost_valid;
+  assign controls[10] = dut.\g_tile[5].u_tile .cost_valid;
+  assign controls[11] = dut.\g_tile[6].u_tile .cost_valid;
+  assign controls[12] = dut.\g_tile[7].u_tile .cost_valid;
+`else
   for (genvar t = 0; t < 8; t++) begin : g_cost
     assign controls[5 + t] = dut.g_tile[t].u_tile.cost_valid;
   end
+`endif
 
   initial begin
     names[0] = "cmd_ready";
