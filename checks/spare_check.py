@@ -136,6 +136,16 @@ def read_listing(path):
     return listing
 
 
+# Spares that a metal fix has taken, named anywhere in a report of the fix
+def read_used(path, spares):
+    try:
+        with open(path) as handle:
+            words = re.findall(r'[\w\\]+', handle.read())
+    except OSError as error:
+        raise CheckError(f'{path}: {error}')
+    return {unescape(word) for word in words if unescape(word) in spares}
+
+
 def check(args):
     failures = []
     macros = read_lef(args.lef)
@@ -210,8 +220,21 @@ def check(args):
             if inst in spares:
                 connected[inst][pin] = net
 
+    # Take the spares that a fix uses
+    used = set(args.used)
+    for path in args.used_list:
+        found = read_used(path, spares)
+        if not found:
+            failures.append(f'{path} names no spare of the layout')
+        used |= found
+    strangers = sorted(name for name in args.used if name not in spares)
+    if strangers:
+        failures.append(f'no spare cells {", ".join(strangers)} in the layout')
+
     # Judge each cluster's mix, ties, outputs and extent
     complete = []
+    free_complete = []
+    used_lines = []
     floating = 0
     for number, names in sorted(clusters.items()):
         label = f'cluster {number:02d}'
@@ -235,6 +258,25 @@ def check(args):
                 raise CheckError(f'no Liberty cell for {master} ({name})')
             if base_name(master) in TIE_OUTPUTS:
                 continue
+
+            # A used spare has every input connected and drives a net, and may keep an input
+            # on a tie of its own cluster for a constant
+            if name in used:
+                pins = [f'{pin} {connected[name].get(pin, "open")}' for pin in cell.inputs() + cell.outputs()]
+                used_lines.append(f'  {name:<22} {base_name(master):<10} {", ".join(pins)}')
+                for pin in cell.inputs():
+                    if connected[name].get(pin) is None:
+                        failures.append(f'{label}: input {name}/{pin} of a used spare is floating')
+                        floating += 1
+                if all(connected[name].get(pin) in ties for pin in cell.inputs()):
+                    failures.append(f'{label}: {name} is named as used, and every input is still on a tie')
+                elif cell.sequential and connected[name].get('CLK') in ties:
+                    failures.append(f'{label}: {name} is named as used, and its clock is still on a tie')
+                loads = [net for net in (connected[name].get(pin) for pin in cell.outputs())
+                         if net is not None and len(nets[net]) > 1]
+                if not loads:
+                    failures.append(f'{label}: {name} is named as used, and its output drives nothing')
+                continue
             for pin in cell.inputs():
                 net = connected[name].get(pin)
                 if net is None:
@@ -250,6 +292,9 @@ def check(args):
             strangers = [f'{inst}/{pin}' for inst, pin in nets[net] if inst not in names]
             if strangers:
                 failures.append(f'{label}: tie net {net} also reaches {", ".join(strangers[:3])}')
+        free = Counter(base_name(spares[name][0]) for name in names if name not in used)
+        if all(free[base] >= count for base, count in mix.items()):
+            free_complete.append(number)
 
         # Take the cluster's centre as the mean of its cells' centres
         points = [centre(spares[name], macros) for name in names]
@@ -263,6 +308,13 @@ def check(args):
         say(f'{label}: {len(names)} cells at ({x:.1f}, {y:.1f}), extent {extent:.1f} um, {len(ties)} tie nets'
             f'{", incomplete" if missing else ""}')
     say(f'{len(clusters)} clusters, {len(complete)} complete; {floating} floating inputs')
+    if args.used or args.used_list:
+        say(f'{len(used)} spares in use:')
+        for line in used_lines:
+            say(line)
+        partial = sorted(number for number in clusters if number not in free_complete)
+        say(f'{len(free_complete)} clusters keep every free spare of the mix; '
+            f'clusters {", ".join(f"{number:02d}" for number in partial)} lend spares to the fix')
 
     # Judge the distance from each register to the nearest complete cluster
     if registers and complete:
@@ -287,6 +339,8 @@ def check(args):
         if set(listing) != set(spares):
             failures.append(f'the listing {args.listing} names {len(listing)} spares, the layout {len(spares)}')
         for name, (master, fixed) in sorted(listing.items()):
+            if name in used:
+                continue
             flop = liberty_sequential(cells, master)
             if flop and fixed:
                 failures.append(f'{name} is a flop and dont_touch')
@@ -313,6 +367,9 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--listing', help='spare list with dont_touch flags, written by the layout session')
     parser.add_argument('--mix', action='append', required=True, help='BASE=COUNT that every cluster holds')
+    parser.add_argument('--used', action='append', default=[], help='spare that a metal fix uses')
+    parser.add_argument('--used-list', action='append', default=[],
+                        help='report of a metal fix; every spare that it names is in use')
     parser.add_argument('--reach', type=float, required=True, help='largest register to cluster distance in um')
     parser.add_argument('--extent', type=float, default=10.0, help='largest cell to cluster centre distance in um')
     parser.add_argument('--share-min', type=float, default=0.005)
