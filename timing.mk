@@ -29,6 +29,9 @@ TIMING_THREADS ?= 2
 TIMING_TIMER ?= $(TIMER)
 CLOCK_SKEW_LIMIT := 100
 
+# Further options of the runner, such as the spare flops that a metal fix has clocked
+TIMING_FLAGS ?=
+
 .PHONY: flat-timing clock-skew test-timing-checks
 
 # Parasitics
@@ -60,7 +63,7 @@ TIMING_RUN = python3 timing/run_timing.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM
 	--tile-spef SS=$(TILE_SPEF_SS) --tile-spef FF=$(TILE_SPEF_FF) \
 	--top-spef SS=$(TOP_SPEF_SS) --top-spef FF=$(TOP_SPEF_FF) --sdc $(TIMING_SDC) \
 	--modes $(TIMING_MODES) --corners $(TIMING_CORNERS) --jobs $(TIMING_JOBS) --threads $(TIMING_THREADS) \
-	--out $(TIMING_OUT) --timer "$(TIMING_TIMER)"
+	--out $(TIMING_OUT) --timer "$(TIMING_TIMER)" $(TIMING_FLAGS)
 
 flat-timing: $(TIMING_INPUTS)
 	$(TIMING_RUN) flat

@@ -56,20 +56,31 @@ puts "timing: $unannotated drivers without parasitics, $loaded of them with a lo
 
 # Count registers by clock
 # The SRAMs have setup checks on their clock, so the timer lists them among the registers.
-# The spare flops have their clock tied off, so they are counted apart.
+# The spare flops have their clock tied off, so they are counted apart, unless a metal fix
+# has clocked one.
+set clocked {}
+foreach cell [concat [all_registers -clock clk -cells] [all_registers -clock hclk -cells]] {
+  dict set clocked [get_full_name $cell] 1
+}
 set total 0
 set srams 0
 set spares 0
+set spares_in_use 0
 foreach cell [all_registers -cells] {
   if {[string match fakeram* [get_property $cell ref_name]]} {
     incr srams
-  } elseif {[regexp {(^|/)spare_c\d+_flop_\d+$} [get_full_name $cell]]} {
+  } elseif {[regexp {(^|/)spare_c\d+_flop_\d+$} [get_full_name $cell]] && ![dict exists $clocked [get_full_name $cell]]} {
     incr spares
   } else {
+    if {[regexp {(^|/)spare_c\d+_flop_\d+$} [get_full_name $cell]]} {
+      incr spares_in_use
+      puts "timing: spare flop [get_full_name $cell] is clocked and counted as a register"
+    }
     incr total
   }
 }
 puts "timing: $spares spare flops without a clock, as planned"
+record spares $spares $spares_in_use
 set clk_registers [llength [all_registers -clock clk -cells]]
 set hclk_registers [llength [all_registers -clock hclk -cells]]
 set unclocked [expr {$total + $srams - $clk_registers - $hclk_registers}]

@@ -151,12 +151,14 @@ FIELDS = {
     'flat': {
         'annotation': 'ii',
         'registers': 'iiiii',
+        'spares': 'ii',
         'slack': 'wwffi',
         'crossing': 'wwfww',
         'inside': 'wwfww',
     },
     'skew': {
         'registers': 'ii',
+        'spares': 'ii',
         'spread': 'fwfwf',
         'level': 'wifff',
         'sram': 'wfiwff',
@@ -198,6 +200,22 @@ def read_summary(kind, path):
 
 
 # Judging
+# A metal fix may clock spare flops, which then count as registers. Summaries written before
+# the spare record existed are judged without it while no spare flop is expected in use.
+def judge_spares(mode, corner, records, misses, expected):
+    spares = [record for record in records if record[0] == 'spares']
+    if not spares:
+        if expected:
+            raise CheckError(f'{mode} {corner}: no spares record')
+        return []
+    unclocked, in_use = spares[0][1:]
+    if in_use != expected:
+        misses.append(f'{mode} {corner}: {in_use} spare flops clocked, {expected} expected in use')
+    if in_use or expected:
+        return [f'{mode} {corner}: {in_use} spare flops clocked and counted as registers, {unclocked} without a clock']
+    return []
+
+
 def judge_flat(mode, corner, records, misses):
     lines = []
     seen = {record[0] for record in records}
@@ -307,6 +325,7 @@ def main():
     parser.add_argument('--timeout', type=float, default=3600)
     parser.add_argument('--skew-limit', type=float, default=100)
     parser.add_argument('--srams', type=int, default=10)
+    parser.add_argument('--spare-flops-in-use', type=int, default=0, help='spare flops that a metal fix has clocked')
     parser.add_argument('--timer', help='OpenSTA or a tool that takes its commands')
     parser.add_argument('--threads', type=int, default=2, help='threads of each session')
     parser.add_argument('--judge-only', action='store_true', help='judge the summaries already in --out')
@@ -361,6 +380,7 @@ def main():
                 report += judge_flat(mode, corner, records, misses)
             else:
                 report += judge_skew(mode, corner, records, misses, arguments.skew_limit, arguments.srams)
+            report += judge_spares(mode, corner, records, misses, arguments.spare_flops_in_use)
         except CheckError as error:
             faults.append(str(error))
 

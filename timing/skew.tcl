@@ -50,12 +50,19 @@ set hclk_registers {}
 foreach cell [all_registers -clock hclk -cells] {
   dict set hclk_registers [get_full_name $cell] 1
 }
-# The spare flops have their clock tied off, so they are counted apart
+# The spare flops have their clock tied off, so they are counted apart, unless a metal fix
+# has clocked one
 set spares 0
+set spares_in_use 0
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
   if {[regexp {(^|/)spare_c\d+_flop_\d+$} $name]} {
-    incr spares
+    if {[dict exists $arrivals $name] || [dict exists $hclk_registers $name]} {
+      incr spares_in_use
+      puts "timing: spare flop $name is clocked and counted as a register"
+    } else {
+      incr spares
+    }
     continue
   }
   if {![dict exists $arrivals $name] && ![dict exists $sram_arrivals $name] && ![dict exists $hclk_registers $name]} {
@@ -63,6 +70,7 @@ foreach cell [all_registers -cells] {
   }
 }
 puts "timing: $spares spare flops without a clock, as planned"
+record spares $spares $spares_in_use
 set unreached [lsort -unique $unreached]
 set unclocked [llength $unreached]
 set handle [open $reports/unclocked.rpt w]
