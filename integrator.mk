@@ -20,6 +20,9 @@ INTEGRATOR_JOBS ?= 3
 INTEGRATOR_THREADS ?= 1
 INTEGRATOR_TIMER ?= $(TIMER)
 
+# Further options of the run, such as ports that every model must time
+INTEGRATOR_FLAGS ?=
+
 INTEGRATOR_MODELS := $(foreach corner,$(INTEGRATOR_CORNERS),$(INTEGRATOR_VIEWS)/rosehip_$(corner).lib \
 	$(INTEGRATOR_VIEWS)/rosehip_shift_$(corner).lib $(INTEGRATOR_VIEWS)/rosehip_$(corner)_clock.rpt)
 INTEGRATOR_SDCS := $(foreach mode,$(INTEGRATOR_MODES),$(INTEGRATOR_VIEWS)/rosehip_$(mode).sdc)
@@ -34,7 +37,7 @@ $(INTEGRATOR_NETLIST): $(INTEGRATOR_VIEWS)/rosehip.v $(INTEGRATOR_VIEWS)/rosehip
 INTEGRATOR_RUN = python3 timing/run_integrator.py --views $(INTEGRATOR_VIEWS) --netlist $(INTEGRATOR_NETLIST) \
 	--liberty-dir $(PLATFORM_DIR)/lib/NLDM --arrivals $(INTEGRATOR_ARRIVALS) --notes doc/integration.rst \
 	--modes $(INTEGRATOR_MODES) --corners $(INTEGRATOR_CORNERS) --jobs $(INTEGRATOR_JOBS) \
-	--threads $(INTEGRATOR_THREADS) --timer "$(INTEGRATOR_TIMER)"
+	--threads $(INTEGRATOR_THREADS) --timer "$(INTEGRATOR_TIMER)" $(INTEGRATOR_FLAGS)
 
 integrator-run: $(INTEGRATOR_NETLIST) $(INTEGRATOR_MODELS) $(INTEGRATOR_SDCS) doc/integration.rst
 	$(INTEGRATOR_RUN) --out $(INTEGRATOR_OUT)

@@ -30,6 +30,9 @@ MODEL_CORNERS ?= slow typical fast
 MODEL_JOBS ?= 4
 MODEL_TIMER ?= $(TIMER)
 
+# Further options of the check, such as ports that every view must time
+MODEL_FLAGS ?=
+
 MODEL_ARGUMENTS = --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
 	--tile-views $(MODEL_TILE_VIEWS) --top-views $(MODEL_TOP_VIEWS) \
 	--tile-sdc $(MODEL_TILE_SDC) --top-sdc $(MODEL_TOP_SDC) \
@@ -43,7 +46,7 @@ model-check: timing/model_check.tcl checks/model_compare.py checks/timing_view.p
 		--corners $(MODEL_CORNERS) \
 		--tile-netlist $(MODEL_TILE_NETLIST) --top-netlist $(MODEL_TOP_NETLIST) \
 		$(call model_spef,tile,$(MODEL_TILE_PARASITICS)) $(call model_spef,top,$(MODEL_TOP_PARASITICS)) \
-		--jobs $(MODEL_JOBS) --timer "$(MODEL_TIMER)" --out $(MODEL_OUT)
+		--jobs $(MODEL_JOBS) --timer "$(MODEL_TIMER)" --out $(MODEL_OUT) $(MODEL_FLAGS)
 
 # Failing-input demonstrations
 # The tests judge copies of the tile's slow figures of both modes from the last model-check

@@ -505,6 +505,11 @@ def judge(session, checks, directions, flat, combinational, counts, plan_points,
                          f'{len(rereads)} points, where {len(expected)} changed the loads')
     kept, clocks, port_clocks, derates, excepted = constraints
     rows, misses, notes = compare(session, plan_points, checks, session['capacitances'], flat, combinational, clocks, derates)
+    for port, needed in session['expected'].items():
+        measured = {row['kind'] for row in rows if row['port'] == port}
+        for kind in needed:
+            if kind not in measured:
+                misses.append(f'{port} {KIND_NAMES[kind]}: the view has the arc, flat timing measured no figure')
     header, records, lines = table_lines(rows)
     over = [row for row in rows if row['optimism'] > row['limit'] or -row['optimism'] > PESSIMISM_PS]
     over.sort(key=lambda row: -max(row['optimism'] - row['limit'], -row['optimism'] - PESSIMISM_PS))
@@ -573,6 +578,18 @@ def prepare(level, mode, corner, arguments):
     cell, directions, capacitances, checks, periods = view_arcs(view)
     if cell != design:
         raise CheckError(f'{view} holds cell {cell}, not {design}')
+
+    # Ports that the view must time, which a constant port would not be
+    expected = {}
+    for port in arguments.expect_arc:
+        if port not in directions:
+            raise CheckError(f'{view}: {port} is no pin of the view')
+        needed = ['late', 'early'] if directions[port] == 'output' else ['setup', 'hold']
+        own = {kind for pin, kind, _ in checks if pin == port}
+        missing = [kind for kind in needed if kind not in own]
+        if missing:
+            raise CheckError(f'{view}: {port} has no {" and no ".join(missing)} arc')
+        expected[port] = needed
     clock_ports = sorted(pin for pin in directions if pin in clocks)
     if not clock_ports:
         raise CheckError(f'no clock port of the view constraints is a pin of {view}')
@@ -590,7 +607,8 @@ def prepare(level, mode, corner, arguments):
     signoff = Path(getattr(arguments, f'{level}_signoff')) / 'timing' / mode / CORNER_TAGS[corner] / 'sta.tsv'
     session = {'name': f'{design} {mode} {corner}', 'design': design, 'corner': corner, 'folder': folder,
                'view': view, 'checks': checks, 'directions': directions, 'capacitances': capacitances, 'points': points,
-               'constraints': constraints, 'clocks': clocks, 'periods': periods, 'signoff': signoff}
+               'constraints': constraints, 'clocks': clocks, 'periods': periods, 'signoff': signoff,
+               'expected': expected}
     if not arguments.judge_only:
         (folder / 'flat.sdc').write_text('\n'.join(kept) + '\n')
         (folder / 'plan.txt').write_text(plan)
@@ -625,6 +643,7 @@ def main():
     parser.add_argument('--timeout', type=float, default=3600)
     parser.add_argument('--timer', help='OpenSTA or a tool that takes its commands')
     parser.add_argument('--judge-only', action='store_true', help='judge the flat figures already in --out')
+    parser.add_argument('--expect-arc', action='append', default=[], help='port that every view must time')
     arguments = parser.parse_args()
 
     faults = []

@@ -159,6 +159,35 @@ def check_shift_arcs(path, functional, layout, problems):
     return f'{len(wanted)} test pins with their shift arcs'
 
 
+# Ports that must have arcs
+# A port that the design drives from a constant has no arc, and the check lets it pass. A
+# port named here must be timed in every view: from its clock for an output, against it
+# for an input.
+def check_expected_arcs(path, ports, layout, problems):
+    try:
+        arcs = read_view(path)[3]
+    except ViewError as error:
+        problems.append(str(error))
+        return None
+    kinds = {}
+    for arc in arcs:
+        kinds.setdefault(arc.pin, set()).add((arc.kind, arc.related))
+    found = []
+    for port in ports:
+        direction = layout.pins.get(port, (None,))[0]
+        if direction is None:
+            problems.append(f'{path}: {port} is not a pin of the DEF')
+            continue
+        needed = ('rising_edge',) if direction == 'OUTPUT' else ('setup_rising', 'hold_rising')
+        for kind in needed:
+            related = sorted(clock for own, clock in kinds.get(port, set()) if own == kind)
+            if not related:
+                problems.append(f'{path}: {port} has no {kind} arc')
+            else:
+                found.append(f'{port} {kind} on {", ".join(related)}')
+    return '; '.join(found)
+
+
 def check_spef(path, design, layout, problems):
     names = {}
     nets = []
@@ -312,6 +341,7 @@ def main():
     parser.add_argument('--clock', action='append', default=[], help='clock that every mode must define')
     parser.add_argument('--empty-cells', default='', help='pattern of cells that may be empty in the GDS')
     parser.add_argument('--timer', default='sta')
+    parser.add_argument('--expect-arc', action='append', default=[], help='port that every timing view must time')
     args = parser.parse_args()
     started = time.time()
 
@@ -359,6 +389,8 @@ def main():
         judge(f'{base}_shift_{corner}.lib', check_liberty, args.design, f'shift_{corner}', corner, expected, layout,
               problems)
         judge(f'{base}_shift_{corner}.lib', check_shift_arcs, f'{base}_{corner}.lib', layout, problems)
+        for name in (corner, f'shift_{corner}') if args.expect_arc else ():
+            judge(f'{base}_{name}.lib', check_expected_arcs, args.expect_arc, layout, problems)
         judge(f'{base}_{corner}.spef', check_spef, args.design, layout, problems)
 
     kit = []

@@ -252,6 +252,7 @@ def main():
     parser.add_argument('--threads', type=int, default=1)
     parser.add_argument('--timeout', type=float, default=600)
     parser.add_argument('--timer', help='OpenSTA or a tool that takes its commands')
+    parser.add_argument('--expect-arc', action='append', default=[], help='port that every model must time')
     arguments = parser.parse_args()
 
     faults = []
@@ -304,6 +305,14 @@ def main():
                 ', '.join(f'{clock} {value:.1f} ps' for clock, value in sorted(arrivals[corner].items())))
         arcs = {key: model_arcs(path) for key, path in arguments.model.items()}
 
+        # Hold the ports that must be timed to their arcs before any session runs
+        for (mode, corner), own in sorted(arcs.items()):
+            for port in arguments.expect_arc:
+                if not own.get(port, set()) & (CHECK_ARCS[('output', 'setup')] | CHECK_ARCS[('input', 'setup')]):
+                    raise CheckError(f'{mode} {corner}: {port} has no arc in the model {arguments.model[(mode, corner)]}')
+        if arguments.expect_arc:
+            say(f'{", ".join(arguments.expect_arc)}: arcs in every model')
+
         # Run the sessions
         work = arguments.out
         liberty = {corner: prepare_liberty(arguments.liberty_dir, CORNER_TAGS[corner], work)
@@ -334,6 +343,11 @@ def main():
                 raise CheckError(f'{mode} {corner}: {fault}')
             pins, periods = read_summary(reports / 'summary.txt')
             missing = check_pins(mode, corner, pins, arcs[(mode, corner)], faults)
+            for port in arguments.expect_arc:
+                if port not in pins:
+                    faults.append(f'{mode} {corner}: {port} is not budgeted')
+                elif port in missing['setup'] or port in missing['hold']:
+                    faults.append(f'{mode} {corner}: {port} is budgeted, and the model cannot time it')
             summaries[(mode, corner)] = pins
             if corner == arguments.setup_corner:
                 for check, ports in missing.items():
