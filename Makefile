@@ -211,3 +211,5 @@ SPARE_PICTURE_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_2
 spare-pictures: $(TILE_ECO_BUILD)/final_spares.png $(TOP_ECO_BUILD)/final_spares.png
 %/final_spares.png: %/final.gds flow/spare_picture.py
 	python3 flow/spare_picture.py $*/final.gds $*/final.def $@ $(if $(findstring tile,$*),500,1600) $(SPARE_PICTURE_LEFS)
+
+include metal_eco_checks.mk
