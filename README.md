@@ -183,6 +183,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 | `make integrator-run` | The top timed as an SoC would, from its hand-off views alone (`make test-integrator-run`) |
 | `make timer-paths` | The two paths behind release 1.1's slow model misses, in OpenSTA and in the timer that writes the models, with and without the views' hooks (after `make model-check`) |
 | `make vt-report` | The Vt report before and after the ECO (doc/vt_report.rst) |
+| `make metal-eco-checks` | The own scripts on the metal-ECO top of release 1.3: scan, reset, Vt, spares, flat timing, skew, views, model check and integrator run (checks/README.rst; `make test-metal-eco-checks` shows them failing) |
 | `tb/run_bench.sh` | The testbench runs in Verilator with the clock-gate checks (`make bench-four-state` in four states) |
 
 `build/` holds every built file and is never committed. The documents are in
