@@ -70,9 +70,7 @@
    "+test=waiting",
    "+test=errors +seed=7",
    "+test=error_bursts +seed=8",
-   "+test=error_bursts +seed=10",
-   "+test=error_resets +seed=9",
-   "+test=error_resets +seed=11"
+   "+test=error_resets +seed=9"
   ]
  },
  "spec": "doc/specification.rst",

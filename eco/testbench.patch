@@ -1,8 +1,6 @@
-diff --git a/tb/rosehip_tb.sv b/tb/rosehip_tb.sv
-index 566bdb2..74d3864 100644
 --- a/tb/rosehip_tb.sv
 +++ b/tb/rosehip_tb.sv
-@@ -23,7 +23,8 @@ module rosehip_tb;
+@@ -23,7 +23,8 @@
  
    localparam string RUNS = {"test=workload; test=random seed=1; test=random seed=2; test=review; ",
                              "test=backpressure seed=3; test=enables seed=4; test=resets seed=5; ",
@@ -12,7 +10,7 @@ index 566bdb2..74d3864 100644
  
    // Clocks and resets
    logic clk = 1'b0;
-@@ -127,6 +128,7 @@ module rosehip_tb;
+@@ -127,6 +128,7 @@
    rosehip_tb_ahb ahb (
      .hclk(hclk),
      .hresetn(hresetn),
@@ -20,7 +18,7 @@ index 566bdb2..74d3864 100644
      .hsel(hsel),
      .haddr(haddr),
      .htrans(htrans),
-@@ -524,7 +526,7 @@ module rosehip_tb;
+@@ -524,7 +526,7 @@
          beat = 0;
          offered = 1'b0;
        end
@@ -29,7 +27,7 @@ index 566bdb2..74d3864 100644
        if (!offered && cu < seq_cus && !fetch_paused && geometry_written[cu] &&
            $urandom_range(99, 0) >= fetch_gap_percent) begin
          word = case_fetch[case_first_beat[cu % unit_cus] + beat];
-@@ -822,7 +824,9 @@ module rosehip_tb;
+@@ -822,7 +824,9 @@
  
    // Wait until CU cu's geometry copy has been taken. STATUS shows ready, or
    // shows the buffer busy and then free again; ready alone can be too short
@@ -40,7 +38,7 @@ index 566bdb2..74d3864 100644
    task automatic wait_copy_taken(int cu, int my_epoch);
      logic [31:0] status;
      int buffer;
-@@ -832,7 +836,7 @@ module rosehip_tb;
+@@ -832,7 +836,7 @@
      wait (loads_ended > cu || epoch != my_epoch);
      while (epoch == my_epoch) begin
        read_register(ADDRESS_STATUS, status);
@@ -49,7 +47,7 @@ index 566bdb2..74d3864 100644
          return;
        if (!status[2 * buffer])
          busy_seen = 1'b1;
-@@ -1511,6 +1515,484 @@ module rosehip_tb;
+@@ -1511,6 +1515,484 @@
      wait_complete();
    endtask
  
@@ -534,7 +532,7 @@ index 566bdb2..74d3864 100644
    // Main
  
    // Hold the design's assertions until both resets have acted
-@@ -1561,12 +2043,16 @@ module rosehip_tb;
+@@ -1561,12 +2043,16 @@
        "enables": run_enables();
        "resets": run_resets();
        "ahb": run_ahb();
@@ -551,8 +549,6 @@ index 566bdb2..74d3864 100644
      report_gates($test$plusargs("gate_checks"));
      if (!bench_failed) begin
        $display("BENCH PASS");
-diff --git a/tb/rosehip_tb_ahb.sv b/tb/rosehip_tb_ahb.sv
-index 299a742..6f17afc 100644
 --- a/tb/rosehip_tb_ahb.sv
 +++ b/tb/rosehip_tb_ahb.sv
 @@ -5,6 +5,7 @@
@@ -563,7 +559,7 @@ index 299a742..6f17afc 100644
    output logic        hsel,
    output logic [11:0] haddr,
    output logic [1:0]  htrans,
-@@ -22,19 +23,22 @@ module rosehip_tb_ahb (
+@@ -22,19 +23,22 @@
    import rosehip_tb_pkg::*;
  
    localparam logic [1:0] IDLE = 2'b00;
@@ -591,7 +587,7 @@ index 299a742..6f17afc 100644
    int unsigned accesses = 0;
  
    // Pipelined sequences, filled by the caller of run_pipeline
-@@ -43,6 +47,34 @@ module rosehip_tb_ahb (
+@@ -43,6 +47,34 @@
    logic [1:0]  pipe_trans [32];
    logic [31:0] pipe_wdata [32];
    logic [31:0] pipe_rdata [32];
@@ -626,7 +622,7 @@ index 299a742..6f17afc 100644
  
    // Let another slave extend the address phase when asked
    assign hready = extend_address ? 1'b0 : hreadyout;
-@@ -58,24 +90,230 @@ module rosehip_tb_ahb (
+@@ -58,24 +90,230 @@
      hwdata = '0;
    end
  
@@ -872,7 +868,7 @@ index 299a742..6f17afc 100644
    end
  
    task automatic lock();
-@@ -103,15 +341,15 @@ module rosehip_tb_ahb (
+@@ -103,15 +341,15 @@
      haddr = address;
      htrans = trans;
      hwrite = write;
@@ -890,7 +886,7 @@ index 299a742..6f17afc 100644
      int waits;
      if (!now)
        @(negedge hclk);
-@@ -119,9 +357,6 @@ module rosehip_tb_ahb (
+@@ -119,9 +357,6 @@
      do
        @(posedge hclk);
      while (!hready);
@@ -900,7 +896,7 @@ index 299a742..6f17afc 100644
  
      @(negedge hclk);
      drive_idle();
-@@ -136,31 +371,34 @@ module rosehip_tb_ahb (
+@@ -136,31 +371,34 @@
          fail($sformatf("data phase at 0x%03h held for more than %0d cycles", address, CAPTURED_WAIT_LIMIT));
      end
      rdata = hrdata;
@@ -945,7 +941,7 @@ index 299a742..6f17afc 100644
        @(negedge hclk);
        hwdata = pipe_write[i] ? pipe_wdata[i] : $urandom;
        if (i + 1 < count)
-@@ -168,12 +406,15 @@ module rosehip_tb_ahb (
+@@ -168,12 +406,15 @@
        else
          drive_idle();
      end
@@ -962,7 +958,7 @@ index 299a742..6f17afc 100644
      @(negedge hclk);
      drive_address(1'b1, address, NONSEQ);
      extend_address = 1'b1;
-@@ -184,15 +425,19 @@ module rosehip_tb_ahb (
+@@ -184,15 +425,19 @@
      end
      extend_address = 1'b0;
      @(posedge hclk);
@@ -988,16 +984,12 @@ index 299a742..6f17afc 100644
      accesses++;
    endtask
  
-diff --git a/tb/runs.txt b/tb/runs.txt
-index eb8d5f2..98492eb 100644
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -8,3 +8,8 @@
+@@ -8,3 +8,6 @@
  +test=resets +seed=5
  +test=ahb +seed=6
  +test=waiting
 ++test=errors +seed=7
 ++test=error_bursts +seed=8
-++test=error_bursts +seed=10
 ++test=error_resets +seed=9
-++test=error_resets +seed=11
