@@ -21,8 +21,8 @@ gds = "$top_build/final.gds"
 
 # Release 1.2 post-ECO top
 # The ERROR response is wired in metal from spare cells that release 1.2 placed. Every
-# cell keeps its master and place, and the wires and vias above M5 are release 1.2's, so
-# that only the masks up to M5 change.
+# cell keeps its master and place, and the wires and vias from V5 up are release 1.2's, so
+# that only the masks up to M5 change (M1 only by the landing pads of new V1 vias).
 [frozen]
 start = "$frozen_build/final.def"
 keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
