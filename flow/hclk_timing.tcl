@@ -1,0 +1,49 @@
+# Fabric clock timing on sign-off parasitics
+
+source flow/rosehip/setup.tcl
+
+set corner $::env(HCLK_CORNER)
+set mode $::env(HCLK_MODE)
+set label $::env(HCLK_LABEL)
+set started [clock seconds]
+
+# Load one top build at one corner, with the parasitics of its sign-off run
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef [lindex $macro 2]
+}
+define_corners $corner
+set handle [open $::env(HCLK_LIBERTY)]
+foreach file [split [string trim [read $handle]] \n] {
+  read_liberty -corner $corner $file
+}
+close $handle
+read_def $::env(HCLK_DEF)
+read_spef -corner $corner $::env(HCLK_SPEF)
+suppress_message STA 1010
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $sdc
+puts "hclk timing: $label $mode $corner loaded, [expr {[clock seconds] - $started}] s"
+
+# Report the worst setup and hold of the paths that hclk captures
+# Register paths and the AHB-Lite outputs are both in hclk's path group.
+set out [open $::env(HCLK_OUT) w]
+foreach side {max min} check {setup hold} {
+  set paths [find_timing_paths -path_group hclk -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "hclk timing: no $check path in hclk's group"
+  }
+  set path [lindex $paths 0]
+  set line [format "%s\t%s\t%s\t%s\t%.1f\t%s\t%s" $label $mode $corner $check \
+    [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $out $line
+  puts "hclk timing: $line"
+  report_checks -path_group hclk -path_delay $side -format full_clock_expanded -digits 1 \
+    > [file rootname $::env(HCLK_OUT)]_$check.rpt
+}
+close $out
