@@ -71,14 +71,18 @@ test-metal-eco: $(METAL_ECO_TEST_BUILD)/final.odb $(METAL_ECO_TEST_BUILD)/hold/f
 
 # Fabric clock before and after the metal-only ECO
 # Each top build is timed on the parasitics of its own sign-off run, one session for each
-# corner and mode, and the table gives the worst setup and hold of hclk's path group.
+# corner and mode, and the table gives the worst setup and hold of hclk's path group and,
+# after the ECO, the clock arrival at the new register and the AHB-Lite phase registers.
 HCLK_TIMING_OUT ?= $(METAL_ECO_BUILD)/hclk
 HCLK_BEFORE_RUN ?= build/signoff/rosehip_eco
 HCLK_AFTER_RUN ?= build/signoff/rosehip_metal_eco
+HCLK_REGISTERS ?= spare_c10_flop_1 u_register_file.phase_active* u_register_file.phase_write* \
+	u_register_file.phase_select*
 hclk_session = mkdir -p $(HCLK_TIMING_OUT) && FLOW_BUILD=$(HCLK_TIMING_OUT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TILE_VIEWS=$(TILE_HANDOFF) HCLK_LABEL=$(1) HCLK_DEF=$(2) HCLK_SPEF=$(3)/parasitics/$(if $(filter slow,$(4)),SS,FF).spef \
 	HCLK_CORNER=$(4) HCLK_MODE=$(5) HCLK_LIBERTY=$(TOP_ECO_BUILD)/liberty_$(4).txt \
-	HCLK_OUT=$(HCLK_TIMING_OUT)/$(1)_$(5)_$(4).tsv $(METAL_ECO_TIMER) flow/hclk_timing.tcl \
+	HCLK_OUT=$(HCLK_TIMING_OUT)/$(1)_$(5)_$(4).tsv HCLK_REGISTERS='$(6)' \
+	$(METAL_ECO_TIMER) flow/hclk_timing.tcl \
 	> $(HCLK_TIMING_OUT)/$(1)_$(5)_$(4).log 2>&1 || { tail -5 $(HCLK_TIMING_OUT)/$(1)_$(5)_$(4).log; exit 1; }
 
 .PHONY: metal-eco-hclk
@@ -86,6 +90,7 @@ metal-eco-hclk: $(TOP_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/final.def flow/hcl
 		$(TOP_ECO_BUILD)/liberty_slow.txt $(TOP_ECO_BUILD)/liberty_fast.txt
 	$(foreach corner,slow fast,$(foreach mode,func shift, \
 		$(call hclk_session,release_1_2,$(TOP_ECO_BUILD)/final.def,$(HCLK_BEFORE_RUN),$(corner),$(mode)) && \
-		$(call hclk_session,release_1_3,$(METAL_ECO_BUILD)/final.def,$(HCLK_AFTER_RUN),$(corner),$(mode)) &&)) true
+		$(call hclk_session,release_1_3,$(METAL_ECO_BUILD)/final.def,$(HCLK_AFTER_RUN),$(corner),$(mode),$(HCLK_REGISTERS)) &&)) true
 	cat $(HCLK_TIMING_OUT)/release_1_2_*.tsv $(HCLK_TIMING_OUT)/release_1_3_*.tsv > $(HCLK_TIMING_OUT)/hclk.tsv
-	@echo "hclk timing: $(HCLK_TIMING_OUT)/hclk.tsv"; column -t -s "$$(printf '\t')" $(HCLK_TIMING_OUT)/hclk.tsv
+	cat $(HCLK_TIMING_OUT)/release_1_3_*.arrival > $(HCLK_TIMING_OUT)/arrival.tsv
+	@echo "hclk timing: $(HCLK_TIMING_OUT)/hclk.tsv"; column -t -s "$$(printf '\t')" $(HCLK_TIMING_OUT)/hclk.tsv $(HCLK_TIMING_OUT)/arrival.tsv

@@ -47,3 +47,34 @@ foreach side {max min} check {setup hold} {
     > [file rootname $::env(HCLK_OUT)]_$check.rpt
 }
 close $out
+
+# Report the clock arrival at named registers
+# The arrival is the time at the register's clock pin on the capture side of its worst
+# hold path, read from the expanded report.
+if {[info exists ::env(HCLK_REGISTERS)] && $::env(HCLK_REGISTERS) ne ""} {
+  set out [open [file rootname $::env(HCLK_OUT)].arrival w]
+  foreach pattern $::env(HCLK_REGISTERS) {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} {
+      error "hclk timing: no register matches $pattern"
+    }
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      sta::redirect_string_begin
+      report_checks -to $name/D -path_delay min -format full_clock_expanded -digits 1
+      set text [sta::redirect_string_end]
+      set arrival {}
+      foreach line [split [string range $text [string first "data arrival time" $text] end] \n] {
+        if {[string first "$name/CLK" $line] >= 0} {
+          set arrival [lindex $line 1]
+        }
+      }
+      if {$arrival eq {}} {
+        error "hclk timing: no clock arrival found for $name"
+      }
+      puts $out [format "%s\t%s\t%s\t%s\t%s" $label $mode $corner $name $arrival]
+      puts "hclk timing: clock arrival at $name $arrival ps"
+    }
+  }
+  close $out
+}
