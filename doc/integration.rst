@@ -260,6 +260,28 @@ without an arc (``fetch_data[127:120]``, unread AHB-Lite bits,
 on ``clk`` (873.9 ps at SS) is within the 889 ps clock with 15.1 ps to
 spare, as the block is at sign-off.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's post-ECO tile and a top changed by a metal-only
+ECO that adds the AHB-Lite ERROR response (the interface, Registers, and the
+specification, Release 1.3: ERROR response). Its views are built by ``make
+top-handoff-metal-eco`` into ``build/views/rosehip_metal_eco`` with the same
+file names, and the tile's views are release 1.2's. For an SoC that holds
+release 1.2, it changes:
+
+* Masks: V1 to M5 change, and M1 only by the landing pads of new V1 vias.
+  The base layers (every cell and its place) and every layer from V5 up are
+  release 1.2's.
+* Ports: none is added or moved. ``hresp`` was tied low and is now driven
+  from ``hclk`` registers through its port buffer, so the Liberty views give
+  it clock-to-output arcs from ``hclk``. ``hreadyout`` is low in the first
+  cycle of an ERROR response.
+* Scan: the fabric chain (``scan_in[35]``) holds 115 registers and inverts.
+* Timing: the port budgets and the mean clock arrival at the AHB-Lite port
+  registers are unchanged (the new register's clock arrives within 3.4 ps of
+  them).
+
 Placement and pins
 ------------------
 
@@ -429,14 +451,16 @@ flops (see Spare cells) are the only registers off the chains.
    * - Top fabric
      - 35
      - ``hclk``
-     - 114
-     - no
+     - 114 in release 1.2, 115 in release 1.3
+     - no in release 1.2, yes in release 1.3
 
 The chain lengths come from ``make check-scan-top`` on the final netlists of
 the clean-checkout run at commit 10025ad, which shifts every chain in
 simulation. Each chain is stitched along its clock tree after the tree is
 built. The ECO swaps threshold flavours only and leaves the chains as they
-are.
+are. Release 1.3's metal-only ECO appends its response register (the spare
+flop ``spare_c10_flop_1``) to the fabric chain, whose length and inversion
+``make check-scan-top-metal-eco`` checks on the release 1.3 netlist.
 
 Shift runs at 200 MHz on both clocks: ``clk`` and ``hclk`` at a 5 ns period,
 which is what the shift-mode constraints and sign-off time. The tester must
