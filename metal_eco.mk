@@ -45,7 +45,7 @@ $(1)/final.odb: $(1)/final.def flow/metal_eco_save.tcl $(METAL_ECO_HOOKS)
 	$$(call layout,flow/metal_eco_save.tcl,$$(@D),final,TILE_VIEWS=$(TILE_HANDOFF) FLOW_HOOKS=$(METAL_ECO_HOOKS))
 $(1)/final.gds: $(1)/final.def $(TILE_ECO_BUILD)/final.gds flow/pin_metal.py
 	$$(call stream,$(1)/final.def,rosehip,$$@,$(TILE_HANDOFF)/rosehip_tile.lef $(SRAM_LEFS),$(TILE_ECO_BUILD)/final.gds)
-$(1)/timing_%.tsv: $(1)/final.def $(TOP_ECO_BUILD)/liberty_fast.txt $(TOP_ECO_SETUP) flow/metal_eco_timing.tcl
+$(1)/timing_%.tsv: $(1)/final.def $(TOP_ECO_BUILD)/liberty_fast.txt $(TOP_ECO_SETUP) flow/metal_eco_timing.tcl flow/top_timing.tcl
 	$$(call metal_eco_timing,$(1),$$*)
 $(addprefix $(1)/,metal_eco.stamp final.def final.odb): private THREADS = $(METAL_ECO_THREADS)
 endef
@@ -86,7 +86,7 @@ hclk_session = mkdir -p $(HCLK_TIMING_OUT) && FLOW_BUILD=$(HCLK_TIMING_OUT) PLAT
 	> $(HCLK_TIMING_OUT)/$(1)_$(5)_$(4).log 2>&1 || { tail -5 $(HCLK_TIMING_OUT)/$(1)_$(5)_$(4).log; exit 1; }
 
 .PHONY: metal-eco-hclk
-metal-eco-hclk: $(TOP_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/final.def flow/hclk_timing.tcl \
+metal-eco-hclk: $(TOP_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/final.def flow/hclk_timing.tcl flow/top_timing.tcl \
 		$(TOP_ECO_BUILD)/liberty_slow.txt $(TOP_ECO_BUILD)/liberty_fast.txt
 	$(foreach corner,slow fast,$(foreach mode,func shift, \
 		$(call hclk_session,release_1_2,$(TOP_ECO_BUILD)/final.def,$(HCLK_BEFORE_RUN),$(corner),$(mode)) && \

@@ -1,6 +1,7 @@
 # Fabric clock timing on sign-off parasitics
 
 source flow/rosehip/setup.tcl
+source flow/top_timing.tcl
 
 set corner $::env(HCLK_CORNER)
 set mode $::env(HCLK_MODE)
@@ -8,20 +9,7 @@ set label $::env(HCLK_LABEL)
 set started [clock seconds]
 
 # Load one top build at one corner, with the parasitics of its sign-off run
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $macros {
-  read_lef [lindex $macro 2]
-}
-define_corners $corner
-set handle [open $::env(HCLK_LIBERTY)]
-foreach file [split [string trim [read $handle]] \n] {
-  read_liberty -corner $corner $file
-}
-close $handle
-read_def $::env(HCLK_DEF)
+load_top_corner $corner $::env(HCLK_LIBERTY) $::env(HCLK_DEF)
 read_spef -corner $corner $::env(HCLK_SPEF)
 suppress_message STA 1010
 set ::env(SIGNOFF_MODE) $mode

@@ -1,26 +1,14 @@
 # Metal-only ECO timing at FF
 
 source flow/rosehip/setup.tcl
+source flow/top_timing.tcl
 
 set mode $::env(METAL_ECO_MODE)
 set started [clock seconds]
 
 # Load the patched top at FF in one mode
 # The Liberty list holds the kit's cells as sign-off reads them and the macros' fast views.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $macros {
-  read_lef [lindex $macro 2]
-}
-define_corners fast
-set handle [open $::env(METAL_ECO_LIBERTY)]
-foreach file [split [string trim [read $handle]] \n] {
-  read_liberty -corner fast $file
-}
-close $handle
-read_def $build/final.def
+load_top_corner fast $::env(METAL_ECO_LIBERTY) $build/final.def
 
 # Extract the routed wires with the platform's rules
 # Every net is extracted, so the figures are estimates: the rerouted nets have no
