@@ -94,3 +94,12 @@ metal-eco-hclk: $(TOP_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/final.def flow/hcl
 	cat $(HCLK_TIMING_OUT)/release_1_2_*.tsv $(HCLK_TIMING_OUT)/release_1_3_*.tsv > $(HCLK_TIMING_OUT)/hclk.tsv
 	cat $(HCLK_TIMING_OUT)/release_1_3_*.arrival > $(HCLK_TIMING_OUT)/arrival.tsv
 	@echo "hclk timing: $(HCLK_TIMING_OUT)/hclk.tsv"; column -t -s "$$(printf '\t')" $(HCLK_TIMING_OUT)/hclk.tsv $(HCLK_TIMING_OUT)/arrival.tsv
+
+# Picture of the ECO: the west end of the top, with the rerouted wires, the used spares and
+# the spares left, beside tile 0
+.PHONY: metal-eco-picture
+metal-eco-picture: $(METAL_ECO_BUILD)/metal_eco.png
+$(METAL_ECO_BUILD)/metal_eco.png: $(METAL_ECO_BUILD)/final.gds $(METAL_ECO_BUILD)/final.def flow/metal_eco_picture.py
+	python3 flow/metal_eco_picture.py $(METAL_ECO_BUILD)/final.gds $(METAL_ECO_BUILD)/final.def \
+		$(METAL_ECO_BUILD)/metal_eco.nets $(METAL_ECO_BUILD)/metal_eco.spares.tsv $@ 0,60,85,131.2 \
+		$(SPARE_PICTURE_LEFS)
