@@ -283,3 +283,25 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 27,231 and 27,506 cells with spares
      - 13_release_1_2.rst
+   * - Metal-only ECO, first patch (local buffer on the scan link), development build
+     - 5c48a39
+     - top metal ECO
+     - ECO checks pass; FF timing of the patch: scan link into the new register -14.3 ps
+     - not run
+     - not run
+     - -14.3 (estimate)
+     - 0
+     - 0
+     - 0 cells added
+     - 14_metal_eco.rst
+   * - Release 1.3, development build, both configurations with --record
+     - eab8c0b
+     - tile under the patched bench, metal-ECO top
+     - SIGNOFF PASS rosehip_tile_metal_eco (28), SIGNOFF PASS rosehip_metal_eco (30); own scripts of the ECO top pass
+     - +10.1 tile, +15.0 top
+     - 0
+     - +6.3 tile, +7.5 top
+     - 0
+     - 0
+     - 0 cells added, 32 nets rerouted
+     - 14_metal_eco.rst

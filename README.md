@@ -12,6 +12,62 @@ costs in command order. It is a hard macro on ASAP7 at 1.125 GHz.
 
 ![Routed top after the Vt ECO: four tiles each side, the window banks and feeder in the centre](doc/images/rosehip_final.png)
 
+## Release 1.3
+
+Release 1.3 adds the AHB-Lite ERROR response to an unmapped word of the
+register space and to a write of IDENTITY or STATUS (the specification,
+Release 1.3: ERROR response; the interface, Registers). It is release 1.2's
+post-ECO tile with release 1.2's post-ECO top changed in metal and vias up to
+M5 alone, on spare cells that release 1.2 placed. The RTL and testbench stay
+frozen; the change is `eco/rtl.patch`, `eco/testbench.patch` and the
+gate-level patch `eco/error_response.v` (eco/README.rst), which `make
+metal-eco` applies to the routed top (`flow/metal_eco.tcl`).
+
+* The patch uses 16 spares: every logic spare of the cluster beside the
+  register file and one buffer of the next cluster for the scan link's hold.
+  It reroutes exactly the 32 nets whose pins change and holds every other
+  wire; sign-off's frozen check holds the base layers, ports, pins, outline,
+  clock tree (but the used spare flop) and every layer from V5 up.
+* The response register is clocked from the ungated `hclk` leaf of the
+  AHB-Lite phase registers and appended to the fabric chain (115 registers,
+  now inverting).
+* Two new sign-off configurations: `rosehip_tile_metal_eco` (the post-ECO
+  tile under the patched bench, which the top's `levels` check needs) and
+  `rosehip_metal_eco` (the metal-ECO top, proved equal to the patched RTL
+  resynthesised).
+* The design review gained rows 11 to 15 and R13-1 to R13-19
+  (doc/design_review.rst), and runs/14_metal_eco.rst records the patch,
+  the spares, the nets, the masks and the timing before and after.
+
+Status: development build only, at commit eab8c0b's sources and
+configurations: SIGNOFF PASS `rosehip_tile_metal_eco` (28 checks) and
+SIGNOFF PASS `rosehip_metal_eco` (30 checks, frozen, equivalence to the
+patched RTL, bench, coverage, mutants, drc, lvs, levels and the goals among
+them), both with `--record` (runs/signoff.csv), and every own script of the
+metal-ECO top passed on that build (`make metal-eco-checks`). The one clean
+`make signoff` of all six configurations at a single commit, with every own
+script passing in that run, and `make release` on the post-ECO
+configurations have not been run yet, so release 1.3 is not signed off
+(runs/14_metal_eco.rst).
+
+![Release 1.3 metal-only ECO at the top's west end: rerouted wires (red), used spares (yellow), spares left (blue), beside tile 0](doc/images/rosehip_metal_eco.png)
+
+| Figure | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 | metal-ECO top sign-off (goals) |
+| Nets rerouted | | 32 (goal 32, from the patch) | metal-ECO top sign-off (goals) |
+| Spares used | | 16 of 374 (15 in the cluster beside the register file, one buffer of the next) | `make metal-eco` |
+| Setup SS / hold FF, worst (clk) | +15.02 / +7.48 ps | +15.02 / +7.48 ps | post-ECO and metal-ECO top sign-off |
+| `hclk` setup SS / hold FF | +414.3 / +9.2 ps | +418.8 / +9.2 ps | `make metal-eco-hclk` |
+| Hold through the patch at FF | | +22.8 ps (scan link in +82.5 ps) | `make metal-eco-timing` (own extraction) |
+| Static IR drop | 0.795% | 0.795% | post-ECO and metal-ECO top sign-off |
+| Fabric scan chain | 114 registers | 115, inverting | `make check-scan-top-metal-eco` |
+| Top hold cells | 1,114 | 1,114 | counted in the post-ECO top's DEF |
+
+Release 1.2 rebuilds from this checkout with `make signoff` as before: the
+release 1.3 steps read copies under `build/release_1_3` and
+`build/flow/rosehip_metal_eco`, and change no input of release 1.2's stages.
+
 ## Release 1.2
 
 Release 1.2 is the post-ECO tile and top with spare cells designed into
@@ -116,10 +172,24 @@ Open:
 
 * The SRAMs have typical-only views and no GDS, so SRAM timing, SRAM power
   and the GDS over the SRAMs are estimates or unchecked.
-* The top held 1,308 hold cells in release 1.1 against the 700 planned, 854
-  of them behind input ports, whose budgets start at 0 ps from the mean
-  port-register arrival (runs/05_closure.rst). They were not counted again
-  for release 1.2.
+* Release 1.3 is signed off in development runs only: the clean `make
+  signoff` of all six configurations at one commit, with every own script
+  in that run, and `make release` on the post-ECO configurations are still
+  to run (runs/14_metal_eco.rst).
+* The sign-off command's mutant draw placed no mutant in the release 1.3
+  ERROR logic. The testbench's own eleven mutants of the patched register
+  file are each caught (tb/README.rst), but none is planted by the command.
+* The release 1.3 netlist reset check holds `hready` high during `hresetn`,
+  because an unknown otherwise loops from `hreadyout` through the bench's
+  `hready` at gate level. The integrator run's worst AHB output
+  (`hrdata[2]`) lost 17.9 ps of setup at SS in release 1.3, still with
+  +503.5 ps, and the cause was not traced. The release 1.3 spare check reads
+  the `dont_touch` flags from release 1.2's listing.
+* CI carries the release 1.3 configurations' bench, coverage and mutants,
+  which takes it past its 20-minute aim.
+* The top holds 1,114 hold cells (release 1.2 and 1.3; 1,308 in release
+  1.1) against the 700 planned, most behind input ports, whose budgets
+  start at 0 ps from the mean port-register arrival (runs/05_closure.rst).
 * Both ECOs keep the full and half adders at their flavour, because
   OpenROAD's incremental timing misread a swapped adder's arc between its
   outputs. The layout tool's own end-of-stage report on each applied layout
@@ -170,11 +240,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's self-checks, the generated files, the four sign-off configurations, the cell class tests, the sign-off command's function checks at both levels, the tile through global placement with its equivalence proof, early sign-off of both levels and the tile's floorplan check |
+| `make ci` | The test command: the model's self-checks, the generated files, the release 1.3 patches applied to a copy, the six sign-off configurations, the cell class tests, the sign-off command's function checks at both levels and on both release 1.3 configurations, the tile through global placement with its equivalence proof, early sign-off of both levels and the tile's floorplan check |
 | `make tile-gds`, `make top-gds` | Each level from synthesis to its final DEF and GDS (about 2 minutes each) |
 | `make tile-vt-eco`, `make top-vt-eco` | The Vt ECO on a copy of each level's final database (each needs its frozen level's sign-off run; the top's also the post-ECO tile's, whose parasitics time the tile's views) |
-| `make signoff` | Both levels to GDS, both ECOs, the sign-off command on all four configurations, and every own script (about three hours); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make release` | The post-ECO configurations with the command's release bars |
+| `make signoff` | Both levels to GDS, both ECOs and the metal-only ECO, the sign-off command on all six configurations, and every own script (about four hours, not yet run whole with release 1.3); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make release` | The post-ECO configurations of releases 1.2 and 1.3 with the command's release bars |
 | `make views` | The hand-off views of both post-ECO levels (doc/integration.rst), from their sign-off runs' parasitics |
 | `make eco-timing` | Each level's ECO timing sessions against its post-ECO sign-off run, group by group (`make test-eco-timing` shows it failing) |
 | `make check-spares` | The spare cells of each level's frozen and post-ECO layouts against the specification's spare plan (`make test-spares` shows it failing) |
@@ -183,6 +253,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 | `make integrator-run` | The top timed as an SoC would, from its hand-off views alone (`make test-integrator-run`) |
 | `make timer-paths` | The two paths behind release 1.1's slow model misses, in OpenSTA and in the timer that writes the models, with and without the views' hooks (after `make model-check`) |
 | `make vt-report` | The Vt report before and after the ECO (doc/vt_report.rst) |
+| `make release-1-3-sources` | The frozen RTL, testbench and models copied to `build/release_1_3` with `eco/rtl.patch` and `eco/testbench.patch` applied |
+| `make metal-eco` | The metal-only ECO of release 1.3 on the post-ECO top, with its own checks (`make test-metal-eco` shows them failing); `make metal-eco-timing` times the patch at FF, `make metal-eco-hclk` times `hclk` before and after on sign-off parasitics, `make metal-eco-picture` draws it |
+| `make check-gate-bench` | The release 1.3 ERROR runs on the metal-ECO netlist with the tiles' netlists |
 | `make metal-eco-checks` | The own scripts on the metal-ECO top of release 1.3: scan, reset, Vt, spares, flat timing, skew, views, model check and integrator run (checks/README.rst; `make test-metal-eco-checks` shows them failing) |
 | `tb/run_bench.sh` | The testbench runs in Verilator with the clock-gate checks (`make bench-four-state` in four states) |
 
