@@ -187,27 +187,27 @@ marked "no fault" record a case that holds. Bench runs are named in
      - The tile is tested where it stands, with the top's RTL and bench. With only the unpatched tile runs, the metal-ECO top fails ``levels``.
      - high
      - A tile configuration on the release 1.2 post-ECO tile GDS whose bench takes the patched RTL and testbench, and the ECO top's tile macro points at its run. Six configurations in the clean run.
-     - Sign-off ``levels`` of the ECO top.
+     - Sign-off ``levels`` of the ECO top (passed in the development run, runs/14_metal_eco.rst).
    * - 12
      - A response flop on a gated ``hclk`` leaf (TILE_ENABLE, GEOMETRY, configuration copy) sees no edge during an ERROR, so the first ERROR cycle repeats and the bus hangs. Shift mode opens the gates and hides it.
      - high
      - The flop is clocked from ``clknet_leaf_2_hclk``, the ungated leaf of the phase registers (hclk, four buffers, no gate). The record gives its arrival against the AHB port registers.
-     - The release 1.3 bench runs on the ECO netlist, sign-off ``equiv`` and ``clocks``.
+     - ``make check-gate-bench`` (``test=errors``, ``error_bursts`` and ``error_resets`` on the ECO netlist), sign-off ``equiv`` and ``clocks`` of the ECO top, ``make metal-eco-hclk`` (the flop's clock arrival).
    * - 13
      - A self-loop through two spare gates is about 46 ps at FF and a scan link about 32 ps, against 60 ps of ``hclk`` hold uncertainty.
      - high
      - The patch holds an inverter pair on the flop's D input and a buffer on its scan input, sized at FF before the ECO's goals were set (R13-4 to R13-6).
-     - Sign-off hold at FF in both modes of the ECO top, and the patch table in the run record.
+     - ``make metal-eco-timing`` (worst hold through the patch +22.8 ps at FF; the first patch's scan link missed by 14.3 ps), sign-off hold at FF in both modes, the patch table in runs/14_metal_eco.rst.
    * - 14
      - A response flop off the chains leaves a functional register and the ERROR cone behind it out of full scan.
      - medium
      - The flop is appended to the fabric chain by rewiring, and the scan check and integration notes give the chain's new length and inversion.
-     - ``make check-scan-top-metal-eco`` (shift through every chain of the ECO top).
+     - ``make check-scan-top-metal-eco`` (every chain of the ECO top shifts; the fabric chain has 115 registers and inverts).
    * - 15
      - An ECO configuration that CI runs without coverage and mutants lets a broken ERROR test land.
      - medium
      - CI applies the patches and runs bench, coverage and mutants on both release 1.3 configurations.
-     - CI on each landing.
+     - CI on each landing (``bench-tile-metal-eco`` and ``bench-top-metal-eco``).
    * - R13-1
      - The next cluster (c12) is 78 um from the register file centre to centre, but tile 0's obstructions cover M1 to M5 between them and V5 and above are frozen, so a net to it runs about 129 um.
      - high
@@ -247,22 +247,22 @@ marked "no fault" record a case that holds. Bench runs are named in
      - ``hreadyout`` of the gates against the RTL in every state, including the XNOR identity.
      - no fault
      - None.
-     - Sign-off ``equiv`` and the bench on the ECO netlist.
+     - Sign-off ``equiv`` and ``make check-gate-bench``.
    * - R13-9
      - Protocol cases: the hole at 0x00C, words up to 0xFFC, writes to the read-only registers, back-to-back errors, IDLE, BUSY, ``hsel`` low and a master that cancels after the first cycle.
      - no fault
      - None.
-     - The release 1.3 bench runs.
+     - ``test=errors`` and ``test=error_bursts``.
    * - R13-10
      - The only reset timing that the second-cycle register alone decides is ``hresetn`` asserted in the erroneous address phase's own cycle: the delayed reset then falls at the start of the second ERROR cycle. A mutant with ``hresp = error`` passes every other listed case.
      - medium
      - A row in the section's reset table and a bench case for it.
-     - The release 1.3 reset run, and sign-off ``mutants`` on the patched RTL.
+     - ``test=error_resets`` (``hresetn`` from the address phase), which catches that mutant among the testbench's own eleven (tb/README.rst). Sign-off's mutant draw placed none in the ERROR logic.
    * - R13-11
      - From an unknown state ``hresp`` can be high in the first two cycles of a reset.
      - low
      - The section gives the bound (low from the third edge), and the bench judges ``hresp`` only from then.
-     - Sign-off ``gatesim`` (random and all-ones starts), the four-state reset script on the ECO netlist.
+     - Sign-off ``gatesim`` of the ECO top, ``make check-reset-x-metal-eco``.
    * - R13-12
      - "The same in shift mode" is wrong: with ``scan_en`` high every register shifts and no transfer is served.
      - low
