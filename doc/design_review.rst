@@ -257,7 +257,7 @@ marked "no fault" record a case that holds. Bench runs are named in
      - The only reset timing that the second-cycle register alone decides is ``hresetn`` asserted in the erroneous address phase's own cycle: the delayed reset then falls at the start of the second ERROR cycle. A mutant with ``hresp = error`` passes every other listed case.
      - medium
      - A row in the section's reset table and a bench case for it.
-     - ``test=error_resets`` (``hresetn`` from the address phase), which fails on the testbench's mutants that hold the second-cycle register at 0 or gate the second cycle by the delayed reset (tb/README.rst). The ``hresp = error`` mutant itself was not planted, and sign-off's mutant draw placed none in the ERROR logic.
+     - ``test=error_resets`` (``hresetn`` from the address phase), which fails on the testbench's mutants that hold the second-cycle register at 0 or gate the second cycle by the delayed reset (tb/README.rst). Planted by hand in a patched copy, the ``hresp = error`` mutant fails ``test=error_resets`` ("first ERROR cycle followed by hresp 0 hreadyout 1") and passes ``test=errors`` and ``test=error_bursts``. Sign-off's mutant draw placed none in the ERROR logic.
    * - R13-11
      - From an unknown state ``hresp`` can be high in the first two cycles of a reset.
      - low
