@@ -166,7 +166,7 @@ against sign-off (`make eco-timing`), and its report; the hand-off views of
 both levels and both modes on the sign-off parasitics (`make views`),
 checked against flat timing and sign-off's minimum period (`make
 model-check`) and in an SoC-level run (`make integrator-run`); CI (`make
-ci`, 13 steps, about 13 minutes).
+ci`, 16 steps).
 
 Open:
 
@@ -185,8 +185,10 @@ Open:
   (`hrdata[2]`) lost 17.9 ps of setup at SS in release 1.3, still with
   +503.5 ps, and the cause was not traced. The release 1.3 spare check reads
   the `dont_touch` flags from release 1.2's listing.
-* CI carries the release 1.3 configurations' bench, coverage and mutants,
-  which takes it past its 20-minute aim.
+* CI carries the release 1.3 configurations' bench, coverage and mutants:
+  `.ci/run` with an empty HOME in a fresh clone of 5d8d7a1 passed 16 of 16
+  steps in 21 min 11 s (with a sign-off run beside it), past the 20-minute
+  aim; the two release 1.3 bench steps took 141 and 393 s.
 * The top holds 1,114 hold cells (release 1.2 and 1.3; 1,308 in release
   1.1) against the 700 planned, most behind input ports, whose budgets
   start at 0 ps from the mean port-register arrival (runs/05_closure.rst).
