@@ -99,7 +99,7 @@ metal-eco-hclk: $(TOP_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/final.def flow/hcl
 # the spares left, beside tile 0
 .PHONY: metal-eco-picture
 metal-eco-picture: $(METAL_ECO_BUILD)/metal_eco.png
-$(METAL_ECO_BUILD)/metal_eco.png: $(METAL_ECO_BUILD)/final.gds $(METAL_ECO_BUILD)/final.def flow/metal_eco_picture.py
+$(METAL_ECO_BUILD)/metal_eco.png: $(METAL_ECO_BUILD)/final.gds $(METAL_ECO_BUILD)/final.def flow/metal_eco_picture.py flow/spare_picture.py
 	python3 flow/metal_eco_picture.py $(METAL_ECO_BUILD)/final.gds $(METAL_ECO_BUILD)/final.def \
 		$(METAL_ECO_BUILD)/metal_eco.nets $(METAL_ECO_BUILD)/metal_eco.spares.tsv $@ 0,60,85,131.2 \
 		$(SPARE_PICTURE_LEFS)

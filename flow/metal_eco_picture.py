@@ -6,24 +6,14 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from spare_picture import read_sizes
+
 # Marks: rerouted wires, used spares, other spares
 WIRE_LAYER = (1001, 0)
 USED_LAYER = (1002, 0)
 SPARE_LAYER = (1003, 0)
 # M2 and M4 of the kit's layer map, drawn faint under the marks
 BASE_LAYERS = {(20, 0): 0x505050, (40, 0): 0x304868}
-
-
-def read_sizes(lef_files):
-    sizes = {}
-    for path in lef_files:
-        with open(path) as handle:
-            text = handle.read()
-        for match in re.finditer(r'^MACRO\s+(\S+)(.*?)^END\s+\1\b', text, re.M | re.S):
-            size = re.search(r'^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;', match.group(2), re.M)
-            if size:
-                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
 
 
 # Read the routed segments of the named nets from the DEF, in um
