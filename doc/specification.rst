@@ -628,6 +628,7 @@ the second cycle. It has no reset, because it loads zero on every edge at
 which the delayed reset is low. From any start state, ``hresp`` is low from
 the third ``hclk`` edge of a reset, and ``hreadyout`` follows the rules
 of Resets.
+
 With ``bad`` for an erroneous captured phase:
 
 .. code-block:: text
@@ -657,8 +658,8 @@ together, ``hresp`` is the XNOR of ``first`` and ``QN``, and ``hreadyout``
 is one AOI22 of ``first``, the inverted release 1.2 ``hreadyout`` and
 ``QN``. The whole response then fits the cluster beside the register file.
 The next cluster lies 78 um away across tile 0, whose obstructions cover M1
-to M5, so a net to it would run about 130 um and break the slew limit from
-a spare gate.
+to M5, so a net to it runs about 130 um, which only a buffer drives within
+the slew limit.
 
 The flop's clock is the ungated ``hclk`` leaf that clocks the phase
 registers. A leaf behind a clock gate (TILE_ENABLE, GEOMETRY or the
@@ -669,8 +670,11 @@ cases in functional mode.
 
 ``hclk`` carries 60 ps of hold uncertainty. The flop's loop through two
 gates comes to about 45 ps at FF and a scan link over 12 um to about 38 ps,
-so the patch puts an inverter pair on the flop's D input and a buffer on its
-scan input. The path to ``hresp`` is long enough as it is. The flop is
+so the patch puts an inverter pair on the flop's D input. Its scan input
+runs through the next cluster's buffer and back, because every other spare
+of the first cluster serves the response and a buffer beside the flop alone
+left the link 14.3 ps short at FF. The path to ``hresp`` is long enough as
+it is. The flop is
 appended to the fabric chain (``scan_in[35]``): the chain's last register
 now feeds its scan input, and its ``QN`` drives ``scan_out[35]``, so the
 chain grows from 114 to 115 registers and becomes inverting. ``hresp`` keeps
