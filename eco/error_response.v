@@ -22,7 +22,7 @@
 //   net5712  fabric scan enable at the phase registers
 //
 // The flop's next state is first = error & ~response_second, and two
-// identities keep every gate in one cluster: first and response_second are
+// identities keep every logic gate in one cluster: first and response_second are
 // never high together, so hresp = error | response_second is
 // XNOR(first, ~response_second), and hreadyout is
 // ~(first | (~old & ~response_second)).

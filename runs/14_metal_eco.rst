@@ -178,6 +178,11 @@ with ``--record`` (runs/excerpts/release_1_3_dev.txt):
   mutants (100% and 95%), gatesim, drc, lvs, levels and the goals (cells
   added, removed, resized and moved 0, nets rerouted 32 of 32).
 
+The release bars (``signoff run --release``, the pair as ``make release``
+runs it) on the same build, with the record compared, gave SIGNOFF PASS
+``rosehip_tile_metal_eco`` (29 checks) and SIGNOFF PASS ``rosehip_metal_eco``
+(31 checks).
+
 A first run of the top, started beside the tile's first run, failed power,
 IR drop and levels because the tile's report did not exist yet, and record
 because neither configuration had a row. The tile's first run failed record
@@ -226,7 +231,7 @@ What is not covered
 
 * These are development runs. The one clean ``make signoff`` of all six
   configurations at a single commit, with every own script in the same run,
-  and ``make release`` on the post-ECO configurations are still to be run.
+  and ``make release`` after it are still to be run.
 * The sign-off command's mutant draw placed none of its 50 mutants in the
   ERROR logic. Eleven hand-made mutants of the patched register file were
   each caught by the new runs (tb/README.rst, Release 1.3 runs); none is

@@ -297,7 +297,7 @@ otherwise. A record of each run is in the file named in the last column.
    * - Release 1.3, development build, both configurations with --record
      - eab8c0b
      - tile under the patched bench, metal-ECO top
-     - SIGNOFF PASS rosehip_tile_metal_eco (28), SIGNOFF PASS rosehip_metal_eco (30); own scripts of the ECO top pass
+     - SIGNOFF PASS rosehip_tile_metal_eco (28), SIGNOFF PASS rosehip_metal_eco (30); release bars PASS (29, 31); own scripts of the ECO top pass
      - +10.1 tile, +15.0 top
      - 0
      - +6.3 tile, +7.5 top

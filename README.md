@@ -44,10 +44,12 @@ configurations: SIGNOFF PASS `rosehip_tile_metal_eco` (28 checks) and
 SIGNOFF PASS `rosehip_metal_eco` (30 checks, frozen, equivalence to the
 patched RTL, bench, coverage, mutants, drc, lvs, levels and the goals among
 them), both with `--record` (runs/signoff.csv), and every own script of the
-metal-ECO top passed on that build (`make metal-eco-checks`). The one clean
-`make signoff` of all six configurations at a single commit, with every own
-script passing in that run, and `make release` on the post-ECO
-configurations have not been run yet, so release 1.3 is not signed off
+metal-ECO top passed on that build (`make metal-eco-checks`). The release
+bars on the same build, with the record compared, gave SIGNOFF PASS
+`rosehip_tile_metal_eco` (29 checks) and SIGNOFF PASS `rosehip_metal_eco`
+(31). The one clean `make signoff` of all six configurations at a single
+commit, with every own script passing in that run, and `make release` after
+it have not been run yet, so release 1.3 is not signed off
 (runs/14_metal_eco.rst).
 
 ![Release 1.3 metal-only ECO at the top's west end: rerouted wires (red), used spares (yellow), spares left (blue), beside tile 0](doc/images/rosehip_metal_eco.png)
@@ -172,9 +174,9 @@ Open:
 
 * The SRAMs have typical-only views and no GDS, so SRAM timing, SRAM power
   and the GDS over the SRAMs are estimates or unchecked.
-* Release 1.3 is signed off in development runs only: the clean `make
-  signoff` of all six configurations at one commit, with every own script
-  in that run, and `make release` on the post-ECO configurations are still
+* Release 1.3 passed sign-off and the release bars in development runs
+  only: the clean `make signoff` of all six configurations at one commit,
+  with every own script in that run, and `make release` after it are still
   to run (runs/14_metal_eco.rst).
 * The sign-off command's mutant draw placed no mutant in the release 1.3
   ERROR logic. The testbench's own eleven mutants of the patched register
