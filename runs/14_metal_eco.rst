@@ -186,7 +186,10 @@ runs it) on the same build, with the record compared, gave SIGNOFF PASS
 A first run of the top, started beside the tile's first run, failed power,
 IR drop and levels because the tile's report did not exist yet, and record
 because neither configuration had a row. The tile's first run failed record
-alone. Both were run again in order.
+alone. Both were run again in order. Before these, a tile run stopped at
+the design check, because the testbench patch then listed 14 runs and the
+sign-off command takes at most 12 (``bench/runs: 14 runs (at most 12)``);
+``error_bursts`` and ``error_resets`` now run with one seed each.
 
 ========================== ================ ================
 Figure (sign-off)          Release 1.2      Release 1.3

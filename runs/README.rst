@@ -294,6 +294,28 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 0 cells added
      - 14_metal_eco.rst
+   * - Tile under the patched bench, first run
+     - 86d4b2d
+     - tile under the patched bench
+     - stopped: design failed (bench has 14 runs, at most 12); the patch was cut to 12 runs at ddb4c5b
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 24,909 cells (size check)
+     - 14_metal_eco.rst
+   * - Release 1.3, development build, first runs without a record
+     - ddb4c5b
+     - tile under the patched bench, metal-ECO top
+     - SIGNOFF FAIL tile (record: no row); SIGNOFF FAIL top (power, IR, levels: the tile's report did not exist yet; record: no row), 27 checks passed
+     - +10.1 tile, +15.0 top
+     - 0
+     - +6.3 tile, +7.5 top
+     - 0
+     - 0
+     - 0 cells added, 32 nets rerouted
+     - 14_metal_eco.rst
    * - Release 1.3, development build, both configurations with --record
      - eab8c0b
      - tile under the patched bench, metal-ECO top

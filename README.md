@@ -54,17 +54,20 @@ it have not been run yet, so release 1.3 is not signed off
 
 ![Release 1.3 metal-only ECO at the top's west end: rerouted wires (red), used spares (yellow), spares left (blue), beside tile 0](doc/images/rosehip_metal_eco.png)
 
+Release 1.2's figures below come from its clean run at 970e08e, release
+1.3's from the development build of eab8c0b's sources and configurations.
+
 | Figure | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
 | Cells added, removed, moved, resized | | 0, 0, 0, 0 | metal-ECO top sign-off (goals) |
 | Nets rerouted | | 32 (goal 32, from the patch) | metal-ECO top sign-off (goals) |
 | Spares used | | 16 of 374 (15 in the cluster beside the register file, one buffer of the next) | `make metal-eco` |
 | Setup SS / hold FF, worst (clk) | +15.02 / +7.48 ps | +15.02 / +7.48 ps | post-ECO and metal-ECO top sign-off |
-| `hclk` setup SS / hold FF | +414.3 / +9.2 ps | +418.8 / +9.2 ps | `make metal-eco-hclk` |
+| `hclk` setup SS / hold FF | +414.3 / +9.2 ps | +418.8 / +9.2 ps | `make metal-eco-hclk` at 2aa8ebd on both sign-off runs |
 | Hold through the patch at FF | | +22.8 ps (scan link in +82.5 ps) | `make metal-eco-timing` (own extraction) |
 | Static IR drop | 0.795% | 0.795% | post-ECO and metal-ECO top sign-off |
 | Fabric scan chain | 114 registers | 115, inverting | `make check-scan-top-metal-eco` |
-| Top hold cells | 1,114 | 1,114 | counted in the post-ECO top's DEF |
+| Top hold cells | 1,114 | 1,114 | counted in the post-ECO top's DEF of the 970e08e clean run; the ECO adds no cell (goals) |
 
 Release 1.2 rebuilds from this checkout with `make signoff` as before: the
 release 1.3 steps read copies under `build/release_1_3` and
