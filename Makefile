@@ -13,6 +13,7 @@ export FLOW_HOME
 BUILD := build/flow
 TILE_BUILD ?= $(BUILD)/rosehip_tile
 TOP_BUILD ?= $(BUILD)/rosehip
+METAL_ECO_BUILD ?= $(BUILD)/rosehip_metal_eco
 
 sources = $(if $(wildcard $(1)),$(shell grep -v -e '^\s*//' -e '^\s*+' -e '^\s*$$' $(1)))
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/spares.tcl tools/layout_hooks.tcl /opt/signoff/sdc.tcl

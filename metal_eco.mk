@@ -2,7 +2,6 @@
 
 # The ECO starts from the post-ECO top as the Vt ECO left it and changes only its metal
 # and vias up to M5. The patch is a gate-level netlist of spare cells.
-METAL_ECO_BUILD ?= $(BUILD)/rosehip_metal_eco
 METAL_ECO_PATCH ?= eco/error_response.v
 METAL_ECO_START ?= $(TOP_ECO_BUILD)/final.def
 METAL_ECO_TEST_BUILD ?= $(METAL_ECO_BUILD)/test

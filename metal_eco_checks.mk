@@ -6,7 +6,6 @@
 # another build, for example release 1.2's post-ECO top before the metal ECO exists. The
 # checks read the ECO top from METAL_ECO_JUDGED_BUILD, so that a test can point them at a
 # damaged copy while the ECO's own rules keep METAL_ECO_BUILD.
-METAL_ECO_BUILD ?= $(BUILD)/rosehip_metal_eco
 METAL_ECO_JUDGED_BUILD ?= $(METAL_ECO_BUILD)
 METAL_ECO_SIGNOFF ?= build/signoff/rosehip_metal_eco
 METAL_ECO_TILE_BUILD ?= $(TILE_ECO_BUILD)

@@ -33,7 +33,6 @@ $(RELEASE_1_3)/rosehip.f: $(RELEASE_1_3)/sources.stamp
 # Synthesis of the patched top
 # The script and settings are the frozen top's. The file list names the patched copy, and
 # the sign-off command's equivalence proves the metal-ECO netlist against this netlist.
-METAL_ECO_BUILD ?= $(BUILD)/rosehip_metal_eco
 METAL_ECO_SYNTH = $(call synthesize,rosehip,$(RELEASE_1_3)/rosehip.f,$(TOP_SDC),$(METAL_ECO_BUILD), \
 	SYNTH_BLACKBOXES=rosehip_tile SYNTH_MACRO_LIBS="$(SRAM_LIBS)")
 

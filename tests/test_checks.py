@@ -3,7 +3,6 @@
 
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -13,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, 'checks'))
 
 import netlist
+from support import fresh_folder, read  # noqa: E402
 
 TILE_BUILD = os.environ.get('TILE_BUILD', 'build/flow/rosehip_tile')
 TOP_BUILD = os.environ.get('TOP_BUILD', 'build/flow/rosehip')
@@ -31,18 +31,6 @@ def run_make(target, **variables):
     return result.returncode, result.stdout
 
 
-def folder(name):
-    path = os.path.join(WORK, name)
-    shutil.rmtree(path, ignore_errors=True)
-    os.makedirs(path)
-    return path
-
-
-def read(path):
-    with open(os.path.join(ROOT, path)) as handle:
-        return handle.read()
-
-
 def replace_once(text, old, new):
     count = text.count(old)
     if count != 1:
@@ -52,7 +40,7 @@ def replace_once(text, old, new):
 
 def tile_copy(name, text=None, def_text=None):
     """Make a build folder for the tile holding a copy of its netlist and DEF."""
-    path = folder(name)
+    path = fresh_folder(WORK, name)
     with open(os.path.join(path, f'{STAGE}.v'), 'w') as handle:
         handle.write(read(f'{TILE_BUILD}/{STAGE}.v') if text is None else text)
     with open(os.path.join(path, f'{STAGE}.def'), 'w') as handle:
@@ -168,7 +156,7 @@ class ScanShiftTopTest(unittest.TestCase):
         module = netlist.read_netlists([os.path.join(ROOT, TOP_BUILD, f'{TOP_STAGE}.v')])['rosehip']
         flop, previous = chained_flops(module)[0]
         old = statement(text, flop)
-        path = folder('scan_top_skipped')
+        path = fresh_folder(WORK, 'scan_top_skipped')
         with open(os.path.join(path, f'{TOP_STAGE}.v'), 'w') as handle:
             handle.write(replace_once(text, old, reconnect(old, 'SI', previous.pins['SI'][0])))
         open(os.path.join(path, f'{TOP_STAGE}.odb'), 'w').close()
@@ -181,7 +169,7 @@ class ScanShiftTopTest(unittest.TestCase):
 class ResetUnknownTest(unittest.TestCase):
     def test_unreset_cost_valid_is_named(self):
         print('\n  reset: the tile cost flag left out of its reset')
-        path = folder('reset_cost_valid')
+        path = fresh_folder(WORK, 'reset_cost_valid')
         files = []
         for source in read('rtl/rosehip.f').split('\n'):
             source = source.split('//')[0].strip()

@@ -3,11 +3,11 @@
 
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
 import unittest
+from support import fresh_folder, read, write
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RUNNER = os.path.join(ROOT, 'timing', 'run_integrator.py')
@@ -18,24 +18,6 @@ NETLIST = os.path.join(ROOT, os.environ.get('INTEGRATOR_NETLIST', 'build/integra
 TIMER = os.environ.get('INTEGRATOR_TIMER', 'sta')
 WORK = os.path.join(ROOT, os.environ.get('INTEGRATOR_BUILD', 'build/integrator'), 'tests')
 NOTES = os.path.join(ROOT, 'doc', 'integration.rst')
-
-
-def folder(name):
-    path = os.path.join(WORK, name)
-    shutil.rmtree(path, ignore_errors=True)
-    os.makedirs(path)
-    return path
-
-
-def read(path):
-    with open(path) as handle:
-        return handle.read()
-
-
-def write(path, text):
-    with open(path, 'w') as handle:
-        handle.write(text)
-    return path
 
 
 def run(out, *extra, notes=NOTES, mode='func'):
@@ -81,13 +63,13 @@ class IntegratorRun(unittest.TestCase):
 
     def test_passes_on_the_views(self):
         print('  the views as handed off', flush=True)
-        code, output = run(folder('views'))
+        code, output = run(fresh_folder(WORK, 'views'))
         self.assertEqual(code, 0, output)
         self.assertIn('INTEGRATOR RUN PASS', output)
 
     def test_model_with_a_raised_setup_fails(self):
         print('  slow model with the setup of res_ready raised by 200 ps', flush=True)
-        out = folder('raised_setup')
+        out = fresh_folder(WORK, 'raised_setup')
         text = read(os.path.join(VIEWS, 'rosehip_slow.lib'))
         model = write(os.path.join(out, 'rosehip_slow.lib'), raise_setup(text, 'res_ready', 200))
         code, output = run(out, '--model', f'slow={model}')
@@ -97,14 +79,14 @@ class IntegratorRun(unittest.TestCase):
 
     def test_shift_passes_on_the_views(self):
         print('  the shift models as handed off', flush=True)
-        code, output = run(folder('shift_views'), mode='shift')
+        code, output = run(fresh_folder(WORK, 'shift_views'), mode='shift')
         self.assertEqual(code, 0, output)
         self.assertIn('INTEGRATOR RUN PASS', output)
         self.assertNotRegex(output, r'shift: \d+ of \d+ budgeted pins have no setup arc in the model: .*scan_in')
 
     def test_shift_model_with_a_raised_scan_in_setup_fails(self):
         print('  slow shift model with the setup of scan_in[33] raised by 4 ns', flush=True)
-        out = folder('shift_raised_setup')
+        out = fresh_folder(WORK, 'shift_raised_setup')
         text = read(os.path.join(VIEWS, 'rosehip_shift_slow.lib'))
         model = write(os.path.join(out, 'rosehip_shift_slow.lib'), raise_setup(text, 'scan_in[33]', 4000))
         code, output = run(out, '--model', f'shift:slow={model}', mode='shift')
@@ -114,7 +96,7 @@ class IntegratorRun(unittest.TestCase):
 
     def test_minimum_period_over_the_clock_fails(self):
         print('  slow model with a minimum period on clk over the 889 ps clock', flush=True)
-        out = folder('minimum_period')
+        out = fresh_folder(WORK, 'minimum_period')
         text = read(os.path.join(VIEWS, 'rosehip_slow.lib'))
         found = re.search(r'related_pin : "clk";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*'
                           r'values\("([\d.]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([\d.]+)"\)', text)
@@ -128,14 +110,14 @@ class IntegratorRun(unittest.TestCase):
 
     def test_budget_over_the_largest_delay_fails(self):
         print('  fetch input budget just under and just over the largest delay that meets', flush=True)
-        code, output = run(folder('baseline'))
+        code, output = run(fresh_folder(WORK, 'baseline'))
         self.assertEqual(code, 0, output)
         largest = largest_delay(output, 'fetch inputs')
         text = read(os.path.join(VIEWS, 'rosehip_func.sdc'))
         count = text.count('set_input_delay 445.0000 ')
         self.assertGreater(count, 100, 'the fetch input budgets are not where the test expects them')
         for offset, passes in ((-1, True), (1, False)):
-            out = folder(f'budget_{offset:+d}')
+            out = fresh_folder(WORK, f'budget_{offset:+d}')
             sdc = write(os.path.join(out, 'rosehip_func.sdc'),
                         text.replace('set_input_delay 445.0000 ', f'set_input_delay {largest + offset:.1f} '))
             code, output = run(out, '--sdc', f'func={sdc}')
@@ -147,7 +129,7 @@ class IntegratorRun(unittest.TestCase):
 
     def test_unknown_constraint_fails(self):
         print('  standalone constraints with a command that the reader does not know', flush=True)
-        out = folder('unknown_command')
+        out = fresh_folder(WORK, 'unknown_command')
         text = read(os.path.join(VIEWS, 'rosehip_func.sdc'))
         sdc = write(os.path.join(out, 'rosehip_func.sdc'), text + '\nset_input_transition 20 [get_ports {cmd_valid}]\n')
         code, output = run(out, '--sdc', f'func={sdc}')
@@ -156,14 +138,14 @@ class IntegratorRun(unittest.TestCase):
 
     def test_missing_model_fails(self):
         print('  fast model missing', flush=True)
-        out = folder('missing_model')
+        out = fresh_folder(WORK, 'missing_model')
         code, output = run(out, '--model', f'fast={os.path.join(out, "rosehip_fast.lib")}')
         self.assertNotEqual(code, 0, output)
         self.assertIn('fast model', output)
 
     def test_unreadable_arrival_fails(self):
         print('  integration notes with an arrival in the wrong unit', flush=True)
-        out = folder('notes_unit')
+        out = fresh_folder(WORK, 'notes_unit')
         text = read(NOTES)
         row = re.search(r'\n   \* - FF\n     - ([\d.]+) ps\n', text)
         self.assertIsNotNone(row, 'no FF row in the clock table of the notes')

@@ -3,7 +3,6 @@
 
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -13,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, 'checks'))
 
 import netlist  # noqa: E402
+from support import fresh_folder, read, write  # noqa: E402
 
 BUILD = os.environ.get('METAL_ECO_JUDGED_BUILD', 'build/flow/rosehip_metal_eco')
 SIGNOFF = os.environ.get('METAL_ECO_SIGNOFF', 'build/signoff/rosehip_metal_eco')
@@ -48,23 +48,6 @@ def run_make(target, **variables):
                             timeout=3600)
     print(f'    make {target}: exit {result.returncode} after {time.time() - started:.0f} s', flush=True)
     return result.returncode, result.stdout
-
-
-def folder(name):
-    path = os.path.join(WORK, name)
-    shutil.rmtree(path, ignore_errors=True)
-    os.makedirs(path)
-    return path
-
-
-def read(path):
-    with open(os.path.join(ROOT, path)) as handle:
-        return handle.read()
-
-
-def write(path, text):
-    with open(path, 'w') as handle:
-        handle.write(text)
 
 
 def link(source, target):
@@ -164,7 +147,7 @@ def unrewired(text, module):
 
 
 def netlist_copy(name, text):
-    path = folder(name)
+    path = fresh_folder(WORK, name)
     write(os.path.join(path, 'final.v'), text)
     return path
 
@@ -227,7 +210,7 @@ class VtTest(unittest.TestCase):
         print('\n  vt: one RVT inverter of the ECO top made SLVT')
         text = read(f'{BUILD}/final.def')
         match = re.search(r'(?m)^\s*- (\S+) INVx1_ASAP7_75t_R ', text)
-        path = folder('vt_swapped')
+        path = fresh_folder(WORK, 'vt_swapped')
         write(os.path.join(path, 'final.def'),
               replace_once(text, match.group(0), match.group(0).replace('INVx1_ASAP7_75t_R', 'INVx1_ASAP7_75t_SL')))
         code, output = run_make('check-vt-top-metal-eco', METAL_ECO_JUDGED_BUILD=path,
@@ -238,7 +221,7 @@ class VtTest(unittest.TestCase):
 
 class SpareTest(unittest.TestCase):
     def spares(self, name, report, **variables):
-        path = folder(name)
+        path = fresh_folder(WORK, name)
         link(f'{BUILD}/final.def', os.path.join(path, 'final.def'))
         write(os.path.join(path, 'metal_eco.spares.tsv'), report)
         return run_make('check-spares-metal-eco', METAL_ECO_JUDGED_BUILD=path,
@@ -273,7 +256,7 @@ class TimingTest(unittest.TestCase):
         source = os.path.join(ROOT, TIMING_OUT, kind)
         if not os.path.isdir(source):
             self.fail(f'{source} is missing: run make {target} first')
-        path = folder(f'timing_{kind}')
+        path = fresh_folder(WORK, f'timing_{kind}')
         sessions = 0
         for mode in ('func', 'shift'):
             for corner in ('SS', 'FF'):
@@ -305,7 +288,7 @@ class TimingTest(unittest.TestCase):
 
 def views_without_arcs(name, port):
     """Copy the hand-off views with every timing group of one port taken out of the Liberty views."""
-    path = folder(name)
+    path = fresh_folder(WORK, name)
     source = os.path.join(ROOT, HANDOFF)
     if not os.path.isdir(source):
         raise AssertionError(f'{source} is missing: run make top-handoff-metal-eco first')
@@ -354,7 +337,7 @@ class ArcTest(unittest.TestCase):
 
     def test_model_check_expects_hresp(self):
         print('\n  model check: hresp without arcs in every timing view')
-        path = folder('model_no_hresp')
+        path = fresh_folder(WORK, 'model_no_hresp')
         code, output = run_make('model-check-metal-eco', METAL_ECO_JUDGED_VIEWS=self.views, METAL_ECO_TIMED_PORTS='hresp',
                                 METAL_ECO_MODEL_OUT=path, METAL_ECO_MODEL_FLAGS='--judge-only')
         self.assertNotEqual(code, 0, output)
@@ -362,7 +345,7 @@ class ArcTest(unittest.TestCase):
 
     def test_integrator_expects_hresp(self):
         print('\n  integrator run: hresp without arcs in every model')
-        path = folder('integrator_no_hresp')
+        path = fresh_folder(WORK, 'integrator_no_hresp')
         code, output = run_make('integrator-run-metal-eco', METAL_ECO_JUDGED_VIEWS=self.views,
                                 METAL_ECO_TIMED_PORTS='hresp', METAL_ECO_INTEGRATOR_BUILD=path)
         self.assertNotEqual(code, 0, output)

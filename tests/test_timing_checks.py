@@ -9,6 +9,7 @@ import subprocess
 import sys
 import time
 import unittest
+from support import fresh_folder, read, write
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RUNNER = os.path.join(ROOT, 'timing', 'run_timing.py')
@@ -24,24 +25,6 @@ REPORT = os.environ.get('TIMING_REPORT', 'build/timing/report')
 TIMER = os.environ.get('TIMING_TIMER', '')
 THREADS = os.environ.get('TIMING_THREADS', '2')
 WORK = os.path.join(ROOT, os.environ.get('TIMING_BUILD', 'build/timing'), 'tests')
-
-
-def folder(name):
-    path = os.path.join(WORK, name)
-    shutil.rmtree(path, ignore_errors=True)
-    os.makedirs(path)
-    return path
-
-
-def read(path):
-    with open(os.path.join(ROOT, path)) as handle:
-        return handle.read()
-
-
-def write(path, text):
-    with open(path, 'w') as handle:
-        handle.write(text)
-    return path
 
 
 def replace_once(text, old, new):
@@ -73,7 +56,7 @@ def copy_summary(kind, name):
     source = os.path.join(ROOT, REPORT, kind, 'func', 'SS', 'summary.txt')
     if not os.path.isfile(source):
         raise AssertionError(f'{source} is missing: run make flat-timing and clock-skew first')
-    out = folder(name)
+    out = fresh_folder(WORK, name)
     target = os.path.join(out, kind, 'func', 'SS')
     os.makedirs(target)
     shutil.copy(source, target)
@@ -99,21 +82,21 @@ def delay_pin(text, instance, pin, prefix, stages):
 class CheapFailures(unittest.TestCase):
     def test_missing_netlist(self):
         print('  a tile netlist that does not exist', flush=True)
-        out = folder('missing_netlist')
+        out = fresh_folder(WORK, 'missing_netlist')
         code, output = run('flat', out, tile_netlist=os.path.join(out, 'none.v'))
         self.assertNotEqual(code, 0, output)
         self.assertIn('tile netlist', output)
 
     def test_missing_timer(self):
         print('  a timer that is not installed', flush=True)
-        out = folder('missing_timer')
+        out = fresh_folder(WORK, 'missing_timer')
         code, output = run('flat', out, '--timer', 'no_such_timer')
         self.assertNotEqual(code, 0, output)
         self.assertIn('the timer no_such_timer is not installed', output)
 
     def test_clock_gate_view_without_condition(self):
         print('  a Liberty view whose clock gates lack the arc condition that the runner drops', flush=True)
-        out = folder('gate_view')
+        out = fresh_folder(WORK, 'gate_view')
         library = os.path.join(out, 'liberty')
         os.makedirs(library)
         for name in os.listdir(LIBERTY_DIR):
@@ -157,7 +140,7 @@ class CheapFailures(unittest.TestCase):
 class SessionFailures(unittest.TestCase):
     def test_unknown_tile_module(self):
         print('  a top netlist whose last tile names a module that is not read', flush=True)
-        out = folder('unknown_module')
+        out = fresh_folder(WORK, 'unknown_module')
         text = replace_once(read(TOP_NETLIST), 'rosehip_tile \\g_tile[7].u_tile ', 'rosehip_spare \\g_tile[7].u_tile ')
         netlist = write(os.path.join(out, 'top.v'), text)
         code, output = run('flat', out, top_netlist=netlist)
@@ -166,7 +149,7 @@ class SessionFailures(unittest.TestCase):
 
     def test_cell_without_view(self):
         print('  a top netlist with one hold buffer of a cell that no Liberty file holds', flush=True)
-        out = folder('cell_without_view')
+        out = fresh_folder(WORK, 'cell_without_view')
         match = re.search(r'^ HB1xp67_ASAP7_75t_R (hold\d+) ', read(TOP_NETLIST), re.M)
         text = replace_once(read(TOP_NETLIST), match.group(0), f' HB1xp67_ASAP7_75t_Q {match.group(1)} ')
         netlist = write(os.path.join(out, 'top.v'), text)
@@ -176,10 +159,10 @@ class SessionFailures(unittest.TestCase):
 
     def test_slow_clock_and_late_clocks(self):
         print('  an 800 ps clock for flat timing, and late clocks at the last tile and one SRAM for skew', flush=True)
-        slow = folder('short_period')
+        slow = fresh_folder(WORK, 'short_period')
         sdc = write(os.path.join(slow, 'rosehip.sdc'),
                     replace_once(read(SDC), 'set clk_period 889\n', 'set clk_period 800\n'))
-        late = folder('late_clocks')
+        late = fresh_folder(WORK, 'late_clocks')
         text = delay_pin(read(TOP_NETLIST), 'g_tile[7].u_tile', 'clk', 'late_tile_clock', 16)
         text = delay_pin(text, 'g_set[0].u_original_bank.u_sram', 'clk', 'late_sram_clock', 8)
         netlist = write(os.path.join(late, 'top.v'), text)
