@@ -190,6 +190,15 @@ Open:
   (`hrdata[2]`) lost 17.9 ps of setup at SS in release 1.3, still with
   +503.5 ps, and the cause was not traced. The release 1.3 spare check reads
   the `dont_touch` flags from release 1.2's listing.
+* `make test-timing-checks` fails 5 of its 9 tests at HEAD; it is outside
+  `make signoff` and CI, and was not run in the release 1.2 clean run.
+  Three read the frozen top's flat-timing report (`build/timing/report`),
+  which only `make flat-timing clock-skew` writes. In two session cases the
+  runner now fails otherwise than the test expects: a top netlist whose
+  tile names an unknown module stops on the tile count, not on the cell
+  without a view, and a skew run with such a cell passes. The same failure
+  shows with the test file as it was before this release's changes, and
+  the cause was not traced.
 * CI carries the release 1.3 configurations' bench, coverage and mutants:
   `.ci/run` with an empty HOME in a fresh clone of 5d8d7a1 passed 16 of 16
   steps in 21 min 11 s (with a sign-off run beside it), past the 20-minute
