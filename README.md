@@ -239,10 +239,11 @@ Open:
   runners of the model check and the integrator run, which repeat parts of
   the flat timing runner, the DEF readers of the spare check and the cell
   class check, and a few repeated steps in the tests of the ECO timing,
-  the model check and the spare check. Release 1.3 adds more: the tests of
-  the metal-ECO checks repeat set-up steps of the timing, checks and
-  integrator tests, the gate-level bench repeats the scan check's netlist
-  simulation steps, and the top timing loader repeats the Liberty loop of
+  the model check and the spare check. Four tests now share their file helpers
+  (`tests/support.py`); the model check, spare check, cell class and Vt ECO
+  tests keep their own copies. Release 1.3 adds: the gate-level bench
+  repeats the scan check's netlist simulation steps, the ECO's pin averaging
+  repeats a centre helper of the scan stitching, and the top timing loader repeats the Liberty loop of
   the Vt ECO's sessions, which are release 1.2 inputs and were left as
   they are.
 * `flow/eco.tcl` and `flow/common.tcl` read reports through
