@@ -26,7 +26,7 @@ FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/spares.tcl tools/layout_hooks
 .PHONY: FORCE
 FORCE:
 stamp = mkdir -p $(@D) && { sha256sum $(sort $(filter-out FORCE,$^)) && echo '$(strip $(1))'; } \
-	| sha256sum > $@.new && { cmp -s $@.new $@ || mv $@.new $@; }; status=$$?; rm -f $@.new; exit $$status
+	| sha256sum > $@.new.$$$$ && { cmp -s $@.new.$$$$ $@ || mv $@.new.$$$$ $@; }; status=$$?; rm -f $@.new.$$$$; exit $$status
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-eco tile-gds \
 	tile-views tile-picture \

@@ -164,7 +164,7 @@ test-metal-eco-checks: $(METAL_ECO_NETLISTS) $(METAL_ECO_JUDGED_BUILD)/final.def
 		METAL_ECO_TIMED_PORTS='$(METAL_ECO_TIMED_PORTS)' python3 tests/test_metal_eco_checks.py
 
 # Sign-off
-# The ECO top's checks run after every other part of make signoff.
-SIGNOFF_PARTS += check-scan-top-metal-eco check-reset-x-metal-eco check-vt-top-metal-eco check-spares-metal-eco \
+# The ECO top's checks run in release 1.3's lane of make signoff, after its sign-off runs.
+SIGNOFF_LANE_1_3 += check-scan-top-metal-eco check-reset-x-metal-eco check-vt-top-metal-eco check-spares-metal-eco \
 	flat-timing-metal-eco clock-skew-metal-eco top-handoff-metal-eco model-check-metal-eco integrator-run-metal-eco \
 	test-metal-eco-checks

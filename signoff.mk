@@ -5,7 +5,7 @@ SIGNOFF_LOGS := build/signoff/logs
 # Flags for every run, for example --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-top-tile-eco signoff-tile signoff-top signoff-tile-eco signoff-top-eco release \
+.PHONY: signoff signoff-builds release-1-2 release-1-3 signoff-top-tile-eco signoff-tile signoff-top signoff-tile-eco signoff-top-eco release \
 	signoff-tile-metal-eco signoff-top-metal-eco flat-timing-eco clock-skew-eco
 
 # Run every level and the own scripts, then judge them together
@@ -25,17 +25,53 @@ endef
 
 # Each ECO times with the parasitics of its frozen level's run, and the top's levels check
 # reads the tile's runs, so the frozen tile comes first, then the frozen top beside the
-# tile's ECO, then the top's ECO. Release 1.3 follows, its tile before its top.
-SIGNOFF_PARTS := signoff-tile signoff-top-tile-eco signoff-top-eco signoff-tile-metal-eco signoff-top-metal-eco eco-timing test-eco-timing vt-report check-spares test-spares \
+# tile's ECO. Every layout and synthesis that the rest reads is then built in one make, so
+# that two lanes can run side by side without building anything twice: release 1.2's top
+# ECO with its own scripts, and release 1.3, its tile before its top, with the ECO top's
+# own scripts (metal_eco_checks.mk appends them). The lanes read the same builds and write
+# to folders of their own. If a build fails, the lanes run one after the other, so that no
+# two makes ever build the same stage.
+SIGNOFF_FIRST := signoff-tile signoff-top-tile-eco signoff-builds
+SIGNOFF_BUILDS := tile-vt-eco tile-eco-views top-vt-eco release-1-3-sources metal-eco top-metal-eco-synth
+SIGNOFF_LANE_1_2 := signoff-top-eco eco-timing test-eco-timing vt-report check-spares test-spares \
 	check-scan-tile check-scan-top check-reset-x check-vt-tile check-vt-top floorplan-top floorplan-test test-checks test-vt-eco \
 	flat-timing-eco clock-skew-eco views test-views model-check test-model-check integrator-run test-integrator-run
+SIGNOFF_LANE_1_3 := signoff-tile-metal-eco signoff-top-metal-eco
+
+# One lane: parts, name. The parts that failed are left in a file named after the lane.
+define signoff_lane
+( failed=""; $(foreach part,$(1),$(call signoff_part,$(part))) echo "$$failed" > $(SIGNOFF_LOGS)/$(2).open )
+endef
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
+	rm -f $(SIGNOFF_LOGS)/lane_1_2.open $(SIGNOFF_LOGS)/lane_1_3.open; \
 	failed=""; \
-	$(foreach part,$(SIGNOFF_PARTS),$(call signoff_part,$(part))) \
-	if [ -n "$$failed" ]; then echo "signoff: not signed off, open:$$failed"; exit 1; fi; \
+	$(foreach part,$(SIGNOFF_FIRST),$(call signoff_part,$(part))) \
+	if [ -z "$$failed" ]; then \
+	  echo "signoff: both lanes start at $$(date +%H:%M:%S)"; \
+	  $(call signoff_lane,$(SIGNOFF_LANE_1_2),lane_1_2) & \
+	  $(call signoff_lane,$(SIGNOFF_LANE_1_3),lane_1_3) & \
+	  wait; \
+	else \
+	  echo "signoff: a build failed, so the lanes run one after the other"; \
+	  $(call signoff_lane,$(SIGNOFF_LANE_1_2),lane_1_2); \
+	  $(call signoff_lane,$(SIGNOFF_LANE_1_3),lane_1_3); \
+	fi; \
+	for lane in lane_1_2 lane_1_3; do \
+	  if [ -f $(SIGNOFF_LOGS)/$$lane.open ]; then \
+	    failed="$$failed $$(cat $(SIGNOFF_LOGS)/$$lane.open)"; \
+	  else \
+	    failed="$$failed $$lane(ended without a result)"; \
+	  fi; \
+	done; \
+	failed="$$(echo $$failed)"; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off, open: $$failed"; exit 1; fi; \
 	echo "signoff: every level signed off"
+
+# Every build that the lanes read
+signoff-builds: $(SIGNOFF_BUILDS)
+	@echo "signoff: builds up to date"
 
 # The tile's ECO times with the parasitics of the frozen tile's run, so that run comes
 # first. The frozen top and the tile's ECO then run side by side.
@@ -94,7 +130,13 @@ endef
 
 release: tile-vt-eco tile-eco-views top-vt-eco release-1-3-sources metal-eco top-metal-eco-synth
 	@mkdir -p $(SIGNOFF_LOGS) $(RELEASE_OUT)
+	$(MAKE) --no-print-directory -j 2 release-1-2 release-1-3
+
+# The two releases read the builds that release has made, and run side by side
+release-1-2:
 	$(call release_pair,rosehip_tile_eco,rosehip_eco)
+
+release-1-3:
 	$(call release_pair,rosehip_tile_metal_eco,rosehip_metal_eco)
 
 # Flat timing and skew of the post-ECO levels, which are the ones handed off
