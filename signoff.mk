@@ -6,7 +6,7 @@ SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-builds release-1-2 release-1-3 signoff-top-tile-eco signoff-tile signoff-top signoff-tile-eco signoff-top-eco release \
-	signoff-tile-metal-eco signoff-top-metal-eco flat-timing-eco clock-skew-eco
+	signoff-tile-metal-eco signoff-top-metal-eco flat-timing-eco clock-skew-eco test-timing-checks-eco
 
 # Run every level and the own scripts, then judge them together
 # Every part runs even when one before it fails, so that one run shows all that is
@@ -35,7 +35,7 @@ SIGNOFF_FIRST := signoff-tile signoff-top-tile-eco signoff-builds
 SIGNOFF_BUILDS := tile-vt-eco tile-eco-views top-vt-eco release-1-3-sources metal-eco top-metal-eco-synth
 SIGNOFF_LANE_1_2 := signoff-top-eco eco-timing test-eco-timing vt-report check-spares test-spares \
 	check-scan-tile check-scan-top check-reset-x check-vt-tile check-vt-top floorplan-top floorplan-test test-checks test-vt-eco \
-	flat-timing-eco clock-skew-eco views test-views model-check test-model-check integrator-run test-integrator-run
+	flat-timing-eco clock-skew-eco test-timing-checks-eco views test-views model-check test-model-check integrator-run test-integrator-run
 SIGNOFF_LANE_1_3 := signoff-tile-metal-eco signoff-top-metal-eco
 
 # One lane: parts, name. The parts that failed are left in a file named after the lane.
@@ -154,3 +154,8 @@ flat-timing-eco: tile-vt-eco tile-eco-views top-vt-eco
 
 clock-skew-eco: tile-vt-eco tile-eco-views top-vt-eco
 	$(MAKE) --no-print-directory $(ECO_TIMING_FILES) clock-skew
+
+# Failing inputs of both, on copies of the post-ECO levels' files; the tests that judge a
+# summary read the reports that flat-timing-eco and clock-skew-eco wrote.
+test-timing-checks-eco: tile-vt-eco tile-eco-views top-vt-eco
+	$(MAKE) --no-print-directory $(ECO_TIMING_FILES) test-timing-checks

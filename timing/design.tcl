@@ -19,7 +19,7 @@ link_design rosehip
 # Stop on a cell without a timing view
 # Fill, decap and tap cells carry no timing and have none.
 set unbound {}
-foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
   if {[get_property $cell liberty_cell] eq "NULL"} {
     set master [get_property $cell ref_name]
     if {![regexp {^(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(R|L|SL)$} $master]} {
