@@ -77,10 +77,12 @@ HCLK_BEFORE_RUN ?= build/signoff/rosehip_eco
 HCLK_AFTER_RUN ?= build/signoff/rosehip_metal_eco
 HCLK_REGISTERS ?= spare_c10_flop_1 u_register_file.phase_active* u_register_file.phase_write* \
 	u_register_file.phase_select*
+# The AHB-Lite output whose setup moved most in the integrator run, traced in both builds
+HCLK_PORTS ?= hrdata[2]
 hclk_session = mkdir -p $(HCLK_TIMING_OUT) && FLOW_BUILD=$(HCLK_TIMING_OUT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TILE_VIEWS=$(TILE_HANDOFF) HCLK_LABEL=$(1) HCLK_DEF=$(2) HCLK_SPEF=$(3)/parasitics/$(if $(filter slow,$(4)),SS,FF).spef \
 	HCLK_CORNER=$(4) HCLK_MODE=$(5) HCLK_LIBERTY=$(TOP_ECO_BUILD)/liberty_$(4).txt \
-	HCLK_OUT=$(HCLK_TIMING_OUT)/$(1)_$(5)_$(4).tsv HCLK_REGISTERS='$(6)' \
+	HCLK_OUT=$(HCLK_TIMING_OUT)/$(1)_$(5)_$(4).tsv HCLK_REGISTERS='$(6)' HCLK_PORTS='$(HCLK_PORTS)' \
 	$(METAL_ECO_TIMER) flow/hclk_timing.tcl \
 	> $(HCLK_TIMING_OUT)/$(1)_$(5)_$(4).log 2>&1 || { tail -5 $(HCLK_TIMING_OUT)/$(1)_$(5)_$(4).log; exit 1; }
 

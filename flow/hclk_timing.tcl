@@ -66,3 +66,19 @@ if {[info exists ::env(HCLK_REGISTERS)] && $::env(HCLK_REGISTERS) ne ""} {
   }
   close $out
 }
+
+# Trace named output ports
+# Each port's worst setup path is written stage by stage with its loads and slews, so that a
+# port whose slack moved between the builds can be read where it moved.
+if {[info exists ::env(HCLK_PORTS)] && $::env(HCLK_PORTS) ne ""} {
+  foreach pattern $::env(HCLK_PORTS) {
+    set ports [get_ports -quiet $pattern]
+    if {![llength $ports]} {
+      error "hclk timing: no port matches $pattern"
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} $pattern _]
+    report_checks -to $ports -path_delay max -format full_clock_expanded -fields {cap slew fanout} -digits 1 \
+      > [file rootname $::env(HCLK_OUT)]_port_$name.rpt
+    puts "hclk timing: $pattern traced"
+  }
+}

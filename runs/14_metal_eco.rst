@@ -244,9 +244,15 @@ What is not covered
   ``hreadyout``, because the unknown loops from ``hreadyout`` through the
   bench's ``hready`` and back, where the RTL resolves it.
 * The integrator run's worst AHB output, ``hrdata[2]``, moved from +521.4 to
-  +503.5 ps of setup at SS, and its hold from +53.5 to +56.0 ps. The phase
-  registers' outputs now also drive spare inputs, which likely accounts for
-  it, but this was not traced.
+  +503.5 ps of setup at SS, and its hold from +53.5 to +56.0 ps. ``make
+  metal-eco-hclk`` traces the port in both builds on their sign-off
+  parasitics (run on the development build after commit 7e8d76d, func SS):
+  the path starts at ``u_register_file.phase_select[4]`` (GEOMETRY1), whose
+  QN net gains the patch's select-decode input as a third load (1.6 to
+  2.7 fF). Its clock-to-output grows from 90.3 to 101.1 ps and its slew from
+  41.9 to 54.2 ps, which costs the inverter after it 4.8 ps more; the port
+  arrives at 725.1 ps against 706.9 ps (slack +507.3 against +524.9 ps in
+  the top's own timing). Every later stage is unchanged within 1.5 ps.
 * The spare check reads the ``dont_touch`` flags from release 1.2's listing,
   because the ECO writes no listing of its own.
 * With ``make ci`` carrying the release 1.3 configurations' bench, coverage

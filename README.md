@@ -186,19 +186,23 @@ Open:
   file are each caught (tb/README.rst), but none is planted by the command.
 * The release 1.3 netlist reset check holds `hready` high during `hresetn`,
   because an unknown otherwise loops from `hreadyout` through the bench's
-  `hready` at gate level. The integrator run's worst AHB output
-  (`hrdata[2]`) lost 17.9 ps of setup at SS in release 1.3, still with
-  +503.5 ps, and the cause was not traced. The release 1.3 spare check reads
-  the `dont_touch` flags from release 1.2's listing.
-* `make test-timing-checks` fails 5 of its 9 tests at HEAD; it is outside
-  `make signoff` and CI, and was not run in the release 1.2 clean run.
-  Three read the frozen top's flat-timing report (`build/timing/report`),
-  which only `make flat-timing clock-skew` writes. In two session cases the
-  runner now fails otherwise than the test expects: a top netlist whose
-  tile names an unknown module stops on the tile count, not on the cell
-  without a view, and a skew run with such a cell passes. The same failure
-  shows with the test file as it was before this release's changes, and
-  the cause was not traced.
+  `hready` at gate level. The release 1.3 spare check reads the
+  `dont_touch` flags from release 1.2's listing.
+* The integrator run's worst AHB output (`hrdata[2]`) loses 17.9 ps of
+  setup at SS in release 1.3, still with +503.5 ps. Traced on the
+  development build's sign-off parasitics (runs/14_metal_eco.rst): the
+  patch's select decode reads `phase_select[4]` (GEOMETRY1), whose output
+  net now has a third load, so its clock-to-output grows by 10.8 ps and its
+  slower edge costs the next stages about 7 ps more.
+* `make test-timing-checks` failed 5 of its 9 tests at 7caf629. Three
+  read a report that only an earlier flat run writes; `make signoff` now
+  runs the tests on the post-ECO files after that run (`make
+  test-timing-checks-eco`). The other two showed a real fault: the flat
+  runner's check for cells without a Liberty view selected no cell at all
+  (its filter compared `is_hierarchical` with `false`, which the timer never
+  matches), so flat timing and skew would have run on with a black box.
+  Fixed at 7e8d76d; 9 of 9 pass on the development build. Every flat timing
+  and skew figure before that commit was made without that check.
 * CI carries the release 1.3 configurations' bench, coverage and mutants:
   `.ci/run` with an empty HOME in a fresh clone of 5d8d7a1 passed 16 of 16
   steps in 21 min 11 s (with a sign-off run beside it), past the 20-minute
