@@ -234,7 +234,8 @@ What is not covered
 
 * These are development runs. The one clean ``make signoff`` of all six
   configurations at a single commit, with every own script in the same run,
-  and ``make release`` after it are still to be run.
+  and ``make release`` after it ran later, at commit 7e8d76d
+  (runs/15_clean_release_1_3.rst), and gave the same layouts and figures.
 * The sign-off command's mutant draw placed none of its 50 mutants in the
   ERROR logic. Eleven hand-made mutants of the patched register file were
   each caught by the new runs (tb/README.rst, Release 1.3 runs); none is

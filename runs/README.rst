@@ -327,3 +327,36 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 0 cells added, 32 nets rerouted
      - 14_metal_eco.rst
+   * - Flat timing's failing-input tests on the post-ECO files, development build
+     - 7caf629
+     - flat timing and skew, both levels
+     - 5 of 9 tests failed: 3 lacked an earlier report, 2 showed the cell check selecting no cell; fixed at 7e8d76d, 9 of 9 pass
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 15_clean_release_1_3.rst
+   * - make signoff, clean checkout, first start of the release 1.3 run
+     - d9799e6
+     - all six configurations
+     - stopped by hand 15 minutes in, during the frozen tile's sign-off, to take in the cell check fix; decided nothing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 15_clean_release_1_3.rst
+   * - make signoff, clean checkout, releases 1.2 and 1.3
+     - 7e8d76d
+     - all six configurations
+     - SIGNOFF PASS six times (27, 28, 29, 30, 28, 30 checks), every own script passes; release bars PASS four times (29, 31, 29, 31)
+     - +10.1 tile, +15.0 top (post-ECO and metal ECO)
+     - 0
+     - +6.3 tile, +7.5 top
+     - 0
+     - 0
+     - 0 cells added, 32 nets rerouted
+     - 15_clean_release_1_3.rst

@@ -39,23 +39,26 @@ metal-eco` applies to the routed top (`flow/metal_eco.tcl`).
   (doc/design_review.rst), and runs/14_metal_eco.rst records the patch,
   the spares, the nets, the masks and the timing before and after.
 
-Status: development build only, at commit eab8c0b's sources and
-configurations: SIGNOFF PASS `rosehip_tile_metal_eco` (28 checks) and
-SIGNOFF PASS `rosehip_metal_eco` (30 checks, frozen, equivalence to the
-patched RTL, bench, coverage, mutants, drc, lvs, levels and the goals among
-them), both with `--record` (runs/signoff.csv), and every own script of the
-metal-ECO top passed on that build (`make metal-eco-checks`). The release
-bars on the same build, with the record compared, gave SIGNOFF PASS
-`rosehip_tile_metal_eco` (29 checks) and SIGNOFF PASS `rosehip_metal_eco`
-(31). The one clean `make signoff` of all six configurations at a single
-commit, with every own script passing in that run, and `make release` after
-it have not been run yet, so release 1.3 is not signed off
-(runs/14_metal_eco.rst).
+Status: signed off. One `make signoff SIGNOFF_FLAGS=--record` from a fresh
+clone of commit 7e8d76d with an empty `build/` rebuilt every layout and gave
+SIGNOFF PASS on all six configurations, with every own script passing in
+the same run (2 h 50 min): the frozen tile (27 checks), the post-ECO tile
+(28), the frozen top (29), the post-ECO top (30), the tile under the
+patched bench `rosehip_tile_metal_eco` (28) and the metal-ECO top
+`rosehip_metal_eco` (30: frozen, equivalence to the patched RTL, bench,
+coverage, mutants, drc, lvs, levels and the goals among them). `make
+release` on the same builds then gave, with the release bars and the record
+compared, SIGNOFF PASS `rosehip_tile_eco` (29), `rosehip_eco` (31),
+`rosehip_tile_metal_eco` (29) and `rosehip_metal_eco` (31)
+(runs/15_clean_release_1_3.rst).
+Release 1.3 is those builds of commit 7e8d76d: release 1.2's post-ECO tile
+and the metal-ECO top.
 
 ![Release 1.3 metal-only ECO at the top's west end: rerouted wires (red), used spares (yellow), spares left (blue), beside tile 0](doc/images/rosehip_metal_eco.png)
 
-Release 1.2's figures below come from its clean run at 970e08e, release
-1.3's from the development build of eab8c0b's sources and configurations.
+Release 1.2's figures below come from its clean run at 970e08e and release
+1.3's from the clean run at 7e8d76d, except the rows that name another run;
+the 7e8d76d run gave the same release 1.2 figures again.
 
 | Figure | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
@@ -63,15 +66,24 @@ Release 1.2's figures below come from its clean run at 970e08e, release
 | Nets rerouted | | 32 (goal 32, from the patch) | metal-ECO top sign-off (goals) |
 | Spares used | | 16 of 374 (15 in the cluster beside the register file, one buffer of the next) | `make metal-eco` |
 | Setup SS / hold FF, worst (clk) | +15.02 / +7.48 ps | +15.02 / +7.48 ps | post-ECO and metal-ECO top sign-off |
-| `hclk` setup SS / hold FF | +414.3 / +9.2 ps | +418.8 / +9.2 ps | `make metal-eco-hclk` at 2aa8ebd on both sign-off runs |
-| Hold through the patch at FF | | +22.8 ps (scan link in +82.5 ps) | `make metal-eco-timing` (own extraction) |
+| `hclk` setup SS / hold FF | +414.3 / +9.2 ps | +418.8 / +9.2 ps | `make metal-eco-hclk` on both development sign-off runs (2aa8ebd, again after bb7561d) |
+| Hold through the patch at FF | | +22.8 ps (scan link in +82.5 ps) | `make metal-eco-timing` (own extraction, development build) |
 | Static IR drop | 0.795% | 0.795% | post-ECO and metal-ECO top sign-off |
 | Fabric scan chain | 114 registers | 115, inverting | `make check-scan-top-metal-eco` |
 | Top hold cells | 1,114 | 1,114 | counted in the post-ECO top's DEF of the 970e08e clean run; the ECO adds no cell (goals) |
+| Flat setup SS / hold FF, registers | +10.1 / +7.5 ps | +10.1 / +7.5 ps | `make flat-timing-eco`, `make flat-timing-metal-eco` |
+| Flat clock spread SS / FF | 55.1 / 51.1 ps | 55.1 / 51.1 ps | `make clock-skew-eco`, `make clock-skew-metal-eco` |
+| Integrator run, worst AHB output setup at SS | +521.4 ps | +503.5 ps (`hrdata[2]`, traced to the patch's load) | `make integrator-run`, `make integrator-run-metal-eco` |
 
 Release 1.2 rebuilds from this checkout with `make signoff` as before: the
 release 1.3 steps read copies under `build/release_1_3` and
 `build/flow/rosehip_metal_eco`, and change no input of release 1.2's stages.
+The 7e8d76d run rebuilt release 1.2's post-ECO levels with the same sign-off
+figures as release 1.2's own clean run, and `make release` released them
+again (`make release-1-2` runs that pair alone). Release 1.2 also still
+rebuilds from its own commit, 970e08e, in a fresh clone with an empty
+`build/`: `make signoff`, then `make -o tile-vt-eco -o tile-eco-views -o
+top-vt-eco release`.
 
 ## Release 1.2
 
@@ -170,17 +182,16 @@ both levels, timed as sign-off times them and checked group by group
 against sign-off (`make eco-timing`), and its report; the hand-off views of
 both levels and both modes on the sign-off parasitics (`make views`),
 checked against flat timing and sign-off's minimum period (`make
-model-check`) and in an SoC-level run (`make integrator-run`); CI (`make
-ci`, 16 steps).
+model-check`) and in an SoC-level run (`make integrator-run`); release 1.3,
+the ERROR response as a metal-only ECO of the top on spares alone, proved
+equal to the patched RTL and signed off with all six configurations and
+every own script in one clean run at 7e8d76d, then released (`make
+release`); CI (`make ci`, 16 steps).
 
 Open:
 
 * The SRAMs have typical-only views and no GDS, so SRAM timing, SRAM power
   and the GDS over the SRAMs are estimates or unchecked.
-* Release 1.3 passed sign-off and the release bars in development runs
-  only: the clean `make signoff` of all six configurations at one commit,
-  with every own script in that run, and `make release` after it are still
-  to run (runs/14_metal_eco.rst).
 * The sign-off command's mutant draw placed no mutant in the release 1.3
   ERROR logic. The testbench's own eleven mutants of the patched register
   file are each caught (tb/README.rst), but none is planted by the command.
@@ -204,9 +215,10 @@ Open:
   Fixed at 7e8d76d; 9 of 9 pass on the development build. Every flat timing
   and skew figure before that commit was made without that check.
 * CI carries the release 1.3 configurations' bench, coverage and mutants:
-  `.ci/run` with an empty HOME in a fresh clone of 5d8d7a1 passed 16 of 16
-  steps in 21 min 11 s (with a sign-off run beside it), past the 20-minute
-  aim; the two release 1.3 bench steps took 141 and 393 s.
+  `.ci/run` with an empty HOME in a fresh clone of bb7561d passed 16 of 16
+  steps in 20 min 11 s (with the clean sign-off run's lanes beside it), past
+  the 20-minute aim; the two release 1.3 bench steps took 129 and 388 s
+  (21 min 11 s at 5d8d7a1).
 * The top holds 1,114 hold cells (release 1.2 and 1.3; 1,308 in release
   1.1) against the 700 planned, most behind input ports, whose budgets
   start at 0 ps from the mean port-register arrival (runs/05_closure.rst).
@@ -269,8 +281,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 | `make ci` | The test command: the model's self-checks, the generated files, the release 1.3 patches applied to a copy, the six sign-off configurations, the cell class tests, the sign-off command's function checks at both levels and on both release 1.3 configurations, the tile through global placement with its equivalence proof, early sign-off of both levels and the tile's floorplan check |
 | `make tile-gds`, `make top-gds` | Each level from synthesis to its final DEF and GDS (about 2 minutes each) |
 | `make tile-vt-eco`, `make top-vt-eco` | The Vt ECO on a copy of each level's final database (each needs its frozen level's sign-off run; the top's also the post-ECO tile's, whose parasitics time the tile's views) |
-| `make signoff` | Both levels to GDS, both ECOs and the metal-only ECO, the sign-off command on all six configurations, and every own script (about four hours, not yet run whole with release 1.3); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make release` | The post-ECO configurations of releases 1.2 and 1.3 with the command's release bars |
+| `make signoff` | Both levels to GDS, both ECOs and the metal-only ECO, the sign-off command on all six configurations, and every own script, release 1.2's top ECO and release 1.3 in two lanes side by side after one build of every layout (2 h 50 min on 15 cores); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make release` | The post-ECO configurations of releases 1.2 and 1.3 with the command's release bars, both releases side by side |
 | `make views` | The hand-off views of both post-ECO levels (doc/integration.rst), from their sign-off runs' parasitics |
 | `make eco-timing` | Each level's ECO timing sessions against its post-ECO sign-off run, group by group (`make test-eco-timing` shows it failing) |
 | `make check-spares` | The spare cells of each level's frozen and post-ECO layouts against the specification's spare plan (`make test-spares` shows it failing) |
