@@ -29,8 +29,8 @@ endef
 # that two lanes can run side by side without building anything twice: release 1.2's top
 # ECO with its own scripts, and release 1.3, its tile before its top, with the ECO top's
 # own scripts (metal_eco_checks.mk appends them). The lanes read the same builds and write
-# to folders of their own. If a build fails, the lanes run one after the other, so that no
-# two makes ever build the same stage.
+# to folders of their own. If any part before them fails, the builds may be incomplete, so
+# the lanes then run one after the other, and no two makes ever build the same stage.
 SIGNOFF_FIRST := signoff-tile signoff-top-tile-eco signoff-builds
 SIGNOFF_BUILDS := tile-vt-eco tile-eco-views top-vt-eco release-1-3-sources metal-eco top-metal-eco-synth
 SIGNOFF_LANE_1_2 := signoff-top-eco eco-timing test-eco-timing vt-report check-spares test-spares \
@@ -54,7 +54,7 @@ signoff:
 	  $(call signoff_lane,$(SIGNOFF_LANE_1_3),lane_1_3) & \
 	  wait; \
 	else \
-	  echo "signoff: a build failed, so the lanes run one after the other"; \
+	  echo "signoff: a part before the lanes failed, so they run one after the other"; \
 	  $(call signoff_lane,$(SIGNOFF_LANE_1_2),lane_1_2); \
 	  $(call signoff_lane,$(SIGNOFF_LANE_1_3),lane_1_3); \
 	fi; \
@@ -128,11 +128,12 @@ signoff run signoff/$(2).toml -j $(SIGNOFF_THREADS) --release -D tile_run=$(RELE
 tail -n 1 $(SIGNOFF_LOGS)/release_$(2).txt | grep -q '^SIGNOFF PASS'
 endef
 
-release: tile-vt-eco tile-eco-views top-vt-eco release-1-3-sources metal-eco top-metal-eco-synth
+release: $(SIGNOFF_BUILDS)
 	@mkdir -p $(SIGNOFF_LOGS) $(RELEASE_OUT)
 	$(MAKE) --no-print-directory -j 2 release-1-2 release-1-3
 
-# The two releases read the builds that release has made, and run side by side
+# The two releases read the builds that release has made, and run side by side; each alone
+# expects those builds to exist
 release-1-2:
 	$(call release_pair,rosehip_tile_eco,rosehip_eco)
 

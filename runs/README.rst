@@ -360,3 +360,25 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 0 cells added, 32 nets rerouted
      - 15_clean_release_1_3.rst
+   * - hclk timing with hrdata[2] traced, release 1.2 post-ECO and metal-ECO tops, development build
+     - bb7561d
+     - top, both builds on their development sign-off parasitics
+     - cause of the integrator run's -17.9 ps at hrdata[2] found: the patch's load on phase_select[4] (+10.8 ps clock-to-output, +18.2 ps at the port); hclk +414.3 / +418.8 ps setup SS, +9.2 ps hold FF
+     - +418.8 (hclk)
+     - 0
+     - +9.2 (hclk)
+     - not run
+     - not run
+     - 0 cells added
+     - 14_metal_eco.rst
+   * - CI (.ci/run, empty HOME, fresh clone), beside the clean run
+     - bb7561d
+     - function checks of all configurations
+     - 16 passed, 0 failed, 1,211 s (11 s past the 20-minute aim)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 15_clean_release_1_3.rst

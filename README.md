@@ -67,7 +67,7 @@ the 7e8d76d run gave the same release 1.2 figures again.
 | Spares used | | 16 of 374 (15 in the cluster beside the register file, one buffer of the next) | `make metal-eco` |
 | Setup SS / hold FF, worst (clk) | +15.02 / +7.48 ps | +15.02 / +7.48 ps | post-ECO and metal-ECO top sign-off |
 | `hclk` setup SS / hold FF | +414.3 / +9.2 ps | +418.8 / +9.2 ps | `make metal-eco-hclk` on both development sign-off runs (2aa8ebd, again after bb7561d) |
-| Hold through the patch at FF | | +22.8 ps (scan link in +82.5 ps) | `make metal-eco-timing` (own extraction, development build) |
+| Hold through the patch at FF | | +22.8 ps (scan link in +82.5 ps) | `make metal-eco-timing` (own extraction, development build of eab8c0b's sources) |
 | Static IR drop | 0.795% | 0.795% | post-ECO and metal-ECO top sign-off |
 | Fabric scan chain | 114 registers | 115, inverting | `make check-scan-top-metal-eco` |
 | Top hold cells | 1,114 | 1,114 | counted in the post-ECO top's DEF of the 970e08e clean run; the ECO adds no cell (goals) |
@@ -80,7 +80,7 @@ release 1.3 steps read copies under `build/release_1_3` and
 `build/flow/rosehip_metal_eco`, and change no input of release 1.2's stages.
 The 7e8d76d run rebuilt release 1.2's post-ECO levels with the same sign-off
 figures as release 1.2's own clean run, and `make release` released them
-again (`make release-1-2` runs that pair alone). Release 1.2 also still
+again (`make release-1-2` runs that pair alone, on builds already made). Release 1.2 also still
 rebuilds from its own commit, 970e08e, in a fresh clone with an empty
 `build/`: `make signoff`, then `make -o tile-vt-eco -o tile-eco-views -o
 top-vt-eco release`.
@@ -149,8 +149,8 @@ the row names another run.
 | Hold at FF | met | +6.3 ps tile, +7.5 ps top | post-ECO sign-off runs |
 | Fabric clock | 2 ns | met (the top's slack covers both clocks) | post-ECO top sign-off |
 | Clock skew, each level's own registers | at most 100 ps | 17.7 ps tile, 40.1 ps top | post-ECO sign-off runs |
-| Clock skew across tiles and top (flat) | at most 100 ps | 55.1 ps SS, 51.1 ps FF | `make clock-skew-eco` (rerun at 58c67c9, see below) |
-| Flat setup and hold across the hierarchy | met | +10.1 ps setup SS, +7.5 ps hold FF | `make flat-timing-eco` (rerun at 58c67c9, see below) |
+| Clock skew across tiles and top (flat) | at most 100 ps | 55.1 ps SS, 51.1 ps FF | `make clock-skew-eco` in the clean run at 7e8d76d, with the cell check mended (first at 58c67c9, see below) |
+| Flat setup and hold across the hierarchy | met | +10.1 ps setup SS, +7.5 ps hold FF | `make flat-timing-eco` in the clean run at 7e8d76d, with the cell check mended (first at 58c67c9, see below) |
 | Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 475 ps SS, 333 ps FF through the BUFx2 of the constraints, 454.9 and 322.5 ps from the pin (709 and 404 at acfa945) | post-ECO top sign-off (sdc, clocks), hand-off clock reports |
 | Port budgets seen from the SoC | met at SS (setup) and FF (hold) | met in both modes; smallest setup +23.3 ps (`fetch_ready`) | `make integrator-run` |
 | ECO timing against sign-off | every path group within 1 ps | within 0.005 ps at both levels, every group of both modes at SS and FF | `make eco-timing` |
