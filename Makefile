@@ -6,6 +6,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 include checks.mk
 
+# Speed grade of the layout flow, which constraints/grade.tcl turns into the period
+GRADE ?= 1200
+export GRADE
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
@@ -13,7 +17,6 @@ export FLOW_HOME
 BUILD := build/flow
 TILE_BUILD ?= $(BUILD)/rosehip_tile
 TOP_BUILD ?= $(BUILD)/rosehip
-METAL_ECO_BUILD ?= $(BUILD)/rosehip_metal_eco
 
 sources = $(if $(wildcard $(1)),$(shell grep -v -e '^\s*//' -e '^\s*+' -e '^\s*$$' $(1)))
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/spares.tcl tools/layout_hooks.tcl /opt/signoff/sdc.tcl
@@ -202,8 +205,6 @@ include timing.mk
 include reports.mk
 include views.mk
 include eco.mk
-include release_1_3.mk
-include metal_eco.mk
 include models.mk
 include integrator.mk
 
@@ -215,4 +216,3 @@ spare-pictures: $(TILE_ECO_BUILD)/final_spares.png $(TOP_ECO_BUILD)/final_spares
 %/final_spares.png: %/final.gds flow/spare_picture.py
 	python3 flow/spare_picture.py $*/final.gds $*/final.def $@ $(if $(findstring tile,$*),500,1600) $(SPARE_PICTURE_LEFS)
 
-include metal_eco_checks.mk

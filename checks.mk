@@ -114,23 +114,9 @@ test-checks: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb $(TOP_BUILD)/$(TOP_CHECK_STAG
 bench-four-state:
 	tb/run_bench.sh --simulator
 
-# Testbench on a netlist
-# The release 1.3 bench, patched in a copy, runs its ERROR runs in Verilator on the
-# metal-ECO top's netlist with the post-ECO tile's netlist in every tile instance, the kit's
-# combinational cell models and the project's SRAM models. Its flops, latches and clock
-# gates are written from Liberty with nonblocking updates, because the kit's table models
-# let a flop on a later clock-tree leaf take a new value within the same edge in Verilator.
-# The clock gate checks bind into RTL instances and stay out. GATE_BENCH_SELECT picks the
-# runs by name.
-GATE_BENCH_TOP_NETLIST ?= build/flow/rosehip_metal_eco/final.v
-GATE_BENCH_TILE_NETLIST ?= build/flow/rosehip_tile_eco/final.v
-GATE_BENCH_SELECT ?= error
-GATE_BENCH_THREADS ?= 4
-
-.PHONY: check-gate-bench
-check-gate-bench:
-	python3 checks/gate_bench.py --netlist $(GATE_BENCH_TOP_NETLIST) --netlist $(GATE_BENCH_TILE_NETLIST) \
-		--cell-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_SRAM_MODELS)) \
-		$(foreach vt,RVT LVT SLVT,--liberty $(CHECK_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
-		--bench-patch eco/testbench.patch $(addprefix --select ,$(GATE_BENCH_SELECT)) \
-		--threads $(GATE_BENCH_THREADS) --work $(CHECK_BUILD)/gate_bench
+# Tile unit bench
+# Vectors from the reference model drive one tile alone, with three and with two lanes, and
+# every cost and the tile's latency share are checked.
+.PHONY: tile-unit
+tile-unit:
+	python3 tb/unit/rosehip_tile_unit.py

@@ -3,16 +3,14 @@
 include tools/equivalence/equivalence.mk
 
 CI_BUILD := build/ci
+SIGNOFF_CONFIGURATIONS := rosehip_tile_1200 rosehip_1200 rosehip_tile_1200_eco rosehip_1200_eco rosehip_tile_eco rosehip_eco
 
 # Sign-off checks on the sources
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps in order, each with the steps whose output it reads
-CI_STEPS := model cases release-1-3 designs configurations cell-classes bench-tile bench-top bench-tile-metal-eco \
-	bench-top-metal-eco flow equivalence equivalence-test early-tile early-top floorplan-tile
-ci_needs_designs := release-1-3
-ci_needs_bench-tile-metal-eco := release-1-3
-ci_needs_bench-top-metal-eco := release-1-3
+CI_STEPS := model cases designs configurations cell-classes tile-unit bench-tile bench-top \
+	flow equivalence equivalence-test early-tile early-top floorplan-tile
 ci_needs_equivalence := flow
 ci_needs_equivalence-test := flow
 ci_needs_early-tile := flow
@@ -71,33 +69,29 @@ ci-model:
 ci-cases:
 	python3 model/make_cases.py --check
 
-# Release 1.3 sources, patched in a copy
-ci-release-1-3: release-1-3-sources
-
 ci-designs:
 	python3 designs/make_designs.py --check
 
-# Sign-off configurations of both levels and of their ECOs
+# Sign-off configurations of both levels and their ECOs, at both grades
 ci-configurations:
-	for configuration in rosehip_tile rosehip rosehip_tile_eco rosehip_eco rosehip_tile_metal_eco rosehip_metal_eco; do \
+	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
 	  signoff validate signoff/$$configuration.toml || exit 1; \
 	done
 
 # Cell class report on made-up layouts
 ci-cell-classes: test-cell-classes
 
+# Tile unit bench
+ci-tile-unit: tile-unit
+
 # Testbench and sources under sign-off
+# The 1.2 GHz configurations run the bench with clk at 833 ps. Each post-ECO configuration
+# names the same design description and bench as its frozen one.
 ci-bench-tile:
-	$(call signoff_check,signoff/rosehip_tile.toml,$(CI_BUILD)/signoff_tile_bench,--only $(BENCH_CHECKS),PARTIAL|PASS)
+	$(call signoff_check,signoff/rosehip_tile_1200.toml,$(CI_BUILD)/signoff_tile_bench,--only $(BENCH_CHECKS),PARTIAL|PASS)
 
 ci-bench-top:
-	$(call signoff_check,signoff/rosehip.toml,$(CI_BUILD)/signoff_top_bench,--only $(BENCH_CHECKS),PARTIAL|PASS)
-
-ci-bench-tile-metal-eco: release-1-3-sources
-	$(call signoff_check,signoff/rosehip_tile_metal_eco.toml,$(CI_BUILD)/signoff_tile_metal_eco_bench,--only $(BENCH_CHECKS),PARTIAL|PASS)
-
-ci-bench-top-metal-eco: release-1-3-sources
-	$(call signoff_check,signoff/rosehip_metal_eco.toml,$(CI_BUILD)/signoff_top_metal_eco_bench,--only $(BENCH_CHECKS),PARTIAL|PASS)
+	$(call signoff_check,signoff/rosehip_1200.toml,$(CI_BUILD)/signoff_top_bench,--only $(BENCH_CHECKS),PARTIAL|PASS)
 
 # Tile through global placement
 ci-flow: flow-ci
@@ -108,10 +102,10 @@ ci-equivalence-test: tile-equivalence-test
 
 # Constraints and taps of each level
 ci-early-tile: $(TILE_BUILD)/global_place.odb
-	$(call signoff_check,signoff/rosehip_tile.toml,$(CI_BUILD)/early_tile,--early $(TILE_BUILD)/global_place.def,PARTIAL)
+	$(call signoff_check,signoff/rosehip_tile_1200.toml,$(CI_BUILD)/early_tile,--early $(TILE_BUILD)/global_place.def,PARTIAL)
 
 ci-early-top: $(TOP_BUILD)/synth.v
-	$(call signoff_check,signoff/rosehip.toml,$(CI_BUILD)/early_top,--early $(TOP_BUILD)/synth.v,PARTIAL)
+	$(call signoff_check,signoff/rosehip_1200.toml,$(CI_BUILD)/early_top,--early $(TOP_BUILD)/synth.v,PARTIAL)
 
 # Floorplan and scan targets
 # The top is placed on the routed tile's views, so its check and the damaged-input tests

@@ -9,8 +9,8 @@ TOP_ECO_BUILD ?= $(BUILD)/rosehip_eco
 # Sign-off runs of the frozen levels
 # Each level's ECO times with the parasitics of its frozen sign-off run, so that run must
 # exist and must have judged the frozen DEF. These are the command's own folders.
-TILE_FROZEN_RUN ?= build/signoff/rosehip_tile
-TOP_FROZEN_RUN ?= build/signoff/rosehip
+TILE_FROZEN_RUN ?= build/signoff/rosehip_tile_1200
+TOP_FROZEN_RUN ?= build/signoff/rosehip_1200
 frozen_run = $(1)/report.json $(1)/parasitics/SS.spef $(1)/parasitics/FF.spef
 
 .PHONY: tile-vt-eco tile-eco-views top-vt-eco vt-report test-vt-eco
@@ -118,9 +118,9 @@ $(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/final.odb $(TILE_ECO_BUILD)/final.g
 # here, and by default are the sign-off command's own folders.
 VT_BUILD ?= build/vt
 VT_TILE_BEFORE_RUN ?= $(TILE_FROZEN_RUN)/report.json
-VT_TILE_AFTER_RUN ?= build/signoff/rosehip_tile_eco/report.json
+VT_TILE_AFTER_RUN ?= build/signoff/rosehip_tile_1200_eco/report.json
 VT_TOP_BEFORE_RUN ?= $(TOP_FROZEN_RUN)/report.json
-VT_TOP_AFTER_RUN ?= build/signoff/rosehip_eco/report.json
+VT_TOP_AFTER_RUN ?= build/signoff/rosehip_1200_eco/report.json
 
 VT_COMPARE = python3 checks/vt_report.py $(addprefix --typical ,$(call check_liberty,TT)) \
 	$(addprefix --slow ,$(call check_liberty,SS)) --slvt-max $(VT_SLVT_MAX) --rvt-min $(VT_RVT_MIN) --enforce
@@ -155,8 +155,8 @@ top-eco-picture: $(TOP_ECO_BUILD)/final.odb $(TILE_HANDOFF)/rosehip_tile.lef
 # The ECO's own sessions time each post-ECO level in each mode at SS and FF, and every
 # path group's worst slack must lie within 1 ps of that level's post-ECO sign-off run,
 # which must have judged the same DEF. Both levels are compared before the target fails.
-ECO_TIMING_RUN ?= build/signoff/rosehip_eco
-TILE_ECO_TIMING_RUN ?= build/signoff/rosehip_tile_eco
+ECO_TIMING_RUN ?= build/signoff/rosehip_1200_eco
+TILE_ECO_TIMING_RUN ?= build/signoff/rosehip_tile_1200_eco
 ECO_TIMING_OUT ?= $(VT_BUILD)/eco_timing
 ECO_TIMING_JOBS ?= 4
 ECO_TIMING = python3 checks/eco_timing.py --platform $(PLATFORM_DIR) --jobs $(ECO_TIMING_JOBS) \

@@ -14,8 +14,8 @@ MODEL_TOP_SHIFT_SDC ?= $(TOP_HANDOFF)/work/rosehip_shift_view.sdc
 
 # Sign-off parasitics of the post-ECO levels
 # These are the sign-off command's own folders, which make signoff fills before this check.
-MODEL_TILE_SIGNOFF ?= build/signoff/rosehip_tile_eco
-MODEL_TOP_SIGNOFF ?= build/signoff/rosehip_eco
+MODEL_TILE_SIGNOFF ?= build/signoff/rosehip_tile_1200_eco
+MODEL_TOP_SIGNOFF ?= build/signoff/rosehip_1200_eco
 MODEL_TILE_PARASITICS ?= $(MODEL_TILE_SIGNOFF)/parasitics
 MODEL_TOP_PARASITICS ?= $(MODEL_TOP_SIGNOFF)/parasitics
 model_spef = $(foreach corner,slow typical fast,--$(1)-spef $(corner)=$(2)/$(call model_tag,$(corner)).spef)

@@ -35,8 +35,8 @@ views: tile-handoff top-handoff
 # Sign-off parasitics of the routed builds
 # The timing views and the handed-off SPEF come from the post-ECO sign-off runs, which
 # must have judged the same DEF. These are the sign-off command's own folders.
-TILE_VIEW_PARASITICS ?= build/signoff/rosehip_tile_eco/parasitics
-TOP_VIEW_PARASITICS ?= build/signoff/rosehip_eco/parasitics
+TILE_VIEW_PARASITICS ?= build/signoff/rosehip_tile_1200_eco/parasitics
+TOP_VIEW_PARASITICS ?= build/signoff/rosehip_1200_eco/parasitics
 view_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 # Views of one level

@@ -11,7 +11,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Clocks
-set clk_period 889
+source constraints/grade.tcl
+set clk_period $func_period
 set hclk_period 2000
 if {$mode eq "shift"} {
   set clk_period 5000
@@ -103,7 +104,7 @@ if {$mode eq "flow"} {
 # leaves out clock latency and a reference pin would put the tree's latency back in.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 # The release is retimed by the synchronizer, so the asynchronous reset has no hold check.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
@@ -113,8 +114,8 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # stages, and each status bit crosses through its own two stages. One compute period
 # bounds the data and the first stage in both directions, so that the data settle before
 # the synchronized request is seen.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The two clocks have no phase relation, so the crossing has no hold check.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

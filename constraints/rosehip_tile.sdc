@@ -11,7 +11,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Compute clock
-set clk_period 889
+source constraints/grade.tcl
+set clk_period $func_period
 if {$mode eq "shift"} {
   set clk_period 5000
 }

@@ -8,18 +8,17 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-# Release 1.3 reads the copy of the sources that make patches
-RELEASE_1_3 = "build/release_1_3"
+# Compute clock period of each speed grade, in ns, as constraints/grade.tcl gives it
+GRADES = {"1200": 0.833, "1125": 0.889}
 
 
-def file_list(path, sources=""):
-    lines = (ROOT / sources / path).read_text().splitlines()
-    names = [line.strip() for line in lines if line.strip() and not line.strip().startswith("//")]
-    return [str(pathlib.PurePosixPath(sources) / name) if sources else name for name in names]
+def file_list(path):
+    lines = (ROOT / path).read_text().splitlines()
+    return [line.strip() for line in lines if line.strip() and not line.strip().startswith("//")]
 
 
-def bench_runs(sources=""):
-    lines = (ROOT / sources / "tb/runs.txt").read_text().splitlines()
+def bench_runs():
+    lines = (ROOT / "tb/runs.txt").read_text().splitlines()
     return [line.strip() for line in lines if line.strip() and not line.startswith("#")]
 
 
@@ -41,12 +40,13 @@ def common(top, files, clocks, reset, sdc, macros):
     }
 
 
-def level_designs(sources=""):
-    top_files = file_list("rtl/rosehip.f", sources)
-    tile_files = file_list("rtl/rosehip_tile.f", sources)
-    bench_files = file_list("tb/rosehip_tb.f", sources)
-    runs = bench_runs(sources)
-    clk = {"port": "clk", "period_ns": 0.889, "target_ns": 0.889}
+def level_designs(period):
+    top_files = file_list("rtl/rosehip.f")
+    tile_files = file_list("rtl/rosehip_tile.f")
+    bench_files = file_list("tb/rosehip_tb.f")
+    runs = bench_runs()
+    # The bench runs clk at this period, which the power check compares with the mode's clock
+    clk = {"port": "clk", "period_ns": period, "target_ns": period}
     hclk = {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
 
     # Describe the top with its bench
@@ -82,16 +82,12 @@ def level_designs(sources=""):
 
 
 def designs():
-    top, tile = level_designs()
-    designs = {"designs/rosehip.json": top, "designs/rosehip_tile.json": tile}
-
-    # Describe release 1.3 on the patched copy
-    # The tile is the release 1.2 post-ECO tile, tested where it stands with the patched top.
-    if not (ROOT / RELEASE_1_3 / "rtl/rosehip.f").exists():
-        raise SystemExit(f"{RELEASE_1_3} is missing (run make release-1-3-sources)")
-    top, tile = level_designs(RELEASE_1_3)
-    designs["designs/rosehip_metal_eco.json"] = top
-    designs["designs/rosehip_tile_metal_eco.json"] = tile
+    designs = {}
+    for grade, period in GRADES.items():
+        top, tile = level_designs(period)
+        suffix = "_1200" if grade == "1200" else ""
+        designs[f"designs/rosehip{suffix}.json"] = top
+        designs[f"designs/rosehip_tile{suffix}.json"] = tile
     return designs
 
 

@@ -64,7 +64,10 @@
    "+test=enables +seed=4",
    "+test=resets +seed=5",
    "+test=ahb +seed=6",
-   "+test=waiting"
+   "+test=waiting",
+   "+test=errors +seed=7",
+   "+test=error_bursts +seed=8",
+   "+test=error_resets +seed=9"
   ]
  },
  "spec": "doc/specification.rst",

@@ -204,12 +204,11 @@ module rosehip
     .hready        (hready),
     .hreadyout     (hreadyout),
     .hrdata        (hrdata),
+    .hresp         (hresp),
     .status        (status),
     .tile_enable   (tile_enable),
     .geometry      (geometry)
   );
-
-  assign hresp = 1'b0;
 
   rosehip_config_copy u_config_copy (
     .clk           (clk),

@@ -1,4 +1,4 @@
-# Rosehip-PROF top sign-off after the Vt ECO
+# Rosehip-PROF top sign-off after the Vt ECO, 1.125 GHz grade
 
 include = "signoff/rosehip.limits.toml"
 design = "designs/rosehip.json"
@@ -37,10 +37,12 @@ max = 1.335
 [[mode]]
 name = "func"
 sdc = ["constraints/rosehip.sdc"]
+vars = { GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rosehip.sdc"]
+vars = { GRADE = "1125" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -100,8 +102,8 @@ reason = "each reset is released through its domain's two-stage synchronizer"
 
 [[allow]]
 what = "constant_output"
-names = ["hrdata", "res_cost", "hresp"]
-reason = "register bits that the interface defines as reading 0, the cost bits above the 24 that a 32 x 32 CU can reach, and hresp, which is always OKAY"
+names = ["hrdata", "res_cost"]
+reason = "register bits that the interface defines as reading 0, and the cost bits above the 24 that a 32 x 32 CU can reach"
 
 [[allow]]
 what = "unread_input"

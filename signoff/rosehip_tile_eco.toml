@@ -1,4 +1,4 @@
-# Rosehip-PROF tile sign-off after the Vt ECO
+# Rosehip-PROF tile sign-off after the Vt ECO, 1.125 GHz grade
 
 include = "signoff/rosehip_tile.limits.toml"
 design = "designs/rosehip_tile.json"
@@ -35,10 +35,12 @@ max = 0.036
 [[mode]]
 name = "func"
 sdc = ["constraints/rosehip_tile.sdc"]
+vars = { GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rosehip_tile.sdc"]
+vars = { GRADE = "1125" }
 
 # SRAM models for the top's bench, in which the tile is tested
 # Supply at the top's M8 crossings

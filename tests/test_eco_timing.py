@@ -11,9 +11,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = os.environ.get('ECO_TIMING_OUT', 'build/vt/eco_timing')
 LEVELS = {
     'rosehip': (os.environ.get('ECO_TIMING_DEF', 'build/flow/rosehip_eco/final.def'),
-                os.environ.get('ECO_TIMING_RUN', 'build/signoff/rosehip_eco')),
+                os.environ.get('ECO_TIMING_RUN', 'build/signoff/rosehip_1200_eco')),
     'rosehip_tile': (os.environ.get('TILE_ECO_TIMING_DEF', 'build/flow/rosehip_tile_eco/final.def'),
-                     os.environ.get('TILE_ECO_TIMING_RUN', 'build/signoff/rosehip_tile_eco')),
+                     os.environ.get('TILE_ECO_TIMING_RUN', 'build/signoff/rosehip_tile_1200_eco')),
 }
 FROZEN_TILE_DEF = os.environ.get('TILE_FROZEN_DEF', 'build/flow/rosehip_tile/final.def')
 WORK = os.path.join(ROOT, 'build', 'vt', 'eco_timing_tests')

@@ -95,17 +95,17 @@ class IntegratorRun(unittest.TestCase):
         self.assertIn('INTEGRATOR RUN FAIL', output)
 
     def test_minimum_period_over_the_clock_fails(self):
-        print('  slow model with a minimum period on clk over the 889 ps clock', flush=True)
+        print('  slow model with a minimum period on clk over the 833 ps clock', flush=True)
         out = fresh_folder(WORK, 'minimum_period')
         text = read(os.path.join(VIEWS, 'rosehip_slow.lib'))
         found = re.search(r'related_pin : "clk";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*'
                           r'values\("([\d.]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([\d.]+)"\)', text)
         self.assertIsNotNone(found, 'no minimum period on clk in the slow model')
-        damaged = text[:found.start(1)] + '890.4' + text[found.end(1):found.start(2)] + '890.4' + text[found.end(2):]
+        damaged = text[:found.start(1)] + '834.4' + text[found.end(1):found.start(2)] + '834.4' + text[found.end(2):]
         model = write(os.path.join(out, 'rosehip_slow.lib'), damaged)
         code, output = run(out, '--model', f'slow={model}')
         self.assertNotEqual(code, 0, output)
-        self.assertIn('miss: func slow: u_rosehip/clk minimum period of the model 890.4 ps is over the 889.0 ps clock',
+        self.assertIn('miss: func slow: u_rosehip/clk minimum period of the model 834.4 ps is over the 833.0 ps clock',
                       output)
 
     def test_budget_over_the_largest_delay_fails(self):

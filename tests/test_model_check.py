@@ -19,8 +19,8 @@ TILE_SDC = os.environ.get('MODEL_TILE_SDC', 'build/views/rosehip_tile/work/roseh
 TOP_SDC = os.environ.get('MODEL_TOP_SDC', 'build/views/rosehip/work/rosehip_view.sdc')
 TILE_SHIFT_SDC = os.environ.get('MODEL_TILE_SHIFT_SDC', 'build/views/rosehip_tile/work/rosehip_tile_shift_view.sdc')
 TOP_SHIFT_SDC = os.environ.get('MODEL_TOP_SHIFT_SDC', 'build/views/rosehip/work/rosehip_shift_view.sdc')
-TILE_SIGNOFF = os.environ.get('MODEL_TILE_SIGNOFF', 'build/signoff/rosehip_tile_eco')
-TOP_SIGNOFF = os.environ.get('MODEL_TOP_SIGNOFF', 'build/signoff/rosehip_eco')
+TILE_SIGNOFF = os.environ.get('MODEL_TILE_SIGNOFF', 'build/signoff/rosehip_tile_1200_eco')
+TOP_SIGNOFF = os.environ.get('MODEL_TOP_SIGNOFF', 'build/signoff/rosehip_1200_eco')
 REPORT = os.environ.get('MODEL_OUT', 'build/models/report')
 WORK = os.path.join(ROOT, os.environ.get('MODEL_BUILD', 'build/models'), 'tests')
 

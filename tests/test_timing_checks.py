@@ -158,10 +158,10 @@ class SessionFailures(unittest.TestCase):
         self.assertIn('cells without a Liberty view: HB1xp67_ASAP7_75t_Q 1', output)
 
     def test_slow_clock_and_late_clocks(self):
-        print('  an 800 ps clock for flat timing, and late clocks at the last tile and one SRAM for skew', flush=True)
+        print('  a 760 ps clock for flat timing, and late clocks at the last tile and one SRAM for skew', flush=True)
         slow = fresh_folder(WORK, 'short_period')
         sdc = write(os.path.join(slow, 'rosehip.sdc'),
-                    replace_once(read(SDC), 'set clk_period 889\n', 'set clk_period 800\n'))
+                    replace_once(read(SDC), 'set clk_period $func_period\n', 'set clk_period 760\n'))
         late = fresh_folder(WORK, 'late_clocks')
         text = delay_pin(read(TOP_NETLIST), 'g_tile[7].u_tile', 'clk', 'late_tile_clock', 16)
         text = delay_pin(text, 'g_set[0].u_original_bank.u_sram', 'clk', 'late_sram_clock', 8)

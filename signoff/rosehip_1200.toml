@@ -1,84 +1,42 @@
-# Rosehip-PROF top sign-off for release 1.3
+# Rosehip-PROF top sign-off, 1.2 GHz grade
 
-include = "signoff/rosehip.limits.toml"
-design = "designs/rosehip_metal_eco.json"
+include = "signoff/rosehip_1200.limits.toml"
+design = "designs/rosehip_1200.json"
 patience = 4
 
 [vars]
-frozen_build = "build/flow/rosehip_eco"
-top_build = "build/flow/rosehip_metal_eco"
-tile_build = "build/flow/rosehip_tile_eco"
-tile_run = "build/signoff/rosehip_tile_metal_eco"
-tile_views = "build/views/rosehip_tile"
-sources = "build/release_1_3"
+top_build = "build/flow/rosehip"
+tile_build = "build/flow/rosehip_tile"
+tile_run = "build/signoff/rosehip_tile_1200"
 
-# The ECO changes the logic, so the reference is the patched RTL, synthesized with the
-# frozen top's script and settings.
 [files]
 synth = "$top_build/synth.v"
 def = "$top_build/final.def"
 gds = "$top_build/final.gds"
 
-# Release 1.2 post-ECO top
-# The ERROR response is wired in metal from spare cells that release 1.2 placed. Every
-# cell keeps its master and place, and the wires and vias from V5 up are release 1.2's, so
-# that only the masks up to M5 change (M1 only by the landing pads of new V1 vias).
-[frozen]
-start = "$frozen_build/final.def"
-keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_c10_flop_1"]
-reason = "the spare flop that holds response_second joins the clock tree at the ungated hclk leaf of the register file's address-phase registers"
-
-# Metal-only change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Nets whose pins the gate-level patch changes
-# 16 new nets between the patch's cells, 12 release 1.2 nets that the patch taps or whose
-# pins move (the phase registers' outputs, the delayed reset, release 1.2 hreadyout, the
-# chain's last flop, the hclk leaf and the fabric scan enable), the tie that fed hresp, and
-# the tie nets of clusters c10 and c12. Every other wire is release 1.2's.
-[[goal]]
-figure = "nets_rerouted"
-max = 32
-
 [[mode]]
 name = "func"
 sdc = ["constraints/rosehip.sdc"]
+vars = { GRADE = "1200" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rosehip.sdc"]
+vars = { GRADE = "1200" }
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["$sources/sim/rosehip_sram_trace_pkg.sv", "$sources/sim/fakeram_256x128.sv"]
+model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["$sources/sim/rosehip_sram_trace_pkg.sv", "$sources/sim/fakeram7_64x256.sv"]
+model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram7_64x256.sv"]
 
-# The release 1.2 post-ECO tile, judged by its release 1.3 run
-# Its views are the hand-off views, timed on the parasitics of its release 1.2 run.
 [[macro]]
 name = "rosehip_tile"
-lef = "$tile_views/rosehip_tile.lef"
+lef = "$tile_build/rosehip_tile.lef"
 gds = "$tile_build/final.gds"
-lib = { slow = "$tile_views/rosehip_tile_slow.lib", typical = "$tile_views/rosehip_tile_typical.lib", fast = "$tile_views/rosehip_tile_fast.lib" }
+lib = { slow = "$tile_build/rosehip_tile_slow.lib", typical = "$tile_build/rosehip_tile_typical.lib", fast = "$tile_build/rosehip_tile_fast.lib" }
 report = "$tile_run/report.json"
 
 # Port budgets in shift mode

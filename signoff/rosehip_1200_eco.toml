@@ -1,25 +1,48 @@
-# Rosehip-PROF top sign-off
+# Rosehip-PROF top sign-off after the Vt ECO, 1.2 GHz grade
 
-include = "signoff/rosehip.limits.toml"
-design = "designs/rosehip.json"
+include = "signoff/rosehip_1200.limits.toml"
+design = "designs/rosehip_1200.json"
 patience = 4
 
 [vars]
-top_build = "build/flow/rosehip"
-tile_build = "build/flow/rosehip_tile"
+frozen_build = "build/flow/rosehip"
+top_build = "build/flow/rosehip_eco"
+tile_build = "build/flow/rosehip_tile_eco"
+tile_run = "build/signoff/rosehip_tile_1200_eco"
+tile_views = "build/views/rosehip_tile"
 
+# The ECO changes no logic, so the frozen synthesis stays the reference.
 [files]
-synth = "$top_build/synth.v"
+synth = "$frozen_build/synth.v"
 def = "$top_build/final.def"
 gds = "$top_build/final.gds"
+
+# Frozen routed top
+# The ECO only swaps masters between flavours of one footprint. Every cell and macro keeps
+# its place, and every wire and via is the frozen one.
+[frozen]
+start = "$frozen_build/final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# Leakage after the ECO
+# The figure holds the SRAMs' 1.289 mW, which the ECO leaves alone. The frozen top leaks
+# 1.365 mW at TT on the workload and the post-ECO top 1.330 mW (sign-off power checks of
+# commit 3849da1's builds), so its own cells go from 0.076 to 0.041 mW, and a figure above
+# this bound has lost part of the ECO.
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.335
 
 [[mode]]
 name = "func"
 sdc = ["constraints/rosehip.sdc"]
+vars = { GRADE = "1200" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rosehip.sdc"]
+vars = { GRADE = "1200" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -29,11 +52,14 @@ model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram7_64x256.sv"]
 
+# The post-ECO tile, judged by its own post-ECO run
+# Its views are the hand-off views, timed on that run's parasitics.
 [[macro]]
 name = "rosehip_tile"
-lef = "$tile_build/rosehip_tile.lef"
+lef = "$tile_views/rosehip_tile.lef"
 gds = "$tile_build/final.gds"
-lib = { slow = "$tile_build/rosehip_tile_slow.lib", typical = "$tile_build/rosehip_tile_typical.lib", fast = "$tile_build/rosehip_tile_fast.lib" }
+lib = { slow = "$tile_views/rosehip_tile_slow.lib", typical = "$tile_views/rosehip_tile_typical.lib", fast = "$tile_views/rosehip_tile_fast.lib" }
+report = "$tile_run/report.json"
 
 # Port budgets in shift mode
 # The specification gives budgets for the functional mode only; shift keeps
@@ -76,8 +102,8 @@ reason = "each reset is released through its domain's two-stage synchronizer"
 
 [[allow]]
 what = "constant_output"
-names = ["hrdata", "res_cost", "hresp"]
-reason = "register bits that the interface defines as reading 0, the cost bits above the 24 that a 32 x 32 CU can reach, and hresp, which is always OKAY"
+names = ["hrdata", "res_cost"]
+reason = "register bits that the interface defines as reading 0, and the cost bits above the 24 that a 32 x 32 CU can reach"
 
 [[allow]]
 what = "unread_input"

@@ -1,15 +1,12 @@
-# Rosehip-PROF tile sign-off for release 1.3
+# Rosehip-PROF tile sign-off after the Vt ECO, 1.2 GHz grade
 
-# The layout is the release 1.2 post-ECO tile. Its bench is the patched top's, so that the
-# tile is tested where it stands with the RTL and testbench of the metal-ECO top.
-include = "signoff/rosehip_tile.limits.toml"
-design = "designs/rosehip_tile_metal_eco.json"
+include = "signoff/rosehip_tile_1200.limits.toml"
+design = "designs/rosehip_tile_1200.json"
 patience = 3
 
 [vars]
 frozen_build = "build/flow/rosehip_tile"
 tile_build = "build/flow/rosehip_tile_eco"
-sources = "build/release_1_3"
 
 # The ECO changes no logic, so the frozen synthesis stays the reference.
 [files]
@@ -38,10 +35,12 @@ max = 0.036
 [[mode]]
 name = "func"
 sdc = ["constraints/rosehip_tile.sdc"]
+vars = { GRADE = "1200" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rosehip_tile.sdc"]
+vars = { GRADE = "1200" }
 
 # SRAM models for the top's bench, in which the tile is tested
 # Supply at the top's M8 crossings
@@ -54,11 +53,11 @@ sources.VSS = [["M5", 1.740, 1.036], ["M5", 1.740, 21.036], ["M5", 1.740, 41.036
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["$sources/sim/rosehip_sram_trace_pkg.sv", "$sources/sim/fakeram_256x128.sv"]
+model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["$sources/sim/rosehip_sram_trace_pkg.sv", "$sources/sim/fakeram7_64x256.sv"]
+model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram7_64x256.sv"]
 
 # Port budgets inside the top
 # The broadcast register at the top reaches the farthest tile's input register

@@ -1,7 +1,7 @@
-# Rosehip-PROF tile sign-off
+# Rosehip-PROF tile sign-off, 1.2 GHz grade
 
-include = "signoff/rosehip_tile.limits.toml"
-design = "designs/rosehip_tile.json"
+include = "signoff/rosehip_tile_1200.limits.toml"
+design = "designs/rosehip_tile_1200.json"
 patience = 3
 
 [vars]
@@ -15,10 +15,12 @@ gds = "$tile_build/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rosehip_tile.sdc"]
+vars = { GRADE = "1200" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rosehip_tile.sdc"]
+vars = { GRADE = "1200" }
 
 # SRAM models for the top's bench, in which the tile is tested
 # Supply at the top's M8 crossings
