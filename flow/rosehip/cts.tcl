@@ -56,7 +56,9 @@ level_sram_clocks placement $sram_clock_lead
 # tree, and on the SRAM inputs, whose view asks 50 ps at every corner.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair keeps the setup margin too. Without it, a hold cell behind a weak fetch input
+# buffer took that path from above the margin to +9 ps at 833 ps.
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # Legalize
 detailed_placement

@@ -23,7 +23,9 @@ level_sram_clocks global_routing $sram_clock_lead
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair keeps the setup margin too. Without it, a hold cell behind a weak fetch input
+# buffer took that path from above the margin to +9 ps at 833 ps.
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
