@@ -66,11 +66,11 @@ Each file is named after its level (``rosehip`` or ``rosehip_tile``, shown as
 
 Read the functional models in your functional mode and the shift models in
 your shift mode. The functional models are written from the layout flow's
-constraints (889 ps on ``clk``), which cut the setup of the chains, so they
-have no setup arc on ``scan_in``. The shift models are written from the
-shift constraints (5 ns on both clocks), and have setup and hold arcs on
-``scan_in``, ``scan_en`` and (at the top) ``test_mode``, and clock-to-output
-arcs on ``scan_out``. Both are written with ``scan_en`` and ``test_mode``
+constraints (833 ps on ``clk``, the 1.2 GHz grade), which cut the setup of
+the chains, so they have no setup arc on ``scan_in``. The shift models are
+written from the shift constraints (5 ns on both clocks), and have setup and
+hold arcs on ``scan_in``, ``scan_en`` and (at the top) ``test_mode``, and
+clock-to-output arcs on ``scan_out``. Both are written with ``scan_en`` and ``test_mode``
 free, so each also holds the other mode's paths at its own clock, and
 without the driving cells, because a driving cell on the clock port is
 counted into every arc of a model. Hold ``scan_en`` and ``test_mode`` at 0
@@ -80,10 +80,10 @@ name ``-through`` or ``-to`` points, such as the setup false paths to
 ``scan_out``, so it is tighter than the level's own timing on those paths.
 
 Each model's minimum period is the worst register path of its own clock,
-SRAMs and tiles included, as sign-off reads it (873.9 ps on ``clk`` at SS
-for the top, 874.9 ps for the tile). The top's figure leaves out the paths
-inside the tiles, whose minimum period (874.9 ps at SS) stands in the tile's
-model and is 1 ps larger. The models time gate inputs tied to one net as
+SRAMs and tiles included, as sign-off reads it (on the release 1.1 layouts
+873.9 ps on ``clk`` at SS for the top and 874.9 ps for the tile). The top's
+figure leaves out the paths inside the tiles, whose minimum period stands in
+the tile's model. The models time gate inputs tied to one net as
 switching one at a time, as sign-off does.
 
 Time the models with propagated clocks and an ideal edge at the ``clk`` and
@@ -199,8 +199,8 @@ meets setup at SS and hold at FF in both modes, and each model's minimum
 period is within the clock. ``make test-integrator-run`` shows it failing on
 a model with one setup arc raised by 200 ps, on a shift model with the
 ``scan_in[33]`` setup raised by 4 ns, on a minimum period over the clock, on
-a budget 1 ps over what is met, and on unreadable inputs. Worst margins, in
-ps:
+a budget 1 ps over what is met, and on unreadable inputs. Worst margins on
+the release 1.1 views at 889 ps, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -256,19 +256,71 @@ groups have over 3.5 ns of setup and the same hold. The worst setup pins
 are ``res_ready``, ``res_valid``, ``fetch_data[44]``, ``fetch_ready``,
 ``hready``, ``hrdata[2]``, ``scan_in[25]`` and ``scan_out[29]``. The ports
 without an arc (``fetch_data[127:120]``, unread AHB-Lite bits,
-``res_cost[31:24]`` and ``hresp``) are left out. The models' minimum period
-on ``clk`` (873.9 ps at SS) is within the 889 ps clock with 15.1 ps to
-spare, as the block is at sign-off.
+``res_cost[31:24]``, and ``hresp`` before release 1.3) are left out. On
+those views the models' minimum period on ``clk`` (873.9 ps at SS) was
+within the 889 ps clock with 15.1 ps to spare, as the block was at
+sign-off.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base of both levels, laid out again for the SoC's
+1.2 GHz speed grade in release 1.2's outline, floorplan, pins, power grid and
+spare plan. The same post-ECO tile and top are signed off against the limits
+of both speed grades, so one set of views serves both. For an SoC that holds
+release 1.3, it changes:
+
+* Masks: every mask changes.
+* Ports: none is added, removed or moved. The ERROR response is part of the
+  RTL, so ``hresp`` is driven from ``hclk`` registers of the register file
+  and has clock-to-output arcs from ``hclk``, as in release 1.3.
+* Scan: the response register is an ordinary register of the fabric chain,
+  stitched by location with the others. The chain holds 115 registers and
+  inverts (Test).
+* Spares: the new base carries its own spares, and none is used (Spare
+  cells).
+* Timing: the port budgets are unchanged in picoseconds, so at 833 ps the
+  block keeps 56 ps less of each compute-port path. The new clock tree moves
+  the mean clock arrival at the port registers (Clocks).
+
+``make views`` writes the views of the 1.2 GHz grade. The GDS, LEF, netlist,
+SPEF and timing models serve the 1.125 GHz grade unchanged, because the
+models hold delays and checks but no period. Only the figures of the
+constraints that follow the period differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - 1.2 GHz grade
+     - 1.125 GHz grade
+   * - ``rosehip_func.sdc``
+     - ``clk`` at 833 ps, the ``rst_n`` bound and both crossing bounds at
+       833 ps
+     - the same four figures at 889 ps
+   * - ``rosehip_shift.sdc``
+     - the ``rst_n`` bound and both crossing bounds at 833 ps, both clocks
+       at 5 ns
+     - the three bounds at 889 ps
+   * - ``rosehip_tile_func.sdc``
+     - ``clk`` at 833 ps
+     - ``clk`` at 889 ps
+   * - ``rosehip_tile_shift.sdc``
+     - ``clk`` at 5 ns
+     - unchanged
+
+The model check and the integrator run judge the views at 833 ps, and a
+minimum period within 833 ps is within 889 ps too.
 
 Release 1.3
 -----------
 
 Release 1.3 is release 1.2's post-ECO tile and a top changed by a metal-only
 ECO that adds the AHB-Lite ERROR response (the interface, Registers, and the
-specification, Release 1.3: ERROR response). Its views are built by ``make
-top-handoff-metal-eco`` into ``build/views/rosehip_metal_eco`` with the same
-file names, and the tile's views are release 1.2's. For an SoC that holds
-release 1.2, it changes:
+specification, Release 1.3: ERROR response). It rebuilds from commit 7e8d76d,
+where ``make top-handoff-metal-eco`` builds its views into
+``build/views/rosehip_metal_eco`` with the same file names, and the tile's
+views are release 1.2's. For an SoC that holds release 1.2, it changes:
 
 * Masks: V1 to M5 change, and M1 only by the landing pads of new V1 vias.
   The base layers (every cell and its place) and every layer from V5 up are
@@ -336,13 +388,16 @@ Power
 The block takes one supply (``VDD``, ``VSS``) at 0.63 to 0.77 V. Feed it on M9
 along both long edges. The IR-drop budget of 3% per rail is split as 2% for
 the top and 1% inside each tile, and holds only with the feed on both long
-edges. Fed from one long edge the top alone drops about 3.6%.
+edges. Fed from one long edge the top alone drops about 3.6%. Power and IR
+drop rise with the clock, and the specification (Release 2.0, Power and IR
+drop) estimates both at 833 ps.
 
 Clocks
 ------
 
-``clk`` (1.125 GHz) and ``hclk`` (500 MHz) are asynchronous to each other.
-Both must run while their reset is asserted.
+``clk`` (833 ps in the 1.2 GHz grade, 889 ps in the 1.125 GHz grade) and
+``hclk`` (500 MHz) are asynchronous to each other. Both must run while their
+reset is asserted.
 
 Port timing counts from the mean clock arrival at the block's port
 registers. Clock the controller's and the fetcher's registers at the ``clk``
@@ -350,6 +405,10 @@ arrival below after the edge at the block's ``clk`` pin, and the AHB-Lite
 master's at the ``hclk`` arrival after the edge at ``hclk``. Aligning the
 clock pin itself with the neighbours' registers leaves the insertion delay
 of the block's tree out of the budget.
+
+The arrivals below are release 1.2's, which release 1.3 keeps. Release 2.0
+has a new clock tree, so its arrivals differ. They have not been measured
+yet, and the release 2.0 hand-off build will give them in the same reports.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +430,7 @@ The figures are the mean arrival at the port registers for an ideal edge at
 the clock pin, as the hand-off build writes them into
 ``build/views/rosehip/rosehip_CORNER_clock.rpt`` (424 ``clk`` and 61
 ``hclk`` port registers, from 407.5 to 462.4 ps and from 129.0 to 133.8 ps
-at SS) from the post-ECO top of the clean-checkout run named in the README. Sign-off
+at SS) from the post-ECO top of a clean-checkout run of release 1.2. Sign-off
 drives the clock pins through the specified BUFx2 cell from an ideal
 source, and there measured the register that the budgets count from at
 472.2, 374.4 and 323.1 ps on ``clk`` and 149.3, 117.9 and 101.0 ps on
@@ -451,16 +510,24 @@ flops (see Spare cells) are the only registers off the chains.
    * - Top fabric
      - 35
      - ``hclk``
-     - 114 in release 1.2, 115 in release 1.3
-     - no in release 1.2, yes in release 1.3
+     - 114 in release 1.2, 115 in releases 1.3 and 2.0
+     - no in release 1.2, yes in releases 1.3 and 2.0
 
-The chain lengths come from ``make check-scan-top`` on the final netlists of
-the clean-checkout run at commit 10025ad, which shifts every chain in
-simulation. Each chain is stitched along its clock tree after the tree is
-built. The ECO swaps threshold flavours only and leaves the chains as they
-are. Release 1.3's metal-only ECO appends its response register (the spare
-flop ``spare_c10_flop_1``) to the fabric chain, whose length and inversion
-``make check-scan-top-metal-eco`` checks on the release 1.3 netlist.
+The chain lengths before release 1.3 come from ``make check-scan-top`` on the
+final netlists of the clean-checkout run at commit 10025ad, which shifts
+every chain in simulation. Each chain is stitched along its clock tree after
+the tree is built. The ECO swaps threshold flavours only and leaves the
+chains as they are. A chain inverts when it holds an odd number of flops,
+because each flop drives the next one from its inverting output.
+
+Release 1.3's metal-only ECO appended its response register (the spare flop
+``spare_c10_flop_1``) to the end of the fabric chain, and ``make
+check-scan-top-metal-eco`` checked the chain's length and inversion on the
+release 1.3 netlist at commit 7e8d76d. In release 2.0 the response register
+is part of the RTL and is stitched by location with the other fabric
+registers. The release 2.0 lengths are those that the scan stitch of the
+first release 2.0 layouts reported after the clock tree, and ``make
+check-scan-top`` shifts every chain of the final netlists at sign-off.
 
 Shift runs at 200 MHz on both clocks: ``clk`` and ``hclk`` at a 5 ns period,
 which is what the shift-mode constraints and sign-off time. The tester must
@@ -478,11 +545,13 @@ Both levels hold spare cells in their base layers, so that a functional fix
 after tape-out needs new metal and via masks only. They sit in clusters of
 17 RVT cells (four inverters, a buffer, three NAND2, two NOR2, two AOI22, an
 OAI22, an XNOR2, an ``SDFHx1`` scan flop and a low and a high tie cell),
-named ``spare_cNN_*``. Each tile holds 28 clusters, so that every tile
-register lies within 20 um of one, and the top holds 22, within 40 um of
-every register of its own logic. The specification's section on spare
-cells gives the plan and its reasons. The pictures below mark the clusters
-of the post-ECO builds in yellow.
+named ``spare_cNN_*``. In release 1.2 each tile holds 28 clusters, so that
+every tile register lies within 20 um of one, and the top holds 22, within
+40 um of every register of its own logic. The placement script sizes the set
+for each layout, so the count changes with the base. The first release 2.0
+layouts hold 26 clusters in each tile and 22 at the top. The specification's
+section on spare cells gives the plan and its reasons. The pictures below
+mark the clusters of the release 1.2 post-ECO builds in yellow.
 
 .. image:: images/rosehip_tile_spares.png
    :width: 25%
@@ -497,7 +566,8 @@ spare flops' clock, scan input and scan enable are tied low, so they are
 off the clock tree and off the scan chains. Treat the spares as part of the
 macro: do not remove them, and expect them in LVS and in the netlists. A
 later metal-only release that uses spares will say which cells it uses,
-and will give new views.
+and will give new views. Release 1.3 used 16 spares of release 1.2's top.
+Release 2.0 is a new base, and none of its spares is used.
 
 Software
 --------
@@ -523,9 +593,11 @@ What was not checked
   top's models in an SoC-level run of both modes (Checking the views). The
   models' pulse width and clock tree path groups were not compared.
 * Sign-off and the models time gate inputs tied to one net one at a time.
-  Timed as switching together, the top's worst register path at SS misses
-  the 889 ps clock by 1.4 ps, and the early clock-to-output of the AHB-Lite
-  outputs is up to 14 ps shorter (runs/11_view_arcs.rst).
+  Timed as switching together on the release 1.1 layouts, the top's worst
+  register path at SS missed the 889 ps clock by 1.4 ps, and the early
+  clock-to-output of the AHB-Lite outputs was up to 14 ps shorter
+  (runs/11_view_arcs.rst). The release 2.0 layouts have not been timed that
+  way.
 * The integrator run's SoC wires are ideal, and its neighbour registers
   drive the pins from a DFFHQNx2, not from the BUFx2 of the constraints.
 * The SRAM views are typical only and the SRAM cells are empty, so SRAM
@@ -540,3 +612,7 @@ What was not checked
   are proven to shift, not to capture.
 * The IR-drop split holds for the feed on both long edges only. A package
   or bump plan was not analysed.
+* The spare and chain counts of release 2.0 come from its first layouts,
+  not yet from a clean-checkout run. ``make views`` writes the constraints
+  of the 1.2 GHz grade only, so the 1.125 GHz figures of Release 2.0 are
+  changed by hand.

@@ -19,7 +19,8 @@ Clocks and resets
 ========== ========= ==================================================================
 Port       Direction Description
 ========== ========= ==================================================================
-clk        in        Compute clock, 1.125 GHz (889 ps)
+clk        in        Compute clock, 1.2 GHz (833 ps) or 1.125 GHz (889 ps) by speed
+                     grade
 rst_n      in        Compute reset, active low, asserted asynchronously
 hclk       in        Fabric clock for AHB-Lite, 500 MHz, asynchronous to ``clk``
 hresetn    in        Fabric reset, active low, asserted asynchronously, released
@@ -120,9 +121,9 @@ hburst[2:0]  in        Ignored
 hprot[3:0]   in        Ignored
 hwdata[31:0] in        Write data, in the data phase
 hready       in        Bus ready; an address phase completes when it is high
-hreadyout    out       Slave ready; low only in the data phase of a transfer that waits for the fabric logic to leave reset, and (release 1.3) in the first ERROR cycle
+hreadyout    out       Slave ready; low only in the data phase of a transfer that waits for the fabric logic to leave reset, and in the first ERROR cycle
 hrdata[31:0] out       Read data in the data phase
-hresp        out       Release 1.2: always 0 (OKAY). Release 1.3: 1 in the two cycles of an ERROR response
+hresp        out       1 in the two cycles of an ERROR response, 0 (OKAY) otherwise. Release 1.2 drives 0 always
 ============ ========= ===========================================================================================================
 
 The slave has no wait states in normal operation. An address phase that
@@ -142,7 +143,7 @@ addresses are ignored. The response differs by release:
 Release     Response
 =========== ==================================================================
 1.2         OKAY to every access
-1.3         ERROR to a read or write of any word from 0x000 to 0xFFC that is
+1.3, 2.0    ERROR to a read or write of any word from 0x000 to 0xFFC that is
             not one of the five registers, and to a write to IDENTITY or
             STATUS. OKAY to every other access, reads of IDENTITY and STATUS
             included
@@ -245,3 +246,14 @@ All tile enables clear                           No group opens; commands queue 
                                                  in flight is finished with either the old or the
                                                  reset values, and the compute side waits for it
 =============================================== =================================================
+
+Release 2.0
+-----------
+
+Release 2.0 adds, removes and moves no port. The ERROR response of release
+1.3 is part of the register file's RTL, so ``hresp`` is driven by that logic
+from ``hclk`` registers in every build, where release 1.3 drove it from a
+metal-only patch and release 1.2 tied it low. Every port therefore behaves as
+in release 1.3. ``clk`` runs at 833 ps in the 1.2 GHz grade and at 889 ps in
+the 1.125 GHz grade. Every rule on this page is counted in clock cycles, so
+it holds at both grades.

@@ -9,7 +9,8 @@ hardened tiles (``rosehip_tile``) score eight candidates at a time. The top
 (``rosehip``) holds the reference window and the original CU in ten SRAMs,
 forms groups of candidates, broadcasts the reference rows to the tiles and
 returns the costs in command order. The block is a hard macro on ASAP7, closed
-at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
+at SS, 0.63 V, 100 C at two speed grades of the compute clock: 1.2 GHz (833 ps)
+and 1.125 GHz (889 ps). One layout of each level serves both grades.
 
 The ports and registers are given in Rosehip-PROF interface. This page gives
 the arithmetic, the rules that decide what the block does, the timing that
@@ -572,11 +573,13 @@ largest distance from a register to a complete cluster.
 Release 1.3: ERROR response
 ---------------------------
 
-Release 1.3 answers the AHB-Lite ERROR response to an access that the
+Release 1.3 added the AHB-Lite ERROR response to an access that the
 register file cannot perform, so that the SoC's bus fabric sees no OKAY for
-an access that did nothing. It is release 1.2's post-ECO tile with a top
-changed in metal and vias up to M5 alone, on the spare cells of release
-1.2. Release 1.2 answers OKAY to every access.
+an access that did nothing. Release 1.3 made the change in metal and vias up
+to M5 alone, on the spare cells of release 1.2's post-ECO top (Metal-only
+patch below). Release 2.0 has the same response in the register file's RTL,
+so every release 2.0 build answers as this section says. Release 1.2 answers
+OKAY to every access. Releases 1.2 and 1.3 rebuild from commit 7e8d76d.
 
 An access is erroneous when its address phase completes (``hready`` high)
 with ``hsel`` high and ``htrans`` NONSEQ or SEQ, and either its word
@@ -584,13 +587,13 @@ with ``hsel`` high and ``htrans`` NONSEQ or SEQ, and either its word
 IDENTITY or STATUS. Every other access is answered as in release 1.2. The
 ERROR response takes two data-phase cycles:
 
-======= ======== ============= ===================================================
+======= ========= ============= ===================================================
 Cycle   ``hresp`` ``hreadyout`` Meaning
-======= ======== ============= ===================================================
-First   1        0             ERROR, the transfer is extended
-Second  1        1             ERROR, the transfer ends; the next address phase
-                               completes in this cycle
-======= ======== ============= ===================================================
+======= ========= ============= ===================================================
+First   1         0             ERROR, the transfer is extended
+Second  1         1             ERROR, the transfer ends; the next address phase
+                                completes in this cycle
+======= ========= ============= ===================================================
 
 An erroneous access changes no register. ``hrdata`` follows the rule of
 every data phase: it shows the addressed register (IDENTITY or STATUS for a
@@ -623,7 +626,7 @@ ERROR cycle                                     delayed reset falls at the end o
                                                 then waits in reset as above)
 =============================================== ===================================================
 
-The response needs one new register, ``response_second``, which is high in
+The response takes one register, ``response_second``, which is high in
 the second cycle. It has no reset, because it loads zero on every edge at
 which the delayed reset is low. From any start state, ``hresp`` is low from
 the third ``hclk`` edge of a reset, and ``hreadyout`` follows the rules
@@ -636,7 +639,7 @@ With ``bad`` for an erroneous captured phase:
    bad            = ~|phase_select | phase_write & (select IDENTITY | select STATUS)
    error          = phase_active & logic out of reset & bad
    hresp          = error | response_second
-   hreadyout      = (release 1.2 hreadyout & ~error) | response_second
+   hreadyout      = (~(phase_active & logic in reset) & ~error) | response_second
    next response_second = error & ~response_second
 
 The phase registers hold through the first cycle because ``hready`` is low,
@@ -648,18 +651,22 @@ cycle.
 Metal-only patch
 ~~~~~~~~~~~~~~~~
 
-The change is made on release 1.2's post-ECO top as a gate-level patch of
-spare cells, with the RTL and testbench changes kept as patches in
-``eco/``. The patch takes the phase registers' outputs, the delayed fabric
-reset and the release 1.2 ``hreadyout`` ahead of its port buffer, and its
-register is the spare ``SDFHx1``, whose ``QN`` gives ``~response_second``.
-Because ``first`` (the next state) and ``response_second`` are never high
-together, ``hresp`` is the XNOR of ``first`` and ``QN``, and ``hreadyout``
-is one AOI22 of ``first``, the inverted release 1.2 ``hreadyout`` and
-``QN``. The whole response then fits the cluster beside the register file.
-The next cluster lies 78 um away across tile 0, whose obstructions cover M1
-to M5, so a net to it runs about 130 um, which only a buffer drives within
-the slew limit.
+This subsection records how release 1.3 made the change. Release 2.0 does
+not use the patch. Its register is an ordinary scan flop of the register
+file, placed and stitched by location like every other register.
+
+Release 1.3 made the change on release 1.2's post-ECO top as a gate-level
+patch of spare cells, with the RTL and testbench changes kept as patches in
+``eco/`` at commit 7e8d76d. The patch takes the phase registers' outputs,
+the delayed fabric reset and the release 1.2 ``hreadyout`` ahead of its port
+buffer, and its register is the spare ``SDFHx1``, whose ``QN`` gives
+``~response_second``. Because ``first`` (the next state) and
+``response_second`` are never high together, ``hresp`` is the XNOR of
+``first`` and ``QN``, and ``hreadyout`` is one AOI22 of ``first``, the
+inverted release 1.2 ``hreadyout`` and ``QN``. The whole response then fits
+the cluster beside the register file. The next cluster lies 78 um away
+across tile 0, whose obstructions cover M1 to M5, so a net to it runs about
+130 um, which only a buffer drives within the slew limit.
 
 The flop's clock is the ungated ``hclk`` leaf that clocks the phase
 registers. A leaf behind a clock gate (TILE_ENABLE, GEOMETRY or the
@@ -680,10 +687,178 @@ now feeds its scan input, and its ``QN`` drives ``scan_out[35]``, so the
 chain grows from 114 to 115 registers and becomes inverting. ``hresp`` keeps
 its port buffer, whose input moves from the tie cell to the patch.
 
-Only the nets whose pins change are routed again, on M2 to M5, and every
-other wire and via stays as it is. The ECO's own sign-off configuration
-holds the base layers, ports, pins, outline, clock tree (but for the used
-spare flop) and every layer from V5 up to those of release 1.2.
+Only the nets whose pins changed were routed again, on M2 to M5, and every
+other wire and via stayed as it was. The metal ECO's own sign-off
+configuration held the base layers, ports, pins, outline, clock tree (but for
+the used spare flop) and every layer from V5 up to those of release 1.2.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 closes the same design at the SoC's faster speed grade, with
+``clk`` at 1.2 GHz (833 ps), on a new base in release 1.2's outline,
+floorplan, pins, power grid, IR split and spare plan. Every mask changes, so
+release 1.3's ERROR response is part of the RTL and the testbench, and the
+metal-only patch is not used. The post-ECO tile and top are signed off
+against the limits of both grades, so the one layout serves both. Every
+figure of this specification that the section does not name is the same at
+both grades. Latency and throughput are counted in ``clk`` cycles, so their
+limits do not change.
+
+Clocks
+~~~~~~
+
+=================================== ====================== ======================
+Item                                1.2 GHz grade          1.125 GHz grade
+=================================== ====================== ======================
+``clk`` period, functional mode     833 ps                 889 ps
+``clk`` uncertainty                 27 ps setup, 8 ps hold 27 ps setup, 8 ps hold
+``clk`` skew across tiles and top   at most 100 ps         at most 100 ps
+``hclk`` period and uncertainty     2 ns, 60 ps            2 ns, 60 ps
+Scan shift period, both clocks      5 ns                   5 ns
+=================================== ====================== ======================
+
+The period is one figure for each grade. ``constraints/grade.tcl`` gives it
+from ``GRADE`` (1200 or 1125), and both constraint files read it, as do the
+bounds derived from it. These are the top's ``rst_n`` bound and the two
+bounds of the clock-domain crossing, each one compute period in every mode,
+and in the layout flow the five-period bound from ``scan_en`` and
+``test_mode`` to the fabric registers. Each sign-off configuration sets the
+grade in its modes, and make runs the layout flow at the 1.2 GHz grade.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port delays stay as they are in picoseconds. The block's share of each
+compute-port path is counted from the mean port-register arrival and is the
+period less the port delay, so it falls by 56 ps at 833 ps. The 27 ps of
+setup uncertainty comes out of that share.
+
+================== ========== ===================== =====================
+Port               Port delay Block share at 889 ps Block share at 833 ps
+================== ========== ===================== =====================
+``cmd_``, ``res_`` 356 ps     533 ps                477 ps
+``fetch_``         445 ps     444 ps                388 ps
+================== ========== ===================== =====================
+
+The AHB-Lite ports run on ``hclk``, whose period and 900 ps port delay do
+not change.
+
+Flights inside the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast, candidate and cost buses each cross the strip in one cycle,
+so a shorter period takes the full 56 ps from their margin. The release 1.2
+frozen top (commit 970e08e) kept the setup margins below at SS, read from
+the timing table of its sign-off run, with the tiles timed by their timing
+views. The same layout at 833 ps would keep 56 ps less.
+
+=========== ====================================================== ============= =============
+Flight      Worst path on the release 1.2 frozen top               At 889 ps     At 833 ps
+=========== ====================================================== ============= =============
+Broadcast   ``u_feeder`` copy 1 to ``bcast_row[113]`` of tile 7    +174.0 ps     +118.0 ps
+Candidate   ``u_dispatcher`` to ``cand_tag[2]`` of tile 7          +165.6 ps     +109.6 ps
+Cost        ``cost_value[3]`` of tile 0 to ``u_result_collector``  +194.5 ps     +138.5 ps
+=========== ====================================================== ============= =============
+
+The release 2.0 plan expected 85, 108 and 88 ps at 833 ps, from the 141,
+164 and 144 ps that the flat timing of the first whole sign-off gave at
+889 ps (commit acfa945, before closure). The release 1.2 base leaves more on
+every bus. The Vt ECO spends these margins down to its own setup margin (the release 1.2
+post-ECO top kept +81.2, +17.3 and +42.1 ps), so they bound the frozen
+layout only.
+
+Frozen targets
+~~~~~~~~~~~~~~
+
+The Vt ECO of each level starts only from a frozen layout that keeps the
+flow's setup margin at SS as sign-off times it. The frozen 1.2 GHz layouts
+must therefore meet:
+
+===== =============== ======================================
+Level Setup at SS     Hold at FF
+===== =============== ======================================
+Tile  at least +10 ps met in the functional and shift modes
+Top   at least +15 ps met in the functional and shift modes
+===== =============== ======================================
+
+SLVT ceiling
+~~~~~~~~~~~~
+
+At 889 ps the frozen levels of release 1.2 closed well inside the SLVT
+ceiling of 25%. The same layouts at 833 ps would lose 56 ps of setup, so the
+tile would be about 23 ps short of its start margin and the top about 6 ps.
+Both must be found without passing the ceiling, so the ceiling, not the
+leakage goal of the Vt ECO, decides how far repair can go.
+
+===== ========================= =================== ================ ==========================
+Level Frozen at 889 ps          Same layout, 833 ps Start margin     To find inside the ceiling
+===== ========================= =================== ================ ==========================
+Tile  +42.8 ps with 13.2% SLVT  about -13.2 ps      +10 ps           about 23 ps
+Top   +65.1 ps with 18.3% SLVT  about +9.1 ps       +15 ps           about 6 ps
+===== ========================= =================== ================ ==========================
+
+The 889 ps figures are those of the release 1.2 clean run (commit 970e08e),
+which the release 1.3 clean run (commit 7e8d76d) gave again. The choice in
+the tile between repair and a pipeline stage is made from its placed timing
+report against the 23 ps. The leakage goals of the 1.2 GHz ECO
+configurations are derived again for 833 ps before the first ECO run, and
+never from a build that failed them.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock frequency, and static IR drop with the
+current, so both figures of release 1.2 are scaled by 889 / 833 = 1.067:
+
+========================== ======================= ======================= ======
+Figure                     Release 1.2 at 889 ps   Estimate at 833 ps      Limit
+========================== ======================= ======================= ======
+Top power at TT, workload  148.47 mW               148.47 x 1.067 = 158 mW none
+Top static IR drop (VDD)   0.795%                  0.795 x 1.067 = 0.85%   2%
+Tile static IR drop (VDD)  0.520%                  0.520 x 1.067 = 0.55%   1%
+========================== ======================= ======================= ======
+
+The release 1.2 figures come from the post-ECO sign-off runs of the release
+1.3 clean run (commit 7e8d76d). The power figure includes 1.33 mW of leakage,
+which does not scale, so the estimate is slightly high. These are estimates
+until the 833 ps sign-off runs give the figures.
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+No pipeline stage has been added for release 2.0, so the budget of Latency
+holds: 23 cycles at most, 22 measured by the testbench, against the
+specification's 30. If a class of path cannot close inside the SLVT ceiling,
+a stage may be added only inside an existing unit, never between a reset and
+the ready outputs, and at most one inside the tile. The locked testbench
+expects ``cmd_ready`` and ``fetch_ready`` high at the sixth ``clk`` edge
+after ``rst_n`` is released and knows the clock gates by their units, and
+the tile unit bench holds the tile's share at 20 cycles. Each such stage
+needs the placed timing report that asks for it.
+
+Sign-off configurations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========================== ============== ===============
+Configuration              Layout         Limits
+========================== ============== ===============
+``rosehip_tile_1200``      frozen tile    1.2 GHz grade
+``rosehip_1200``           frozen top     1.2 GHz grade
+``rosehip_tile_1200_eco``  post-ECO tile  1.2 GHz grade
+``rosehip_1200_eco``       post-ECO top   1.2 GHz grade
+``rosehip_tile_eco``       post-ECO tile  1.125 GHz grade
+``rosehip_eco``            post-ECO top   1.125 GHz grade
+========================== ============== ===============
+
+The frozen layouts are judged at 1.2 GHz only, because a layout that meets
+setup at 833 ps meets it at 889 ps. Each top reads the tile run of its own
+grade in its ``levels`` check. Every bench and power workload runs ``clk``
+at its own grade's period, because the power check compares the workload's
+clock with the mode's, so the power of the two post-ECO tops should differ
+by about the ratio of the periods. The project's own scripts (flat timing,
+clock skew, scan, reset, Vt, spares, views, the model check and the
+integrator run) judge the 1.2 GHz post-ECO layouts at 833 ps.
 
 Sizes and margins
 -----------------
@@ -695,7 +870,8 @@ Tile outline                 Cell area of the first synthesis, with scan, over 0
 Die                          Eight tiles, seven channels of 10 um, a centre of about 230 um and
                              a west column of about 14 um: about 790 x 131 um
 Broadcast flight             Feeder to the farthest tile pin about 320 um, about 490 ps at SS
-                             with OCV, inside one 889 ps cycle with repeaters in the channels
+                             with OCV, inside one cycle of either grade (833 ps at 1.2 GHz)
+                             with repeaters in the channels
 IR drop                      3% per rail shared as 1% inside a tile and 2% at the top
 Hold cells                   About 700 at the top for the 672 SRAM input nets (50 ps hold
                              against 37 to 45 ps of clock-to-output at FF), planned
@@ -780,5 +956,12 @@ idle block included. Each of these gates now opens only when a command
 enters its stage (the stage before it is valid). The stage registers hold
 their last command while the stage is empty, which its valid flag already
 marks, so the costs are unchanged. The RTL is frozen again at the commit that
-made this change, and any later change is a patch in ``eco/`` that the ECO
-flow applies.
+made this change. Release 1.3 kept that RTL and made its ERROR response as
+a patch in ``eco/``, which its metal ECO flow applied to a copy.
+
+For release 2.0 the RTL is frozen again at the release 2.0 freeze, with
+release 1.3's ERROR response applied in place in the register file and the
+top. Before that freeze an RTL change for timing at 833 ps is a retiming or
+a pipeline stage under the rules of Release 2.0, Pipeline stages, each with
+the placed timing report that asks for it. From the freeze on, a change again needs a
+reason from a report, a review or a failing test.
