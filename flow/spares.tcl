@@ -131,15 +131,43 @@ proc add_box_area {listName bins xl yl xh yh dbu sign} {
 }
 
 # Centres of the registers, macros left out
+# Global placement may leave a register over a macro, where no row lies. Legalisation
+# decides where it goes, so it is left out here, and the spare check judges its reach on
+# the final layout.
 proc register_centres {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set centres {}
+  set over_macros {}
   foreach cell [all_registers -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match spare* [$inst getName]]} continue
     set box [$inst getBBox]
-    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set over 0
+    foreach macro $macro_boxes {
+      lassign $macro xl yl xh yh
+      if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
+        set over 1
+        break
+      }
+    }
+    if {$over} {
+      lappend over_macros [$inst getName]
+      continue
+    }
+    lappend centres [expr {$x / $dbu}] [expr {$y / $dbu}]
+  }
+  if {[llength $over_macros]} {
+    puts "spares: [llength $over_macros] registers lie over a macro after global placement and are left out:\
+      [join [lrange $over_macros 0 9] {, }]"
   }
   return $centres
 }

@@ -29,9 +29,10 @@ foreach library [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($cell_area / $target_utilisation / $core_height / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
-puts [format "flow: cell area %.1f um2 with scan flops, core %.3f x %.3f um" $cell_area $core_width $core_height]
+puts [format "flow: cell area %.1f um2 with scan flops, core %.3f x %.3f um, utilisation %.1f %% (%d sites at %.0f %%)" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / $core_width / $core_height}] \
+  [expr {int(ceil($cell_area / $target_utilisation / $core_height / $site_width))}] [expr {100.0 * $target_utilisation}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

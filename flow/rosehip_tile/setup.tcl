@@ -6,9 +6,12 @@ set design rosehip_tile
 set sdc constraints/rosehip_tile.sdc
 
 # Floorplan
-# The tile is as tall as the strip allows, and its width follows from the cell area.
+# The tile is as tall as the strip allows. Its width was sized from the cell area of the
+# first synthesis at 58% utilisation and is held since the RTL freeze, because the top's
+# outline is built around it. The floorplan prints the utilisation that it gives.
 set target_utilisation 0.58
 set core_rows 456
+set core_sites 1126
 set core_margin 0.54
 set tap_distance 25
 
