@@ -54,13 +54,21 @@ stream = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFOR
 	-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3:.gds=_stream.log) \
 	&& klayout -zz -rd gds=$(3) -r flow/pin_metal.py 2>&1 | tee -a $(3:.gds=_stream.log)
 
+# Speed grade as a stage input
+# The file holds GRADE and is rewritten only when GRADE changes, so that every stage that
+# reads the constraints is redone at another grade.
+GRADE_FILE := $(BUILD)/grade
+$(GRADE_FILE): FORCE
+	@mkdir -p $(@D) && echo $(GRADE) > $@.new.$$$$ && { cmp -s $@.new.$$$$ $@ || mv $@.new.$$$$ $@; }; rm -f $@.new.$$$$
+CONSTRAINT_INPUTS := constraints/grade.tcl $(GRADE_FILE)
+
 # Tile
 TILE_SDC := constraints/rosehip_tile.sdc
-TILE_SETUP := flow/rosehip_tile/setup.tcl $(FLOW_LIBRARY) $(TILE_SDC)
+TILE_SETUP := flow/rosehip_tile/setup.tcl $(FLOW_LIBRARY) $(TILE_SDC) $(CONSTRAINT_INPUTS)
 TILE_RTL := rtl/rosehip_tile.f $(call sources,rtl/rosehip_tile.f)
 
 tile-synth: $(TILE_BUILD)/synth.v
-$(TILE_BUILD)/synth.stamp: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl /opt/signoff/sdc.tcl FORCE
+$(TILE_BUILD)/synth.stamp: $(TILE_RTL) $(TILE_SDC) $(CONSTRAINT_INPUTS) tools/synth.tcl /opt/signoff/sdc.tcl FORCE
 	@$(call stamp,$(call synthesize,rosehip_tile,rtl/rosehip_tile.f,$(TILE_SDC),$(@D)))
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.stamp
 	$(call synthesize,rosehip_tile,rtl/rosehip_tile.f,$(TILE_SDC),$(@D))
@@ -124,13 +132,14 @@ tile-clean:
 # Top
 # The tile stays a black box in synthesis and becomes a hard macro in the layout.
 TOP_SDC := constraints/rosehip.sdc
-TOP_SETUP := flow/rosehip/setup.tcl flow/rosehip/clock_report.tcl flow/rosehip/sram_clock.tcl $(FLOW_LIBRARY) $(TOP_SDC) $(TILE_VIEWS)
+TOP_SETUP := flow/rosehip/setup.tcl flow/rosehip/clock_report.tcl flow/rosehip/sram_clock.tcl $(FLOW_LIBRARY) $(TOP_SDC) \
+	$(CONSTRAINT_INPUTS) $(TILE_VIEWS)
 TOP_RTL := rtl/rosehip.f $(call sources,rtl/rosehip.f)
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 top-synth: $(TOP_BUILD)/synth.v
-$(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl /opt/signoff/sdc.tcl FORCE
+$(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(CONSTRAINT_INPUTS) tools/synth.tcl /opt/signoff/sdc.tcl FORCE
 	@$(call stamp,$(call synthesize,rosehip,rtl/rosehip.f,$(TOP_SDC),$(@D),SYNTH_BLACKBOXES=rosehip_tile SYNTH_MACRO_LIBS="$(SRAM_LIBS)"))
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	$(call synthesize,rosehip,rtl/rosehip.f,$(TOP_SDC),$(@D),SYNTH_BLACKBOXES=rosehip_tile SYNTH_MACRO_LIBS="$(SRAM_LIBS)")

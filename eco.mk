@@ -73,7 +73,7 @@ tile-eco-views: tile-handoff
 
 # Top
 TOP_ECO_SETUP := flow/rosehip/setup.tcl flow/rosehip/clock_report.tcl flow/rosehip/sram_clock.tcl $(FLOW_LIBRARY) \
-	$(TOP_SDC) $(TILE_ECO_VIEWS)
+	$(TOP_SDC) $(CONSTRAINT_INPUTS) $(TILE_ECO_VIEWS)
 
 top-vt-eco: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.gds
 

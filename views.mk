@@ -24,9 +24,9 @@ view_layout = $(subst -threads $(THREADS) ,-threads $(or $(6),$(VIEW_THREADS)) ,
 # VIEW_MODE_LAYOUT_FLAGS.
 VIEW_MODE_LAYOUT_FLAGS ?=
 
-VIEW_TILE_SETUP := flow/rosehip_tile/setup.tcl $(FLOW_LIBRARY) constraints/rosehip_tile.sdc
+VIEW_TILE_SETUP := flow/rosehip_tile/setup.tcl $(FLOW_LIBRARY) constraints/rosehip_tile.sdc $(CONSTRAINT_INPUTS)
 VIEW_TOP_SETUP := flow/rosehip/setup.tcl flow/rosehip/clock_report.tcl flow/rosehip/sram_clock.tcl \
-	$(FLOW_LIBRARY) constraints/rosehip.sdc
+	$(FLOW_LIBRARY) constraints/rosehip.sdc $(CONSTRAINT_INPUTS)
 
 .PHONY: views tile-handoff top-handoff test-views views-clean
 
