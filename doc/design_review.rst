@@ -303,3 +303,93 @@ marked "no fault" record a case that holds. Bench runs are named in
      - medium
      - CI runs the release 1.3 configurations' function checks.
      - As row 15.
+
+Release 2.0 at 1.2 GHz
+----------------------
+
+The plan for the 1.2 GHz grade was reviewed before the new base was laid
+out, which gave rows 16 to 19. A second review worked cases through the
+specification section (Release 2.0: the 1.2 GHz grade), the constraints, the
+six sign-off configurations, the design descriptions, the locked bench and
+the tile unit bench, against the first frozen 1.2 GHz layouts of the
+development build of commit 4917445: the frozen tile's sign-off run
+(``build/signoff/rosehip_tile_1200``) and the sign-off slack probe of the
+frozen top after its hold repair kept the setup margin
+(``build/probe/top_1200_b``). It gave rows R20-1 to R20-9. Figures marked as
+estimates were computed from the committed release 1.2 figures and were not
+measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 16
+     - The Vt ECO starts only from a frozen level that keeps the flow's setup margin at SS as sign-off times it (+10 ps tile, +15 ps top). At 833 ps release 1.2's frozen tile reads about -13.2 ps and its top +9.1 ps, so the tile must find about 23 ps and the top about 6 ps, not 13 ps and none. The tile's ECO leakage goal of 0.036 mW lies 0.001 mW above its 889 ps result and fails at 833 ps if carried over.
+     - high
+     - The frozen 1.2 GHz targets are the ECO start margins. The tile's choice between repair and a pipeline stage is made from its placed report. Both ECO leakage goals are derived again for 833 ps before the first ECO run (R20-2).
+     - Setup at SS of ``rosehip_tile_1200`` and ``rosehip_1200``, the start-margin line of each ECO log, ``make vt-report``. On the first new base the frozen tile read +33.4 ps and the frozen top +16.1 ps (the two runs named above), which R20-1 replaces.
+   * - 17
+     - The locked bench runs ``clk`` at 889 ps unless ``+period_ns`` is given, and the power check fails a workload more than 1% slower than the mode's clock, so every 1.2 GHz run failed power. 833 ps everywhere failed the 1.125 GHz runs instead. Both constraint files and the top's reset and crossing bounds held 889 ps, and a top's ``levels`` check could take the other grade's tile run on the same GDS.
+     - medium
+     - One period for each grade, read by both constraint files and every bound derived from it. Each grade's design description gives its bench and power workload that period. Each top names the tile run of its own grade.
+     - The power items of both grades' post-ECO runs, whose period items show each workload at its own grade's period (their power ratio is corrected in R20-4), and ``levels`` of each top. The frozen tile's power item passed at 0.833 ns.
+   * - 18
+     - The locked bench fixes more than the 30-cycle latency. A stage between a reset and the ready gating moves ``cmd_ready`` and ``fetch_ready`` from the sixth to the seventh edge after ``rst_n`` rises. A clock gate in a new top module lies in no unit that the gate checks know. A second tile stage breaks the tile unit bench's 20-cycle share, and that bench ran nowhere.
+     - medium
+     - Stages only inside existing units, none on a path from a reset to a ready output, at most one in the tile. The tile unit bench runs in ``make signoff`` and CI.
+     - ``tb/run_bench.sh`` (the locked bench with its gate checks) and ``make tile-unit`` on every retimed RTL before layout. No stage has been added. The tile unit bench measured 19 cycles against 20 with three lanes (``build/tile_rtl/unit_lanes3/run.log``).
+   * - 19
+     - With the ERROR response in the RTL, ``hresp`` is no longer constant, and the top configurations still allowed it as a constant output, so the structure check fails on an allowance that matches no finding.
+     - low
+     - ``hresp`` left the allowance of every top configuration. The interface and integration notes give the new base's fabric chain (115 registers, inverting).
+     - Structure check of the first release 2.0 top run (open).
+   * - R20-1
+     - The section keeps release 1.2's outline, but the tile floorplan sizes its core from each synthesis at 58%. The 833 ps synthesis came to 4,361.3 um2 with scan flops, so the tile grew to 1,132 sites and 62.208 x 124.2 um (7,726.2 um2), and the frozen tile run failed its locked outline goal ("fail die_area_um2: 7726.2 (at most 7700)"). The top die follows the tile to 817.776 x 131.22 um (``build/logs/top_route_1.log``), 107,309 um2 against the top's goal of 107,000. All six configurations carry one of the two goals, and each top's ``levels`` check then fails on its tile run.
+     - high
+     - The tile holds release 1.2's core of 1,126 sites (die 61.884 x 124.2 um), which puts the same cells at 58.3%, inside the floorplan check's 55 to 62%. No wider core fits, because 1,127 sites already take the top to 107,025 um2. Every figure taken from the first frozen layouts (slack, SLVT counts, leakage, spare clusters) is taken again from the rebuilt ones, in the section, the ECO goals and the integration notes.
+     - Goals of ``rosehip_tile_1200`` and ``rosehip_1200``, ``make floorplan-top`` and the CI floorplan check.
+   * - R20-2
+     - The four ECO configurations kept release 1.2's leakage goals, set from 889 ps builds (the tile's 0.036 mW from commit b60014b, the top's 1.335 mW from commit 3849da1), which is the case of row 16. The first frozen 1.2 GHz top holds 5,799 SLVT cells (20.8%, from the development build's DEF) against the 5,038 of release 1.2's frozen top, and keeps 1.1 ps of setup above its start margin.
+     - medium
+     - Each goal is derived again from the frozen 1.2 GHz layout that its ECO starts from (its leakage on the 833 ps workload and its SLVT share), before the first ECO run, with the derivation beside the goal. Both grades' configurations of a level take the same bound, because leakage does not depend on the clock.
+     - Goals of the four ECO runs, ``make vt-report``.
+   * - R20-3
+     - The frozen targets ask only that hold at FF is met. The ECO's check sessions stop unless hold at FF keeps the flow's hold margin in both modes (+6 ps in the tile, +5 ps at the top), and the swaps are not aimed at hold. A frozen tile at +3 ps meets the targets and stops its ECO unless a swap happens to slow that path. The first frozen runs kept +8.3 ps (tile) and +6.6 ps (top).
+     - low
+     - The targets give hold at FF of at least +6 ps in the tile and +5 ps at the top, in both modes, as sign-off times it.
+     - Hold at FF of ``rosehip_tile_1200`` and ``rosehip_1200``, the check sessions of both ECOs.
+   * - R20-4
+     - The power estimate of 158 mW and the expected ratio of 1.067 between the two post-ECO tops scale the SRAMs' 28 mW from the limits (3 mW for each 256x128, 2 mW for each 64x256), which the power check adds to each SRAM whatever the clock. Release 1.2's 148.47 mW holds 9.92 mW of own cells, 78.19 mW of tiles and 60.37 mW of SRAMs, of which 28 mW is that allowance and 1.29 mW leakage. Scaling the rest by 889/833 gives about 156.5 mW and a ratio of about 1.054 (estimate).
+     - low
+     - The section gives about 156 mW and a ratio of about 1.054, and says that the IR estimates are high for the same reason. The period items of both power checks, not the ratio, show that each workload ran at its own grade's period.
+     - Power of ``rosehip_1200_eco`` and ``rosehip_eco``.
+   * - R20-5
+     - The section's Port budgets says that the 27 ps of setup uncertainty comes out of the block's 388 ps on a fetch input, which leaves 361 ps for the path. Sign-off counts the input delay from one port register's late clock arrival and times the capture register at its early arrival, with no credit for the 38.6 ps of OCV on their common tree. On ``fetch_data[60]`` the capture clock is 65.9 ps earlier, which with the uncertainty and 34.4 ps of setup leaves 260.7 ps. Two hold cells for the 0 ps minimum input delay take 161.9 ps of that, and the path keeps +16.1 ps (``build/probe/top_1200_b``, functional mode, SS).
+     - low
+     - The section derives the room of a compute-port path as sign-off times it (share, uncertainty, OCV of the common tree, the register's offset from the mean arrival, setup) and names the fetch inputs as the top's tightest paths at 833 ps, so that hold repair on them is judged against setup.
+     - Setup at SS of ``rosehip_1200`` on the ``fetch_`` inputs.
+   * - R20-6
+     - The tile's choice between repair and a pipeline stage is to be made from its placed report against 23 ps, a deficit projected from release 1.2's layout. The first frozen 1.2 GHz tile placed at +18.9 ps (``build/logs/tile_route_1.log``) and signed off at +33.4 ps with 11.1% SLVT, so its placed slack read against 23 ps asks for a stage that is not needed.
+     - low
+     - The choice compares the frozen tile's own setup at SS, as sign-off times it, with the +10 ps start margin. The section records the measured frozen figures of the rebuilt layouts and that no stage was needed.
+     - Setup at SS of ``rosehip_tile_1200``, the start-margin line of the tile ECO's log.
+   * - R20-7
+     - ``runs/signoff.csv`` has no rows for the four 1.2 GHz configurations, so the frozen tile run fails its record item ("runs/signoff.csv has no row for rosehip_tile_1200"). The rows of ``rosehip_eco`` and ``rosehip_tile_eco`` are release 1.2's. The new post-ECO levels stop at their setup margin at 833 ps, so at 889 ps they read about 56 ps more than the +15.0 and +10.1 ps recorded, against 2% of the period (17.8 ps), and the release bars fail too.
+     - low
+     - The six configurations are recorded from the first clean release 2.0 run (``SIGNOFF_FLAGS=--record``) and ``runs/signoff.csv`` is committed. The rows of configurations that left the main line stay with release 1.3's commit.
+     - The record item of the six runs, ``make release``.
+   * - R20-8
+     - One layout serves both grades, but ``make views`` writes the hand-off constraints of the 1.2 GHz grade only. An SoC that takes the 1.125 GHz grade is told to change four figures by hand (integration notes, Release 2.0), so its constraint files are neither built nor checked.
+     - low
+     - The view step writes the constraint files of both grades from the one post-ECO database, the 1.125 GHz set under names of its own, with the grade given to the constraint writer alone.
+     - ``make views`` and ``make test-views``, which checks that the two sets differ only in the figures that follow the period.
+   * - R20-9
+     - The port-budget comment of both 1.2 GHz tile configurations still says that the broadcast leaves 550 ps of the 889 ps cycle. At 833 ps the tile keeps 256 ps for its input paths after uncertainty, not 312 ps.
+     - low
+     - The comment gives the 550 ps against the period of each grade.
+     - None (a comment).

@@ -744,6 +744,13 @@ Port               Port delay Block share at 889 ps Block share at 833 ps
 The AHB-Lite ports run on ``hclk``, whose period and 900 ps port delay do
 not change.
 
+The fetch inputs are the top's tightest paths at 833 ps. Their capture
+registers sit behind the fetch buffer's clock gates and are clocked up to
+66 ps before the mean port-register arrival at SS, OCV on the shared tree
+included, so a fetch input keeps about 388 - 27 - 66 - 34 (setup) = 261 ps
+for the input buffer, the wire and any hold cell. Hold repair therefore keeps
+the setup margin on these paths (runs/16_release_2_0.rst).
+
 Flights inside the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -775,12 +782,12 @@ The Vt ECO of each level starts only from a frozen layout that keeps the
 flow's setup margin at SS as sign-off times it. The frozen 1.2 GHz layouts
 must therefore meet:
 
-===== =============== ======================================
+===== =============== ==============================================
 Level Setup at SS     Hold at FF
-===== =============== ======================================
-Tile  at least +10 ps met in the functional and shift modes
-Top   at least +15 ps met in the functional and shift modes
-===== =============== ======================================
+===== =============== ==============================================
+Tile  at least +10 ps at least +6 ps, in the functional and shift modes
+Top   at least +15 ps at least +5 ps, in the functional and shift modes
+===== =============== ==============================================
 
 SLVT ceiling
 ~~~~~~~~~~~~
@@ -800,8 +807,10 @@ Top   +65.1 ps with 18.3% SLVT  about +9.1 ps       +15 ps           about 6 ps
 
 The 889 ps figures are those of the release 1.2 clean run (commit 970e08e),
 which the release 1.3 clean run (commit 7e8d76d) gave again. The choice in
-the tile between repair and a pipeline stage is made from its placed timing
-report against the 23 ps. The leakage goals of the 1.2 GHz ECO
+the tile between repair and a pipeline stage is made from the frozen tile's
+setup at SS as sign-off times it, against the +10 ps start margin. The new
+base met both start margins with repair alone (runs/16_release_2_0.rst), so
+no stage was added. The leakage goals of the 1.2 GHz ECO
 configurations are derived again for 833 ps before the first ECO run, and
 never from a build that failed them.
 
@@ -820,9 +829,13 @@ Tile static IR drop (VDD)  0.520%                  0.520 x 1.067 = 0.55%   1%
 ========================== ======================= ======================= ======
 
 The release 1.2 figures come from the post-ECO sign-off runs of the release
-1.3 clean run (commit 7e8d76d). The power figure includes 1.33 mW of leakage,
-which does not scale, so the estimate is slightly high. These are estimates
-until the 833 ps sign-off runs give the figures.
+1.3 clean run (commit 7e8d76d). The power figure includes the SRAMs' fixed
+28 mW of the specification and 1.33 mW of leakage, which do not scale with
+the clock. Scaling only the rest gives about 156.5 mW and a ratio of about
+1.054 between the two grades' post-ECO tops, so the estimates in the table
+are high by that much. They stand until the 833 ps sign-off runs give the
+figures, and the power check's period item shows that each workload ran at
+its grade's clock.
 
 Pipeline stages
 ~~~~~~~~~~~~~~~
@@ -856,7 +869,7 @@ setup at 833 ps meets it at 889 ps. Each top reads the tile run of its own
 grade in its ``levels`` check. Every bench and power workload runs ``clk``
 at its own grade's period, because the power check compares the workload's
 clock with the mode's, so the power of the two post-ECO tops should differ
-by about the ratio of the periods. The project's own scripts (flat timing,
+by about the ratio of the periods, less the fixed SRAM and leakage share (about 1.054). The project's own scripts (flat timing,
 clock skew, scan, reset, Vt, spares, views, the model check and the
 integrator run) judge the 1.2 GHz post-ECO layouts at 833 ps.
 

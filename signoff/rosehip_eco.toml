@@ -26,13 +26,18 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # Leakage after the ECO
-# The figure holds the SRAMs' 1.289 mW, which the ECO leaves alone. The frozen top leaks
-# 1.365 mW at TT on the workload and the post-ECO top 1.330 mW (sign-off power checks of
-# commit 3849da1's builds), so its own cells go from 0.076 to 0.041 mW, and a figure above
-# this bound has lost part of the ECO.
+# The goal comes from a plan made before the first ECO run at 833 ps. The SRAMs leak
+# 1.289 mW, which the ECO leaves alone. The frozen top's own cells leak 111.8 uW at TT by
+# their Liberty tables, 104.2 uW of it in 5,503 SLVT cells (make check-vt-top on the frozen
+# top of commit 4917445's sources with the tile outline of release 1.2). The sign-off
+# power check reads the workload's states at 0.725 of the Liberty figure, as in the tile,
+# so the own cells should read about 0.081 mW. The plan counts on the ECO raising at least
+# 40% of the SLVT cells, each losing about 80% of its leakage as LVT:
+# 0.081 x (1 - 0.93 x 0.8 x 0.4) = 0.057 mW, so 1.346 mW in all, kept at 1.350 mW.
+# Leakage does not depend on the clock, so the same bound holds at both grades.
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.335
+max = 1.350
 
 [[mode]]
 name = "func"

@@ -40,10 +40,10 @@ name = "fakeram7_64x256"
 model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram7_64x256.sv"]
 
 # Port budgets inside the top
-# The broadcast register at the top reaches the farthest tile's input register
-# with about 490 ps of flight, which leaves 550 ps of the 889 ps cycle before
-# the tile's input pins at the latest; the cost registers drive the collector
-# across the same distance.
+# The broadcast register at the top reaches the farthest tile's input pins about
+# 550 ps after its clock edge (about 60 ps of clock-to-output and 490 ps of flight)
+# at the latest, at either grade; the cost registers drive the collector across the
+# same distance. At 833 ps the tile keeps 256 ps after the uncertainty.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"

@@ -23,14 +23,19 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
 
 # Leakage after the ECO
-# With the spare cells laid out, the frozen tile leaks 0.0506 mW at TT on the workload and
-# the post-ECO tile 0.0350 mW (sign-off power checks of commit b60014b's development
-# build). Repair on the new placement leaves 1,015 more SLVT cells in the frozen tile than
-# release 1.1's (0.0439 and 0.0331 mW), and the ECO stops at its setup margin, while the
-# spares themselves leak 0.00003 mW. A figure above this bound has lost part of the ECO.
+# The goal comes from a plan made before the first ECO run at 833 ps. The frozen tile's
+# cells leak 76.1 uW at TT by their Liberty tables, 62.3 uW of it in 3,781 SLVT cells (make
+# check-vt-tile on the frozen tile of commit 4917445's sources with the tile outline of
+# release 1.2). The sign-off power check reads the workload's states at 0.725 of the
+# Liberty figure (0.0483 of 0.0666 mW on the first 833 ps tile), so the frozen tile should
+# read about 0.055 mW. At 889 ps the ECO raised two thirds of the SLVT cells with 32.8 ps
+# of setup to trade; at 833 ps the frozen tile has 21.9 ps (+31.9 ps at SS, sign-off slack
+# probe, down to the +10 ps margin), so the plan counts on at least 40% of them, each
+# losing about 80% of its leakage as LVT: 0.055 x (1 - 0.82 x 0.8 x 0.4) = 0.041 mW.
+# Leakage does not depend on the clock, so the same bound holds at both grades.
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.036
+max = 0.041
 
 [[mode]]
 name = "func"
@@ -60,10 +65,10 @@ name = "fakeram7_64x256"
 model = ["sim/rosehip_sram_trace_pkg.sv", "sim/fakeram7_64x256.sv"]
 
 # Port budgets inside the top
-# The broadcast register at the top reaches the farthest tile's input register
-# with about 490 ps of flight, which leaves 550 ps of the 889 ps cycle before
-# the tile's input pins at the latest; the cost registers drive the collector
-# across the same distance.
+# The broadcast register at the top reaches the farthest tile's input pins about
+# 550 ps after its clock edge (about 60 ps of clock-to-output and 490 ps of flight)
+# at the latest, at either grade; the cost registers drive the collector across the
+# same distance. At 833 ps the tile keeps 256 ps after the uncertainty.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
