@@ -50,6 +50,9 @@ $(3)/work/constraints.stamp: $(2)/final.odb $(4) flow/views/constraints.tcl FORC
 $(3)/$(1)_%.sdc: $(3)/work/constraints.stamp
 	$$(call view_layout,flow/views/constraints.tcl,$(3)/work,constraints_$$*,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) \
 		VIEW_OUT=$(3) VIEW_MODE=$$* SIGNOFF_MODE=$$* $(6),$(7) $$(VIEW_MODE_LAYOUT_FLAGS),$(10))
+$(3)/$(1)_1125_%.sdc: $(3)/work/constraints.stamp
+	$$(call view_layout,flow/views/constraints.tcl,$(3)/work,constraints_1125_$$*,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) \
+		VIEW_OUT=$(3) VIEW_MODE=$$* VIEW_GRADE=1125 GRADE=1125 SIGNOFF_MODE=$$* $(6),$(7) $$(VIEW_MODE_LAYOUT_FLAGS),$(10))
 $(3)/work/$(1)_view.sdc: $(3)/work/constraints.stamp
 	$$(call view_layout,flow/views/constraints.tcl,$(3)/work,constraints_view,VIEW_DESIGN=$(1) VIEW_SOURCE=$(2) \
 		VIEW_OUT=$(3)/work VIEW_MODE=view TIMING_VIEW=1 $(6),$(7),$(10))
@@ -88,7 +91,7 @@ $(3)/work/$(1)_%_readback.sdc: $(3)/work/readback_%.stamp
 
 $(or $(9),$(1))_HANDOFF_FILES := $(3)/$(1).gds $(3)/$(1).lef $(3)/$(1).v \
 	$(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib $(3)/$(1)_shift_$(corner).lib $(3)/$(1)_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(3)/$(1)_$(mode).sdc $(3)/work/$(1)_$(mode)_readback.sdc)
+	$(foreach mode,$(VIEW_MODES),$(3)/$(1)_$(mode).sdc $(3)/$(1)_1125_$(mode).sdc $(3)/work/$(1)_$(mode)_readback.sdc)
 endef
 
 # Tile

@@ -242,6 +242,25 @@ def check_sdc(path, clocks, problems):
     return f'{len(defined)} clocks, {delays} port delays'
 
 
+def check_grade_sdc(path, main_path, problems):
+    """The other grade's constraints differ from the main ones in the period figures alone."""
+    lines = read(path).splitlines()
+    main_lines = read(main_path).splitlines()
+    if len(lines) != len(main_lines):
+        problems.append(f'{path}: {len(lines)} lines against {len(main_lines)} in {os.path.basename(main_path)}')
+        return None
+    changed = 0
+    for line, main_line in zip(lines, main_lines):
+        if line == main_line:
+            continue
+        changed += 1
+        if re.sub(r'(?<![\d.])889(\.0+)?(?![\d.])', lambda found: '833' + (found.group(1) or ''), line) != main_line:
+            problems.append(f'{path}: differs beyond the period: {line[:100]}')
+    # A mode whose constraints take no figure from the grade, such as the tile's shift mode,
+    # gives two equal files.
+    return f'{changed} lines with the 889 ps period in place of 833 ps'
+
+
 def read_alone(path, design, netlist, libraries, timer, problems):
     """Read the constraints in a timer session of their own, from an empty folder."""
     script = '\n'.join([f'read_liberty {library}' for library in libraries] +
@@ -350,6 +369,7 @@ def main():
     views += [f'{base}_{corner}.{kind}' for corner in CORNERS for kind in ('lib', 'spef')]
     views += [f'{base}_shift_{corner}.lib' for corner in CORNERS]
     views += [f'{base}_{mode}.sdc' for mode in MODES]
+    views += [f'{base}_1125_{mode}.sdc' for mode in MODES]
     problems = [f'{path}: missing or empty' for path in views if not os.path.isfile(path) or not os.path.getsize(path)]
     if problems:
         for problem in problems:
@@ -406,6 +426,7 @@ def main():
         print(f'views: reading {os.path.basename(path)} alone with the netlist')
         judge(path, read_alone, args.design, os.path.abspath(f'{base}.v'),
               [os.path.abspath(library) for library in kit + args.macro_liberty], args.timer, problems)
+        judge(f'{base}_1125_{mode}.sdc', check_grade_sdc, path, problems)
 
     gds = f'{base}.gds'
     before = len(problems)

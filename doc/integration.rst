@@ -283,10 +283,12 @@ release 1.3, it changes:
   block keeps 56 ps less of each compute-port path. The new clock tree moves
   the mean clock arrival at the port registers (Clocks).
 
-``make views`` writes the views of the 1.2 GHz grade. The GDS, LEF, netlist,
-SPEF and timing models serve the 1.125 GHz grade unchanged, because the
-models hold delays and checks but no period. Only the figures of the
-constraints that follow the period differ:
+``make views`` writes the views of the 1.2 GHz grade, and the constraints of
+the 1.125 GHz grade beside them as ``DESIGN_1125_MODE.sdc``. The GDS, LEF,
+netlist, SPEF and timing models serve the 1.125 GHz grade unchanged, because
+the models hold delays and checks but no period. Only the figures of the
+constraints that follow the period differ, and the view check holds every
+other line of the two grades' files equal:
 
 .. list-table::
    :header-rows: 1
@@ -613,6 +615,4 @@ What was not checked
 * The IR-drop split holds for the feed on both long edges only. A package
   or bump plan was not analysed.
 * The spare and chain counts of release 2.0 come from its first layouts,
-  not yet from a clean-checkout run. ``make views`` writes the constraints
-  of the 1.2 GHz grade only, so the 1.125 GHz figures of Release 2.0 are
-  changed by hand.
+  not yet from a clean-checkout run.

@@ -132,6 +132,12 @@ class ViewCheck(unittest.TestCase):
                                              once(r'^set_propagated_clock .*$', '\\g<0>\nset_input_delay 0 {*}[at_mean_arrival clk] [get_ports rst_n]')))
         self.expect_failure(folder, r'shift\.sdc: unresolved figure: .*at_mean_arrival')
 
+    def test_grade_sdc_beyond_period(self):
+        print('\n  the other grade\'s constraints with a changed setup uncertainty')
+        folder = damaged_copy('grade_sdc', (f'{DESIGN}_1125_func.sdc',
+                                            once(r'^(set_clock_uncertainty .*)27\.0000', '\\g<1>20.0000')))
+        self.expect_failure(folder, r'1125_func\.sdc: differs beyond the period')
+
     def test_gds_top_cell(self):
         print('\n  a GDS whose top cell is another design')
         import klayout.db as db

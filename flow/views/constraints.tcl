@@ -18,7 +18,12 @@ read_db $source/final.odb
 read_constraints $sdc
 
 # Write the resolved constraints
+# The other speed grade's constraints are written from the same layout, under the grade's
+# name, because only the period and the bounds derived from it differ.
 set file $out/${design}_$view_mode.sdc
+if {[info exists ::env(VIEW_GRADE)]} {
+  set file $out/${design}_$::env(VIEW_GRADE)_$view_mode.sdc
+}
 write_sdc -digits 4 $file
 
 # Drop the libraries from driving cells and derated cells
