@@ -1,0 +1,111 @@
+Release 2.0: the new base at 833 ps
+===================================
+
+Release 2.0 lays the design out again at the 1.2 GHz grade (Rosehip-PROF
+specification, Release 2.0: the 1.2 GHz grade), with release 1.3's ERROR
+response in the RTL. These runs built the new base in the development tree
+and decided its flow settings before the clean run. Each layout figure is
+the layout tool's end-of-stage report (``build/flow/LEVEL/*.summary``), and
+each sign-off figure a run of ``signoff run --only slack,electrical`` on that
+layout (``build/probe/``) or the whole frozen tile run.
+
+First layout at 833 ps
+----------------------
+
+With only the period changed (commit 77898b5), both levels closed their own
+timing at once. The tile routed at +26.7 ps in the layout tool and read
++33.4 ps setup at SS and +8.3 ps hold at FF at sign-off, with 11.1% SLVT.
+No class of tile path asked for a pipeline stage: the frozen tile of release
+1.2 would have read about -13 ps at 833 ps, but repair at the new period
+found the difference with fewer SLVT cells than release 1.2's 13.2%.
+
+The top routed at +9.3 ps and read +4.8 ps at sign-off, 10 ps short of the
+Vt ECO's +15 ps start margin. Only four endpoints lay under +20 ps, all
+fetch inputs into the fetch buffer::
+
+    u_fetch_buffer.g_slot[0].word[68]$_DFF_P_/D   1251.63  1246.83   4.80 (MET)
+    u_fetch_buffer.g_slot[1].word[68]$_DFF_P_/D   1252.04  1246.81   5.24 (MET)
+    u_fetch_buffer.g_slot[0].word[47]$_DFF_P_/D   1256.65  1237.81  18.84 (MET)
+    u_fetch_buffer.g_slot[0].word[102]$_DFF_P_/D  1251.87  1232.79  19.08 (MET)
+
+The worst path ran through the port's ``BUFx2`` (16.6 fF, 134 ps of slew,
+75 ps) and two hold cells, ``HB4xp67`` (135 ps) and ``HB1xp67`` (41 ps),
+into a capture register clocked 68 ps before the mean port-register
+arrival. Setup repair at the route stage had left the path above its margin,
+and the hold repair that followed took it to +9.3 ps, because it was not
+told to keep the setup margin. The top's clock tree and hold repair then
+received ``-setup_margin`` as well (commit 4917445). The top routed at
++18.4 ps and read +16.1 ps setup and +6.6 ps hold at sign-off.
+
+Outline
+-------
+
+The whole sign-off run of that frozen tile passed 26 checks and failed two:
+its record (no row yet for the new configuration) and a goal::
+
+    FAIL  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 7726.2 (at most 7700)
+
+The tile floorplan sized the core from each synthesis at 58%, and the
+833 ps synthesis came to 4,361.3 um2 with scan flops against release 1.2's
+4,338.3, which gave 1,132 sites in place of 1,126. The top die followed to
+817.8 um. Release 2.0 keeps release 1.2's outline, so the tile now holds
+1,126 sites (61.884 x 124.2 um), which puts the same cells at 58.3%
+(commit 5b2f6ef). The independent review of the 1.2 GHz section found the
+same fault (doc/design_review.rst, R20-1).
+
+With the narrower tile, the top's spare placement stopped after global
+placement::
+
+    Error: global_place.tcl, 24 spares: no bin with rows lies within 35 um of the register at 42.812 125.508
+
+Nine registers lay over a tile macro when global placement ended, where no
+row lies and legalisation decides their place. The spare placement now
+leaves such registers out and names them, and ``make check-spares`` judges
+every register's reach on the final layout.
+
+Rebuilt base
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Route WNS (layout tool)
+     - Sign-off setup SS / hold FF
+     - SLVT
+     - Cells
+   * - Tile, first (1,132 sites)
+     - +26.7 ps
+     - +33.4 / +8.3 ps
+     - 11.1%
+     - 27,295
+   * - Top, first
+     - +9.3 ps
+     - +4.8 / +6.6 ps
+     - not counted
+     - 27,731
+   * - Top, hold repair keeps the setup margin
+     - +18.4 ps
+     - +16.1 / +6.6 ps
+     - 20.8%
+     - 27,832
+   * - Tile, 1,126 sites (commit 5b2f6ef)
+     - +23.8 ps
+     - +31.9 / +8.5 ps
+     - 13.9%
+     - 27,133
+   * - Top on that tile (commit 5b2f6ef)
+     - +42.7 ps
+     - +50.5 / +6.1 ps
+     - 19.9%
+     - 27,647
+
+Both frozen levels of the rebuilt base keep the Vt ECO's start margins
+(+10 ps tile, +15 ps top at SS, hold at least +6 and +5 ps at FF), inside
+the SLVT ceiling of 25%, with repair alone. The ECOs' leakage goals were then
+planned from these layouts before any ECO ran (the comments beside the goals
+in ``signoff/rosehip_tile_1200_eco.toml`` and ``signoff/rosehip_1200_eco.toml``):
+0.041 mW for the tile and 1.350 mW for the top, SRAMs included.
+
+The clean run at commit a9ef1cd started from these settings.
