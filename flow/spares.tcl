@@ -131,9 +131,9 @@ proc add_box_area {listName bins xl yl xh yh dbu sign} {
 }
 
 # Centres of the registers, macros left out
-# Global placement may leave a register over a macro, where no row lies. Legalisation
-# decides where it goes, so it is left out here, and the spare check judges its reach on
-# the final layout.
+# Global placement may leave a register over a macro, where no row lies, and legalisation
+# then moves it to rows beside the macro. Such registers are returned apart, so that they
+# can be counted at the nearest bin with rows.
 proc register_centres {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -145,6 +145,7 @@ proc register_centres {} {
   }
   set centres {}
   set over_macros {}
+  set names {}
   foreach cell [all_registers -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match spare* [$inst getName]]} continue
@@ -160,16 +161,42 @@ proc register_centres {} {
       }
     }
     if {$over} {
-      lappend over_macros [$inst getName]
-      continue
+      lappend over_macros [expr {$x / $dbu}] [expr {$y / $dbu}]
+      lappend names [$inst getName]
+    } else {
+      lappend centres [expr {$x / $dbu}] [expr {$y / $dbu}]
     }
-    lappend centres [expr {$x / $dbu}] [expr {$y / $dbu}]
   }
-  if {[llength $over_macros]} {
-    puts "spares: [llength $over_macros] registers lie over a macro after global placement and are left out:\
-      [join [lrange $over_macros 0 9] {, }]"
+  if {[llength $names]} {
+    puts "spares: [llength $names] registers lie over a macro after global placement:\
+      [join [lrange $names 0 9] {, }]"
   }
-  return $centres
+  return [list $centres $over_macros]
+}
+
+# Centre of the bin with rows nearest to a point
+proc nearest_row_bin {bins x y} {
+  set x0 [dict get $bins x0]
+  set y0 [dict get $bins y0]
+  set side [dict get $bins side]
+  set columns [dict get $bins columns]
+  set free [dict get $bins free]
+  set best {}
+  set best_distance 1e9
+  for {set index 0} {$index < [llength $free]} {incr index} {
+    if {[lindex $free $index] < 0.5 * $side * $side} continue
+    set bx [expr {$x0 + ($index % $columns + 0.5) * $side}]
+    set by [expr {$y0 + ($index / $columns + 0.5) * $side}]
+    set distance [expr {hypot($bx - $x, $by - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $bx $by]
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "spares: no bin with rows in the core"
+  }
+  return $best
 }
 
 # Choose the cluster bins
@@ -397,9 +424,16 @@ proc insert_spares {reach margin share side density} {
     $design_area $cluster_area $least $most $wanted]
 
   # Choose the bins
-  set registers [register_centres]
-  puts "spares: [expr {[llength $registers] / 2}] registers to cover"
+  lassign [register_centres] registers over_macros
   set bins [spare_bins $side]
+  foreach {x y} $over_macros {
+    lassign [nearest_row_bin $bins $x $y] x y
+    lappend registers $x $y
+  }
+  if {[llength $over_macros]} {
+    puts "spares: [expr {[llength $over_macros] / 2}] of them counted at the nearest bin with rows"
+  }
+  puts "spares: [expr {[llength $registers] / 2}] registers to cover"
   set chosen [choose_spare_bins $bins $registers [expr {$reach - $margin}] $wanted $density]
   if {[llength $chosen] > $most} {
     error "spares: [llength $chosen] clusters are needed to reach every register, more than the $most that 1 percent allows"
