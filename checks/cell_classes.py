@@ -44,9 +44,12 @@ LAYOUT_RULES = [
     ('repair logic', re.compile(r'^remap\d+$'), None),
 ]
 
+# Spare cells, their ties included, are named after their cluster
+SPARE = re.compile(r'^spare_c\d+_\w+$')
+
 CLASSES = ['logic', 'repair logic', 'registers', 'clock gates', 'clock tree', 'broadcast repeaters',
            'candidate repeaters', 'cost repeaters', 'repair buffers', 'hold cells', 'port buffers', 'ties',
-           'taps', 'fill', 'macros']
+           'spares', 'taps', 'fill', 'macros']
 APART = ('taps', 'fill', 'macros')
 
 # Repeaters of the buses
@@ -184,6 +187,8 @@ def classify(name, master):
         if not SYNTH_MACRO.search(name):
             raise ClassError(f'{name} ({master}): a macro under a name that the RTL does not give')
         return 'macros'
+    if SPARE.match(name):
+        return 'spares'
     if TIE.match(master):
         return 'ties'
     for label, pattern, kind in LAYOUT_RULES:

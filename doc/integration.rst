@@ -550,10 +550,11 @@ OAI22, an XNOR2, an ``SDFHx1`` scan flop and a low and a high tie cell),
 named ``spare_cNN_*``. In release 1.2 each tile holds 28 clusters, so that
 every tile register lies within 20 um of one, and the top holds 22, within
 40 um of every register of its own logic. The placement script sizes the set
-for each layout, so the count changes with the base. The first release 2.0
-layouts hold 26 clusters in each tile and 22 at the top. The specification's
-section on spare cells gives the plan and its reasons. The pictures below
-mark the clusters of the release 1.2 post-ECO builds in yellow.
+for each layout, so the count changes with the base. Release 2.0 holds 29
+clusters in each tile (every register within 17.5 um of one) and 22 at the
+top. The specification's section on spare cells gives the plan and its
+reasons. The pictures below mark the clusters of the release 2.0 post-ECO
+builds in yellow.
 
 .. image:: images/rosehip_tile_spares.png
    :width: 25%

@@ -60,6 +60,8 @@ TOP_COMPONENTS = [
     ('clkbuf_0_clk', 'BUFx4_ASAP7_75t_R'),
     ('sram_clock_buffer_0', 'BUFx4_ASAP7_75t_R'),
     ('u_result_collector.value\\[0\\]$_DFF_P__12', 'TIELOx1_ASAP7_75t_R'),
+    ('spare_c01_inv_1', 'INVx1_ASAP7_75t_R'),
+    ('spare_c01_tie_low', 'TIELOx1_ASAP7_75t_R'),
     ('PHY_EDGE_ROW_0_1_Left_3', 'TAPCELL_ASAP7_75t_R'),
     ('TAP_TAPCELL_ROW_0_4', 'TAPCELL_ASAP7_75t_R'),
     ('FILLER_0_5', 'DECAPx2_ASAP7_75t_R'),
@@ -100,7 +102,7 @@ TOP_NETS = [
 EXPECTED_TOP = {
     'logic': 2, 'repair logic': 1, 'registers': 4, 'clock gates': 1, 'clock tree': 2, 'broadcast repeaters': 2,
     'candidate repeaters': 1, 'cost repeaters': 1, 'repair buffers': 0, 'hold cells': 5, 'port buffers': 1,
-    'ties': 1, 'taps': 2, 'fill': 2, 'macros': 2, 'placed cells': 21,
+    'ties': 1, 'spares': 2, 'taps': 2, 'fill': 2, 'macros': 2, 'placed cells': 23,
 }
 EXPECTED_HOLD = {'scan links': 2, 'SRAM inputs': 1, 'tile inputs': 1, 'other': 1, 'other from input ports': 1,
                  'other from registers': 0, 'other from logic': 0}

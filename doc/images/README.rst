@@ -19,11 +19,15 @@ flow had a clock tree.
      - Database
      - Commit
    * - ``rosehip_final.png``
-     - Top, routed, after the Vt ECO of release 1.1
-     - e8538a8
+     - Top, routed, after the Vt ECO of release 2.0 (release 2.0 clean run)
+     - a9ef1cd
    * - ``rosehip_tile_final.png``
-     - Tile, routed, after the Vt ECO
-     - 10025ad
+     - Tile, routed, after the Vt ECO of release 2.0 (release 2.0 clean run)
+     - a9ef1cd
+   * - ``rosehip_spares.png``, ``rosehip_tile_spares.png``
+     - Both post-ECO levels of release 2.0 with the spare clusters marked, copied from
+       ``build/flow/LEVEL_eco/final_spares.png`` of ``make spare-pictures``
+     - a9ef1cd
    * - ``rosehip_place.png``
      - Top, detailed placement
      - fd92bb3
