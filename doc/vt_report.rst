@@ -39,12 +39,16 @@ input slews, which the tile's constraints do not model.
 Figures before and after the ECO
 --------------------------------
 
-Before is the frozen layout and after is the post-ECO layout, both with
-their spare cells, from the clean-checkout ``make signoff`` of release 1.2
-(``make vt-report`` in that run, commit 970e08e). The tile's ECO now times
-as sign-off does, as the top's did in release 1.1, and both keep the full
-and half adders at their flavour. The tile's ECO swaps 5,681 cells and the
-top's 6,349. The last column names where each figure comes from.
+The figures are those of release 2.0, the 1.2 GHz grade (833 ps), from the
+clean-checkout ``make signoff`` run at commit a9ef1cd. Before is the frozen
+layout, judged by ``rosehip_tile_1200`` and ``rosehip_1200``, and after is the
+post-ECO layout, judged by ``rosehip_tile_1200_eco`` and ``rosehip_1200_eco``.
+Both include their spare cells. The table repeats what ``make vt-report``
+wrote in that run (``build/vt/vt_rosehip_tile.txt`` and ``vt_rosehip.txt``),
+and its last column names where each figure comes from. Both ECOs time with
+the parasitics of the frozen 1.2 GHz sign-off runs and keep the full and half
+adders at their flavour. The tile's ECO swaps 6,572 cells and the top's 7,097
+(the ECOs' ``swap.log``, and ``cells_resized`` of the post-ECO runs).
 
 .. list-table::
    :header-rows: 1
@@ -57,99 +61,162 @@ top's 6,349. The last column names where each figure comes from.
      - Bound
      - Source
    * - RVT cells
-     - 17,451 (64.1%)
-     - 22,138 (81.3%)
-     - 19,451 (70.7%)
-     - 24,249 (88.2%)
+     - 15,514 (57.2%)
+     - 20,913 (77.1%)
+     - 18,632 (67.4%)
+     - 23,621 (85.4%)
      - at least 30%
      - DEF
    * - LVT cells
-     - 6,188 (22.7%)
-     - 3,941 (14.5%)
-     - 3,017 (11.0%)
-     - 2,498 (9.1%)
+     - 7,838 (28.9%)
+     - 5,035 (18.6%)
+     - 3,512 (12.7%)
+     - 3,205 (11.6%)
      -
      - DEF
    * - SLVT cells
-     - 3,592 (13.2%)
-     - 1,152 (4.2%)
-     - 5,038 (18.3%)
-     - 759 (2.8%)
+     - 3,781 (13.9%)
+     - 1,185 (4.4%)
+     - 5,503 (19.9%)
+     - 821 (3.0%)
      - at most 25%
      - DEF
    * - Cells counted (spares included)
-     - 27,231
-     - 27,231
-     - 27,506
-     - 27,506
+     - 27,133
+     - 27,133
+     - 27,647
+     - 27,647
      -
      - DEF
    * - Leakage at SS, layout analysis (uW)
-     - 352.0
-     - 258.0
-     - 555.9
-     - 285.7
+     - 365.9
+     - 263.2
+     - 577.5
+     - 294.8
      -
      - ECO session
    * - Leakage at SS, Liberty sum (uW)
-     - 489.1
-     - 334.1
-     - 683.5
-     - 345.9
+     - 522.5
+     - 352.9
+     - 717.7
+     - 359.8
      -
      - DEF and Liberty
    * - Leakage at TT, Liberty sum (uW)
-     - 71.8
-     - 46.9
-     - 106.4
-     - 50.0
+     - 76.1
+     - 49.1
+     - 111.8
+     - 51.9
      -
      - DEF and Liberty
    * - Leakage at TT, workload (mW)
-     - 0.0506
-     - 0.0350
-     - 1.3625
-     - 1.3283
+     - 0.0526
+     - 0.0355
+     - 1.3665
+     - 1.3291
      -
      - sign-off power
    * - Total power at TT, workload (mW)
-     - 9.882
-     - 9.774
-     - 149.588
-     - 148.474
+     - 10.792
+     - 10.671
+     - 159.773
+     - 158.551
      -
      - sign-off power
    * - Power of the top's own cells at TT, workload (mW)
      -
      -
-     - 10.164
-     - 9.915
+     - 10.997
+     - 10.741
      -
      - sign-off power, less the tiles' and SRAMs'
    * - Setup WNS at SS (ps)
-     - +42.8
-     - +10.1
-     - +65.1
+     - +31.9
+     - +10.0
+     - +50.5
      - +15.0
      - at least 0
      - sign-off slack
    * - Hold WNS at FF (ps)
-     - +6.3
-     - +6.3
-     - +7.5
-     - +7.5
+     - +8.5
+     - +8.5
+     - +6.1
+     - +6.1
      - at least 0
      - sign-off slack
 
-Release 1.1's figures were 2,569 and 830 SLVT cells in the tile and 5,319
-and 783 at the top, before and after, with 0.0439 and 0.0331 mW of tile
-leakage and 1.3650 and 1.3305 mW at the top. The frozen tile laid out with
-spares leaves more SLVT cells after repair, which the release 1.2 run
-record explains.
+Swapping stops at the flow's setup margin, which the post-ECO runs read as
++10.0 ps in the tile and +15.0 ps at the top. Hold at FF stays at +8.5 ps
+and +6.1 ps, as the ECO's check sessions on the swapped layouts also read,
+and ``make eco-timing`` found every path group of both post-ECO
+levels, in both modes at SS and FF, within 1.0 ps of the sign-off runs (the
+largest difference it prints is 0.00 ps).
 
-The top's total power holds the eight tiles' power from their own sign-off
-runs and the SRAMs' from their views. Both clock trees are built from SLVT
-buffers (Closure in the design review), which the ECO leaves alone.
+The leakage goals of the post-ECO configurations come from a plan made before
+the first ECO run at 833 ps. They are 0.041 mW for the tile and 1.350 mW for
+the top, at both grades, because leakage does not depend on the clock. Both
+goals are met. The tile reads 0.0355 mW, 0.0055 mW under its goal, and the top
+1.3291 mW, 0.0209 mW under, and the goals check of every post-ECO run passes.
+In release 1.2 (889 ps, commit 970e08e) the ECO left 1,152 SLVT cells in the
+tile and 759 at the top, with 0.0350 and 1.3283 mW of workload leakage, so
+release 2.0 ends within 62 SLVT cells and 0.001 mW of it at each level.
+
+The same post-ECO layouts are also signed off at the 1.125 GHz grade (889 ps)
+by ``rosehip_tile_eco`` and ``rosehip_eco``. Each run's workload clocks
+``clk`` at its grade's period, so power falls with the slower clock while
+leakage stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile, 833 ps
+     - Tile, 889 ps
+     - Top, 833 ps
+     - Top, 889 ps
+     - Goal or bound
+   * - Sign-off configuration
+     - ``rosehip_tile_1200_eco``
+     - ``rosehip_tile_eco``
+     - ``rosehip_1200_eco``
+     - ``rosehip_eco``
+     -
+   * - Setup WNS at SS (ps)
+     - +10.0
+     - +66.0
+     - +15.0
+     - +71.0
+     - at least 0
+   * - Hold WNS at FF (ps)
+     - +8.5
+     - +8.5
+     - +6.1
+     - +6.1
+     - at least 0
+   * - Leakage at TT, workload (mW)
+     - 0.0355
+     - 0.0355
+     - 1.3291
+     - 1.3291
+     - at most 0.041 (tile), 1.350 (top)
+   * - Total power at TT, workload (mW)
+     - 10.671
+     - 10.003
+     - 158.551
+     - 150.446
+     -
+   * - Power of the top's own cells at TT, workload (mW)
+     -
+     -
+     - 10.741
+     - 10.073
+     -
+
+The top's total power holds the eight tiles' power from the tile run of the
+same grade (10.67 mW each at 833 ps, 10.00 mW at 889 ps) and the SRAMs' from
+their views. The SRAM views are abstract, so the top's total power is an
+estimate. Both clock trees are built from SLVT buffers (Closure in the design
+review), which the ECO leaves alone.
 
 Leakage is given three ways, because each has its limits. The layout analysis
 is the ECO session's own power analysis at SS, with an input activity of 0.1
@@ -157,8 +224,9 @@ a cycle at a duty of 0.5, over the level's own cells. The Liberty sum adds the
 unconditional leakage of each counted cell, with no state dependence. The
 workload figure is the sign-off command's power check at TT, on the
 testbench's workload with extracted parasitics. At the top it includes the
-SRAMs' leakage (1.29 mW), which the ECO cannot change, and the tiles count
-with their own runs.
+SRAMs' leakage (1.289 mW by their Liberty views, from ``make check-vt-top``
+in the same run), which the ECO cannot change, and leaves out the tiles,
+which count in their runs.
 
 Producing the report
 --------------------
@@ -167,20 +235,28 @@ You run ``make vt-report`` from the repository root once both ECOs are built
 and the sign-off command has run on the frozen and the post-ECO
 configurations. It reads the frozen and post-ECO DEFs, each ECO's summary in
 ``build/flow/rosehip_tile_eco/vt_eco.summary`` and
-``build/flow/rosehip_eco/vt_eco.summary``, and the four runs' ``report.json``.
-By default these are the command's own folders under ``build/signoff``, and
+``build/flow/rosehip_eco/vt_eco.summary``, and the ``report.json`` of four
+runs, ``rosehip_tile_1200`` and ``rosehip_tile_1200_eco`` for the tile and
+``rosehip_1200`` and ``rosehip_1200_eco`` for the top. By default these are
+the command's own folders under ``build/signoff``, and
 ``VT_TILE_BEFORE_RUN``, ``VT_TILE_AFTER_RUN``, ``VT_TOP_BEFORE_RUN`` and
-``VT_TOP_AFTER_RUN`` name others. Each level's table is written to
-``build/vt/vt_LEVEL.txt`` and ``.csv``.
+``VT_TOP_AFTER_RUN`` name others. The 1.125 GHz runs are not read. Each
+level's table is written to ``build/vt/vt_LEVEL.txt`` and ``.csv``, and
+the log shows ``VT PASS`` for each level that passes.
 
 The report fails, and prints no table, if any of the following holds:
 
 * a DEF, summary or run is missing, or a figure is missing from a run,
 * a run judged another DEF than the one that the report counts,
 * a run's slack or power check did not pass,
-* the ECO's summary counts other cells than the DEF holds,
-* the post-ECO mix misses a bound, or a post-ECO slack is negative.
+* the ECO's summary counts other cells than the DEF holds.
 
-``make test-vt-eco`` shows each of these failures on damaged copies, and shows
-the ECO's margin check failing on a loaded tile whose worst path was raised
-to RVT and on a slew limit that no cell meets.
+It writes the table and then fails if the post-ECO mix misses a bound or a
+post-ECO setup or hold slack is negative.
+
+``make test-vt-eco`` shows the report failing on damaged copies of the tile's
+inputs (a post-ECO slack check marked failed, the leakage figure taken out of
+the post-ECO run, the frozen run given as the post-ECO one, a summary whose
+counts differ from the DEF, and a post-ECO DEF with every RVT cell turned
+SLVT). It also shows the ECO's margin check failing on a loaded tile whose
+worst path was raised to RVT and on a slew limit that no cell meets.
