@@ -337,10 +337,22 @@ proc port_buffer {name} {
   return [lindex $buffers 0]
 }
 
+# Whether a flop is a synchronizer's first stage
+proc first_stage {flop first_stages} {
+  set name [string map {\\ {}} [$flop getName]]
+  foreach pattern $first_stages {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Stitch chains again along the clock tree
 # The scan flops of one clock are taken in the order of the walk from its port and cut into
 # chains of equal length. A chain never ends on a synchronizer's first stage: such a flop
-# moves to the next chain's start, or one place earlier in the last chain.
+# moves to the next chain's start, and the last chain ends on its last flop that is not a
+# first stage, because two first stages can lie side by side at its end.
 proc restitch_by_clock {clock_port flops inputs outputs first_stages} {
   global subtree_flops subtree_centre
   array unset subtree_flops
@@ -390,22 +402,21 @@ proc restitch_by_clock {clock_port flops inputs outputs first_stages} {
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set members [concat $carry [lrange $walk $first $last]]
     set carry {}
-    for {set tries 0} {$tries < 8} {incr tries} {
-      set name [string map {\\ {}} [[lindex $members end] getName]]
-      set synchronizer 0
-      foreach pattern $first_stages {
-        if {[string match $pattern $name]} {
-          set synchronizer 1
-        }
+    if {$chain < $chains - 1} {
+      while {[first_stage [lindex $members end] $first_stages]} {
+        set carry [linsert $carry 0 [lindex $members end]]
+        set members [lrange $members 0 end-1]
       }
-      if {!$synchronizer} break
-      set flop [lindex $members end]
-      set members [lrange $members 0 end-1]
-      if {$chain == $chains - 1} {
-        set members [linsert $members end-1 $flop]
-      } else {
-        set carry [linsert $carry 0 $flop]
+    } else {
+      set index [expr {[llength $members] - 1}]
+      while {$index >= 0 && [first_stage [lindex $members $index] $first_stages]} {
+        incr index -1
       }
+      if {$index < 0} {
+        error "scan: every flop of the chain to [lindex $outputs end] is a synchronizer's first stage"
+      }
+      set flop [lindex $members $index]
+      set members [concat [lreplace $members $index $index] [list $flop]]
     }
     lappend ordered $members
   }
