@@ -108,4 +108,107 @@ planned from these layouts before any ECO ran (the comments beside the goals
 in ``signoff/rosehip_tile_1200_eco.toml`` and ``signoff/rosehip_1200_eco.toml``):
 0.041 mW for the tile and 1.350 mW for the top, SRAMs included.
 
-The clean run at commit a9ef1cd started from these settings.
+Clean run at a9ef1cd
+--------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit
+a9ef1cd with an empty ``build/`` ran from 17:55 to 20:38 on 15 cores. It
+rebuilt both levels to the same DEF as the development build and gave
+SIGNOFF PASS on all six configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Checks
+     - Setup SS / hold FF
+     - Power at TT
+     - Leakage at TT
+     - IR drop
+   * - ``rosehip_tile_1200``
+     - 27
+     - +31.9 / +8.5 ps
+     - 10.792 mW
+     - 0.0526 mW
+     - 0.55%
+   * - ``rosehip_tile_1200_eco``
+     - 28
+     - +10.0 / +8.5 ps
+     - 10.671 mW
+     - 0.0355 mW (goal 0.041)
+     - 0.55%
+   * - ``rosehip_1200``
+     - 29
+     - +50.5 / +6.1 ps
+     - 159.77 mW
+     - 1.3665 mW
+     - 0.88%
+   * - ``rosehip_1200_eco``
+     - 30
+     - +15.0 / +6.1 ps
+     - 158.55 mW
+     - 1.3291 mW (goal 1.350)
+     - 0.87%
+   * - ``rosehip_tile_eco`` (889 ps)
+     - 28
+     - +66.0 / +8.5 ps
+     - 10.003 mW
+     - 0.0355 mW
+     - 0.51%
+   * - ``rosehip_eco`` (889 ps)
+     - 30
+     - +71.0 / +6.1 ps
+     - 150.45 mW
+     - 1.3291 mW
+     - 0.81%
+
+The two grades' post-ECO tops differ in power by 1.054, as the corrected
+estimate expected, and every power check's period item passed at its own
+grade's period. The layout tool's own end-of-stage setup reads +23.8 ps
+(tile) and +41.8 ps (top) on the frozen layouts and -1.0 and -0.9 ps on the
+applied ECOs, where sign-off reads +31.9, +50.5, +10.0 and +15.0 ps. The
+ECOs' own sessions matched sign-off group by group within 1 ps (``make
+eco-timing``). The post-ECO top holds 1,140 hold cells (1,114 in release
+1.2), 559 of them behind input ports, 160 on SRAM inputs and 145 on scan
+links (cell class report of ``build/flow/rosehip_eco/final.def``).
+
+Every own script passed but three. ``make check-spares`` found two top
+registers 49.8 um from a complete cluster::
+
+    spares: miss: 2 registers lie over 40.0 um from a complete cluster, the farthest u_fetch_buffer.g_slot[1].word[93]$_DFF_P_ at 49.8 um
+
+Both were among the nine that global placement had left over a macro, which
+the spare placement had left out; legalisation put them beside a tile, far
+from every cluster. ``make integrator-run`` missed hold at FF on the
+AHB-Lite inputs from the top's views::
+
+    integrator: miss: func fast: AHB-Lite inputs hold slack -5.3 ps at hwdata[2]
+    integrator: miss: shift fast: AHB-Lite inputs hold slack -5.3 ps at hwdata[2]
+
+Sign-off's own hold at FF on the same top is +6.1 ps and ``make
+model-check`` passed, so the difference lies between the views' hold arcs and
+the run's clocking of the neighbours; it is not traced yet. Three of the
+nine tests of ``make test-integrator-run`` expect the run to pass on the good
+views, and failed with it. The run's record is ``runs/signoff.csv`` (the six
+configurations' rows) and its excerpts ``runs/excerpts/release_2_0.txt``.
+
+After the run
+-------------
+
+Commit cd531f7 counts a register left over a macro at the nearest bin with
+rows. On the development build the top's farthest register then lies
+35.7 um from a cluster, and the top read +23.6 ps setup and +6.7 ps hold at
+sign-off, but the first whole sign-off run of that frozen top failed
+``crossings``::
+
+    fail synchroniser/u_config_copy.request: u_status_sync.source[3] to u_status_sync.first_stage[3]: stage 1 of 2 (u_status_sync.first_stage[3]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[35], u_status_sync.status[3]
+
+Two synchronizer first stages now lay side by side at the end of the fabric
+chain, and the restitch moved the last one a place earlier, which put the
+other at the end. Commit 2a0de5d ends the last chain on its last flop that
+is not a first stage. Rebuilt, the top passes ``crossings``, ``structure``,
+``slack`` and ``electrical``, but reads +13.3 ps setup at SS on
+``fetch_data[81]``, a fetch input with hold cells as in the first top, so it
+is under the Vt ECO's +15 ps start margin and was not taken further. The
+released layouts stay those of a9ef1cd until a clean run of the fixed flow
+passes; ``signoff/pending`` lists the three misses.

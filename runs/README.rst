@@ -382,3 +382,102 @@ otherwise. A record of each run is in the file named in the last column.
      - not run
      - not run
      - 15_clean_release_1_3.rst
+   * - First 833 ps layouts, development build
+     - 77898b5
+     - tile
+     - final (routed, GDS)
+     - +33.4 (sign-off slack probe; layout tool +26.7)
+     - 0
+     - +8.3
+     - 0
+     - not run
+     - 7,726 die (over the 7,700 goal)
+     - 16_release_2_0.rst
+   * - First 833 ps top, development build
+     - 77898b5
+     - top
+     - final (routed, GDS)
+     - +4.8 (fetch_data[68] behind a hold cell; layout tool +9.3)
+     - 0
+     - +6.6
+     - 0
+     - not run
+     - 27,731 cells
+     - 16_release_2_0.rst
+   * - Frozen tile sign-off, 1,132-site tile
+     - 4917445
+     - tile
+     - sign-off
+     - +33.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - SIGNOFF FAIL: goals (die_area_um2 7726.2, at most 7700) and record; 26 passed
+     - 16_release_2_0.rst
+   * - Top, hold repair keeps the setup margin
+     - 4917445
+     - top
+     - final
+     - +16.1 (probe; layout tool +18.4)
+     - 0
+     - +6.6
+     - 0
+     - not run
+     - 27,832 cells
+     - 16_release_2_0.rst
+   * - Rebuilt base, tile at release 1.2's 1,126 sites, spare placement past registers over macros
+     - 5b2f6ef
+     - tile, top
+     - final
+     - +31.9 tile, +50.5 top (probes)
+     - 0
+     - +8.5 tile, +6.1 top
+     - 0
+     - not run
+     - 27,133 and 27,647 cells
+     - 16_release_2_0.rst
+   * - Release 2.0 clean make signoff --record (fresh clone, empty build/)
+     - a9ef1cd
+     - all six configurations and the own scripts
+     - SIGNOFF PASS six times (27, 28, 29, 30, 28, 30 checks); own scripts pass but check-spares (top 49.8 um), integrator-run (AHB hold -5.3 ps at FF) and test-integrator-run
+     - +10.0 tile, +15.0 top at 833 ps; +66.0 and +71.0 at 889 ps (post-ECO)
+     - 0
+     - +8.5 tile, +6.1 top
+     - 0
+     - 0
+     - 244,711 cells placed; 106,968 um2 die
+     - 16_release_2_0.rst
+   * - CI (.ci/run, empty HOME, fresh clone), beside the clean run
+     - d9efdef
+     - function checks of the 1.2 GHz configurations, flow, equivalence, early sign-off
+     - 14 passed, 0 failed, 770 s
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 16_release_2_0.rst
+   * - Top with the spare fix, development build
+     - cd531f7
+     - top
+     - sign-off
+     - +23.6 (probe)
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - SIGNOFF FAIL: crossings (first_stage[3] ends the fabric chain) and record; 28 passed; spares 35.7 um
+     - 16_release_2_0.rst
+   * - Top with the chain-end fix, development build
+     - 2a0de5d
+     - top
+     - sign-off probe (crossings, structure, slack, electrical)
+     - +13.3 (fetch_data[81]), under the ECO's +15 ps start margin
+     - 0
+     - +6.7
+     - 0
+     - not run
+     - 28,194 cells; spares 35.7 um
+     - 16_release_2_0.rst

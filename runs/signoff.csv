@@ -1,94 +1,94 @@
 name,figure,value
-rosehip,bench_cost_latency_cycles,22
-rosehip,bench_cycles,31965
-rosehip,bench_luma_samples_per_kcycle,7984
-rosehip,cell_area_um2,4335.95
-rosehip,core_area_um2,97676.1
-rosehip,die_area_um2,106968
-rosehip,excepted_endpoints,304
-rosehip,exceptions,13
-rosehip,hold_slack_ns,0.007536
-rosehip,max_delays_ns,2.889
-rosehip,period_ns,0.889
-rosehip,power_mw,149.588
-rosehip,setup_slack_ns,0.065086
-rosehip,synth_cells,18609
-rosehip,timed_endpoints,33356
-rosehip,wire_length_um,692312
+rosehip_1200,bench_cost_latency_cycles,22
+rosehip_1200,bench_cycles,31970
+rosehip_1200,bench_luma_samples_per_kcycle,7984
+rosehip_1200,cell_area_um2,4340.76
+rosehip_1200,core_area_um2,97676.1
+rosehip_1200,die_area_um2,106968
+rosehip_1200,excepted_endpoints,304
+rosehip_1200,exceptions,13
+rosehip_1200,hold_slack_ns,0.006052
+rosehip_1200,max_delays_ns,2.833
+rosehip_1200,period_ns,0.833
+rosehip_1200,power_mw,159.773
+rosehip_1200,setup_slack_ns,0.050496
+rosehip_1200,synth_cells,18867
+rosehip_1200,timed_endpoints,33362
+rosehip_1200,wire_length_um,687132
+rosehip_1200_eco,bench_cost_latency_cycles,22
+rosehip_1200_eco,bench_cycles,31970
+rosehip_1200_eco,bench_luma_samples_per_kcycle,7984
+rosehip_1200_eco,cell_area_um2,4340.76
+rosehip_1200_eco,core_area_um2,97676.1
+rosehip_1200_eco,die_area_um2,106968
+rosehip_1200_eco,excepted_endpoints,304
+rosehip_1200_eco,exceptions,13
+rosehip_1200_eco,hold_slack_ns,0.006052
+rosehip_1200_eco,max_delays_ns,2.833
+rosehip_1200_eco,period_ns,0.833
+rosehip_1200_eco,power_mw,158.551
+rosehip_1200_eco,setup_slack_ns,0.015007
+rosehip_1200_eco,synth_cells,18867
+rosehip_1200_eco,timed_endpoints,33362
+rosehip_1200_eco,wire_length_um,687132
 rosehip_eco,bench_cost_latency_cycles,22
 rosehip_eco,bench_cycles,31965
 rosehip_eco,bench_luma_samples_per_kcycle,7984
-rosehip_eco,cell_area_um2,4335.95
+rosehip_eco,cell_area_um2,4340.76
 rosehip_eco,core_area_um2,97676.1
 rosehip_eco,die_area_um2,106968
 rosehip_eco,excepted_endpoints,304
 rosehip_eco,exceptions,13
-rosehip_eco,hold_slack_ns,0.007477
+rosehip_eco,hold_slack_ns,0.006052
 rosehip_eco,max_delays_ns,2.889
 rosehip_eco,period_ns,0.889
-rosehip_eco,power_mw,148.474
-rosehip_eco,setup_slack_ns,0.015021
-rosehip_eco,synth_cells,18609
-rosehip_eco,timed_endpoints,33356
-rosehip_eco,wire_length_um,692312
-rosehip_metal_eco,bench_cost_latency_cycles,22
-rosehip_metal_eco,bench_cycles,31965
-rosehip_metal_eco,bench_luma_samples_per_kcycle,7984
-rosehip_metal_eco,cell_area_um2,4335.95
-rosehip_metal_eco,core_area_um2,97676.1
-rosehip_metal_eco,die_area_um2,106968
-rosehip_metal_eco,excepted_endpoints,304
-rosehip_metal_eco,exceptions,13
-rosehip_metal_eco,hold_slack_ns,0.007477
-rosehip_metal_eco,max_delays_ns,2.889
-rosehip_metal_eco,period_ns,0.889
-rosehip_metal_eco,power_mw,148.475
-rosehip_metal_eco,setup_slack_ns,0.01502
-rosehip_metal_eco,synth_cells,18760
-rosehip_metal_eco,timed_endpoints,33362
-rosehip_metal_eco,wire_length_um,692694
-rosehip_tile,bench_cost_latency_cycles,22
-rosehip_tile,bench_cycles,31965
-rosehip_tile,bench_luma_samples_per_kcycle,7984
-rosehip_tile,cell_area_um2,4476.12
-rosehip_tile,core_area_um2,7486.19
-rosehip_tile,die_area_um2,7685.99
-rosehip_tile,excepted_endpoints,8
-rosehip_tile,exceptions,6
-rosehip_tile,hold_slack_ns,0.00629
-rosehip_tile,period_ns,0.889
-rosehip_tile,power_mw,9.88208
-rosehip_tile,setup_slack_ns,0.042805
-rosehip_tile,synth_cells,24922
-rosehip_tile,timed_endpoints,23618
-rosehip_tile,wire_length_um,136222
+rosehip_eco,power_mw,150.446
+rosehip_eco,setup_slack_ns,0.071007
+rosehip_eco,synth_cells,18867
+rosehip_eco,timed_endpoints,33362
+rosehip_eco,wire_length_um,687132
+rosehip_tile_1200,bench_cost_latency_cycles,22
+rosehip_tile_1200,bench_cycles,31970
+rosehip_tile_1200,bench_luma_samples_per_kcycle,7984
+rosehip_tile_1200,cell_area_um2,4492.49
+rosehip_tile_1200,core_area_um2,7486.19
+rosehip_tile_1200,die_area_um2,7685.99
+rosehip_tile_1200,excepted_endpoints,8
+rosehip_tile_1200,exceptions,6
+rosehip_tile_1200,hold_slack_ns,0.008514
+rosehip_tile_1200,period_ns,0.833
+rosehip_tile_1200,power_mw,10.7916
+rosehip_tile_1200,setup_slack_ns,0.031949
+rosehip_tile_1200,synth_cells,24862
+rosehip_tile_1200,timed_endpoints,23618
+rosehip_tile_1200,wire_length_um,137821
+rosehip_tile_1200_eco,bench_cost_latency_cycles,22
+rosehip_tile_1200_eco,bench_cycles,31970
+rosehip_tile_1200_eco,bench_luma_samples_per_kcycle,7984
+rosehip_tile_1200_eco,cell_area_um2,4492.49
+rosehip_tile_1200_eco,core_area_um2,7486.19
+rosehip_tile_1200_eco,die_area_um2,7685.99
+rosehip_tile_1200_eco,excepted_endpoints,8
+rosehip_tile_1200_eco,exceptions,6
+rosehip_tile_1200_eco,hold_slack_ns,0.008453
+rosehip_tile_1200_eco,period_ns,0.833
+rosehip_tile_1200_eco,power_mw,10.6712
+rosehip_tile_1200_eco,setup_slack_ns,0.010014
+rosehip_tile_1200_eco,synth_cells,24862
+rosehip_tile_1200_eco,timed_endpoints,23618
+rosehip_tile_1200_eco,wire_length_um,137821
 rosehip_tile_eco,bench_cost_latency_cycles,22
 rosehip_tile_eco,bench_cycles,31965
 rosehip_tile_eco,bench_luma_samples_per_kcycle,7984
-rosehip_tile_eco,cell_area_um2,4476.12
+rosehip_tile_eco,cell_area_um2,4492.49
 rosehip_tile_eco,core_area_um2,7486.19
 rosehip_tile_eco,die_area_um2,7685.99
 rosehip_tile_eco,excepted_endpoints,8
 rosehip_tile_eco,exceptions,6
-rosehip_tile_eco,hold_slack_ns,0.00629
+rosehip_tile_eco,hold_slack_ns,0.008453
 rosehip_tile_eco,period_ns,0.889
-rosehip_tile_eco,power_mw,9.77416
-rosehip_tile_eco,setup_slack_ns,0.010066
-rosehip_tile_eco,synth_cells,24922
+rosehip_tile_eco,power_mw,10.0026
+rosehip_tile_eco,setup_slack_ns,0.066014
+rosehip_tile_eco,synth_cells,24862
 rosehip_tile_eco,timed_endpoints,23618
-rosehip_tile_eco,wire_length_um,136222
-rosehip_tile_metal_eco,bench_cost_latency_cycles,22
-rosehip_tile_metal_eco,bench_cycles,31965
-rosehip_tile_metal_eco,bench_luma_samples_per_kcycle,7984
-rosehip_tile_metal_eco,cell_area_um2,4476.12
-rosehip_tile_metal_eco,core_area_um2,7486.19
-rosehip_tile_metal_eco,die_area_um2,7685.99
-rosehip_tile_metal_eco,excepted_endpoints,8
-rosehip_tile_metal_eco,exceptions,6
-rosehip_tile_metal_eco,hold_slack_ns,0.00629
-rosehip_tile_metal_eco,period_ns,0.889
-rosehip_tile_metal_eco,power_mw,9.77416
-rosehip_tile_metal_eco,setup_slack_ns,0.010066
-rosehip_tile_metal_eco,synth_cells,24922
-rosehip_tile_metal_eco,timed_endpoints,23618
-rosehip_tile_metal_eco,wire_length_um,136222
+rosehip_tile_eco,wire_length_um,137821
