@@ -408,9 +408,8 @@ master's at the ``hclk`` arrival after the edge at ``hclk``. Aligning the
 clock pin itself with the neighbours' registers leaves the insertion delay
 of the block's tree out of the budget.
 
-The arrivals below are release 1.2's, which release 1.3 keeps. Release 2.0
-has a new clock tree, so its arrivals differ. They have not been measured
-yet, and the release 2.0 hand-off build will give them in the same reports.
+The arrivals below are release 2.0's, at both grades, because the two grades
+share the layout.
 
 .. list-table::
    :header-rows: 1
@@ -419,27 +418,29 @@ yet, and the release 2.0 hand-off build will give them in the same reports.
      - ``clk``, command, result and fetch registers
      - ``hclk``, AHB-Lite registers
    * - SS
-     - 450.6 ps
-     - 132.0 ps
+     - 448.6 ps
+     - 177.5 ps
    * - TT
-     - 360.2 ps
-     - 106.1 ps
+     - 362.0 ps
+     - 142.4 ps
    * - FF
-     - 312.9 ps
-     - 92.8 ps
+     - 317.0 ps
+     - 124.5 ps
 
 The figures are the mean arrival at the port registers for an ideal edge at
 the clock pin, as the hand-off build writes them into
-``build/views/rosehip/rosehip_CORNER_clock.rpt`` (424 ``clk`` and 61
-``hclk`` port registers, from 407.5 to 462.4 ps and from 129.0 to 133.8 ps
-at SS) from the post-ECO top of a clean-checkout run of release 1.2. Sign-off
-drives the clock pins through the specified BUFx2 cell from an ideal
-source, and there measured the register that the budgets count from at
-472.2, 374.4 and 323.1 ps on ``clk`` and 149.3, 117.9 and 101.0 ps on
-``hclk`` (SS, TT, FF), with a port skew of 10.0 ps. Release 1.0's notes gave the sign-off figures in this table,
-which put a neighbour clocked after an ideal edge at the pin about 22 ps
-late at SS. ``make integrator-run`` passes with either set (Checking the
-views). Before the closure (commit acfa945) the ``clk`` arrival was 709 ps
+``build/views/rosehip/rosehip_CORNER_clock.rpt`` (424 ``clk`` and 62
+``hclk`` port registers, from 403.8 to 460.1 ps and from 172.6 to 179.2 ps
+at SS), from the post-ECO top of the release 2.0 clean-checkout run (commit
+a9ef1cd). Sign-off drives the clock pins through the specified BUFx2 cell
+from an ideal source, and there counts the budgets from the register nearest
+the mean arrival at each corner (464.3 ps on ``clk`` at SS and 324.2 ps at
+FF, from the ECO's clock report of the same build). ``make integrator-run``
+reads this table. Release 1.2's arrivals were 450.6, 360.2 and 312.9 ps on
+``clk`` and 132.0, 106.1 and 92.8 ps on ``hclk`` (SS, TT, FF); the release
+2.0 tree places the AHB-Lite registers about 32 ps later at FF, and the
+release 2.0 clean run, which still read release 1.2's table, missed hold on
+the AHB-Lite inputs by 5.3 ps for that reason. Before the closure (commit acfa945) the ``clk`` arrival was 709 ps
 at SS and 404 ps at FF.
 
 .. list-table::

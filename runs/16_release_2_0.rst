@@ -186,10 +186,15 @@ AHB-Lite inputs from the top's views::
     integrator: miss: shift fast: AHB-Lite inputs hold slack -5.3 ps at hwdata[2]
 
 Sign-off's own hold at FF on the same top is +6.1 ps and ``make
-model-check`` passed, so the difference lies between the views' hold arcs and
-the run's clocking of the neighbours; it is not traced yet. Three of the
-nine tests of ``make test-integrator-run`` expect the run to pass on the good
-views, and failed with it. The run's record is ``runs/signoff.csv`` (the six
+model-check`` passed. The run clocks the neighbours at the arrivals of the
+integration notes' clock table, which still gave release 1.2's figures
+(``hclk`` 92.8 ps at FF), while the release 2.0 tree reaches the AHB-Lite
+registers at 124.5 ps (the views' clock report), so every AHB-Lite input
+was launched about 32 ps early. Three of the nine tests of ``make
+test-integrator-run`` expect the run to pass on the good views, and failed
+with it. With the table taken from the views' clock reports, the run passes
+on the clean run's views (AHB-Lite input hold +26.4 ps at FF, smallest
+setup +18.9 ps at ``fetch_ready``), and so do all nine tests. The run's record is ``runs/signoff.csv`` (the six
 configurations' rows) and its excerpts ``runs/excerpts/release_2_0.txt``.
 
 After the run
@@ -211,4 +216,4 @@ is not a first stage. Rebuilt, the top passes ``crossings``, ``structure``,
 ``fetch_data[81]``, a fetch input with hold cells as in the first top, so it
 is under the Vt ECO's +15 ps start margin and was not taken further. The
 released layouts stay those of a9ef1cd until a clean run of the fixed flow
-passes; ``signoff/pending`` lists the three misses.
+passes; ``signoff/pending`` lists the spare miss.

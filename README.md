@@ -8,267 +8,188 @@ of 4x4 Hadamard SATDs against the original CU, bit-exact to the reference
 model at 10 bits. Eight hardened tiles score eight candidates at a time. The
 top holds the reference window and the original CU in ten SRAMs, forms groups
 of candidates, broadcasts the reference rows to the tiles and returns the
-costs in command order. It is a hard macro on ASAP7 at 1.125 GHz.
+costs in command order. It is a hard macro on ASAP7, signed off at two speed
+grades from one layout: 1.2 GHz (833 ps) and 1.125 GHz (889 ps).
 
-![Routed top after the Vt ECO: four tiles each side, the window banks and feeder in the centre](doc/images/rosehip_final.png)
+![Routed top of release 2.0 after the Vt ECO: four tiles each side, the window banks and feeder in the centre](doc/images/rosehip_final.png)
 
-## Release 1.3
+## Release 2.0
 
-Release 1.3 adds the AHB-Lite ERROR response to an unmapped word of the
-register space and to a write of IDENTITY or STATUS (the specification,
-Release 1.3: ERROR response; the interface, Registers). It is release 1.2's
-post-ECO tile with release 1.2's post-ECO top changed in metal and vias up to
-M5 alone, on spare cells that release 1.2 placed. The RTL and testbench stay
-frozen; the change is `eco/rtl.patch`, `eco/testbench.patch` and the
-gate-level patch `eco/error_response.v` (eco/README.rst), which `make
-metal-eco` applies to the routed top (`flow/metal_eco.tcl`).
+Release 2.0 closes the design at the SoC's 1.2 GHz grade on a new base in
+release 1.2's outline, floorplan, pins, power grid, IR split and spare plan
+(the specification, Release 2.0: the 1.2 GHz grade). Every mask is new, so
+release 1.3's AHB-Lite ERROR response is now in the RTL and the testbench:
+the RTL and bench were frozen again with release 1.3's two patches applied
+in place (commit 77898b5), and `tb/` equals the specification's locked
+copy. The metal-only ECO of release 1.3 has left the main line.
 
-* The patch uses 16 spares: every logic spare of the cluster beside the
-  register file and one buffer of the next cluster for the scan link's hold.
-  It reroutes exactly the 32 nets whose pins change and holds every other
-  wire; sign-off's frozen check holds the base layers, ports, pins, outline,
-  clock tree (but the used spare flop) and every layer from V5 up.
-* The response register is clocked from the ungated `hclk` leaf of the
-  AHB-Lite phase registers and appended to the fabric chain (115 registers,
-  now inverting).
-* Two new sign-off configurations: `rosehip_tile_metal_eco` (the post-ECO
-  tile under the patched bench, which the top's `levels` check needs) and
-  `rosehip_metal_eco` (the metal-ECO top, proved equal to the patched RTL
-  resynthesised).
-* The design review gained rows 11 to 15 and R13-1 to R13-19
-  (doc/design_review.rst), and runs/14_metal_eco.rst records the patch,
-  the spares, the nets, the masks and the timing before and after.
+* One period figure for each grade (`constraints/grade.tcl`, `GRADE=1200`
+  or `1125`) feeds both constraint files and the bounds derived from the
+  period. The layout flow runs at 1.2 GHz, and the grade is a stage input.
+* Six sign-off configurations: `rosehip_tile_1200` and `rosehip_1200` (the
+  frozen levels) and `rosehip_tile_1200_eco` and `rosehip_1200_eco` (the
+  post-ECO levels) against the 1.2 GHz limits, and `rosehip_tile_eco` and
+  `rosehip_eco`, the same post-ECO layouts, against the 1.125 GHz limits.
+  Each bench and power workload runs `clk` at its own grade's period, and
+  each top's `levels` check reads its own grade's tile run.
+* Both levels closed at 833 ps with repair alone; no pipeline stage was
+  added, so the latency budget is unchanged. The top's hold repair now keeps
+  the setup margin, and the tile's core is held at release 1.2's 1,126 sites
+  (runs/16_release_2_0.rst).
+* `hresp` is driven by logic in every build and left the constant-output
+  allowances. The fabric chain of the new base holds 115 registers and
+  inverts (doc/integration.rst).
+* The tile unit bench (`make tile-unit`) runs in `make signoff` and CI.
+* `make views` also writes the 1.125 GHz grade's constraints from the same
+  layout.
+* The design review gained rows 16 to 19 and R20-1 to R20-9
+  (doc/design_review.rst).
 
-Status: signed off. One `make signoff SIGNOFF_FLAGS=--record` from a fresh
-clone of commit 7e8d76d with an empty `build/` rebuilt every layout and gave
-SIGNOFF PASS on all six configurations, with every own script passing in
-the same run (2 h 50 min): the frozen tile (27 checks), the post-ECO tile
-(28), the frozen top (29), the post-ECO top (30), the tile under the
-patched bench `rosehip_tile_metal_eco` (28) and the metal-ECO top
-`rosehip_metal_eco` (30: frozen, equivalence to the patched RTL, bench,
-coverage, mutants, drc, lvs, levels and the goals among them). `make
-release` on the same builds then gave, with the release bars and the record
-compared, SIGNOFF PASS `rosehip_tile_eco` (29), `rosehip_eco` (31),
-`rosehip_tile_metal_eco` (29) and `rosehip_metal_eco` (31)
-(runs/15_clean_release_1_3.rst).
-Release 1.3 is those builds of commit 7e8d76d: release 1.2's post-ECO tile
-and the metal-ECO top.
+Status: not signed off. The sign-off command passes all six configurations
+on the layouts of commit a9ef1cd, and one own script is open. One `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of a9ef1cd with an empty `build/`
+(17:55 to 20:38) gave SIGNOFF PASS on all six: `rosehip_tile_1200` (27
+checks), `rosehip_tile_1200_eco` (28), `rosehip_1200` (29),
+`rosehip_1200_eco` (30), `rosehip_tile_eco` (28) and `rosehip_eco` (30).
+Every own script of that run passed but three. `make check-spares` found
+two top registers, which global placement had left over a macro, 49.8 um
+from a complete spare cluster against the plan's 40 um. Commits cd531f7
+and 2a0de5d fix the spare placement and a chain-end fault that the fix
+uncovered, but the rebuilt top reads +13.3 ps setup at SS on a fetch input,
+under the Vt ECO's +15 ps start margin, so it was not taken further; the miss
+stands in `signoff/pending`, and the best layouts, handed off with their
+views, are those of a9ef1cd. `make integrator-run` and three tests of `make
+test-integrator-run` failed because the integration notes still gave
+release 1.2's clock arrivals; with release 2.0's, both pass on the clean
+run's views (after the run, at the commit that changed the notes).
+RELEASE_RESULT (runs/16_release_2_0.rst, runs/excerpts/release_2_0.txt)
 
-![Release 1.3 metal-only ECO at the top's west end: rerouted wires (red), used spares (yellow), spares left (blue), beside tile 0](doc/images/rosehip_metal_eco.png)
-
-Release 1.2's figures below come from its clean run at 970e08e and release
-1.3's from the clean run at 7e8d76d, except the rows that name another run;
-the 7e8d76d run gave the same release 1.2 figures again.
-
-| Figure | Release 1.2 | Release 1.3 | Run |
-|---|---|---|---|
-| Cells added, removed, moved, resized | | 0, 0, 0, 0 | metal-ECO top sign-off (goals) |
-| Nets rerouted | | 32 (goal 32, from the patch) | metal-ECO top sign-off (goals) |
-| Spares used | | 16 of 374 (15 in the cluster beside the register file, one buffer of the next) | `make metal-eco` |
-| Setup SS / hold FF, worst (clk) | +15.02 / +7.48 ps | +15.02 / +7.48 ps | post-ECO and metal-ECO top sign-off |
-| `hclk` setup SS / hold FF | +414.3 / +9.2 ps | +418.8 / +9.2 ps | `make metal-eco-hclk` on both development sign-off runs (2aa8ebd, again after bb7561d) |
-| Hold through the patch at FF | | +22.8 ps (scan link in +82.5 ps) | `make metal-eco-timing` (own extraction, development build of eab8c0b's sources) |
-| Static IR drop | 0.795% | 0.795% | post-ECO and metal-ECO top sign-off |
-| Fabric scan chain | 114 registers | 115, inverting | `make check-scan-top-metal-eco` |
-| Top hold cells | 1,114 | 1,114 | counted in the post-ECO top's DEF of the 970e08e clean run; the ECO adds no cell (goals) |
-| Flat setup SS / hold FF, registers | +10.1 / +7.5 ps | +10.1 / +7.5 ps | `make flat-timing-eco`, `make flat-timing-metal-eco` |
-| Flat clock spread SS / FF | 55.1 / 51.1 ps | 55.1 / 51.1 ps | `make clock-skew-eco`, `make clock-skew-metal-eco` |
-| Integrator run, worst AHB output setup at SS | +521.4 ps | +503.5 ps (`hrdata[2]`, traced to the patch's load) | `make integrator-run`, `make integrator-run-metal-eco` |
-
-Release 1.2 rebuilds from this checkout with `make signoff` as before: the
-release 1.3 steps read copies under `build/release_1_3` and
-`build/flow/rosehip_metal_eco`, and change no input of release 1.2's stages.
-The 7e8d76d run rebuilt release 1.2's post-ECO levels with the same sign-off
-figures as release 1.2's own clean run, and `make release` released them
-again (`make release-1-2` runs that pair alone, on builds already made). Release 1.2 also still
-rebuilds from its own commit, 970e08e, in a fresh clone with an empty
-`build/`: `make signoff`, then `make -o tile-vt-eco -o tile-eco-views -o
-top-vt-eco release`.
-
-## Release 1.2
-
-Release 1.2 is the post-ECO tile and top with spare cells designed into
-their base layers, so that a functional fix after tape-out can be made in
-metal alone. The RTL (frozen at 3acabad), the outline, floorplan, pins and
-clocks are release 1.1's. It changes:
-
-* Spare cells. Each tile holds 28 clusters of 17 RVT cells (inverters, a
-  buffer, NAND2, NOR2, AOI22, OAI22, XNOR2, an `SDFHx1` scan flop and tie
-  cells), every register within 20 um of one; the top holds 22, every
-  register of its own logic within 40 um. They are placed after global
-  placement in the design's whitespace by `flow/spares.tcl`, and `make
-  check-spares` judges them (the specification, Spare cells;
-  runs/10_spare_cells.rst). The integration notes say how the SoC treats
-  them.
-* The tile's Vt ECO now times as sign-off times it, as the top's does, and
-  `make eco-timing` covers both levels (runs/12_tile_eco_timing.rst).
-* The hand-off models time gate inputs tied to one net one by one, as
-  sign-off does. The top's slow model's minimum period fell from 890.4 to
-  873.9 ps, the model check's two release 1.1 misses are gone, and shift-mode
-  models with `scan_in`, `scan_out`, `scan_en` and `test_mode` arcs are
-  handed off, checked by `make model-check` and `make integrator-run`
-  (runs/11_view_arcs.rst).
-
-A `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-970e08e rebuilt both levels, both ECOs and the views in a fresh clone with
-an empty `build/`, and gave SIGNOFF PASS on all four configurations: the
-frozen tile (27 checks), the post-ECO tile (28), the frozen top (29) and the
-post-ECO top (30), the record being rewritten (runs/13_release_1_2.rst). Its
-record is committed as runs/signoff.csv. The release runs of `make
-release`, on the same builds with the release bars and that record
-compared, gave `SIGNOFF PASS rosehip_tile_eco` (29 checks) and `SIGNOFF
-PASS rosehip_eco` (31 checks). Release 1.2 is those post-ECO builds of commit
-970e08e. Every own script of the run passed except `make flat-timing-eco`
-and `make clock-skew-eco`, which counted the 246 spare flops as registers
-without a clock; commit 58c67c9 counts them apart, and both then passed on
-the same builds. `make model-check` passed on both modes of both levels, every model's minimum period at or under the clock (878.96 ps tile, 874.07 ps top at SS). CI (`.ci/run` with an empty HOME): 13
-passed, 0 failed at 49dddad.
-
-Release 1.1 is the post-ECO build of commit fefd3fc
-(runs/09_model_check_loads.rst). It stays buildable from its commit: check
-out fefd3fc into a fresh clone, link `build/` to an empty folder, and run
-`make signoff` and then `make -o tile-vt-eco -o tile-eco-views -o
-top-vt-eco release`, about three and a half hours on 15 cores. Release 1.0
-is the post-ECO build of commit 10025ad, released at 99add4c, and rebuilds
-the same way from 99add4c with `make signoff SIGNOFF_FLAGS=--record` and
-`make release` (runs/07_clean_signoff.rst).
+Releases 1.3 and 1.2 rebuild from commit 7e8d76d in a fresh clone with an
+empty `build/`: `make signoff`, then `make -o tile-vt-eco -o tile-eco-views
+-o top-vt-eco -o release-1-3-sources -o metal-eco -o top-metal-eco-synth
+release` (runs/15_clean_release_1_3.rst). Release 1.1 rebuilds from fefd3fc
+and release 1.0 from 99add4c the same way (runs/08_release_1_1.rst,
+runs/07_clean_signoff.rst). The specification's lock now holds the 1.2 GHz
+limits and the release 1.3 testbench, so at any of these earlier commits the
+sign-off command's `lock` check fails on those newly locked files alone, and
+every configuration of that commit then reads FAIL. Their other checks are
+unchanged.
 
 ## Targets and results
 
-Figures are at SS, 0.63 V, 100 C with 5% OCV unless noted, from the post-ECO
-levels of release 1.2. Each comes from the sign-off command's report or the
-own script of the release 1.2 clean run named above, commit 970e08e, unless
-the row names another run.
+Figures are at SS, 0.63 V, 100 C with 5% OCV unless noted. Each comes from
+the sign-off command's report or the own script of the release 2.0 clean
+run named above, commit a9ef1cd, unless the row names another run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Luma samples per 1,000 cycles, queue never empty | at least 7,100 | 7,984 | post-ECO top sign-off (bench) |
-| Cost latency, no other cost waiting | at most 30 cycles | 22 | post-ECO top sign-off (bench) |
-| Costs bit-exact against the model | all | all, 9 runs, RTL and both netlists | sign-off bench and gatesim, both levels |
-| Compute clock, setup at SS | 889 ps | +10.1 ps tile, +15.0 ps top | post-ECO sign-off runs |
-| Hold at FF | met | +6.3 ps tile, +7.5 ps top | post-ECO sign-off runs |
-| Fabric clock | 2 ns | met (the top's slack covers both clocks) | post-ECO top sign-off |
-| Clock skew, each level's own registers | at most 100 ps | 17.7 ps tile, 40.1 ps top | post-ECO sign-off runs |
-| Clock skew across tiles and top (flat) | at most 100 ps | 55.1 ps SS, 51.1 ps FF | `make clock-skew-eco` in the clean run at 7e8d76d, with the cell check mended (first at 58c67c9, see below) |
-| Flat setup and hold across the hierarchy | met | +10.1 ps setup SS, +7.5 ps hold FF | `make flat-timing-eco` in the clean run at 7e8d76d, with the cell check mended (first at 58c67c9, see below) |
-| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 475 ps SS, 333 ps FF through the BUFx2 of the constraints, 454.9 and 322.5 ps from the pin (709 and 404 at acfa945) | post-ECO top sign-off (sdc, clocks), hand-off clock reports |
-| Port budgets seen from the SoC | met at SS (setup) and FF (hold) | met in both modes; smallest setup +23.3 ps (`fetch_ready`) | `make integrator-run` |
-| ECO timing against sign-off | every path group within 1 ps | within 0.005 ps at both levels, every group of both modes at SS and FF | `make eco-timing` |
-| Timing models against flat timing | 3 ps or 3% optimistic, 10 ps pessimistic; minimum period at or under 889 ps | met on every arc of both modes at SS, TT and FF; minimum period at SS 878.96 ps tile, 874.07 ps top (sign-off 878.93 and 873.98) | `make model-check` |
-| Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 7,686 um2 | goals of both runs |
-| Cells as placed | about 230,000 | 245,354 (8 x 27,231 + 27,506), of which 4,182 spares; 241,172 without | frozen sign-off runs (placement) |
-| Spare cells, share of standard-cell area | 0.5 to 1% a level | 0.87% tile (28 clusters, 476 cells), 0.70% top (22 clusters, 374 cells), all RVT | `make check-spares` |
-| Spare reach, register to a complete cluster | 20 um tile, 40 um top | 18.3 um tile, 38.2 um top | `make check-spares` |
-| Tile utilization | 58% | 60.3% with spares, 59.8% without (59.2% in release 1.1) | frozen tile sign-off (placement) |
-| Routing layers | tile M1-M5, top to M7, M8/M9 power | met | sign-off routing checks |
-| Static IR drop | 1% tile, 2% top (3% a rail) | 0.52% tile, 0.80% top | post-ECO sign-off runs |
-| Vt mix, tile | SLVT at most 25%, RVT at least 30% | 4.2% SLVT, 81.3% RVT (13.2% and 64.1% before the ECO) | `make vt-report` |
-| Vt mix, top | SLVT at most 25%, RVT at least 30% | 2.8% SLVT, 88.2% RVT (18.3% and 70.7% before the ECO) | `make vt-report` |
-| Leakage at TT on the workload | recovered by the Vt ECO | tile 0.0506 to 0.0350 mW, top 1.3625 to 1.3283 mW (SRAMs 1.289 mW of it) | frozen and post-ECO sign-off runs |
-| Power at TT on the workload | | 148.5 mW (top with eight tiles and ten SRAMs) | post-ECO top sign-off |
-| Scan | every register on a chain but the synchronizers | 36 chains shift; off the chains 4 synchronizer flops and 246 spare flops | `make check-scan-top` |
-| Coverage, mutants | 90% lines and branches; mutant bars | 99.4% / 98.9% (top); 100% and 95% caught (top), 96.7% and 85% (tile) | post-ECO sign-off runs |
+| Target | Specification | 1.2 GHz grade | 1.125 GHz grade | Run |
+|---|---|---|---|---|
+| Compute clock, setup at SS | 833 ps / 889 ps | +10.0 ps tile, +15.0 ps top | +66.0 ps tile, +71.0 ps top | post-ECO sign-off runs of each grade |
+| Hold at FF | met | +8.5 ps tile, +6.1 ps top | the same layouts and hold | post-ECO sign-off runs |
+| Frozen levels at SS (Vt ECO start margins +10 / +15 ps) | met | +31.9 ps tile, +50.5 ps top | judged at 1.2 GHz only | `rosehip_tile_1200`, `rosehip_1200` |
+| Layout tool's end-of-stage setup beside sign-off | | frozen +23.8 / +41.8 ps, post-ECO -1.0 / -0.9 ps (tile / top) | | `final.summary` and the ECO's `final.log` of each build |
+| Fabric clock | 2 ns | met | met | post-ECO top sign-off |
+| Luma samples per 1,000 cycles, queue never empty | at least 7,100 | 7,984 | 7,984 | post-ECO top sign-off (bench) |
+| Cost latency, no other cost waiting | at most 30 cycles | 22 | 22 | post-ECO top sign-off (bench) |
+| Costs bit-exact against the model | all | all, 12 runs, RTL and both netlists | all | sign-off bench and gatesim, every configuration |
+| Tile unit bench (tile's share at most 20 cycles) | pass | 99 costs, 0 failed | | `make tile-unit` |
+| Clock skew, each level's own registers | at most 100 ps | 17.9 ps tile, 32.4 ps top | the same | post-ECO sign-off runs |
+| Clock skew across tiles and top (flat) | at most 100 ps | 46.9 ps SS, 37.7 ps FF | the same tree | `make clock-skew-eco` |
+| Flat setup and hold across the hierarchy | met | +10.0 ps setup SS, +6.1 ps hold FF between registers (+9.1 and +2.4 ps with the ports) | | `make flat-timing-eco` |
+| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 464.3 ps SS, 324.2 ps FF | met | post-ECO top sign-off (sdc, clocks), the ECO's clock report |
+| ECO timing against sign-off | every path group within 1 ps | within 1 ps at both levels | | `make eco-timing` |
+| Timing models | minimum period at or under the clock | met on every arc of both modes at SS, TT and FF; clk minimum period at SS 823.06 ps tile, 818.12 ps top (sign-off 822.99 and 817.99) | | `make model-check` |
+| Port budgets seen from the SoC | met | met in both modes; smallest setup +18.9 ps (`fetch_ready`), AHB-Lite input hold +26.4 ps at FF | | `make integrator-run` on the clean run's views with release 2.0's arrivals (after the run; the run itself read release 1.2's table and missed AHB-Lite hold by 5.3 ps) |
+| Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 61.884 x 124.2 um (7,686 um2), release 1.2's | | goals of every run |
+| Cells as placed | about 230,000 | 244,711 (8 x 27,133 + 27,647), of which 4,318 spares | | frozen sign-off runs (placement) |
+| Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | 29 clusters a tile, 22 at the top; top reach 49.8 um on 2 registers (missed, fixed after the run) | | `make check-spares` |
+| Top hold cells | about 700 planned | 1,140 (559 behind input ports) | | `checks/cell_classes.py` of 4b9cd0c on the clean run's post-ECO top |
+| Tile utilization | 58% | 60.5% with spares, 60.0% without (58.3% at the floorplan) | | the frozen tile's end-of-stage summary |
+| Static IR drop | 1% tile, 2% top | 0.55% tile, 0.87% top | 0.51% tile, 0.81% top | post-ECO sign-off runs |
+| Vt mix, tile | SLVT at most 25%, RVT at least 30% | 4.4% SLVT, 77.1% RVT (13.9% and 57.2% before the ECO) | the same cells | `make vt-report` |
+| Vt mix, top | SLVT at most 25%, RVT at least 30% | 3.0% SLVT, 85.4% RVT (19.9% and 67.4% before the ECO) | the same cells | `make vt-report` |
+| Leakage at TT on the workload | recovered by the Vt ECO; goals 0.041 mW tile, 1.350 mW top | tile 0.0526 to 0.0355 mW, top 1.3665 to 1.3291 mW (SRAMs 1.289 mW) | the same | frozen and post-ECO sign-off runs |
+| Power at TT on the workload | | 158.6 mW (estimate 156.5 mW) | 150.4 mW | post-ECO top sign-off of each grade |
+| Scan | every register on a chain but the synchronizers | 36 chains shift; fabric chain 115 registers, inverting; off the chains 4 synchronizer flops and the spare flops | | `make check-scan-top` |
+| Coverage, mutants | 90% lines and branches; mutant bars | 99.4% lines, 98.9% branches (top); mutants 100% and 95% caught (top), 96.7% and 85% (tile) | | post-ECO sign-off runs |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface, the review table and the
-integration notes; the reference model and its cases; the RTL of both levels
-at full size with three horizontal lanes, frozen again at commit 3acabad
-after one change found by the testbench (the clock gates of the corner-vector
-and decision stages); the testbench, with its clock-gate idle checks; both
-levels taken to GDS with their chains stitched along the clock tree and
-spare clusters in their base layers (`make check-spares`); the Vt ECO of
-both levels, timed as sign-off times them and checked group by group
-against sign-off (`make eco-timing`), and its report; the hand-off views of
-both levels and both modes on the sign-off parasitics (`make views`),
-checked against flat timing and sign-off's minimum period (`make
-model-check`) and in an SoC-level run (`make integrator-run`); release 1.3,
-the ERROR response as a metal-only ECO of the top on spares alone, proved
-equal to the patched RTL and signed off with all six configurations and
-every own script in one clean run at 7e8d76d, then released (`make
-release`); CI (`make ci`, 16 steps).
+Closed: the specification with its 1.2 GHz section, the interface, the
+review table (rows 1 to 19, R13 and R20 rows) and the integration notes; the
+reference model and its cases; the RTL of both levels at full size with
+three horizontal lanes, frozen for release 2.0 with the ERROR response
+applied in place (commit 77898b5); the locked testbench; the tile unit bench
+in `make` and CI; one period figure for each grade; both levels taken to GDS
+at 833 ps on release 1.2's outline, with chains stitched along the clock
+tree and spare clusters in their base layers; the Vt ECO of both levels at
+833 ps with leakage goals planned before the first ECO run; sign-off of the
+frozen and post-ECO levels at 1.2 GHz and of the post-ECO levels at
+1.125 GHz, all six configurations in one clean run at a9ef1cd; the
+hand-off views of both levels and both modes with the 1.125 GHz
+constraints beside them; CI (`make ci`, 14 steps, 770 s).
 
 Open:
 
+* `make check-spares` fails in the clean run (two top registers 49.8 um
+  from a cluster against 40 um, `signoff/pending`). The spare fix (cd531f7,
+  with the chain-end fix 2a0de5d) leaves the frozen top at +13.3 ps setup
+  at SS on a fetch input, under the +15 ps start margin, so the fixed flow
+  has no passing layout yet; the fetch inputs' hold cells are the class to
+  mend first (runs/16_release_2_0.rst). The integrator run and its tests
+  passed only on a rerun after the clean run, with the notes' new arrivals.
+* `make views` of the clean run (a9ef1cd) wrote no 1.125 GHz constraints.
+  HEAD writes them and checks them against the 1.2 GHz ones, which was run
+  on the clean run's tile views only.
 * The SRAMs have typical-only views and no GDS, so SRAM timing, SRAM power
   and the GDS over the SRAMs are estimates or unchecked.
-* The sign-off command's mutant draw placed no mutant in the release 1.3
-  ERROR logic. The testbench's own eleven mutants of the patched register
-  file are each caught (tb/README.rst), but none is planted by the command.
-* The release 1.3 netlist reset check holds `hready` high during `hresetn`,
-  because an unknown otherwise loops from `hreadyout` through the bench's
-  `hready` at gate level. The release 1.3 spare check reads the
-  `dont_touch` flags from release 1.2's listing.
-* The integrator run's worst AHB output (`hrdata[2]`) loses 17.9 ps of
-  setup at SS in release 1.3, still with +503.5 ps. Traced on the
-  development build's sign-off parasitics (runs/14_metal_eco.rst): the
-  patch's select decode reads `phase_select[4]` (GEOMETRY1), whose output
-  net now has a third load, so its clock-to-output grows by 10.8 ps and its
-  slower edge costs the next stages about 7 ps more.
-* `make test-timing-checks` failed 5 of its 9 tests at 7caf629. Three
-  read a report that only an earlier flat run writes; `make signoff` now
-  runs the tests on the post-ECO files after that run (`make
-  test-timing-checks-eco`). The other two showed a real fault: the flat
-  runner's check for cells without a Liberty view selected no cell at all
-  (its filter compared `is_hierarchical` with `false`, which the timer never
-  matches), so flat timing and skew would have run on with a black box.
-  Fixed at 7e8d76d; 9 of 9 pass on the development build. Every flat timing
-  and skew figure before that commit was made without that check.
-* CI carries the release 1.3 configurations' bench, coverage and mutants:
-  `.ci/run` with an empty HOME in a fresh clone of bb7561d passed 16 of 16
-  steps in 20 min 11 s (with the clean sign-off run's lanes beside it), past
-  the 20-minute aim; the two release 1.3 bench steps took 129 and 388 s
-  (21 min 11 s at 5d8d7a1).
-* The top holds 1,114 hold cells (release 1.2 and 1.3; 1,308 in release
-  1.1) against the 700 planned, most behind input ports, whose budgets
-  start at 0 ps from the mean port-register arrival (runs/05_closure.rst).
+* The sign-off command's mutant draw places one mutant in the register file
+  (a clock gate enable) and none in the ERROR logic. The testbench's own
+  eleven mutants of that logic, from release 1.3, are each caught
+  (tb/README.rst), but none is planted by the command.
+* The top holds 1,140 hold cells in release 2.0 (1,114 in release 1.2, 1,308 in
+  release 1.1) against the 700 planned, most behind input ports, whose
+  budgets start at 0 ps from the mean port-register arrival (the cell class
+  report of 4b9cd0c on the clean run's post-ECO top; the report refused the
+  spare cells until that commit).
 * Both ECOs keep the full and half adders at their flavour, because
   OpenROAD's incremental timing misread a swapped adder's arc between its
   outputs. The layout tool's own end-of-stage report on each applied layout
-  reads setup below sign-off (the release 1.2 tile's -0.6 ps where sign-off
-  reads +10.07 ps, cause not traced), so it is left out of the judgement;
-  the ECOs' fresh sessions and sign-off judge setup and hold
-  (runs/12_tile_eco_timing.rst).
-* Sign-off and now the views time gate inputs tied to one net one at a
-  time. Timed as switching together, as the layout tool does by default,
-  the top's worst register path at SS misses 889 ps by 1.4 ps and the
-  AHB-Lite early clock-to-output is up to 14 ps shorter. No check of the
-  flow covers that effect (runs/11_view_arcs.rst).
+  reads setup below sign-off (-1.0 ps tile and -0.9 ps top where sign-off
+  reads +10.0 and +15.0 ps, cause not traced), so it is left out of the judgement;
+  the ECOs' fresh sessions and sign-off judge setup and hold.
+* Sign-off and the views time gate inputs tied to one net one at a time.
+  Timed as switching together, as the layout tool does by default, release
+  1.2's top missed 889 ps by 1.4 ps on its worst register path. No check of
+  the flow covers that effect, and it was not measured at 833 ps
+  (runs/11_view_arcs.rst).
 * The top model's minimum period covers the top's own register paths; the
   tiles' own figure stands in the tile's model. The shift models also hold
   the functional paths, and their `scan_en` and `test_mode` arcs are timed
   at 5 ns without the layout's five-cycle allowance.
-* The spare placement covers the registers greedily, so the tile holds 28
-  clusters (0.87% of its cell area) where a regular pattern might need
-  fewer. The `dont_touch` flags are read from a listing that the layout
-  session writes beside the DEF, because DEF does not carry them. The
-  post-ECO tile's leakage goal was derived again from the build with
-  spares (0.036 mW; runs/13_release_1_2.rst).
+* The spare placement covers the registers greedily, so the tile holds 29
+  clusters where a regular pattern might need fewer. The
+  `dont_touch` flags are read from a listing that the layout session writes
+  beside the DEF, because DEF does not carry them.
 * The testbench's clock-gate checks bind into the design, which the sign-off
   command's design check refuses, so they run in `tb/run_bench.sh` and not
-  in the command's bench. The mutants that hold a gate's enable at 1 are
-  caught there and still survive the command's draw. One tile mutant (a
-  reset value that is always overwritten) survives both (tb/README.rst).
+  in the command's bench. `tb/run_bench.sh` is locked and runs `clk` at
+  889 ps only.
 * No ATPG was run, so the chains' fault coverage is unknown.
 * Code duplication found by the duplicates tool remains in the horizontal
   and vertical filter RTL, the per-level layout scripts, the session
   runners of the model check and the integrator run, which repeat parts of
   the flat timing runner, the DEF readers of the spare check and the cell
   class check, and a few repeated steps in the tests of the ECO timing,
-  the model check and the spare check. Four tests now share their file helpers
-  (`tests/support.py`); the model check, spare check, cell class and Vt ECO
-  tests keep their own copies. Release 1.3 adds: the gate-level bench
-  repeats the scan check's netlist simulation steps, the ECO's pin averaging
-  repeats a centre helper of the scan stitching, and the top timing loader repeats the Liberty loop of
-  the Vt ECO's sessions, which are release 1.2 inputs and were left as
-  they are.
+  the model check and the spare check. Release 2.0 adds three repeated runs
+  inside the locked testbench's release 1.3 ERROR code, which is not edited.
 * `flow/eco.tcl` and `flow/common.tcl` read reports through
   `with_output_to_variable`, which in OpenROAD swallowed an error and gave
   an empty limit report in the ECO sessions (fixed there). They run only in
   the layout tool, where a margin test sees them fail, but would need the
   same change to run in OpenROAD.
 
-No item of the sign-off command fails, and `signoff/pending` holds no row.
+No item of the sign-off command fails in the clean run. `signoff/pending`
+holds the spare check's row, and `tb/pending` none.
 
 ## Building
 
@@ -278,12 +199,12 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's self-checks, the generated files, the release 1.3 patches applied to a copy, the six sign-off configurations, the cell class tests, the sign-off command's function checks at both levels and on both release 1.3 configurations, the tile through global placement with its equivalence proof, early sign-off of both levels and the tile's floorplan check |
-| `make tile-gds`, `make top-gds` | Each level from synthesis to its final DEF and GDS (about 2 minutes each) |
+| `make ci` | The test command: the model's self-checks, the generated files, the six sign-off configurations, the cell class tests, the tile unit bench, the sign-off command's function checks (bench, coverage, mutants) of both 1.2 GHz levels, the tile through global placement with its equivalence proof, early sign-off of both levels and the tile's floorplan check |
+| `make tile-gds`, `make top-gds` | Each level from synthesis to its final DEF and GDS at the grade in `GRADE` (1200 by default, about 3 minutes each) |
 | `make tile-vt-eco`, `make top-vt-eco` | The Vt ECO on a copy of each level's final database (each needs its frozen level's sign-off run; the top's also the post-ECO tile's, whose parasitics time the tile's views) |
-| `make signoff` | Both levels to GDS, both ECOs and the metal-only ECO, the sign-off command on all six configurations, and every own script, release 1.2's top ECO and release 1.3 in two lanes side by side after one build of every layout (2 h 50 min on 15 cores); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make release` | The post-ECO configurations of releases 1.2 and 1.3 with the command's release bars, both releases side by side |
-| `make views` | The hand-off views of both post-ECO levels (doc/integration.rst), from their sign-off runs' parasitics |
+| `make signoff` | Both levels to GDS and both ECOs, the sign-off command on all six configurations and every own script, the 1.2 GHz post-ECO top with the own scripts beside the 1.125 GHz pair after one build of every layout; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make release` | The four post-ECO configurations with the command's release bars, both grades side by side |
+| `make views` | The hand-off views of both post-ECO levels (doc/integration.rst), from their 1.2 GHz sign-off runs' parasitics, with the 1.125 GHz constraints beside them |
 | `make eco-timing` | Each level's ECO timing sessions against its post-ECO sign-off run, group by group (`make test-eco-timing` shows it failing) |
 | `make check-spares` | The spare cells of each level's frozen and post-ECO layouts against the specification's spare plan (`make test-spares` shows it failing) |
 | `make spare-pictures` | Pictures of both post-ECO levels with the spare clusters marked |
@@ -291,10 +212,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 | `make integrator-run` | The top timed as an SoC would, from its hand-off views alone (`make test-integrator-run`) |
 | `make timer-paths` | The two paths behind release 1.1's slow model misses, in OpenSTA and in the timer that writes the models, with and without the views' hooks (after `make model-check`) |
 | `make vt-report` | The Vt report before and after the ECO (doc/vt_report.rst) |
-| `make release-1-3-sources` | The frozen RTL, testbench and models copied to `build/release_1_3` with `eco/rtl.patch` and `eco/testbench.patch` applied |
-| `make metal-eco` | The metal-only ECO of release 1.3 on the post-ECO top, with its own checks (`make test-metal-eco` shows them failing); `make metal-eco-timing` times the patch at FF, `make metal-eco-hclk` times `hclk` before and after on sign-off parasitics, `make metal-eco-picture` draws it |
-| `make check-gate-bench` | The release 1.3 ERROR runs on the metal-ECO netlist with the tiles' netlists |
-| `make metal-eco-checks` | The own scripts on the metal-ECO top of release 1.3: scan, reset, Vt, spares, flat timing, skew, views, model check and integrator run (checks/README.rst; `make test-metal-eco-checks` shows them failing) |
+| `make tile-unit` | The tile unit bench with three and with two lanes |
 | `tb/run_bench.sh` | The testbench runs in Verilator with the clock-gate checks (`make bench-four-state` in four states) |
 
 `build/` holds every built file and is never committed. The documents are in
