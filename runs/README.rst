@@ -482,7 +482,7 @@ otherwise. A record of each run is in the file named in the last column.
      - 28,194 cells; spares 35.7 um
      - 16_release_2_0.rst
    * - Integrator run and its tests on the clean run's views, integration notes with release 2.0's clock arrivals
-     - this commit's notes on a9ef1cd's views
+     - 4f64e9f (notes), on a9ef1cd's views
      - top, from its hand-off views
      - INTEGRATOR RUN PASS; 9 of 9 tests pass (the clean run read release 1.2's arrivals and missed AHB-Lite hold by 5.3 ps)
      - +18.9 (fetch_ready, SoC view)
