@@ -214,6 +214,14 @@ other at the end. Commit 2a0de5d ends the last chain on its last flop that
 is not a first stage. Rebuilt, the top passes ``crossings``, ``structure``,
 ``slack`` and ``electrical``, but reads +13.3 ps setup at SS on
 ``fetch_data[81]``, a fetch input with hold cells as in the first top, so it
-is under the Vt ECO's +15 ps start margin and was not taken further. The
+is under the Vt ECO's +15 ps start margin and was not taken further. Its
+path holds four hold cells (``HB3xp67``, ``HB2xp67`` and two ``HB1xp67``,
+216 ps at SS) behind the port's buffer, yet the layout tool's own final
+timing and OpenSTA on sign-off's FF parasitics both read +48 ps of hold on
+it, against a hold margin of 5 ps. The cells were placed by an earlier
+stage's hold repair, and no later stage takes back hold cells that a path no
+longer needs, so the setup of such a path pays for them. Trimming hold cells
+whose path keeps hold above its margin, before the last setup repair, is the
+fix to try next. The
 released layouts stay those of a9ef1cd until a clean run of the fixed flow
 passes; ``signoff/pending`` lists the spare miss.

@@ -134,8 +134,10 @@ Open:
   from a cluster against 40 um, `signoff/pending`). The spare fix (cd531f7,
   with the chain-end fix 2a0de5d) leaves the frozen top at +13.3 ps setup
   at SS on a fetch input, under the +15 ps start margin, so the fixed flow
-  has no passing layout yet; the fetch inputs' hold cells are the class to
-  mend first (runs/16_release_2_0.rst). The integrator run and its tests
+  has no passing layout yet. That fetch path carries four hold cells yet
+  keeps +48 ps of hold at FF, because an earlier stage's hold repair placed
+  them and no later stage takes back cells that a path no longer needs; that
+  is the class to mend first (runs/16_release_2_0.rst). The integrator run and its tests
   passed only on a rerun after the clean run, with the notes' new arrivals.
 * `make views` of the clean run (a9ef1cd) wrote no 1.125 GHz constraints.
   HEAD writes them and checks them against the 1.2 GHz ones, which was run
