@@ -616,5 +616,6 @@ What was not checked
   are proven to shift, not to capture.
 * The IR-drop split holds for the feed on both long edges only. A package
   or bump plan was not analysed.
-* The spare and chain counts of release 2.0 come from its first layouts,
-  not yet from a clean-checkout run.
+* In the release 2.0 layouts, two registers of the top lie 49.8 um from a
+  complete spare cluster, beyond the 40 um of the spare plan, so a metal fix
+  near them would reach farther for its spares.
