@@ -492,3 +492,14 @@ otherwise. A record of each run is in the file named in the last column.
      - not run
      - not run
      - 16_release_2_0.rst
+   * - CI (.ci/run, empty HOME, fresh clone), beside the release runs
+     - 4f64e9f
+     - function checks of the 1.2 GHz configurations, flow, equivalence, early sign-off
+     - 14 passed, 0 failed, 972 s
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 16_release_2_0.rst

@@ -126,7 +126,7 @@ tree and spare clusters in their base layers; the Vt ECO of both levels at
 frozen and post-ECO levels at 1.2 GHz and of the post-ECO levels at
 1.125 GHz, all six configurations in one clean run at a9ef1cd; the
 hand-off views of both levels and both modes with the 1.125 GHz
-constraints beside them; CI (`make ci`, 14 steps, 770 s).
+constraints beside them; CI (`make ci`, 14 steps: `.ci/run` with an empty HOME in fresh clones passed 14 of 14 in 770 s at d9efdef and in 972 s at 4f64e9f, each beside sign-off runs).
 
 Open:
 
