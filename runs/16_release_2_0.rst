@@ -218,8 +218,11 @@ is under the Vt ECO's +15 ps start margin and was not taken further. Its
 path holds four hold cells (``HB3xp67``, ``HB2xp67`` and two ``HB1xp67``,
 216 ps at SS) behind the port's buffer, yet the layout tool's own final
 timing and OpenSTA on sign-off's FF parasitics both read +48 ps of hold on
-it, against a hold margin of 5 ps. The cells were placed by an earlier
-stage's hold repair, and no later stage takes back hold cells that a path no
+it, against a hold margin of 5 ps. Two of the cells were placed by the
+clock-tree stage's hold repair on placement estimates and two by the
+global-route stage's repair (their names in ``cts.def`` and ``route.def``),
+so both estimates read this path's hold about 40 ps short of what the routed
+layout gives, and no later stage takes back hold cells that a path no
 longer needs, so the setup of such a path pays for them. Trimming hold cells
 whose path keeps hold above its margin, before the last setup repair, is the
 fix to try next. The
