@@ -197,6 +197,12 @@ on the clean run's views (AHB-Lite input hold +26.4 ps at FF, smallest
 setup +18.9 ps at ``fetch_ready``), and so do all nine tests. The run's record is ``runs/signoff.csv`` (the six
 configurations' rows) and its excerpts ``runs/excerpts/release_2_0.txt``.
 
+``make release`` then ran on the same builds, 20:38 to 21:23, with the
+release bars and that record compared, and gave SIGNOFF PASS on the four
+post-ECO configurations: ``rosehip_tile_1200_eco`` (29 checks),
+``rosehip_tile_eco`` (29), ``rosehip_1200_eco`` (31) and ``rosehip_eco``
+(31).
+
 After the run
 -------------
 

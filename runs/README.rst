@@ -503,3 +503,14 @@ otherwise. A record of each run is in the file named in the last column.
      - not run
      - not run
      - 16_release_2_0.rst
+   * - make release on the clean run's builds (release bars, record compared)
+     - a9ef1cd
+     - the four post-ECO configurations
+     - SIGNOFF PASS four times (29, 29, 31, 31 checks)
+     - +10.0 tile, +15.0 top (833 ps); +66.0, +71.0 (889 ps)
+     - 0
+     - +8.5 tile, +6.1 top
+     - 0
+     - 0
+     - 106,968 um2 die
+     - 16_release_2_0.rst

@@ -62,7 +62,10 @@ views, are those of a9ef1cd. `make integrator-run` and three tests of `make
 test-integrator-run` failed because the integration notes still gave
 release 1.2's clock arrivals; with release 2.0's, both pass on the clean
 run's views (after the run, at the commit that changed the notes).
-RELEASE_RESULT (runs/16_release_2_0.rst, runs/excerpts/release_2_0.txt)
+`make release` on the same builds then gave, with the release bars and the
+record compared, SIGNOFF PASS `rosehip_tile_1200_eco` (29), `rosehip_eco`
+(31 at 1.125 GHz), `rosehip_tile_eco` (29) and `rosehip_1200_eco` (31),
+20:38 to 21:23 (runs/16_release_2_0.rst, runs/excerpts/release_2_0.txt).
 
 Releases 1.3 and 1.2 rebuild from commit 7e8d76d in a fresh clone with an
 empty `build/`: `make signoff`, then `make -o tile-vt-eco -o tile-eco-views
