@@ -127,7 +127,8 @@ at 833 ps on release 1.2's outline, with chains stitched along the clock
 tree and spare clusters in their base layers; the Vt ECO of both levels at
 833 ps with leakage goals planned before the first ECO run; sign-off of the
 frozen and post-ECO levels at 1.2 GHz and of the post-ECO levels at
-1.125 GHz, all six configurations in one clean run at a9ef1cd; the
+1.125 GHz, all six configurations in one clean run at a9ef1cd, and `make
+release` on its four post-ECO configurations; the
 hand-off views of both levels and both modes with the 1.125 GHz
 constraints beside them; CI (`make ci`, 14 steps: `.ci/run` with an empty HOME in fresh clones passed 14 of 14 in 770 s at d9efdef and in 972 s at 4f64e9f, each beside sign-off runs).
 
@@ -186,7 +187,9 @@ Open:
   the flat timing runner, the DEF readers of the spare check and the cell
   class check, and a few repeated steps in the tests of the ECO timing,
   the model check and the spare check. Release 2.0 adds three repeated runs
-  inside the locked testbench's release 1.3 ERROR code, which is not edited.
+  inside the locked testbench's release 1.3 ERROR code, which is not edited,
+  and the spare placement's new nearest-bin search unpacks the bin fields as
+  its cluster choice does.
 * `flow/eco.tcl` and `flow/common.tcl` read reports through
   `with_output_to_variable`, which in OpenROAD swallowed an error and gave
   an empty limit report in the ECO sessions (fixed there). They run only in
