@@ -42,7 +42,7 @@ proc net_pins {} {
 # Repair on the routed layout
 # Only new and resized cells move, and only nets whose pins changed lose their wires, so
 # that the router redoes the edit alone.
-proc eco_repair {hold_margin} {
+proc eco_repair {hold_margin {taken_back {}}} {
   set block [ord::get_db_block]
 
   # Note cells and nets before the edit
@@ -55,6 +55,11 @@ proc eco_repair {hold_margin} {
   # Repair on the routes
   remove_fillers
   global_route -start_incremental
+  # An empty list would strip every buffer, the clock tree too.
+  if {[llength $taken_back]} {
+    remove_buffers {*}$taken_back
+    puts "flow: eco takes back [llength $taken_back] hold cells"
+  }
   repair_design
   repair_timing -setup -skip_cell_moves
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
@@ -112,4 +117,59 @@ proc eco_repair {hold_margin} {
   global_connect
   check_placement
   detailed_route -verbose 1
+}
+
+# Hold cells that the routed layout no longer needs
+# Hold repair on placement and global-route estimates can leave a chain of hold cells on a
+# path that the extracted layout gives ample hold, and no stage takes them back, so the
+# path's setup pays for them. On each chain whose end misses the setup target, cells are
+# taken back, largest first, while the hold slack at the chain's end keeps the hold margin
+# and a guard. A cell's delay at the fast corner is taken as a share of its delay at the
+# slow one, which the kit's hold cells stay under.
+proc excess_hold_cells {setup_target hold_margin guard fast_share} {
+  set block [ord::get_db_block]
+  set hold_cell {^hold\d+$}
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![regexp $hold_cell [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp $hold_cell [[$driver getInst] getName]]} continue
+    # Follow the chain while each cell drives one hold cell alone
+    set chain [list $inst]
+    while 1 {
+      set net [[[lindex $chain end] findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![regexp $hold_cell [[lindex $loads 0] getName]]} break
+      lappend chain [lindex $loads 0]
+    }
+    lappend chains $chain
+  }
+  set taken {}
+  foreach chain $chains {
+    set end [get_pins [[lindex $chain end] getName]/Y]
+    set setup [get_property $end slack_max]
+    set hold [get_property $end slack_min]
+    if {$setup >= $setup_target} continue
+    set delays {}
+    foreach inst $chain {
+      set name [$inst getName]
+      set delay [expr {[get_property [get_pins $name/Y] arrival_max] - [get_property [get_pins $name/A] arrival_max]}]
+      lappend delays [list $name [expr {$fast_share * $delay}]]
+    }
+    set room [expr {$hold - $hold_margin - $guard}]
+    foreach item [lsort -real -decreasing -index 1 $delays] {
+      lassign $item name delay
+      if {$delay <= $room} {
+        lappend taken $name
+        set room [expr {$room - $delay}]
+      }
+    }
+  }
+  return $taken
 }
