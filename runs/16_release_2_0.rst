@@ -229,8 +229,19 @@ clock-tree stage's hold repair on placement estimates and two by the
 global-route stage's repair (their names in ``cts.def`` and ``route.def``),
 so both estimates read this path's hold about 40 ps short of what the routed
 layout gives, and no later stage takes back hold cells that a path no
-longer needs, so the setup of such a path pays for them. Trimming hold cells
-whose path keeps hold above its margin, before the last setup repair, is the
-fix to try next. The
+longer needs, so the setup of such a path pays for them. Commit aa7043b therefore has the top's routed ECO
+take back hold cells: on each chain of hold cells whose end misses the setup
+margin, the largest go while the end keeps the hold margin and 10 ps, with
+a cell's fast delay taken as 0.45 of its slow one, and the ECO then repairs
+and reroutes as before. On the development build it took back two cells,
+placed or resized 141 and rerouted 278 nets, and the frozen top then read
++17.5 ps setup at SS and +8.8 ps hold at FF, with ``structure``,
+``crossings``, ``routing``, ``slack``, ``electrical`` and ``make
+check-spares`` (35.7 um) passing. A whole sign-off run of that frozen top (``rosehip_1200``, development build) then passed 29 checks and failed only ``record``, because its setup slack differs from the clean run's recorded +50.5 ps::
+
+    fail setup_slack_ns: 0.017487, recorded as 0.050496 (within 0.0167)
+    SIGNOFF FAIL rosehip_1200 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The next clean run writes the record again. The
 released layouts stay those of a9ef1cd until a clean run of the fixed flow
 passes; ``signoff/pending`` lists the spare miss.

@@ -514,3 +514,14 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 106,968 um2 die
      - 16_release_2_0.rst
+   * - Top with hold cells taken back by its routed ECO, development build
+     - aa7043b
+     - top
+     - sign-off probe (structure, crossings, routing, slack, electrical) and make check-spares; whole rosehip_1200 run: 29 passed, record failed (setup differs from the recorded a9ef1cd figure)
+     - +17.5
+     - 0
+     - +8.8
+     - 0
+     - not run
+     - 28,333 cells; spares 35.7 um
+     - 16_release_2_0.rst

@@ -55,10 +55,14 @@ Every own script of that run passed but three. `make check-spares` found
 two top registers, which global placement had left over a macro, 49.8 um
 from a complete spare cluster against the plan's 40 um. Commits cd531f7
 and 2a0de5d fix the spare placement and a chain-end fault that the fix
-uncovered, but the rebuilt top reads +13.3 ps setup at SS on a fetch input,
-under the Vt ECO's +15 ps start margin, so it was not taken further; the miss
-stands in `signoff/pending`, and the best layouts, handed off with their
-views, are those of a9ef1cd. `make integrator-run` and three tests of `make
+uncovered. The rebuilt top first read +13.3 ps setup at SS on a fetch input
+that carried hold cells it no longer needed; since aa7043b the top's routed
+ECO takes such cells back, and the development build's frozen top reads
++17.5 ps setup and +8.8 ps hold with the spare check passing (35.7 um).
+A whole sign-off run of that frozen top passed every check but `record`,
+whose figures are the clean run's. No clean run covers these fixes yet, so the miss stands in
+`signoff/pending`, and the best layouts, handed off with their views, are
+those of a9ef1cd. `make integrator-run` and three tests of `make
 test-integrator-run` failed because the integration notes still gave
 release 1.2's clock arrivals; with release 2.0's, both pass on the clean
 run's views (after the run, at the commit that changed the notes).
@@ -135,13 +139,11 @@ constraints beside them; CI (`make ci`, 14 steps: `.ci/run` with an empty HOME i
 Open:
 
 * `make check-spares` fails in the clean run (two top registers 49.8 um
-  from a cluster against 40 um, `signoff/pending`). The spare fix (cd531f7,
-  with the chain-end fix 2a0de5d) leaves the frozen top at +13.3 ps setup
-  at SS on a fetch input, under the +15 ps start margin, so the fixed flow
-  has no passing layout yet. That fetch path carries four hold cells yet
-  keeps +48 ps of hold at FF, because an earlier stage's hold repair placed
-  them and no later stage takes back cells that a path no longer needs; that
-  is the class to mend first (runs/16_release_2_0.rst). The integrator run and its tests
+  from a cluster against 40 um, `signoff/pending`). The spare fix (cd531f7),
+  the chain-end fix (2a0de5d) and the hold cells taken back by the top's ECO
+  (aa7043b) were judged on the development build only, the frozen top
+  alone: its Vt ECO, the post-ECO runs, the own scripts and a clean run of
+  the fixed flow are still to come (runs/16_release_2_0.rst). The integrator run and its tests
   passed only on a rerun after the clean run, with the notes' new arrivals.
 * `make views` of the clean run (a9ef1cd) wrote no 1.125 GHz constraints.
   HEAD writes them and checks them against the 1.2 GHz ones, which was run
