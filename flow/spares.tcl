@@ -174,19 +174,34 @@ proc register_centres {} {
   return [list $centres $over_macros]
 }
 
-# Centre of the bin with rows nearest to a point
-proc nearest_row_bin {bins x y} {
-  set x0 [dict get $bins x0]
-  set y0 [dict get $bins y0]
+# Bins that are mostly rows, where a cluster can stand
+proc placeable_bins {bins} {
+  set side [dict get $bins side]
+  set placeable {}
+  set index 0
+  foreach free [dict get $bins free] {
+    if {$free >= 0.5 * $side * $side} {
+      lappend placeable $index
+    }
+    incr index
+  }
+  return $placeable
+}
+
+# Centre of a bin in the layout's coordinates
+proc bin_centre {bins index} {
   set side [dict get $bins side]
   set columns [dict get $bins columns]
-  set free [dict get $bins free]
+  return [list [expr {[dict get $bins x0] + ($index % $columns + 0.5) * $side}] \
+    [expr {[dict get $bins y0] + ($index / $columns + 0.5) * $side}]]
+}
+
+# Centre of the bin with rows nearest to a point
+proc nearest_row_bin {bins x y} {
   set best {}
   set best_distance 1e9
-  for {set index 0} {$index < [llength $free]} {incr index} {
-    if {[lindex $free $index] < 0.5 * $side * $side} continue
-    set bx [expr {$x0 + ($index % $columns + 0.5) * $side}]
-    set by [expr {$y0 + ($index / $columns + 0.5) * $side}]
+  foreach index [placeable_bins $bins] {
+    lassign [bin_centre $bins $index] bx by
     set distance [expr {hypot($bx - $x, $by - $y)}]
     if {$distance < $best_distance} {
       set best [list $bx $by]
@@ -214,13 +229,10 @@ proc choose_spare_bins {bins registers reach wanted density} {
   set used [dict get $bins used]
 
   # Find the whitespace bins
-  set placeable {}
+  set placeable [placeable_bins $bins]
   set whitespace {}
-  for {set index 0} {$index < $columns * $lines} {incr index} {
-    set f [lindex $free $index]
-    if {$f < 0.5 * $side * $side} continue
-    lappend placeable $index
-    if {[lindex $used $index] / $f < $density} {
+  foreach index $placeable {
+    if {[lindex $used $index] / [lindex $free $index] < $density} {
       lappend whitespace $index
     }
   }
@@ -478,9 +490,7 @@ proc insert_spares {reach margin share side density} {
     dict for {level net} $nets {
       $net setDoNotTouch 1
     }
-    set columns [dict get $bins columns]
-    set x [expr {[dict get $bins x0] + ($index % $columns + 0.5) * $side}]
-    set y [expr {[dict get $bins y0] + ($index / $columns + 0.5) * $side}]
+    lassign [bin_centre $bins $index] x y
     place_spare_cluster $cluster $insts $x $y
   }
   global_connect
