@@ -93,7 +93,7 @@ run named above, commit a9ef1cd, unless the row names another run.
 | Compute clock, setup at SS | 833 ps / 889 ps | +10.0 ps tile, +15.0 ps top | +66.0 ps tile, +71.0 ps top | post-ECO sign-off runs of each grade |
 | Hold at FF | met | +8.5 ps tile, +6.1 ps top | the same layouts and hold | post-ECO sign-off runs |
 | Frozen levels at SS (Vt ECO start margins +10 / +15 ps) | met | +31.9 ps tile, +50.5 ps top | judged at 1.2 GHz only | `rosehip_tile_1200`, `rosehip_1200` |
-| Layout tool's end-of-stage setup beside sign-off | | frozen +23.8 / +41.8 ps, post-ECO -1.0 / -0.9 ps (tile / top) | | `final.summary` and the ECO's `final.log` of each build |
+| Layout tool's end-of-stage setup beside sign-off | | frozen +23.8 / +41.8 ps, post-ECO -1.0 / -0.9 ps (tile / top) | | the clean run's builds at a9ef1cd: each level's `final.summary` and the ECO's `final.log` |
 | Fabric clock | 2 ns | met | met | post-ECO top sign-off |
 | Luma samples per 1,000 cycles, queue never empty | at least 7,100 | 7,984 | 7,984 | post-ECO top sign-off (bench) |
 | Cost latency, no other cost waiting | at most 30 cycles | 22 | 22 | post-ECO top sign-off (bench) |
@@ -105,12 +105,12 @@ run named above, commit a9ef1cd, unless the row names another run.
 | Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 464.3 ps SS, 324.2 ps FF | met | post-ECO top sign-off (sdc, clocks), the ECO's clock report |
 | ECO timing against sign-off | every path group within 1 ps | within 1 ps at both levels | | `make eco-timing` |
 | Timing models | minimum period at or under the clock | met on every arc of both modes at SS, TT and FF; clk minimum period at SS 823.06 ps tile, 818.12 ps top (sign-off 822.99 and 817.99) | | `make model-check` |
-| Port budgets seen from the SoC | met | met in both modes; smallest setup +18.9 ps (`fetch_ready`), AHB-Lite input hold +26.4 ps at FF | | `make integrator-run` on the clean run's views with release 2.0's arrivals (after the run; the run itself read release 1.2's table and missed AHB-Lite hold by 5.3 ps) |
+| Port budgets seen from the SoC | met | met in both modes; smallest setup +18.9 ps (`fetch_ready`), AHB-Lite input hold +26.4 ps at FF | | `make integrator-run` of 4f64e9f on the views of the clean run at a9ef1cd (the run itself read release 1.2's arrivals and missed AHB-Lite hold by 5.3 ps) |
 | Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 61.884 x 124.2 um (7,686 um2), release 1.2's | | goals of every run |
 | Cells as placed | about 230,000 | 244,711 (8 x 27,133 + 27,647), of which 4,318 spares | | frozen sign-off runs (placement) |
-| Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | 29 clusters a tile, 22 at the top; top reach 49.8 um on 2 registers (missed, fixed after the run) | | `make check-spares` |
-| Top hold cells | about 700 planned | 1,140 (559 behind input ports) | | `checks/cell_classes.py` of 4b9cd0c on the clean run's post-ECO top |
-| Tile utilization | 58% | 60.5% with spares, 60.0% without (58.3% at the floorplan) | | the frozen tile's end-of-stage summary |
+| Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | 29 clusters a tile, 22 at the top; top reach 49.8 um on 2 registers, missed (35.7 um on the development build of aa7043b, frozen top only) | | `make check-spares` in the clean run at a9ef1cd |
+| Top hold cells | about 700 planned | 1,140 (559 behind input ports) | | `checks/cell_classes.py` of 4b9cd0c on the post-ECO top of the clean run at a9ef1cd |
+| Tile utilization | 58% | 60.5% with spares, 60.0% without (58.3% at the floorplan) | | the frozen tile's end-of-stage summary in the clean run at a9ef1cd |
 | Static IR drop | 1% tile, 2% top | 0.55% tile, 0.87% top | 0.51% tile, 0.81% top | post-ECO sign-off runs |
 | Vt mix, tile | SLVT at most 25%, RVT at least 30% | 4.4% SLVT, 77.1% RVT (13.9% and 57.2% before the ECO) | the same cells | `make vt-report` |
 | Vt mix, top | SLVT at most 25%, RVT at least 30% | 3.0% SLVT, 85.4% RVT (19.9% and 67.4% before the ECO) | the same cells | `make vt-report` |
@@ -189,9 +189,7 @@ Open:
   the flat timing runner, the DEF readers of the spare check and the cell
   class check, and a few repeated steps in the tests of the ECO timing,
   the model check and the spare check. Release 2.0 adds three repeated runs
-  inside the locked testbench's release 1.3 ERROR code, which is not edited,
-  and the spare placement's new nearest-bin search unpacks the bin fields as
-  its cluster choice does.
+  inside the locked testbench's release 1.3 ERROR code, which is not edited.
 * `flow/eco.tcl` and `flow/common.tcl` read reports through
   `with_output_to_variable`, which in OpenROAD swallowed an error and gave
   an empty limit report in the ECO sessions (fixed there). They run only in
