@@ -70,3 +70,35 @@ timer-paths: timing/timer_paths.py timing/timer_paths.tcl $(VIEW_HOOKS)
 		--spef $(MODEL_TOP_PARASITICS)/SS.spef --sdc $(MODEL_OUT)/rosehip_slow/flat.sdc \
 		--timer opensta=$(TIMER) --timer layout=$(LAYOUT) --timer views=$(LAYOUT) --hooks views=$(VIEW_HOOKS) \
 		--out $(TIMER_PATHS_OUT)
+
+# fetch_ready's setup path in both timers, against the same register's clock
+# OpenSTA chooses the register nearest the mean clock arrival as the top's constraints do;
+# the layout tool then times the same path against that register. Reads the model check's
+# own inputs of the top at SS, so model-check must have run first.
+TIMER_PORTS_OUT ?= $(MODEL_BUILD)/timer_ports
+.PHONY: timer-ports
+timer-ports: timing/timer_ports.py timing/timer_ports.tcl
+	python3 timing/timer_ports.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+		--tile-view $(MODEL_TILE_VIEWS)/rosehip_tile_slow.lib --netlist $(MODEL_TOP_NETLIST) \
+		--spef $(MODEL_TOP_PARASITICS)/SS.spef --sdc $(MODEL_OUT)/rosehip_slow/flat.sdc \
+		--helper /opt/signoff/sdc.tcl --timer opensta=$(TIMER) --timer layout=$(LAYOUT) --out $(TIMER_PORTS_OUT)
+
+# The layout tool's setup on the post-ECO levels beside sign-off's
+# Reports the worst setup path of each post-ECO level in the layout tool's session with the
+# post-ECO sign-off parasitics, once as it times by default and once with the view sessions'
+# hook; at the top also the fetch_ready output path. The figures are read beside the sign-off
+# runs' own (runs/17_stage_gap.rst). This is a probe, not a check: the layout tool's own verdict
+# at the end of the session is printed and not judged, and the probe fails only where a session
+# stops before its last report.
+GAP_OUT ?= build/models/stage_gap
+gap_session = mkdir -p $(GAP_OUT)/$(1) && FLOW_BUILD=$(GAP_OUT)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_HOOKS=tools/layout_hooks.tcl VIEW_HOOKS=$(VIEW_HOOKS) $(2) $(LAYOUT) $(LAYOUT_FLAGS) $(3) -no_splash \
+	-threads $(THREADS) -exit timing/stage_gap.tcl > $(GAP_OUT)/$(1)/stage_gap.log 2>&1; \
+	grep -h '^gap:' $(GAP_OUT)/$(1)/stage_gap.log; tail -1 $(GAP_OUT)/$(1)/stage_gap.log; \
+	grep -qx 'gap: end' $(GAP_OUT)/$(1)/stage_gap.log
+.PHONY: stage-gap
+stage-gap: timing/stage_gap.tcl $(VIEW_HOOKS)
+	@$(call gap_session,tile,GAP_LEVEL=rosehip_tile GAP_DB=$(TILE_ECO_BUILD)/final.odb \
+		GAP_PARASITICS=$(MODEL_TILE_PARASITICS))
+	@$(call gap_session,top,GAP_LEVEL=rosehip GAP_PORT=fetch_ready TILE_VIEWS=$(TILE_HANDOFF) \
+		GAP_DB=$(TOP_ECO_BUILD)/final.odb GAP_PARASITICS=$(MODEL_TOP_PARASITICS),$(TOP_LAYOUT_FLAGS))
