@@ -11,15 +11,13 @@ missing.
 """
 
 import argparse
-import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
-import run_timing  # noqa: E402
+import timer_compare  # noqa: E402
 
 # Path, the cell whose delay differs, the transition at its output
 PATHS = [
@@ -50,53 +48,29 @@ def read_report(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('--liberty-dir', required=True)
-    parser.add_argument('--tile-view', required=True, help="the tile's slow timing model")
-    parser.add_argument('--netlist', required=True)
-    parser.add_argument('--spef', required=True, help="the post-ECO top's slow sign-off SPEF")
-    parser.add_argument('--sdc', required=True, help="the model check's flat constraints of the top at SS")
+    timer_compare.add_input_arguments(parser)
     parser.add_argument('--timer', action='append', required=True, help='name=command, once for each timer')
     parser.add_argument('--hooks', action='append', default=[], help='name=file: the named run sources the view '
                         'sessions\' hooks')
-    parser.add_argument('--out', type=Path, required=True)
     arguments = parser.parse_args()
 
-    arguments.out.mkdir(parents=True, exist_ok=True)
-    liberty = run_timing.prepare_liberty(arguments.liberty_dir, 'SS', arguments.out)
-    liberty.append(Path(arguments.tile_view))
-    for path in [*liberty, Path(arguments.netlist), Path(arguments.spef), Path(arguments.sdc)]:
-        if not path.is_file():
-            print(f'paths: FAIL: {path} is missing')
-            return 1
-    environment = dict(os.environ)
-    environment.update({'PATHS_LIBERTY': ' '.join(str(path) for path in liberty),
-                        'PATHS_NETLIST': arguments.netlist, 'PATHS_SPEF': arguments.spef,
-                        'PATHS_SDC': arguments.sdc})
+    environment, failure = timer_compare.prepare(arguments, 'paths')
+    if failure:
+        print(failure)
+        return 1
     hooks = dict(entry.partition('=')[::2] for entry in arguments.hooks)
     results = {}
     for entry in arguments.timer:
         name, _, command = entry.partition('=')
-        report = arguments.out / f'{name}.txt'
         own = dict(environment)
         if name in hooks:
             if not Path(hooks[name]).is_file():
                 print(f'paths: FAIL: hooks {hooks[name]} are missing')
                 return 1
             own['PATHS_HOOKS'] = hooks[name]
+        report = arguments.out / f'{name}.txt'
         try:
-            with open(report, 'w') as handle:
-                code = subprocess.run([command, '-no_splash', '-threads', '4', '-exit', str(HERE / 'timer_paths.tcl')],
-                                      env=own, stdout=handle, stderr=subprocess.STDOUT,
-                                      stdin=subprocess.DEVNULL, timeout=1800).returncode
-        except (OSError, subprocess.TimeoutExpired) as error:
-            print(f'paths: FAIL: {name} did not run ({error})')
-            return 1
-        text = report.read_text()
-        if code != 0 or 'paths: end' not in text:
-            print(f'paths: FAIL: {name} ended with {code} before the end of the script, see {report}')
-            return 1
-        try:
-            results[name] = read_report(text)
+            results[name] = read_report(timer_compare.run(command, 'timer_paths.tcl', own, report, 'paths: end'))
         except RuntimeError as error:
             print(f'paths: FAIL: {name}: {error}, see {report}')
             return 1

@@ -4,15 +4,7 @@
 # missed the bound are reported in full. The same script runs in OpenSTA and in the timer
 # that writes the models, with and without the view sessions' hooks.
 
-foreach liberty $::env(PATHS_LIBERTY) {
-  read_liberty $liberty
-}
-read_verilog $::env(PATHS_NETLIST)
-link_design rosehip
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] timer_load.tcl]
 
 # Time as the view sessions do, where their hooks are given
 if {[info exists ::env(PATHS_HOOKS)]} {

@@ -12,15 +12,13 @@ missing.
 """
 
 import argparse
-import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
-import run_timing  # noqa: E402
+import timer_compare  # noqa: E402
 
 NUMBER = r'(-?[\d.]+)'
 
@@ -46,56 +44,33 @@ def read_report(text, reference):
     return figures
 
 
-def run(command, environment, report):
-    try:
-        with open(report, 'w') as handle:
-            code = subprocess.run([command, '-no_splash', '-threads', '4', '-exit', str(HERE / 'timer_ports.tcl')],
-                                  env=environment, stdout=handle, stderr=subprocess.STDOUT,
-                                  stdin=subprocess.DEVNULL, timeout=1800).returncode
-    except (OSError, subprocess.TimeoutExpired) as error:
-        raise RuntimeError(f'did not run ({error})')
-    text = report.read_text()
-    if 'ports: end' not in text:
-        raise RuntimeError(f'ended with {code} before the end of the script, see {report}')
-    return text
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('--liberty-dir', required=True)
-    parser.add_argument('--tile-view', required=True, help="the tile's slow timing model")
-    parser.add_argument('--netlist', required=True)
-    parser.add_argument('--spef', required=True, help="the post-ECO top's slow sign-off SPEF")
-    parser.add_argument('--sdc', required=True, help="the model check's flat constraints of the top at SS")
+    timer_compare.add_input_arguments(parser)
     parser.add_argument('--helper', required=True, help='the file that defines at_mean_arrival')
     parser.add_argument('--port', default='fetch_ready')
     parser.add_argument('--delay', default='445', help='the output delay in ps')
     parser.add_argument('--timer', action='append', required=True,
                         help='name=command, once for each timer, OpenSTA first')
-    parser.add_argument('--out', type=Path, required=True)
     arguments = parser.parse_args()
 
-    arguments.out.mkdir(parents=True, exist_ok=True)
-    liberty = run_timing.prepare_liberty(arguments.liberty_dir, 'SS', arguments.out)
-    liberty.append(Path(arguments.tile_view))
-    for path in [*liberty, Path(arguments.netlist), Path(arguments.spef), Path(arguments.sdc), Path(arguments.helper)]:
-        if not path.is_file():
-            print(f'ports: FAIL: {path} is missing')
-            return 1
-    environment = dict(os.environ)
-    environment.update({'PORTS_LIBERTY': ' '.join(str(path) for path in liberty),
-                        'PORTS_NETLIST': arguments.netlist, 'PORTS_SPEF': arguments.spef,
-                        'PORTS_SDC': arguments.sdc, 'PORTS_HELPER': arguments.helper,
-                        'PORTS_PORT': arguments.port, 'PORTS_DELAY': arguments.delay})
+    environment, failure = timer_compare.prepare(arguments, 'ports', [arguments.helper])
+    if failure:
+        print(failure)
+        return 1
+    environment.update({'PORTS_HELPER': arguments.helper, 'PORTS_PORT': arguments.port,
+                        'PORTS_DELAY': arguments.delay})
     results = {}
     reference = None
     for entry in arguments.timer:
         name, _, command = entry.partition('=')
         own = dict(environment, PORTS_REFERENCE=reference or '')
+        report = arguments.out / f'{name}.txt'
         try:
-            results[name] = read_report(run(command, own, arguments.out / f'{name}.txt'), reference)
+            results[name] = read_report(timer_compare.run(command, 'timer_ports.tcl', own, report, 'ports: end'),
+                                        reference)
         except RuntimeError as error:
-            print(f'ports: FAIL: {name}: {error}')
+            print(f'ports: FAIL: {name}: {error}, see {report}')
             return 1
         reference = reference or results[name]['reference']
     print(f'ports: {arguments.port} against the clock of {reference}, at SS (ps)')

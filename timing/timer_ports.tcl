@@ -5,15 +5,7 @@
 # unset from the register nearest the mean clock arrival, which this session chooses with
 # the constraints' own helper and prints. The path is reported in full, with both clocks.
 
-foreach liberty $::env(PORTS_LIBERTY) {
-  read_liberty $liberty
-}
-read_verilog $::env(PORTS_NETLIST)
-link_design rosehip
-read_spef $::env(PORTS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(PORTS_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] timer_load.tcl]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 
 if {[info exists ::env(PORTS_REFERENCE)] && $::env(PORTS_REFERENCE) ne ""} {
