@@ -418,29 +418,34 @@ share the layout.
      - ``clk``, command, result and fetch registers
      - ``hclk``, AHB-Lite registers
    * - SS
-     - 448.6 ps
-     - 177.5 ps
+     - 464.8 ps
+     - 170.4 ps
    * - TT
-     - 362.0 ps
-     - 142.4 ps
+     - 373.9 ps
+     - 133.7 ps
    * - FF
-     - 317.0 ps
-     - 124.5 ps
+     - 326.6 ps
+     - 114.4 ps
 
 The figures are the mean arrival at the port registers for an ideal edge at
 the clock pin, as the hand-off build writes them into
 ``build/views/rosehip/rosehip_CORNER_clock.rpt`` (424 ``clk`` and 62
-``hclk`` port registers, from 403.8 to 460.1 ps and from 172.6 to 179.2 ps
-at SS), from the post-ECO top of the release 2.0 clean-checkout run (commit
-a9ef1cd). Sign-off drives the clock pins through the specified BUFx2 cell
-from an ideal source, and there counts the budgets from the register nearest
-the mean arrival at each corner (464.3 ps on ``clk`` at SS and 324.2 ps at
-FF, from the ECO's clock report of the same build). ``make integrator-run``
-reads this table. Release 1.2's arrivals were 450.6, 360.2 and 312.9 ps on
-``clk`` and 132.0, 106.1 and 92.8 ps on ``hclk`` (SS, TT, FF); the release
-2.0 tree places the AHB-Lite registers about 32 ps later at FF, and the
-release 2.0 clean run, which still read release 1.2's table, missed hold on
-the AHB-Lite inputs by 5.3 ps for that reason. Before the closure (commit acfa945) the ``clk`` arrival was 709 ps
+``hclk`` port registers, from 433.6 to 475.2 ps and from 167.4 to 176.7 ps
+at SS), from the post-ECO top of the release 2.0 clean-checkout run at
+commit 6a2e19a. Sign-off drives the clock pins through the specified BUFx2
+cell from an ideal source, and there counts the budgets from the register
+nearest the mean arrival at each corner (478.3 ps on ``clk`` at SS and
+333.0 ps at FF, from the ECO's clock report of the same build). ``make
+integrator-run`` reads this table and fails where it lies more than 1 ps
+from the views' clock reports. The clean run at a9ef1cd gave 448.6, 362.0
+and 317.0 ps on ``clk`` and 177.5, 142.4 and 124.5 ps on ``hclk`` (SS, TT,
+FF); the top laid out again at 6a2e19a reaches the port registers 10 to 16 ps
+later on ``clk`` and 7 to 10 ps earlier on ``hclk``. Release 1.2's arrivals
+were 450.6, 360.2 and 312.9 ps on ``clk`` and 132.0, 106.1 and 92.8 ps on
+``hclk``, and the release 2.0 clean run at a9ef1cd, which still read release
+1.2's table, missed hold on the AHB-Lite inputs by 5.3 ps for that reason.
+The clean run at 6a2e19a read the table of a9ef1cd and passed; it held no
+comparison with the views yet. Before the closure (commit acfa945) the ``clk`` arrival was 709 ps
 at SS and 404 ps at FF.
 
 .. list-table::

@@ -156,6 +156,18 @@ class IntegratorRun(unittest.TestCase):
         self.assertNotEqual(code, 0, output)
         self.assertIn('unparsed arrival', output)
 
+    def test_notes_apart_from_the_views_fail(self):
+        print('  integration notes whose FF clk arrival is 10 ps off the views\' clock report', flush=True)
+        out = fresh_folder(WORK, 'notes_stale')
+        text = read(NOTES)
+        row = re.search(r'\n   \* - FF\n     - ([\d.]+) ps\n', text)
+        self.assertIsNotNone(row, 'no FF row in the clock table of the notes')
+        damaged = text[:row.start(1)] + f'{float(row.group(1)) - 10:.1f}' + text[row.end(1):]
+        notes = write(os.path.join(out, 'integration.rst'), damaged)
+        code, output = run(out, notes=notes)
+        self.assertNotEqual(code, 0, output)
+        self.assertIn("but the views' clock report gives", output)
+
 
 if __name__ == '__main__':
     print('test-integrator-run: failing inputs for the integrator run', flush=True)

@@ -242,6 +242,8 @@ def main():
     parser.add_argument('--arrivals', choices=['notes', 'views'], default='notes',
                         help='take the arrivals from the integration notes or from the clock reports of the views')
     parser.add_argument('--notes', type=Path, default=Path('doc/integration.rst'))
+    parser.add_argument('--notes-tolerance', type=float, default=1.0,
+                        help='largest difference in ps between the notes\' arrivals and the views\' clock reports')
     parser.add_argument('--modes', nargs='+', default=['func', 'shift'])
     parser.add_argument('--corners', nargs='+', default=['slow', 'typical', 'fast'])
     parser.add_argument('--setup-corner', default='slow')
@@ -289,8 +291,16 @@ def main():
                 arrivals[corner] = report_arrivals(arguments.views / f'rosehip_{corner}_clock.rpt')
         else:
             stated = notes_arrivals(arguments.notes)
+            # The notes must state the arrivals of the views that they hand off
             for corner in arguments.corners:
                 arrivals[corner] = dict(stated.get(corner, {}))
+                measured = report_arrivals(arguments.views / f'rosehip_{corner}_clock.rpt')
+                for clock, value in sorted(measured.items()):
+                    if clock in arrivals[corner] and abs(arrivals[corner][clock] - value) > arguments.notes_tolerance:
+                        raise CheckError(f'{arguments.notes}: {corner} {clock} arrival {arrivals[corner][clock]:.1f} ps, '
+                                         f'but the views\' clock report gives {value:.1f} ps (tolerance '
+                                         f'{arguments.notes_tolerance:.1f} ps)')
+            say(f'arrivals of the notes within {arguments.notes_tolerance:.1f} ps of the views\' clock reports')
         for value in arguments.arrival:
             found = re.fullmatch(r'(\w+):(\w+)=([\d.]+)', value)
             if not found:
