@@ -143,31 +143,26 @@ class IntegratorRun(unittest.TestCase):
         self.assertNotEqual(code, 0, output)
         self.assertIn('fast model', output)
 
+    def run_with_ff_clk_arrival(self, folder, cell):
+        """Run on a copy of the notes whose FF clk arrival reads cell(arrival in ps)."""
+        out = fresh_folder(WORK, folder)
+        text = read(NOTES)
+        row = re.search(r'\n   \* - FF\n     - ([\d.]+ ps)\n', text)
+        self.assertIsNotNone(row, 'no FF row in the clock table of the notes')
+        damaged = text[:row.start(1)] + cell(float(row.group(1)[:-3])) + text[row.end(1):]
+        code, output = run(out, notes=write(os.path.join(out, 'integration.rst'), damaged))
+        self.assertNotEqual(code, 0, output)
+        return output
+
     def test_unreadable_arrival_fails(self):
         print('  integration notes with an arrival in the wrong unit', flush=True)
-        out = fresh_folder(WORK, 'notes_unit')
-        text = read(NOTES)
-        row = re.search(r'\n   \* - FF\n     - ([\d.]+) ps\n', text)
-        self.assertIsNotNone(row, 'no FF row in the clock table of the notes')
-        arrival = float(row.group(1))
-        damaged = text[:row.start(1)] + f'{arrival / 1000:.4f} ns' + text[row.end(1) + 3:]
-        notes = write(os.path.join(out, 'integration.rst'), damaged)
-        code, output = run(out, notes=notes)
-        self.assertNotEqual(code, 0, output)
+        output = self.run_with_ff_clk_arrival('notes_unit', lambda arrival: f'{arrival / 1000:.4f} ns')
         self.assertIn('unparsed arrival', output)
 
     def test_notes_apart_from_the_views_fail(self):
         print('  integration notes whose FF clk arrival is 10 ps off the views\' clock report', flush=True)
-        out = fresh_folder(WORK, 'notes_stale')
-        text = read(NOTES)
-        row = re.search(r'\n   \* - FF\n     - ([\d.]+) ps\n', text)
-        self.assertIsNotNone(row, 'no FF row in the clock table of the notes')
-        damaged = text[:row.start(1)] + f'{float(row.group(1)) - 10:.1f}' + text[row.end(1):]
-        notes = write(os.path.join(out, 'integration.rst'), damaged)
-        code, output = run(out, notes=notes)
-        self.assertNotEqual(code, 0, output)
+        output = self.run_with_ff_clk_arrival('notes_stale', lambda arrival: f'{arrival - 10:.1f} ps')
         self.assertIn("but the views' clock report gives", output)
-
 
 if __name__ == '__main__':
     print('test-integrator-run: failing inputs for the integrator run', flush=True)
