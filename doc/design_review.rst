@@ -347,7 +347,7 @@ measured.
      - With the ERROR response in the RTL, ``hresp`` is no longer constant, and the top configurations still allowed it as a constant output, so the structure check fails on an allowance that matches no finding.
      - low
      - ``hresp`` left the allowance of every top configuration. The interface and integration notes give the new base's fabric chain (115 registers, inverting).
-     - Structure check of the first release 2.0 top run: passed in every top configuration of the clean run at a9ef1cd.
+     - Structure check of the first release 2.0 top run: passed in every top configuration of the clean runs at a9ef1cd and 6a2e19a.
    * - R20-1
      - The section keeps release 1.2's outline, but the tile floorplan sizes its core from each synthesis at 58%. The 833 ps synthesis came to 4,361.3 um2 with scan flops, so the tile grew to 1,132 sites and 62.208 x 124.2 um (7,726.2 um2), and the frozen tile run failed its locked outline goal ("fail die_area_um2: 7726.2 (at most 7700)"). The top die follows the tile to 817.776 x 131.22 um (``build/logs/top_route_1.log``), 107,309 um2 against the top's goal of 107,000. All six configurations carry one of the two goals, and each top's ``levels`` check then fails on its tile run.
      - high

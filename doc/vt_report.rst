@@ -40,14 +40,14 @@ Figures before and after the ECO
 --------------------------------
 
 The figures are those of release 2.0, the 1.2 GHz grade (833 ps), from the
-clean-checkout ``make signoff`` run at commit a9ef1cd. Before is the frozen
+clean-checkout ``make signoff`` run at commit 6a2e19a. Before is the frozen
 layout, judged by ``rosehip_tile_1200`` and ``rosehip_1200``, and after is the
 post-ECO layout, judged by ``rosehip_tile_1200_eco`` and ``rosehip_1200_eco``.
 Both include their spare cells. The table repeats what ``make vt-report``
 wrote in that run (``build/vt/vt_rosehip_tile.txt`` and ``vt_rosehip.txt``),
 and its last column names where each figure comes from. Both ECOs time with
 the parasitics of the frozen 1.2 GHz sign-off runs and keep the full and half
-adders at their flavour. The tile's ECO swaps 6,572 cells and the top's 7,097
+adders at their flavour. The tile's ECO swaps 6,572 cells and the top's 7,102
 (the ECOs' ``swap.log``, and ``cells_resized`` of the post-ECO runs).
 
 .. list-table::
@@ -63,91 +63,91 @@ adders at their flavour. The tile's ECO swaps 6,572 cells and the top's 7,097
    * - RVT cells
      - 15,514 (57.2%)
      - 20,913 (77.1%)
-     - 18,632 (67.4%)
-     - 23,621 (85.4%)
+     - 18,949 (66.9%)
+     - 23,860 (84.2%)
      - at least 30%
      - DEF
    * - LVT cells
      - 7,838 (28.9%)
      - 5,035 (18.6%)
-     - 3,512 (12.7%)
-     - 3,205 (11.6%)
+     - 3,346 (11.8%)
+     - 3,391 (12.0%)
      -
      - DEF
    * - SLVT cells
      - 3,781 (13.9%)
      - 1,185 (4.4%)
-     - 5,503 (19.9%)
-     - 821 (3.0%)
+     - 6,038 (21.3%)
+     - 1,082 (3.8%)
      - at most 25%
      - DEF
    * - Cells counted (spares included)
      - 27,133
      - 27,133
-     - 27,647
-     - 27,647
+     - 28,333
+     - 28,333
      -
      - DEF
    * - Leakage at SS, layout analysis (uW)
      - 365.9
      - 263.2
-     - 577.5
-     - 294.8
+     - 648.0
+     - 352.0
      -
      - ECO session
    * - Leakage at SS, Liberty sum (uW)
      - 522.5
      - 352.9
-     - 717.7
-     - 359.8
+     - 790.4
+     - 410.9
      -
      - DEF and Liberty
    * - Leakage at TT, Liberty sum (uW)
      - 76.1
      - 49.1
-     - 111.8
-     - 51.9
+     - 123.8
+     - 60.1
      -
      - DEF and Liberty
    * - Leakage at TT, workload (mW)
      - 0.0526
      - 0.0355
-     - 1.3665
-     - 1.3291
+     - 1.3760
+     - 1.3370
      -
      - sign-off power
    * - Total power at TT, workload (mW)
      - 10.792
      - 10.671
-     - 159.773
-     - 158.551
+     - 160.035
+     - 158.780
      -
      - sign-off power
    * - Power of the top's own cells at TT, workload (mW)
      -
      -
-     - 10.997
-     - 10.741
+     - 11.276
+     - 10.986
      -
      - sign-off power, less the tiles' and SRAMs'
    * - Setup WNS at SS (ps)
      - +31.9
      - +10.0
-     - +50.5
+     - +17.5
      - +15.0
      - at least 0
      - sign-off slack
    * - Hold WNS at FF (ps)
      - +8.5
      - +8.5
-     - +6.1
-     - +6.1
+     - +8.8
+     - +8.5
      - at least 0
      - sign-off slack
 
 Swapping stops at the flow's setup margin, which the post-ECO runs read as
-+10.0 ps in the tile and +15.0 ps at the top. Hold at FF stays at +8.5 ps
-and +6.1 ps, as the ECO's check sessions on the swapped layouts also read,
++10.0 ps in the tile and +15.0 ps at the top. Hold at FF reads +8.5 ps
+at both levels (+8.8 ps on the frozen top), as the ECO's check sessions on the swapped layouts also read,
 and ``make eco-timing`` found every path group of both post-ECO
 levels, in both modes at SS and FF, within 1.0 ps of the sign-off runs (the
 largest difference it prints is 0.00 ps).
@@ -156,10 +156,13 @@ The leakage goals of the post-ECO configurations come from a plan made before
 the first ECO run at 833 ps. They are 0.041 mW for the tile and 1.350 mW for
 the top, at both grades, because leakage does not depend on the clock. Both
 goals are met. The tile reads 0.0355 mW, 0.0055 mW under its goal, and the top
-1.3291 mW, 0.0209 mW under, and the goals check of every post-ECO run passes.
+1.3370 mW, 0.0130 mW under, and the goals check of every post-ECO run passes.
+The goals were planned on the top of a9ef1cd, whose ECO ended at 1.3291 mW;
+the top laid out again at 6a2e19a holds 686 more cells, most of them hold
+cells (``runs/17_clean_release_2_0.rst``).
 In release 1.2 (889 ps, commit 970e08e) the ECO left 1,152 SLVT cells in the
-tile and 759 at the top, with 0.0350 and 1.3283 mW of workload leakage, so
-release 2.0 ends within 62 SLVT cells and 0.001 mW of it at each level.
+tile and 759 at the top, with 0.0350 and 1.3283 mW of workload leakage;
+release 2.0 ends 33 and 323 SLVT cells and 0.0005 and 0.0087 mW above it.
 
 The same post-ECO layouts are also signed off at the 1.125 GHz grade (889 ps)
 by ``rosehip_tile_eco`` and ``rosehip_eco``. Each run's workload clocks
@@ -190,26 +193,26 @@ leakage stays.
    * - Hold WNS at FF (ps)
      - +8.5
      - +8.5
-     - +6.1
-     - +6.1
+     - +8.5
+     - +8.5
      - at least 0
    * - Leakage at TT, workload (mW)
      - 0.0355
      - 0.0355
-     - 1.3291
-     - 1.3291
+     - 1.3370
+     - 1.3371
      - at most 0.041 (tile), 1.350 (top)
    * - Total power at TT, workload (mW)
      - 10.671
      - 10.003
-     - 158.551
-     - 150.446
+     - 158.780
+     - 150.660
      -
    * - Power of the top's own cells at TT, workload (mW)
      -
      -
-     - 10.741
-     - 10.073
+     - 10.986
+     - 10.302
      -
 
 The top's total power holds the eight tiles' power from the tile run of the

@@ -525,3 +525,58 @@ otherwise. A record of each run is in the file named in the last column.
      - not run
      - 28,333 cells; spares 35.7 um
      - 16_release_2_0.rst
+   * - make signoff from a fresh clone of 6a2e19a (empty build/), --record, 22:22 to 01:13
+     - 6a2e19a
+     - tile and top, six configurations and every own script
+     - SIGNOFF PASS on all six (27, 28, 29, 30, 28, 30 checks); own scripts 30 of 30 steps PASS
+     - +10.0 tile, +15.0 top post-ECO at 833 ps; +17.5 frozen top
+     - 0
+     - +8.5 tile, +8.5 top
+     - 0
+     - 0
+     - 245,397 placed cells; spares 35.7 um; 1,561 top hold cells
+     - 17_clean_release_2_0.rst
+   * - Layout tool's post-ECO setup gap probes on the clean run's builds
+     - a077abb, on 6a2e19a's builds
+     - both post-ECO levels
+     - make stage-gap and make timer-ports (probes)
+     - tile -0.99 default, +9.94 inputs one by one; top registers +0.55 and +14.96; fetch_ready 30.5 ps lower in the layout tool
+     - not judged
+     - +8.45 tile, +8.52 top
+     - not run
+     - not run
+     - not run
+     - 17_clean_release_2_0.rst
+   * - Integrator run and its tests on the clean run's views, notes with the 6a2e19a arrivals and the notes check
+     - 5bda941 (notes, check), on 6a2e19a's views
+     - top, from its hand-off views
+     - INTEGRATOR RUN PASS; 10 of 10 tests pass; with the a9ef1cd table it now fails (448.6 against 464.8 ps)
+     - +44.2 (command and fetch inputs, SoC view)
+     - 0
+     - +23.2 (AHB-Lite inputs at FF)
+     - not run
+     - not run
+     - not run
+     - 17_clean_release_2_0.rst
+   * - CI (.ci/run, empty HOME, fresh clone), beside the release runs
+     - a077abb
+     - function checks of the 1.2 GHz configurations, flow, equivalence, early sign-off
+     - 14 passed, 0 failed, 707 s
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 17_clean_release_2_0.rst
+   * - make release on the clean run's builds (release bars, record compared)
+     - 6a2e19a
+     - the four post-ECO configurations
+     - SIGNOFF PASS four times (29, 29, 31, 31 checks)
+     - +10.0 tile, +15.0 top (833 ps); +66.0, +71.0 (889 ps)
+     - 0
+     - +8.5 tile, +8.5 top
+     - 0
+     - 0
+     - 106,968 um2 die
+     - 17_clean_release_2_0.rst

@@ -36,6 +36,10 @@ copy. The metal-only ECO of release 1.3 has left the main line.
   added, so the latency budget is unchanged. The top's hold repair now keeps
   the setup margin, and the tile's core is held at release 1.2's 1,126 sites
   (runs/16_release_2_0.rst).
+* The spare placement counts registers that global placement leaves over a
+  macro at the nearest bin with rows, no scan chain ends on a synchronizer's
+  first stage, and the top's routed ECO takes back hold cells that a path
+  whose setup misses its margin no longer needs (runs/17_clean_release_2_0.rst).
 * `hresp` is driven by logic in every build and left the constant-output
   allowances. The fabric chain of the new base holds 115 registers and
   inverts (doc/integration.rst).
@@ -45,31 +49,29 @@ copy. The metal-only ECO of release 1.3 has left the main line.
 * The design review gained rows 16 to 19 and R20-1 to R20-9
   (doc/design_review.rst).
 
-Status: not signed off. The sign-off command passes all six configurations
-on the layouts of commit a9ef1cd, and one own script is open. One `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone of a9ef1cd with an empty `build/`
-(17:55 to 20:38) gave SIGNOFF PASS on all six: `rosehip_tile_1200` (27
+Status: signed off at both grades. One `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of commit 6a2e19a with an empty `build/` (22:22 to 01:13)
+gave SIGNOFF PASS on all six configurations: `rosehip_tile_1200` (27
 checks), `rosehip_tile_1200_eco` (28), `rosehip_1200` (29),
-`rosehip_1200_eco` (30), `rosehip_tile_eco` (28) and `rosehip_eco` (30).
-Every own script of that run passed but three. `make check-spares` found
-two top registers, which global placement had left over a macro, 49.8 um
-from a complete spare cluster against the plan's 40 um. Commits cd531f7
-and 2a0de5d fix the spare placement and a chain-end fault that the fix
-uncovered. The rebuilt top first read +13.3 ps setup at SS on a fetch input
-that carried hold cells it no longer needed; since aa7043b the top's routed
-ECO takes such cells back, and the development build's frozen top reads
-+17.5 ps setup and +8.8 ps hold with the spare check passing (35.7 um).
-A whole sign-off run of that frozen top passed every check but `record`,
-whose figures are the clean run's. No clean run covers these fixes yet, so the miss stands in
-`signoff/pending`, and the best layouts, handed off with their views, are
-those of a9ef1cd. `make integrator-run` and three tests of `make
-test-integrator-run` failed because the integration notes still gave
-release 1.2's clock arrivals; with release 2.0's, both pass on the clean
-run's views (after the run, at the commit that changed the notes).
-`make release` on the same builds then gave, with the release bars and the
-record compared, SIGNOFF PASS `rosehip_tile_1200_eco` (29), `rosehip_eco`
-(31 at 1.125 GHz), `rosehip_tile_eco` (29) and `rosehip_1200_eco` (31),
-20:38 to 21:23 (runs/16_release_2_0.rst, runs/excerpts/release_2_0.txt).
+`rosehip_1200_eco` (30), `rosehip_tile_eco` (28) and `rosehip_eco` (30), and
+every own script of that run passed, 30 steps in all, among them the spare
+check (35.7 um against 40 um at the top), scan, reset, Vt, floorplan, flat
+timing, skew, views, the model check and the integrator run. `make release`
+on the same builds then gave, with the release bars and the record compared,
+SIGNOFF PASS `rosehip_tile_1200_eco` (29 checks), `rosehip_tile_eco` (29),
+`rosehip_1200_eco` (31) and `rosehip_eco` (31 at 1.125 GHz), 01:13 to 02:00
+(runs/17_clean_release_2_0.rst, runs/excerpts/clean_release_2_0.txt). That
+run's integrator run read the integration notes' clock table of the earlier
+layout at a9ef1cd and passed; the notes now give the arrivals of the 6a2e19a
+layout, the integrator run fails where the notes and the views' clock
+reports differ by over 1 ps (commit 5bda941), and with the new table it
+passes on the clean run's views (smallest setup +44.2 ps, AHB-Lite input
+hold +23.2 ps at FF). The commits after 6a2e19a change probes, the
+integrator run's notes check, the integration notes and documents, and no
+layout or sign-off input. An earlier clean run at a9ef1cd passed the command
+on all six configurations but missed the spare reach at the top (49.8 um)
+and read release 1.2's arrivals in the integrator run; the flow fixes after
+it are in runs/16_release_2_0.rst.
 
 Releases 1.3 and 1.2 rebuild from commit 7e8d76d in a fresh clone with an
 empty `build/`: `make signoff`, then `make -o tile-vt-eco -o tile-eco-views
@@ -86,37 +88,37 @@ unchanged.
 
 Figures are at SS, 0.63 V, 100 C with 5% OCV unless noted. Each comes from
 the sign-off command's report or the own script of the release 2.0 clean
-run named above, commit a9ef1cd, unless the row names another run.
+run named above, commit 6a2e19a, unless the row names another run.
 
 | Target | Specification | 1.2 GHz grade | 1.125 GHz grade | Run |
 |---|---|---|---|---|
 | Compute clock, setup at SS | 833 ps / 889 ps | +10.0 ps tile, +15.0 ps top | +66.0 ps tile, +71.0 ps top | post-ECO sign-off runs of each grade |
-| Hold at FF | met | +8.5 ps tile, +6.1 ps top | the same layouts and hold | post-ECO sign-off runs |
-| Frozen levels at SS (Vt ECO start margins +10 / +15 ps) | met | +31.9 ps tile, +50.5 ps top | judged at 1.2 GHz only | `rosehip_tile_1200`, `rosehip_1200` |
-| Layout tool's end-of-stage setup beside sign-off | | frozen +23.8 / +41.8 ps, post-ECO -1.0 / -0.9 ps (tile / top) | | the clean run's builds at a9ef1cd: each level's `final.summary` and the ECO's `final.log` |
+| Hold at FF | met | +8.5 ps tile, +8.5 ps top | the same layouts and hold | post-ECO sign-off runs |
+| Frozen levels at SS (Vt ECO start margins +10 / +15 ps) | met | +31.9 ps tile, +17.5 ps top (hold +8.5 / +8.8 ps) | judged at 1.2 GHz only | `rosehip_tile_1200`, `rosehip_1200` |
+| Layout tool's end-of-stage setup beside sign-off | | frozen +23.8 / +15.0 ps, post-ECO -1.0 / +0.6 ps (tile / top); with tied gate inputs timed one by one, as sign-off times them, the post-ECO register paths read +9.94 / +14.96 ps | | each level's `final.summary` and the ECO's `final.log`; `make stage-gap` of 661e027 on the clean run's builds |
 | Fabric clock | 2 ns | met | met | post-ECO top sign-off |
 | Luma samples per 1,000 cycles, queue never empty | at least 7,100 | 7,984 | 7,984 | post-ECO top sign-off (bench) |
 | Cost latency, no other cost waiting | at most 30 cycles | 22 | 22 | post-ECO top sign-off (bench) |
 | Costs bit-exact against the model | all | all, 12 runs, RTL and both netlists | all | sign-off bench and gatesim, every configuration |
 | Tile unit bench (tile's share at most 20 cycles) | pass | 99 costs, 0 failed | | `make tile-unit` |
-| Clock skew, each level's own registers | at most 100 ps | 17.9 ps tile, 32.4 ps top | the same | post-ECO sign-off runs |
-| Clock skew across tiles and top (flat) | at most 100 ps | 46.9 ps SS, 37.7 ps FF | the same tree | `make clock-skew-eco` |
-| Flat setup and hold across the hierarchy | met | +10.0 ps setup SS, +6.1 ps hold FF between registers (+9.1 and +2.4 ps with the ports) | | `make flat-timing-eco` |
-| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 464.3 ps SS, 324.2 ps FF | met | post-ECO top sign-off (sdc, clocks), the ECO's clock report |
+| Clock skew, each level's own registers | at most 100 ps | 17.9 ps tile, 48.4 ps top (port registers 9.0 and 28.6 ps, against 41.65 ps) | the same | post-ECO sign-off runs |
+| Clock skew across tiles and top (flat) | at most 100 ps | 60.4 ps SS, 54.3 ps FF | the same tree | `make clock-skew-eco` |
+| Flat setup and hold across the hierarchy | met | +10.0 ps setup SS, +8.5 ps hold FF between registers; with the ports +10.0 ps and -0.9 ps (one input, timed against the mean of all registers, tiles included) | | `make flat-timing-eco` |
+| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 478.3 ps SS, 333.0 ps FF | met | post-ECO top sign-off (sdc, clocks), the ECO's clock report |
 | ECO timing against sign-off | every path group within 1 ps | within 1 ps at both levels | | `make eco-timing` |
-| Timing models | minimum period at or under the clock | met on every arc of both modes at SS, TT and FF; clk minimum period at SS 823.06 ps tile, 818.12 ps top (sign-off 822.99 and 817.99) | | `make model-check` |
-| Port budgets seen from the SoC | met | met in both modes; smallest setup +18.9 ps (`fetch_ready`), AHB-Lite input hold +26.4 ps at FF | | `make integrator-run` of 4f64e9f on the views of the clean run at a9ef1cd (the run itself read release 1.2's arrivals and missed AHB-Lite hold by 5.3 ps) |
+| Timing models | minimum period at or under the clock | met on every arc of both modes at SS, TT and FF; clk minimum period at SS 823.06 ps tile, 818.04 ps top (sign-off 822.99 and 817.98) | | `make model-check` |
+| Port budgets seen from the SoC | met | met in both modes; smallest setup +44.2 ps (command and fetch inputs), AHB-Lite input hold +23.2 ps at FF | | `make integrator-run` of 5bda941 on the clean run's views, with the notes' arrivals of that layout (the clean run itself read the a9ef1cd table and passed: +29.1 ps, +33.4 ps) |
 | Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 61.884 x 124.2 um (7,686 um2), release 1.2's | | goals of every run |
-| Cells as placed | about 230,000 | 244,711 (8 x 27,133 + 27,647), of which 4,318 spares | | frozen sign-off runs (placement) |
-| Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | 29 clusters a tile, 22 at the top; top reach 49.8 um on 2 registers, missed (35.7 um on the development build of aa7043b, frozen top only) | | `make check-spares` in the clean run at a9ef1cd |
-| Top hold cells | about 700 planned | 1,140 (559 behind input ports) | | `checks/cell_classes.py` of 4b9cd0c on the post-ECO top of the clean run at a9ef1cd |
-| Tile utilization | 58% | 60.5% with spares, 60.0% without (58.3% at the floorplan) | | the frozen tile's end-of-stage summary in the clean run at a9ef1cd |
-| Static IR drop | 1% tile, 2% top | 0.55% tile, 0.87% top | 0.51% tile, 0.81% top | post-ECO sign-off runs |
+| Cells as placed | about 230,000 | 245,397 (8 x 27,133 + 28,333), of which 4,318 spares | | frozen sign-off runs (placement) |
+| Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | 29 clusters a tile, 22 at the top; top reach 35.7 um | | `make check-spares` |
+| Top hold cells | about 700 planned | 1,561 (1,017 behind input ports); 1,140 at a9ef1cd | | `checks/cell_classes.py` on the post-ECO top |
+| Tile utilization | 58% | 60.5% with spares, 60.0% without (58.3% at the floorplan) | | the frozen tile's end-of-stage summary |
+| Static IR drop | 1% tile, 2% top | 0.55% tile, 1.03% top | 0.51% tile, 0.96% top | post-ECO sign-off runs |
 | Vt mix, tile | SLVT at most 25%, RVT at least 30% | 4.4% SLVT, 77.1% RVT (13.9% and 57.2% before the ECO) | the same cells | `make vt-report` |
-| Vt mix, top | SLVT at most 25%, RVT at least 30% | 3.0% SLVT, 85.4% RVT (19.9% and 67.4% before the ECO) | the same cells | `make vt-report` |
-| Leakage at TT on the workload | recovered by the Vt ECO; goals 0.041 mW tile, 1.350 mW top | tile 0.0526 to 0.0355 mW, top 1.3665 to 1.3291 mW (SRAMs 1.289 mW) | the same | frozen and post-ECO sign-off runs |
-| Power at TT on the workload | | 158.6 mW (estimate 156.5 mW) | 150.4 mW | post-ECO top sign-off of each grade |
-| Scan | every register on a chain but the synchronizers | 36 chains shift; fabric chain 115 registers, inverting; off the chains 4 synchronizer flops and the spare flops | | `make check-scan-top` |
+| Vt mix, top | SLVT at most 25%, RVT at least 30% | 3.8% SLVT, 84.2% RVT (21.3% and 66.9% before the ECO) | the same cells | `make vt-report` |
+| Leakage at TT on the workload | recovered by the Vt ECO; goals 0.041 mW tile, 1.350 mW top | tile 0.0526 to 0.0355 mW, top 1.3760 to 1.3370 mW (SRAMs 1.289 mW) | the same | frozen and post-ECO sign-off runs |
+| Power at TT on the workload | | 158.8 mW (estimate 156.5 mW) | 150.7 mW | post-ECO top sign-off of each grade |
+| Scan | every register on a chain but the synchronizers | 36 chains shift; fabric chain 115 registers, inverting; off the chains 4 synchronizer flops and the 254 spare flops | | `make check-scan-top` |
 | Coverage, mutants | 90% lines and branches; mutant bars | 99.4% lines, 98.9% branches (top); mutants 100% and 95% caught (top), 96.7% and 85% (tile) | | post-ECO sign-off runs |
 
 ## What is closed and what is open
@@ -128,48 +130,58 @@ three horizontal lanes, frozen for release 2.0 with the ERROR response
 applied in place (commit 77898b5); the locked testbench; the tile unit bench
 in `make` and CI; one period figure for each grade; both levels taken to GDS
 at 833 ps on release 1.2's outline, with chains stitched along the clock
-tree and spare clusters in their base layers; the Vt ECO of both levels at
-833 ps with leakage goals planned before the first ECO run; sign-off of the
-frozen and post-ECO levels at 1.2 GHz and of the post-ECO levels at
-1.125 GHz, all six configurations in one clean run at a9ef1cd, and `make
-release` on its four post-ECO configurations; the
-hand-off views of both levels and both modes with the 1.125 GHz
-constraints beside them; CI (`make ci`, 14 steps: `.ci/run` with an empty HOME in fresh clones passed 14 of 14 in 770 s at d9efdef and in 972 s at 4f64e9f, each beside sign-off runs).
+tree and spare clusters in their base layers within the plan's reach; the
+Vt ECO of both levels at 833 ps with leakage goals planned before the first
+ECO run; sign-off of the frozen and post-ECO levels at 1.2 GHz and of the
+post-ECO levels at 1.125 GHz, all six configurations with every own script
+in one clean run at 6a2e19a, and `make release` on its four post-ECO
+configurations; the hand-off views of both levels and both modes with the
+1.125 GHz constraints beside them; the cause of the layout tool's post-ECO
+setup gap (runs/17_clean_release_2_0.rst); CI (`make ci`, 14 steps: `.ci/run`
+with an empty HOME in a fresh clone passed 14 of 14 in 707 s at a077abb,
+beside the release runs).
 
 Open:
 
-* `make check-spares` fails in the clean run (two top registers 49.8 um
-  from a cluster against 40 um, `signoff/pending`). The spare fix (cd531f7),
-  the chain-end fix (2a0de5d) and the hold cells taken back by the top's ECO
-  (aa7043b) were judged on the development build only, the frozen top
-  alone: its Vt ECO, the post-ECO runs, the own scripts and a clean run of
-  the fixed flow are still to come (runs/16_release_2_0.rst). The integrator run and its tests
-  passed only on a rerun after the clean run, with the notes' new arrivals.
-* `make views` of the clean run (a9ef1cd) wrote no 1.125 GHz constraints.
-  HEAD writes them and checks them against the 1.2 GHz ones, which was run
-  on the clean run's tile views only.
 * The SRAMs have typical-only views and no GDS, so SRAM timing, SRAM power
   and the GDS over the SRAMs are estimates or unchecked.
 * The sign-off command's mutant draw places one mutant in the register file
   (a clock gate enable) and none in the ERROR logic. The testbench's own
   eleven mutants of that logic, from release 1.3, are each caught
   (tb/README.rst), but none is planted by the command.
-* The top holds 1,140 hold cells in release 2.0 (1,114 in release 1.2, 1,308 in
-  release 1.1) against the 700 planned, most behind input ports, whose
-  budgets start at 0 ps from the mean port-register arrival (the cell class
-  report of 4b9cd0c on the clean run's post-ECO top; the report refused the
-  spare cells until that commit).
+* The top holds 1,561 hold cells in release 2.0 (1,140 in the clean run at
+  a9ef1cd, 1,114 in release 1.2, 1,308 in release 1.1) against the 700
+  planned, 1,017 of them behind input ports, whose budgets start at 0 ps
+  from the mean port-register arrival. Two causes are seen: the
+  global-route stage's hold repair after the sizing of all cells brings
+  every endpoint to the 5 ps margin (495 cells at 6a2e19a, 289 at a9ef1cd,
+  the difference not traced), and the layout tool pads endpoints whose
+  hold slack it counts too small for crosstalk and variation beyond that margin (141
+  cells in the top's routed ECO at 6a2e19a, after it took back 2). Sign-off
+  hold is +8.5 ps, so the cost is area and power, not a miss
+  (runs/17_clean_release_2_0.rst).
 * Both ECOs keep the full and half adders at their flavour, because
   OpenROAD's incremental timing misread a swapped adder's arc between its
-  outputs. The layout tool's own end-of-stage report on each applied layout
-  reads setup below sign-off (-1.0 ps tile and -0.9 ps top where sign-off
-  reads +10.0 and +15.0 ps, cause not traced), so it is left out of the judgement;
-  the ECOs' fresh sessions and sign-off judge setup and hold.
-* Sign-off and the views time gate inputs tied to one net one at a time.
-  Timed as switching together, as the layout tool does by default, release
-  1.2's top missed 889 ps by 1.4 ps on its worst register path. No check of
-  the flow covers that effect, and it was not measured at 833 ps
-  (runs/11_view_arcs.rst).
+  outputs.
+* The layout tool times gate inputs tied to one net as switching together,
+  and an output delay's register clock at the early derate with
+  reconvergence credit; sign-off's timer does neither. On the post-ECO
+  layouts its end-of-stage report therefore reads -1.0 ps (tile) and +0.6 ps
+  (top) where sign-off reads +10.0 and +15.0 ps; timed one input at a time
+  its register paths read +9.94 and +14.96 ps, and `fetch_ready` reads
+  30.9 ps under sign-off (`make stage-gap`, `make timer-ports`). The report
+  is left out of the judgement. The layout stages still repair against the
+  layout tool's default, which is pessimistic on those paths (10.9 ps on the
+  tile's worst register path and 14.4 ps at the top's), while the views and
+  sign-off time inputs one at a time (runs/11_view_arcs.rst). Changing the
+  layout stages would change every layout and needs a clean run of its own;
+  no check of the flow covers the effect.
+* Flat timing with the ports reads -0.9 ps of hold at FF on `fetch_last`,
+  because the flat session takes the input delays from the mean arrival of
+  all registers, tiles included (291.2 ps at FF), where the top's
+  constraints take them from the top's registers; the top's own sign-off
+  hold with the ports is +8.5 ps and the SoC view of the ports passes.
+  The flat check judges paths between registers (+8.5 ps).
 * The top model's minimum period covers the top's own register paths; the
   tiles' own figure stands in the tile's model. The shift models also hold
   the functional paths, and their `scan_en` and `test_mode` arcs are timed
@@ -196,8 +208,8 @@ Open:
   the layout tool, where a margin test sees them fail, but would need the
   same change to run in OpenROAD.
 
-No item of the sign-off command fails in the clean run. `signoff/pending`
-holds the spare check's row, and `tb/pending` none.
+No item of the sign-off command and no own script fails in the clean run
+at 6a2e19a. `signoff/pending` and `tb/pending` are empty.
 
 ## Building
 
@@ -217,8 +229,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 | `make check-spares` | The spare cells of each level's frozen and post-ECO layouts against the specification's spare plan (`make test-spares` shows it failing) |
 | `make spare-pictures` | Pictures of both post-ECO levels with the spare clusters marked |
 | `make model-check` | Every arc of both levels' timing models of both modes against flat timing at SS, TT and FF, and each model's minimum period against sign-off (`make test-model-check`) |
-| `make integrator-run` | The top timed as an SoC would, from its hand-off views alone (`make test-integrator-run`) |
+| `make integrator-run` | The top timed as an SoC would, from its hand-off views alone, with the neighbours clocked at the integration notes' arrivals, which must lie within 1 ps of the views' clock reports (`make test-integrator-run`) |
 | `make timer-paths` | The two paths behind release 1.1's slow model misses, in OpenSTA and in the timer that writes the models, with and without the views' hooks (after `make model-check`) |
+| `make timer-ports` | `fetch_ready`'s setup path in OpenSTA and in the layout tool against the same register's clock (after `make model-check`) |
+| `make stage-gap` | Each post-ECO level's setup in the layout tool's session with sign-off's parasitics, as it times by default and with the views' hook (after `make signoff`; a probe, not a check) |
 | `make vt-report` | The Vt report before and after the ECO (doc/vt_report.rst) |
 | `make tile-unit` | The tile unit bench with three and with two lanes |
 | `tb/run_bench.sh` | The testbench runs in Verilator with the clock-gate checks (`make bench-four-state` in four states) |
