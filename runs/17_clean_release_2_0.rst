@@ -93,7 +93,8 @@ Figures of the own scripts on the 1.2 GHz post-ECO layouts:
   between registers. With the ports, hold at FF reads -0.9 ps on one input,
   ``fetch_last`` into ``u_fetch_buffer.g_slot[1].word[120]``: the flat
   session takes the input delays from the register nearest the mean
-  arrival of all 53,146 registers, tiles included (291.2 ps at FF), where
+  arrival of all 53,146 registers, tiles included (the input launches at
+  291.2 ps at FF there), where
   the top's constraints at sign-off take them from the top's own registers
   (the top's sign-off hold at FF, ports included, is +8.5 ps). The check
   judges the paths between registers, so it passed.

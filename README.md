@@ -178,7 +178,8 @@ Open:
   no check of the flow covers the effect.
 * Flat timing with the ports reads -0.9 ps of hold at FF on `fetch_last`,
   because the flat session takes the input delays from the mean arrival of
-  all registers, tiles included (291.2 ps at FF), where the top's
+  all registers, tiles included (the input launches at 291.2 ps at FF
+  there), where the top's
   constraints take them from the top's registers; the top's own sign-off
   hold with the ports is +8.5 ps and the SoC view of the ports passes.
   The flat check judges paths between registers (+8.5 ps).
