@@ -240,4 +240,5 @@ Release 2.0 is therefore signed off at both grades on the layouts of
 miss of the a9ef1cd run is closed.
 
 CI (``.ci/run`` with an empty HOME in a fresh clone of a077abb) passed 14 of
-14 steps in 707 s beside the release runs.
+14 steps in 707 s beside the release runs, and a fresh clone of 85eaba2,
+the commit that records this run, in 724 s.

@@ -580,3 +580,14 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 106,968 um2 die
      - 17_clean_release_2_0.rst
+   * - CI (.ci/run, empty HOME, fresh clone) of the commit that records the clean run
+     - 85eaba2
+     - function checks of the 1.2 GHz configurations, flow, equivalence, early sign-off
+     - 14 passed, 0 failed, 724 s
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 17_clean_release_2_0.rst

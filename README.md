@@ -139,7 +139,7 @@ configurations; the hand-off views of both levels and both modes with the
 1.125 GHz constraints beside them; the cause of the layout tool's post-ECO
 setup gap (runs/17_clean_release_2_0.rst); CI (`make ci`, 14 steps: `.ci/run`
 with an empty HOME in a fresh clone passed 14 of 14 in 707 s at a077abb,
-beside the release runs).
+beside the release runs, and in 724 s at 85eaba2).
 
 Open:
 
