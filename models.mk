@@ -87,7 +87,7 @@ timer-ports: timing/timer_ports.py timing/timer_ports.tcl
 # Reports the worst setup path of each post-ECO level in the layout tool's session with the
 # post-ECO sign-off parasitics, once as it times by default and once with the view sessions'
 # hook; at the top also the fetch_ready output path. The figures are read beside the sign-off
-# runs' own (runs/17_stage_gap.rst). This is a probe, not a check: the layout tool's own verdict
+# runs' own (runs/17_clean_release_2_0.rst). This is a probe, not a check: the layout tool's own verdict
 # at the end of the session is printed and not judged, and the probe fails only where a session
 # stops before its last report.
 GAP_OUT ?= build/models/stage_gap

@@ -20,6 +20,12 @@ on the same builds, 01:13 to 02:00. Its log is
 ``runs/excerpts/clean_release_2_0.txt``; the record that ``--record`` wrote
 is ``runs/signoff.csv``.
 
+Beside it, a preview of the top on the development build decided nothing:
+its frozen top run failed ``levels``, because that build's tile GDS was
+newer than the tile run copied into it, and ``record``, and its Vt ECO
+stopped on a stale ``start.odb`` that ``make -o`` had kept. It was not taken
+further.
+
 The tile's frozen and post-ECO DEFs are byte-identical to those of the
 clean run at a9ef1cd, since no tile input changed. The top was laid out
 again. SIGNOFF PASS on all six configurations:

@@ -525,6 +525,17 @@ otherwise. A record of each run is in the file named in the last column.
      - not run
      - 28,333 cells; spares 35.7 um
      - 16_release_2_0.rst
+   * - Top preview on the development build beside the clean run (frozen top sign-off, then its Vt ECO)
+     - 6a2e19a
+     - top
+     - SIGNOFF FAIL rosehip_1200: levels (the build's tile GDS was newer than its copied tile run) and record; the Vt ECO then stopped on a stale start.odb that make -o had kept; not taken further, the clean run decides
+     - +17.5
+     - 0
+     - +8.8
+     - not run
+     - not run
+     - not run
+     - 17_clean_release_2_0.rst
    * - make signoff from a fresh clone of 6a2e19a (empty build/), --record, 22:22 to 01:13
      - 6a2e19a
      - tile and top, six configurations and every own script

@@ -3,7 +3,7 @@
 
 The top's output delays are taken from the clock pin of the register nearest the mean
 clock arrival. On the post-ECO top the layout tool's end-of-stage report reads the worst
-of these, fetch_ready, about 29 ps below sign-off. This runs timing/timer_ports.tcl first
+of these, fetch_ready, about 30 ps below sign-off. This runs timing/timer_ports.tcl first
 in OpenSTA, sign-off's timer, which chooses the register as the constraints do, then in
 each further timer with that same register, all on the model check's own inputs, and
 tabulates for each timer the data arrival, the reference register's clock arrival, the

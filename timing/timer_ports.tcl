@@ -6,6 +6,8 @@
 # the constraints' own helper and prints. The path is reported in full, with both clocks.
 
 source [file join [file dirname [info script]] timer_load.tcl]
+# The model check's flat constraints carry no uncertainty; this is the specification's setup
+# uncertainty of clk, as constraints/rosehip.sdc gives it.
 set_clock_uncertainty -setup 27 [get_clocks clk]
 
 if {[info exists ::env(PORTS_REFERENCE)] && $::env(PORTS_REFERENCE) ne ""} {

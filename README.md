@@ -95,7 +95,7 @@ run named above, commit 6a2e19a, unless the row names another run.
 | Compute clock, setup at SS | 833 ps / 889 ps | +10.0 ps tile, +15.0 ps top | +66.0 ps tile, +71.0 ps top | post-ECO sign-off runs of each grade |
 | Hold at FF | met | +8.5 ps tile, +8.5 ps top | the same layouts and hold | post-ECO sign-off runs |
 | Frozen levels at SS (Vt ECO start margins +10 / +15 ps) | met | +31.9 ps tile, +17.5 ps top (hold +8.5 / +8.8 ps) | judged at 1.2 GHz only | `rosehip_tile_1200`, `rosehip_1200` |
-| Layout tool's end-of-stage setup beside sign-off | | frozen +23.8 / +15.0 ps, post-ECO -1.0 / +0.6 ps (tile / top); with tied gate inputs timed one by one, as sign-off times them, the post-ECO register paths read +9.94 / +14.96 ps | | each level's `final.summary` and the ECO's `final.log`; `make stage-gap` of 661e027 on the clean run's builds |
+| Layout tool's end-of-stage setup beside sign-off | | frozen +23.8 / +15.0 ps, post-ECO -1.0 / +0.6 ps (tile / top); with tied gate inputs timed one by one, as sign-off times them, the post-ECO register paths read +9.94 / +14.96 ps | | each level's `final.summary` and the ECO's `final.log`; `make stage-gap` run at a077abb on the clean run's builds |
 | Fabric clock | 2 ns | met | met | post-ECO top sign-off |
 | Luma samples per 1,000 cycles, queue never empty | at least 7,100 | 7,984 | 7,984 | post-ECO top sign-off (bench) |
 | Cost latency, no other cost waiting | at most 30 cycles | 22 | 22 | post-ECO top sign-off (bench) |
@@ -111,7 +111,7 @@ run named above, commit 6a2e19a, unless the row names another run.
 | Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 61.884 x 124.2 um (7,686 um2), release 1.2's | | goals of every run |
 | Cells as placed | about 230,000 | 245,397 (8 x 27,133 + 28,333), of which 4,318 spares | | frozen sign-off runs (placement) |
 | Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | 29 clusters a tile, 22 at the top; top reach 35.7 um | | `make check-spares` |
-| Top hold cells | about 700 planned | 1,561 (1,017 behind input ports); 1,140 at a9ef1cd | | `checks/cell_classes.py` on the post-ECO top |
+| Top hold cells | about 700 planned | 1,561 (1,017 behind input ports); 1,140 at a9ef1cd | | `checks/cell_classes.py` run at a077abb on the clean run's post-ECO top DEF (and on that of a9ef1cd) |
 | Tile utilization | 58% | 60.5% with spares, 60.0% without (58.3% at the floorplan) | | the frozen tile's end-of-stage summary |
 | Static IR drop | 1% tile, 2% top | 0.55% tile, 1.03% top | 0.51% tile, 0.96% top | post-ECO sign-off runs |
 | Vt mix, tile | SLVT at most 25%, RVT at least 30% | 4.4% SLVT, 77.1% RVT (13.9% and 57.2% before the ECO) | the same cells | `make vt-report` |
