@@ -50,8 +50,10 @@ module rosehip_register_file (
   // phase completes while the logic is in reset is performed afterwards. A
   // phase captured after the release waits at most three cycles with the
   // logic in reset, so one that has waited four is stale from before the
-  // reset and is dropped. The age is a shift register rather than a count,
-  // so that it settles from any start state within four cycles of reset.
+  // reset: the age's third bit is set after three cycles waited, the edge
+  // that ends the fourth drops the phase, and hreadyout rises in the fifth
+  // cycle in reset. The age is a shift register rather than a count, so
+  // that it settles from any start state within three cycles of reset.
   // Only the delayed reset is read here, because the synchronizer's own
   // output falls asynchronously.
   logic       phase_active;
@@ -60,7 +62,7 @@ module rosehip_register_file (
   logic [3:0] phase_age;
   logic       stale;
 
-  assign stale = ~hreset_n & phase_age[3];
+  assign stale = ~hreset_n & phase_age[2];
 
   always_ff @(posedge hclk) begin
     if (hready) begin

@@ -27,8 +27,8 @@ module rosehip_tb_ahb (
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ = 2'b11;
 
-  // A data phase that has waited this many cycles in reset is stale. Its drop
-  // may show in the next cycle or one later, which the documents leave open.
+  // A data phase that has waited this many cycles in reset is stale, and
+  // hreadyout rises in its next cycle in reset at the latest.
   localparam int STALE_WAITS = 4;
   localparam int CAPTURED_WAIT_LIMIT = 8;
 
@@ -189,8 +189,7 @@ module rosehip_tb_ahb (
         end else if (running) begin
           ends = 1'b1;
           performed = 1'b1;
-        end else if (phase_reset_waits > STALE_WAITS ||
-                     (phase_reset_waits == STALE_WAITS && hreadyout === 1'b1 && hresp === 1'b0)) begin
+        end else if (phase_reset_waits >= STALE_WAITS) begin
           ends = 1'b1;
           dropped = 1'b1;
         end else begin
