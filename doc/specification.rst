@@ -306,8 +306,8 @@ bcast_row          16 samples of the row, sample ``j`` (region column ``j``) in 
                    ``10j+9:10j``
 bcast_original     Row ``bcast_row_index`` of the original subblock, 4 samples, sample
                    ``x`` in bits ``10x+9:10x``; meaningful for row indices 0 to 3
-bcast_first_x      ``mvx(F) >> 4`` for the subblock, 14 bits signed
-bcast_first_y      ``mvy(F) >> 4`` for the subblock, 14 bits signed
+bcast_first_x      Bits 2:0 of ``mvx(F) >> 4`` for the subblock, 3 bits
+bcast_first_y      Bits 2:0 of ``mvy(F) >> 4`` for the subblock, 3 bits
 bcast_walk_start   Row 0 of the walk's first subblock
 ================== =================================================================
 
@@ -318,9 +318,12 @@ other at the same period when the next group has started. ``bcast_first_x``
 and ``bcast_first_y`` are held for all rows of a subblock.
 
 A tile in the group computes its footprint's place in the region from its own
-vector: ``ox = (mvx >> 4) - bcast_first_x + 3`` and likewise ``oy``, both in
-0..6, and captures region rows ``oy`` to ``oy + 8``, columns ``ox`` to
-``ox + 8``. The tile holds an assertion of this range, checked on every subblock of every tile in every simulation.
+vector: ``ox = (mvx >> 4) - bcast_first_x + 3`` modulo 8 and likewise ``oy``,
+both in 0..6 by the proof above, and captures region rows ``oy`` to ``oy + 8``,
+columns ``ox`` to ``ox + 8``. Because the offset lies in 0..6, its low three
+bits need only the low three bits of each position. The tile's assertion,
+checked on every subblock of every tile in every simulation, can see only an
+offset of 7; an offset outside 0..6 by a multiple of 8 shows as a wrong cost.
 
 Candidate bus (top to tile)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -370,8 +370,8 @@ module rosehip
   // Walk of the first candidate's subblock vectors
   logic        record_valid;
   logic        record_take;
-  logic [13:0] record_first_x;
-  logic [13:0] record_first_y;
+  logic [2:0]  record_first_x;
+  logic [2:0]  record_first_y;
   logic [15:0] record_corner_x;
   logic [15:0] record_corner_y;
   logic [5:0]  record_index;
@@ -416,8 +416,8 @@ module rosehip
   logic [1:0][3:0]   bcast_row_index;
   logic [1:0][159:0] bcast_row;
   logic [1:0][39:0]  bcast_original;
-  logic [1:0][13:0]  bcast_first_x;
-  logic [1:0][13:0]  bcast_first_y;
+  logic [1:0][2:0]   bcast_first_x;
+  logic [1:0][2:0]   bcast_first_y;
   logic [1:0]        bcast_walk_start;
 
   rosehip_feeder u_feeder (

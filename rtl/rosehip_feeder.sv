@@ -10,8 +10,8 @@ module rosehip_feeder
   // Subblock records
   input  logic                 record_valid,
   output logic                 record_take,
-  input  logic [13:0]          record_first_x,
-  input  logic [13:0]          record_first_y,
+  input  logic [2:0]           record_first_x,
+  input  logic [2:0]           record_first_y,
   input  logic [15:0]          record_corner_x,
   input  logic [15:0]          record_corner_y,
   input  logic [5:0]           record_index,
@@ -38,8 +38,8 @@ module rosehip_feeder
   output logic [1:0][3:0]      bcast_row_index,
   output logic [1:0][159:0]    bcast_row,
   output logic [1:0][39:0]     bcast_original,
-  output logic [1:0][13:0]     bcast_first_x,
-  output logic [1:0][13:0]     bcast_first_y,
+  output logic [1:0][2:0]      bcast_first_x,
+  output logic [1:0][2:0]      bcast_first_y,
   output logic [1:0]           bcast_walk_start
 );
 
@@ -133,8 +133,8 @@ module rosehip_feeder
   logic [3:0]         current_fine;
   logic [4:0]         current_left;
   logic [4:0]         current_right;
-  logic [13:0]        current_first_x;
-  logic [13:0]        current_first_y;
+  logic [2:0]         current_first_x;
+  logic [2:0]         current_first_y;
 
   logic boundary;
   logic take;
@@ -260,8 +260,8 @@ module rosehip_feeder
   logic [3:0]  output_fine;
   logic [4:0]  output_left;
   logic [4:0]  output_right;
-  logic [13:0] output_first_x;
-  logic [13:0] output_first_y;
+  logic [2:0]  output_first_x;
+  logic [2:0]  output_first_y;
   logic        output_clock;
 
   rosehip_clock_gate u_output_gate (
@@ -338,8 +338,8 @@ module rosehip_feeder
     logic [3:0]   index;
     logic [159:0] samples;
     logic [39:0]  original;
-    logic [13:0]  first_x;
-    logic [13:0]  first_y;
+    logic [2:0]   first_x;
+    logic [2:0]   first_y;
 
     rosehip_clock_gate u_row_gate (
       .clk         (clk),

@@ -9,8 +9,8 @@ module rosehip_tile #(
   input  logic [3:0]   bcast_row_index,
   input  logic [159:0] bcast_row,
   input  logic [39:0]  bcast_original,
-  input  logic [13:0]  bcast_first_x,
-  input  logic [13:0]  bcast_first_y,
+  input  logic [2:0]   bcast_first_x,
+  input  logic [2:0]   bcast_first_y,
   input  logic         bcast_walk_start,
   input  logic         cand_load,
   input  logic [3:0]   cand_tag,
@@ -117,8 +117,8 @@ module rosehip_tile #(
   // Register the broadcast row
   logic [159:0]       row;
   logic [39:0]        original;
-  logic signed [13:0] first_x;
-  logic signed [13:0] first_y;
+  logic [2:0]         first_x;
+  logic [2:0]         first_y;
 
   always_ff @(posedge datapath_clk) begin
     row <= bcast_row;

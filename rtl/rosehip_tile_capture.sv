@@ -10,8 +10,8 @@ module rosehip_tile_capture #(
   input  logic [3:0]         row_index,
   input  logic [159:0]       row,
   input  logic [39:0]        original,
-  input  logic signed [13:0] first_x,
-  input  logic signed [13:0] first_y,
+  input  logic [2:0]         first_x,
+  input  logic [2:0]         first_y,
   input  logic               subblock_accept,
   input  logic               subblock_first,
   input  logic               subblock_last,
@@ -32,18 +32,20 @@ module rosehip_tile_capture #(
   localparam logic [3:0] HORIZONTAL_START_ROW = 4'(6 + LANES);
 
   // Place the footprint in the region
-  // Only the low three bits reach the selection, because a member's
-  // footprint lies within 0..6. The full values feed the assertion.
-  logic signed [15:0] offset_x_full;
-  logic signed [15:0] offset_y_full;
+  // A member's footprint lies within offsets 0..6, so the offset is taken
+  // modulo 8 from the low three bits of both integer positions, and the
+  // broadcast carries only those bits of the first candidate's. Modulo 8 the
+  // assertion can see an offset of 7 only.
+  logic [2:0] member_offset_x;
+  logic [2:0] member_offset_y;
 
   always_comb begin
-    offset_x_full = 16'(subblock_vector_x >>> 4) - 16'(first_x) + 16'sd3;
-    offset_y_full = 16'(subblock_vector_y >>> 4) - 16'(first_y) + 16'sd3;
+    member_offset_x = subblock_vector_x[6:4] - first_x + 3'd3;
+    member_offset_y = subblock_vector_y[6:4] - first_y + 3'd3;
   end
 
   footprint_in_region : assert property (@(posedge clk) disable iff (!reset_n)
-    subblock_accept |-> offset_x_full >= 0 && offset_x_full <= 6 && offset_y_full >= 0 && offset_y_full <= 6);
+    subblock_accept |-> member_offset_x != 3'd7 && member_offset_y != 3'd7);
 
   // Hold the subblock's placement
   logic       subblock_clk;
@@ -61,8 +63,8 @@ module rosehip_tile_capture #(
   );
 
   always_ff @(posedge subblock_clk) begin
-    held_offset_x <= offset_x_full[2:0];
-    held_offset_y <= offset_y_full[2:0];
+    held_offset_x <= member_offset_x;
+    held_offset_y <= member_offset_y;
     held_first <= subblock_first;
     held_last <= subblock_last;
   end
@@ -91,8 +93,8 @@ module rosehip_tile_capture #(
   always_comb begin
     capture_row = subblock_accept || (capturing && row_valid);
     capture_half = subblock_accept ? ~half : half;
-    offset_x = subblock_accept ? offset_x_full[2:0] : held_offset_x;
-    offset_y = subblock_accept ? offset_y_full[2:0] : held_offset_y;
+    offset_x = subblock_accept ? member_offset_x : held_offset_x;
+    offset_y = subblock_accept ? member_offset_y : held_offset_y;
     footprint_row = row_index - 4'(offset_y);
     footprint_write = capture_row && row_index >= 4'(offset_y) && footprint_row <= 4'd8;
     window = 90'(row >> (10 * offset_x));

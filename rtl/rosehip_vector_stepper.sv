@@ -24,8 +24,8 @@ module rosehip_vector_stepper (
   // Subblock records for the feeder
   output logic        record_valid,
   input  logic        record_take,
-  output logic [13:0] record_first_x,
-  output logic [13:0] record_first_y,
+  output logic [2:0]  record_first_x,
+  output logic [2:0]  record_first_y,
   output logic [15:0] record_corner_x,
   output logic [15:0] record_corner_y,
   output logic [5:0]  record_index,
@@ -251,8 +251,8 @@ module rosehip_vector_stepper (
   );
 
   always_ff @(posedge record_clock) begin
-    record_first_x    <= first_x;
-    record_first_y    <= first_y;
+    record_first_x    <= first_x[2:0];
+    record_first_y    <= first_y[2:0];
     record_corner_x   <= 16'(walk_origin_x) + {11'd0, column, 2'd0} - 16'd5 + 16'(first_x);
     record_corner_y   <= 16'(walk_origin_y) + {11'd0, row, 2'd0} - 16'd5 + 16'(first_y);
     record_index      <= index;

@@ -105,10 +105,5 @@ reason = "a 32 x 32 CU's cost fits in 24 bits, and the port keeps the result por
 
 [[allow]]
 what = "unread_input"
-names = ["bcast_first_x", "bcast_first_y"]
-reason = "the capture needs only the low three bits of the offset; the upper bits feed the footprint-range assertion in simulation"
-
-[[allow]]
-what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer to bypass; the port keeps the test interface the same at every level"
