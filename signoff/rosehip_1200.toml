@@ -80,13 +80,19 @@ reason = "each reset is released through its domain's two-stage synchronizer"
 
 [[allow]]
 what = "constant_output"
-names = ["hrdata", "res_cost"]
-reason = "register bits that the interface defines as reading 0, and the cost bits above the 24 that a 32 x 32 CU can reach"
+names = ["hrdata[15]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]",
+         "hrdata[29]", "hrdata[31]",
+         "res_cost[24]", "res_cost[25]", "res_cost[26]", "res_cost[27]", "res_cost[28]", "res_cost[29]", "res_cost[30]", "res_cost[31]"]
+reason = "hrdata bits 15, 23 to 27, 29 and 31, which the interface defines as reading 0, and res_cost bits 31:24, above the 24 that a 32 x 32 CU can reach"
 
 [[allow]]
 what = "unread_input"
-names = ["fetch_data", "hsize", "hburst", "hprot", "haddr", "htrans", "hwdata"]
-reason = "bits that the interface says are ignored: fetch_data[127:120] and the unused bits of original beats, hsize, hburst, hprot, haddr[1:0], htrans[0] and the write-data bits of fields that do not exist"
+names = ["hsize", "hburst", "hprot",
+         "fetch_data[120]", "fetch_data[121]", "fetch_data[122]", "fetch_data[123]", "fetch_data[124]", "fetch_data[125]", "fetch_data[126]", "fetch_data[127]",
+         "haddr[0]", "haddr[1]", "htrans[0]",
+         "hwdata[15]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]",
+         "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "bits that the interface says are ignored: hsize, hburst and hprot whole, fetch_data[127:120], haddr[1:0], htrans[0], and hwdata[15] and hwdata[31:23], the write-data bits of fields that do not exist"
 
 [[crossing]]
 scheme = "synchroniser"
