@@ -22,9 +22,10 @@ synthesize = SYNTH_TOP=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
 	$(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(4)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
-# The top lets STA-9716 pass for the tile's cost_value pins alone. The cost is 24 bits
-# zero-extended to 32, so the tile's view has no arc on the tied bits 31:24.
-TOP_LAYOUT_FLAGS ?= --allow STA-9716:cost_value
+# The top lets STA-9716 pass for the tile's cost_value pins 31:24 alone. The cost is 24
+# bits zero-extended to 32, so the tile's view has no arc on those tied bits. The text
+# after CODE: matches the message as a literal substring, so each bit is named.
+TOP_LAYOUT_FLAGS ?= --allow "STA-9716:cost_value[24],STA-9716:cost_value[25],STA-9716:cost_value[26],STA-9716:cost_value[27],STA-9716:cost_value[28],STA-9716:cost_value[29],STA-9716:cost_value[30],STA-9716:cost_value[31]"
 
 # Run a layout script: script, build folder, log name, further variables, further flags
 layout = FLOW_BUILD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/layout_hooks.tcl $(4) \
