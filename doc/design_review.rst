@@ -107,7 +107,7 @@ Second review
      - Port delays have no stated clock reference, while the tree to the far tile is about 1.1 ns long.
      - medium
      - Port delays count from the mean arrival at the port registers. The SoC clocks the controller and fetcher at that arrival, which the integration notes give for each corner.
-     - Sign-off's sdc and clocks checks (port registers within 30 ps of their mean), and the integration notes, which give the mean arrival of 709 ps at SS and 404 ps at FF.
+     - Sign-off's sdc and clocks checks (port registers within 30 ps of their mean), and the integration notes, which give the mean arrival at each corner.
    * - R6
      - ``fetch_ready`` would depend on the offered beat's buffer field, 28 ps before that field arrives.
      - medium

@@ -591,7 +591,8 @@ Software
    its GEOMETRY before the load ends.
 
 A command may be sent before its buffer's load has ended. It waits in the
-queue, and so do the commands behind it.
+queue, and so do the commands behind it. Send the loads in the order in which
+the commands use the CUs.
 
 What was not checked
 --------------------
@@ -621,6 +622,3 @@ What was not checked
   are proven to shift, not to capture.
 * The IR-drop split holds for the feed on both long edges only. A package
   or bump plan was not analysed.
-* In the release 2.0 layouts, two registers of the top lie 49.8 um from a
-  complete spare cluster, beyond the 40 um of the spare plan, so a metal fix
-  near them would reach farther for its spares.

@@ -103,7 +103,8 @@ A beat for a buffer that is not free waits at the head of the input buffer and
 blocks every beat behind it, so the fetcher sees ``fetch_ready`` fall once two
 beats wait. A buffer is free after reset, and again once the group that holds
 its ``cmd_release`` command has read its last region row. The buffer is busy
-from the ``fetch_last`` beat on. A load that ends early leaves the rest of the
+from the ``fetch_last`` beat on. Loads of the two buffers may interleave. Each
+buffer counts its own beats. A load that ends early leaves the rest of the
 original CU as it was, and the costs against it are not defined.
 
 AHB-Lite slave (``hclk``)
@@ -136,8 +137,9 @@ such a data phase.
 Registers
 ~~~~~~~~~
 
-Reads of unmapped addresses return 0. Writes to unmapped or read-only
-addresses are ignored. The response differs by release:
+Reads of unmapped addresses, and bits that a register does not define, return
+0. Writes to unmapped or read-only addresses are ignored. The response differs
+by release:
 
 =========== ==================================================================
 Release     Response
@@ -181,7 +183,7 @@ Bits   Field          Reset Description
 22:16  origin_y       32    Window row of the CU's top-left sample (0 to 127)
 ====== ============== ===== ==============================================================
 
-Other bits read as 0. A code of 3 reads back as 3.
+A code of 3 reads back as 3.
 
 STATUS (each bit passes through a two-stage synchronizer from ``clk``, so it
 lags the compute side by up to three ``hclk`` cycles):
@@ -221,6 +223,9 @@ Command for a buffer after that buffer's         It waits, before the admission 
 ``cmd_release`` command                          buffer's next load and its geometry copy end
 Fetch beat for a busy buffer                     It waits in the input buffer and blocks the beats
                                                  behind it; ``fetch_ready`` falls when two wait
+Fetch beat for a buffer that is not free, sent   Forbidden. The block stops until ``rst_n``
+ahead of a beat that an earlier command waits
+for
 GEOMETRY write while the buffer is loading       The value present when the load's geometry copy
                                                  is taken applies; the order of a write in the
                                                  same ``hclk`` cycle as the copy is free
@@ -236,10 +241,10 @@ All tile enables clear                           No group opens; commands queue 
                                                  starts only with room for all its costs, so the
                                                  command queue fills and ``cmd_ready`` falls
 ``rst_n`` alone                                  Queue, groups, tiles, costs and both buffers'
-                                                 states are cleared. ``cmd_ready`` and
-                                                 ``fetch_ready`` fall within 3 edges of the
-                                                 assertion, and a transfer before that is
-                                                 cleared with the rest. Both buffers are free after
+                                                 states are cleared. ``cmd_ready``,
+                                                 ``fetch_ready`` and ``res_valid`` fall within 3
+                                                 edges of the assertion, and a transfer before
+                                                 that is cleared with the rest. Both buffers are free after
                                                  it. The registers keep their values, and the
                                                  next geometry copy takes them
 ``hresetn`` alone                                Registers return to their reset values. A copy

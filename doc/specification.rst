@@ -217,7 +217,7 @@ Beats enter a two-entry input buffer. ``fetch_ready`` is a register that is
 high when the buffer holds at most one beat after this cycle and the compute
 logic is out of reset, so it never depends on the beat offered. The head beat
 is written when its buffer is free; otherwise it waits, and every beat behind
-it waits too.
+it waits too. A free buffer takes one beat a cycle.
 
 Command queue and groups
 ------------------------
@@ -315,7 +315,8 @@ The rows of a subblock are presented in 16 consecutive cycles. With three
 horizontal lanes the next subblock follows at once (a period of 16 cycles);
 with two lanes two idle cycles follow (a period of 18). Walks follow each
 other at the same period when the next group has started. ``bcast_first_x``
-and ``bcast_first_y`` are held for all rows of a subblock.
+and ``bcast_first_y`` are held for all rows of a subblock. The other
+``bcast_`` fields are ignored while ``bcast_valid`` is low.
 
 A tile in the group computes its footprint's place in the region from its own
 vector: ``ox = (mvx >> 4) - bcast_first_x + 3`` modulo 8 and likewise ``oy``,
@@ -334,7 +335,8 @@ geometry codes and six 18-bit vectors) are shared by all tiles, and
 candidate between two walk starts, at least 8 cycles before the walk that
 scores it. The walk that starts next after a tile's load is that candidate's
 walk. A tile's candidate setup (affine parameters, first subblock vector and
-the offset table) must be complete within those 8 cycles.
+the offset table) must be complete within those 8 cycles. The candidate fields
+are ignored in a cycle without ``cand_load``.
 
 Cost return (tile to top)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,7 +381,8 @@ Result register                                             1      23
 
 The tile's share is at most 20 cycles from the last row at its ports to
 ``cost_valid``. Two lanes add six cycles of horizontal backlog (29), so a
-two-lane tile filters straight from its input register.
+two-lane tile filters straight from its input register. With two lanes the
+tile's share is at most 26 cycles (29 in all).
 
 Tile datapath
 -------------
@@ -425,10 +428,11 @@ Reset               Minimum assertion              Effect
 =================== ============================== ============================================
 ``rst_n``           8 ``clk`` cycles, ``clk``      Clears the command queue, groups, tiles,
                     running                        collector, fetch input buffer and both
-                                                   buffers' states (free). ``cmd_ready`` and
-                                                   ``fetch_ready`` go low 3 edges after the
-                                                   assertion at the latest and rise 5 edges
-                                                   after the release. A transfer in the edges
+                                                   buffers' states (free). ``cmd_ready``,
+                                                   ``fetch_ready`` and ``res_valid`` go low 3
+                                                   edges after the assertion at the latest, and
+                                                   the readies rise 5 edges after the release.
+                                                   A transfer in the edges
                                                    before they fall is accepted by logic that
                                                    is still running and is then cleared with
                                                    the queue. SRAM contents are kept but no
@@ -452,7 +456,9 @@ its data phase waits with ``hreadyout`` low until the logic leaves reset. The
 access is then performed. Such a phase waits at most three ``hclk`` cycles
 with the logic in reset, so a captured phase that has waited four cycles in
 reset is stale from before the reset and is dropped, and ``hreadyout``
-rises in the fifth cycle in reset at the latest. For phases captured before
+rises in the fifth cycle in reset at the latest. The master may complete the
+address phase that it presents when ``hresetn`` falls, and starts no transfer
+after it until ``hresetn`` rises, as AHB requires. For phases captured before
 the reset, ``hreadyout`` is then high for the rest of the reset, as AHB
 requires, from the eighth ``hclk`` edge of the reset at the latest, whatever
 state the registers started in. A phase captured later in the reset waits
@@ -470,7 +476,7 @@ within 100 ps. The SRAM clock pins must be no later than the registers that
 drive them, because the SRAM view has a flat 50 ps hold on every input.
 
 The port delays count from the mean clock arrival at the port registers, not
-from the ``clk`` pin (709 ps at SS and 404 ps at FF on the routed top). The SoC must clock the controller's and the fetcher's
+from the ``clk`` pin. The SoC must clock the controller's and the fetcher's
 registers at the block's mean port-register arrival, which is reported for
 each corner in the integration notes once the tree is built. An SoC that
 aligns the ``clk`` pin itself with its neighbours' registers misses the port
@@ -499,7 +505,7 @@ CU     Subblocks Walk (cycles) Samples a cycle, waiting
 ====== ========= ============= ==========================
 
 A window load takes at least 768 + 2 x (subblocks) beats, which bounds the
-rate for small CUs with few steps: an 8 x 8 CU needs at least eight steps to
+rate for small CUs with few steps: an 8 x 8 CU needs at least seven steps to
 hide the next CU's load.
 
 Threshold voltage
