@@ -59,7 +59,7 @@ module rosehip_register_file (
   logic       phase_active;
   logic       phase_write;
   logic [4:0] phase_select;
-  logic [3:0] phase_age;
+  logic [2:0] phase_age;
   logic       stale;
 
   assign stale = ~hreset_n & phase_age[2];
@@ -69,10 +69,10 @@ module rosehip_register_file (
       phase_active <= hsel & htrans[1];
       phase_write  <= hwrite;
       phase_select <= address_select;
-      phase_age    <= 4'd0;
+      phase_age    <= 3'd0;
     end else begin
       phase_active <= phase_active & ~stale;
-      phase_age    <= {phase_age[2:0], ~hreset_n};
+      phase_age    <= {phase_age[1:0], ~hreset_n};
     end
   end
 
