@@ -348,6 +348,23 @@ proc first_stage {flop first_stages} {
   return 0
 }
 
+# Stop where a first-stage pattern matches no scan flop
+# A pattern that matches nothing would let a chain end on the stage that it names.
+proc check_first_stages {flops first_stages} {
+  foreach pattern $first_stages {
+    set found 0
+    foreach flop $flops {
+      if {[first_stage $flop [list $pattern]]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "scan: no scan flop matches the synchronizer first stage $pattern"
+    }
+  }
+}
+
 # Stitch chains again along the clock tree
 # The scan flops of one clock are taken in the order of the walk from its port and cut into
 # chains of equal length. A chain never ends on a synchronizer's first stage: such a flop

@@ -44,6 +44,7 @@ estimate_parasitics -placement
 # Chains stitched by location before the tree cross between leaves at almost every link,
 # and each such link needs hold cells for the skew between the leaves. Along the tree, a
 # link crosses leaves only where a leaf's flops end.
+check_first_stages [concat [scan_flops clk] [scan_flops hclk]] $synchronizer_first_stages
 restitch_by_clock clk [scan_flops clk] {scan_in[32] scan_in[33] scan_in[34]} \
   {scan_out[32] scan_out[33] scan_out[34]} $synchronizer_first_stages
 restitch_by_clock hclk [scan_flops hclk] {scan_in[35]} {scan_out[35]} $synchronizer_first_stages

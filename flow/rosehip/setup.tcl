@@ -70,8 +70,9 @@ set clock_buffer_distance 150
 # Each SRAM is clocked at least this much ahead of its registers on the global routes
 set sram_clock_lead 10
 # Scan chains never end on these synchronizer first stages
-set synchronizer_first_stages {u_config_copy.request_sync\[0\]* u_config_copy.acknowledge_sync\[0\]* \
-  u_status_sync.first_stage*}
+# Each pattern is braced as a list element, so that its escaped brackets reach the match.
+set synchronizer_first_stages [list {u_config_copy.request_sync\[0\]*} {u_config_copy.acknowledge_sync\[0\]*} \
+  {u_status_sync.first_stage*}]
 # Setup repair aims past zero, to leave room for the difference between the layout
 # tool's extraction and sign-off's.
 set setup_margin 15
