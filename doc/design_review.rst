@@ -393,3 +393,40 @@ measured.
      - low
      - The comment gives the 550 ps against the period of each grade.
      - None (a comment).
+
+Release 2.0.1
+-------------
+
+Three faults of the delivered release 2.0 and one of the flow that its first
+clean run showed. Each row's run is the release 2.0.1 clean run at commit
+02375be unless it names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 20
+     - A phase that waits in the fabric reset was dropped at the end of its fifth cycle in reset, so ``hreadyout`` rose in the sixth, one cycle past the bound of Resets and of AHB-Lite's ``HREADYOUT`` high in reset: the age register's bit 3 is set only after four cycles waited.
+     - medium
+     - ``stale`` reads bit 2 of a three-bit age, so the edge that ends the fourth cycle waited drops the phase.
+     - ``test=error_resets +seed=9`` of the locked bench, which failed on release 2.0's register file (write of 0x006, 4 cycles waited in reset, ``hreadyout`` 0 where 1 is expected) and passes; bench and gatesim of the top configurations.
+   * - 21
+     - ``bcast_first_x`` and ``bcast_first_y`` crossed the strip at 14 bits, through the vector stepper's record, the feeder and both broadcast copies, to every tile, which reads bits 2:0 alone; bits 13:3 fed a simulation assertion (22 bits, about 110 top registers and their repeaters).
+     - low
+     - The fields are 3 bits from the stepper's record to the tile's input register. The tile takes the footprint offset modulo 8, and its assertion sees an offset of 7 only.
+     - The tile's structure check with no unread-input allowance on those ports: it lists the 22 upper bits on release 2.0's floorplan netlist (``runs/excerpts/structure_bcast.txt``) and passes in the tile configurations; costs bit-exact in bench and gatesim, and the tile unit bench.
+   * - 22
+     - The top configurations allowed constant outputs and unread inputs by bus name (``hrdata``, ``res_cost``, ``fetch_data``, ``haddr``, ``htrans``, ``hwdata``), which the structure check reads as every bit, so a tied ``res_cost[3]`` or an unconnected ``fetch_data[50]`` passed. The layout tool's allowance for tile pins without a timing arc matched every ``cost_value`` pin.
+     - low
+     - Each allowance names the bits that its reason gives; ``hsize``, ``hburst`` and ``hprot`` stay whole. The layout tool's allowance names ``cost_value[24]`` to ``cost_value[31]``.
+     - The top's structure check on a copy of the frozen top's DEF with ``fetch_data[50]`` left unread fails with the new configuration and passes with release 2.0's (``runs/excerpts/structure_top_bits.txt``); the structure check of every configuration, whose ``listed`` item fails on a name that matches no finding.
+   * - 23
+     - The top's chain restitch compared each flop with synchronizer first-stage patterns whose escaped brackets Tcl's list parsing removed, so ``request_sync[0]`` and ``acknowledge_sync[0]`` of the configuration copy were never recognised. On the first release 2.0.1 layout the fabric chain ended on ``request_sync[0]``, whose first stage then fed ``scan_out[35]``, and sign-off's crossings check failed.
+     - medium
+     - The patterns are braced list elements, and the clock-tree stage stops where a pattern matches no scan flop.
+     - Crossings of every top configuration; the new stop fails on the old list and passes on the new one, which matches all seven first stages (placed top of commit f0502ef).

@@ -262,3 +262,12 @@ metal-only patch and release 1.2 tied it low. Every port therefore behaves as
 in release 1.3. ``clk`` runs at 833 ps in the 1.2 GHz grade and at 889 ps in
 the 1.125 GHz grade. Every rule on this page is counted in clock cycles, so
 it holds at both grades.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 adds, removes and moves no port. One behaviour differs from
+release 2.0: an AHB-Lite phase that was captured while the fabric logic is
+in reset and has waited four cycles in reset is dropped as stale with
+``hreadyout`` high in the fifth cycle in reset, where release 2.0 held it
+low for one cycle more (specification, Resets).
