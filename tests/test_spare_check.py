@@ -50,16 +50,20 @@ class SpareCheck(unittest.TestCase):
     def setUpClass(cls):
         print('spare check tests: judging the unchanged layout', flush=True)
         cls.status, cls.output = run_check(os.path.join(ROOT, TILE_BUILD, STAGE))
-        match = re.search(r'largest distance from a register to a complete cluster: [\d.]+ um \((\S+)\)', cls.output)
+        match = re.search(r'largest distance from a register to a complete cluster: [\d.]+ um \((\S+)\), '
+                          r'bound ([\d.]+) um', cls.output)
         cls.farthest = match.group(1) if match else None
+        cls.bound = float(match.group(2)) if match else None
 
     def test_unchanged_layout_passes(self):
         self.assertEqual(self.status, 0, self.output[-3000:])
         self.assertIn('SPARES PASS', self.output)
 
     def test_removed_cluster_fails(self):
-        # Remove the cluster nearest to the register farthest from any, together with its
-        # nets and listing lines, so that only the distance can fail.
+        # Remove every cluster whose centre lies within 1.5 times the bound of the register
+        # farthest from any, together with their nets and listing lines, so that only the
+        # distance can fail. The nearest cluster alone is not enough where a second one lies
+        # almost as near: on the release 2.0.1 tile that left 19.8 um against 20 um.
         self.assertIsNotNone(self.farthest, self.output[-3000:])
         centres = {}
         for line in self.output.splitlines():
@@ -73,20 +77,24 @@ class SpareCheck(unittest.TestCase):
         place = re.search(r'^\s*-\s+\S*' + escaped + r'\s+\S+\s+\+\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)', text, re.M)
         self.assertIsNotNone(place, f'register {self.farthest} not found in the DEF')
         x, y = int(place.group(1)) / scale, int(place.group(2)) / scale
-        cluster = min(centres, key=lambda key: abs(centres[key][0] - x) + abs(centres[key][1] - y))
-        prefix = f'spare_c{cluster}_'
-        print(f'    removing cluster {cluster}, nearest to {self.farthest}', flush=True)
+        reach = 1.5 * self.bound
+        clusters = sorted(key for key in centres
+                          if ((centres[key][0] - x) ** 2 + (centres[key][1] - y) ** 2) ** 0.5 <= reach)
+        self.assertTrue(clusters, f'no cluster within {reach:.1f} um of {self.farthest}')
+        self.assertLess(len(clusters), len(centres), 'every cluster lies within reach of the register')
+        prefixes = tuple(f'spare_c{cluster}_' for cluster in clusters)
+        print(f'    removing clusters {", ".join(clusters)}, within {reach:.1f} um of {self.farthest}', flush=True)
 
         components = re.search(r'^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS', text, re.M | re.S)
         kept = [statement for statement in re.findall(r'^\s*-.*?;\s*\n', components.group(2), re.M | re.S)
-                if not statement.split()[1].startswith(prefix)]
+                if not statement.split()[1].startswith(prefixes)]
         text = text[:components.start()] + f'COMPONENTS {len(kept)} ;\n' + ''.join(kept) + text[components.end(2):]
         nets = re.search(r'^NETS (\d+) ;\n(.*?)^END NETS', text, re.M | re.S)
         statements = re.findall(r'^\s*-.*?;\s*\n', nets.group(2), re.M | re.S)
-        kept = [statement for statement in statements if not statement.split()[1].startswith(prefix)]
+        kept = [statement for statement in statements if not statement.split()[1].startswith(prefixes)]
         text = text[:nets.start()] + f'NETS {len(kept)} ;\n' + ''.join(kept) + text[nets.end(2):]
         write(layout + '.def', text)
-        listing = [line for line in read(layout + '.spares').splitlines() if not line.startswith(prefix)]
+        listing = [line for line in read(layout + '.spares').splitlines() if not line.startswith(prefixes)]
         write(layout + '.spares', '\n'.join(listing) + '\n')
 
         status, output = run_check(layout)
