@@ -261,6 +261,31 @@ those views the models' minimum period on ``clk`` (873.9 ps at SS) was
 within the 889 ps clock with 15.1 ps to spare, as the block was at
 sign-off.
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is a new layout of both levels in release 2.0's outline,
+floorplan, pins, power grid, IR split and spare plan, with the same views
+and both speed grades. For an SoC that holds release 2.0, it changes:
+
+* Masks: every mask changes.
+* Ports: none is added, removed or moved. An AHB-Lite phase that has waited
+  four cycles with the fabric logic in reset is dropped with ``hreadyout``
+  high in the fifth cycle in reset, one cycle earlier than in release 2.0
+  (the interface, Release 2.0.1).
+* Tile views: the tile's ``bcast_first_x`` and ``bcast_first_y`` pins are
+  3 bits wide, where they were 14.
+* Scan: the top's compute chains hold 2,009, 2,010 and 2,010 flops and
+  invert on bit 32 only, where release 2.0's held 2,046, 2,046 and 2,047 and
+  inverted on bit 34; the fabric chain holds 114 and does not invert, where
+  release 2.0's held 115 and inverted (Test). The tile chains are unchanged.
+* Timing: the mean clock arrival at the port registers moves. The table in
+  Clocks still gives release 2.0's arrivals, since the release 2.0.1 views
+  have not been written and checked against it yet; the ECO's
+  own clock report of the release 2.0.1 top gives 526.5 ps at SS and
+  366.2 ps at FF for the ``clk`` port registers (478.3 and 333.0 ps in
+  release 2.0). Do not take the table's figures for release 2.0.1.
+
 Release 2.0
 -----------
 
@@ -275,8 +300,8 @@ release 1.3, it changes:
   RTL, so ``hresp`` is driven from ``hclk`` registers of the register file
   and has clock-to-output arcs from ``hclk``, as in release 1.3.
 * Scan: the response register is an ordinary register of the fabric chain,
-  stitched by location with the others. The chain holds 115 registers and
-  inverts (Test).
+  stitched by location with the others. The chain held 115 registers and
+  inverted.
 * Spares: the new base carries its own spares, and none is used (Spare
   cells).
 * Timing: the port budgets are unchanged in picoseconds, so at 833 ps the
@@ -513,29 +538,22 @@ flops (see Spare cells) are the only registers off the chains.
    * - Top compute
      - 32 to 34
      - ``clk``
-     - 2,046, 2,046, 2,047
-     - bit 34 only
+     - 2,009, 2,010, 2,010
+     - bit 32 only
    * - Top fabric
      - 35
      - ``hclk``
-     - 114 in release 1.2, 115 in releases 1.3 and 2.0
-     - no in release 1.2, yes in releases 1.3 and 2.0
+     - 114
+     - no
 
-The chain lengths before release 1.3 come from ``make check-scan-top`` on the
-final netlists of the clean-checkout run at commit 10025ad, which shifts
-every chain in simulation. Each chain is stitched along its clock tree after
-the tree is built. The ECO swaps threshold flavours only and leaves the
-chains as they are. A chain inverts when it holds an odd number of flops,
-because each flop drives the next one from its inverting output.
-
-Release 1.3's metal-only ECO appended its response register (the spare flop
-``spare_c10_flop_1``) to the end of the fabric chain, and ``make
-check-scan-top-metal-eco`` checked the chain's length and inversion on the
-release 1.3 netlist at commit 7e8d76d. In release 2.0 the response register
-is part of the RTL and is stitched by location with the other fabric
-registers. The release 2.0 lengths are those that the scan stitch of the
-first release 2.0 layouts reported after the clock tree, and ``make
-check-scan-top`` shifts every chain of the final netlists at sign-off.
+The lengths are release 2.0.1's, as the scan stitch of its layouts
+reported them after the clock tree in the clean run at commit 02375be, and
+``make check-scan-top`` shifts every chain of the final netlists at
+sign-off. Each chain is stitched along its clock tree after the tree is
+built, and none ends on a synchronizer's first stage. The ECO swaps
+threshold flavours only and leaves the chains as they are. A chain inverts
+when it holds an odd number of flops, because each flop drives the next one
+from its inverting output.
 
 Shift runs at 200 MHz on both clocks: ``clk`` and ``hclk`` at a 5 ns period,
 which is what the shift-mode constraints and sign-off time. The tester must
@@ -556,11 +574,13 @@ OAI22, an XNOR2, an ``SDFHx1`` scan flop and a low and a high tie cell),
 named ``spare_cNN_*``. In release 1.2 each tile holds 28 clusters, so that
 every tile register lies within 20 um of one, and the top holds 22, within
 40 um of every register of its own logic. The placement script sizes the set
-for each layout, so the count changes with the base. Release 2.0 holds 29
-clusters in each tile (every register within 17.5 um of one) and 22 at the
-top. The specification's section on spare cells gives the plan and its
-reasons. The pictures below mark the clusters of the release 2.0 post-ECO
-builds in yellow.
+for each layout, so the count changes with the base. Release 2.0.1 holds 29
+clusters in each tile (every register within 18.2 um of one) and 22 at the
+top, where one register, ``u_config_copy.holding[2]``, lies 44.2 um from the
+nearest complete cluster, beyond the plan's 40 um (What was not checked).
+The specification's section on spare cells gives the plan and its reasons.
+The pictures below mark the clusters of the release 2.0.1 post-ECO builds in
+yellow.
 
 .. image:: images/rosehip_tile_spares.png
    :width: 25%
@@ -622,3 +642,6 @@ What was not checked
   are proven to shift, not to capture.
 * The IR-drop split holds for the feed on both long edges only. A package
   or bump plan was not analysed.
+* In the release 2.0.1 layouts, the top register ``u_config_copy.holding[2]``
+  lies 44.2 um from a complete spare cluster, beyond the 40 um of the spare
+  plan, so a metal fix near it would reach farther for its spares.

@@ -602,3 +602,36 @@ otherwise. A record of each run is in the file named in the last column.
      - not run
      - not run
      - 17_clean_release_2_0.rst
+   * - Release 2.0.1, first clean run (make signoff --record, fresh clone), stopped by hand
+     - f0502ef
+     - tile and top, frozen
+     - frozen tile SIGNOFF PASS (27); frozen top failed crossings (fabric chain ended on a synchronizer's first stage)
+     - +29.3 tile
+     - 0
+     - +8.4 tile
+     - 0
+     - 0
+     - not judged
+     - 18_release_2_0_1.rst
+   * - Structure probes of release 2.0.1's allowances
+     - e835073 and 83517fc, on the floorplan netlists of 6bbdc90 and e835073 and the frozen top of f0502ef
+     - tile and top netlists
+     - tile: 22 broadcast bits unread before, none after; top: fetch_data[50] left unread fails with bit-named allowances, passes with release 2.0's
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 18_release_2_0_1.rst
+   * - Release 2.0.1 clean run (make signoff --record, fresh clone), with make release-1200 and release-1125 beside its lanes
+     - 02375be
+     - both levels, six configurations, own scripts
+     - SIGNOFF PASS on all six (27, 29, 28, 30, 28, 30 checks); own scripts: 13 passed, check-spares and test-spares failed, the rest unfinished at the session's end; release: both tiles PASS (29), both tops unfinished
+     - +10.0 tile, +15.0 top (833 ps)
+     - 0
+     - +8.3 tile, +5.8 top
+     - 0
+     - 0
+     - 245,050 placed cells; 1,016 top hold cells; top spare reach 44.2 um (fails 40 um)
+     - 18_release_2_0_1.rst

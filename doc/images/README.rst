@@ -19,20 +19,19 @@ flow had a clock tree.
      - Database
      - Commit
    * - ``rosehip_final.png``
-     - Top, routed, after the Vt ECO of release 2.0 (release 2.0 clean run of the fixed flow)
-     - 6a2e19a
+     - Top, routed, after the Vt ECO of release 2.0.1 (release 2.0.1 clean run)
+     - 02375be
    * - ``rosehip_tile_final.png``
-     - Tile, routed, after the Vt ECO of release 2.0 (release 2.0 clean run at a9ef1cd; the
-       clean run at 6a2e19a rebuilt a byte-identical DEF)
-     - a9ef1cd
+     - Tile, routed, after the Vt ECO of release 2.0.1 (release 2.0.1 clean run)
+     - 02375be
    * - ``rosehip_spares.png``
-     - Post-ECO top of release 2.0 with the spare clusters marked, drawn by
+     - Post-ECO top of release 2.0.1 with the spare clusters marked, drawn by
        ``flow/spare_picture.py`` as ``make spare-pictures`` draws it
-     - 6a2e19a
+     - 02375be
    * - ``rosehip_tile_spares.png``
-     - Post-ECO tile of release 2.0 with the spare clusters marked, copied from
-       ``build/flow/rosehip_tile_eco/final_spares.png`` of ``make spare-pictures``
-     - a9ef1cd
+     - Post-ECO tile of release 2.0.1 with the spare clusters marked, drawn the
+       same way
+     - 02375be
    * - ``rosehip_place.png``
      - Top, detailed placement
      - fd92bb3

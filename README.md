@@ -11,7 +11,40 @@ of candidates, broadcasts the reference rows to the tiles and returns the
 costs in command order. It is a hard macro on ASAP7, signed off at two speed
 grades from one layout: 1.2 GHz (833 ps) and 1.125 GHz (889 ps).
 
-![Routed top of release 2.0 after the Vt ECO: four tiles each side, the window banks and feeder in the centre](doc/images/rosehip_final.png)
+![Routed top of release 2.0.1 after the Vt ECO: four tiles each side, the window banks and feeder in the centre](doc/images/rosehip_final.png)
+
+## Release 2.0.1
+
+Release 2.0.1 mends three faults of release 2.0 and lays out both levels
+again in release 2.0's outline, floorplan, pins, power grid, IR split and
+spare plan, at both speed grades:
+
+* The register file drops an AHB-Lite phase that has waited four cycles in
+  the fabric reset at the end of the fourth, so `hreadyout` rises in the
+  fifth cycle in reset, as the specification (Resets) gives it. The locked
+  bench was copied again and wants that cycle.
+* The broadcast carries bits 2:0 of the first candidate's integer position
+  (`bcast_first_x`, `bcast_first_y`), the only bits that a tile reads, from
+  the vector stepper to the tile's input register.
+* Each structure allowance of the six sign-off configurations names its
+  bits, and the layout tool's allowance for the tile's arc-less pins names
+  `cost_value[31:24]` (tools/README.rst).
+* The top's chain restitch recognises every synchronizer first stage, and
+  the clock-tree stage stops where a first-stage pattern matches no flop.
+
+Status: Release 2.0.1 is not signed off in full. One `make
+signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 02375be with an
+empty `build/` (from 09:51) gave SIGNOFF PASS on all six configurations:
+`rosehip_tile_1200` (27 checks), `rosehip_1200` (29),
+`rosehip_tile_1200_eco` (28), `rosehip_1200_eco` (30), `rosehip_tile_eco`
+(28) and `rosehip_eco` (30). Of its own scripts, 13 passed, `make
+check-spares` failed on the top's spare reach (44.2 um against 40 um) and
+`make test-spares` failed on a test too weak for the new tile (mended after
+the run), and flat timing, skew, views, the model check and the integrator
+run had not finished when the session ended. `make release` passed both
+post-ECO tiles; the two tops' release runs had not finished
+(runs/18_release_2_0_1.rst, runs/excerpts/clean_release_2_0_1.txt). Release
+2.0, signed off at 6a2e19a, is described below and rebuilds from 6bbdc90.
 
 ## Release 2.0
 
@@ -37,137 +70,118 @@ copy. The metal-only ECO of release 1.3 has left the main line.
   the setup margin, and the tile's core is held at release 1.2's 1,126 sites
   (runs/16_release_2_0.rst).
 * The spare placement counts registers that global placement leaves over a
-  macro at the nearest bin with rows, no scan chain ends on a synchronizer's
-  first stage, and the top's routed ECO takes back hold cells that a path
+  macro at the nearest bin with rows, the restitch moves a chain's end off a
+  synchronizer's first stage that it recognises, and the top's routed ECO takes back hold cells that a path
   whose setup misses its margin no longer needs (runs/17_clean_release_2_0.rst).
 * `hresp` is driven by logic in every build and left the constant-output
-  allowances. The fabric chain of the new base holds 115 registers and
-  inverts (doc/integration.rst).
+  allowances. Release 2.0's fabric chain held 115 registers and inverted;
+  release 2.0.1's chains are in doc/integration.rst (Test).
 * The tile unit bench (`make tile-unit`) runs in `make signoff` and CI.
 * `make views` also writes the 1.125 GHz grade's constraints from the same
   layout.
 * The design review gained rows 16 to 19 and R20-1 to R20-9
   (doc/design_review.rst).
 
-Status: signed off at both grades. One `make signoff SIGNOFF_FLAGS=--record`
-from a fresh clone of commit 6a2e19a with an empty `build/` (22:22 to 01:13)
-gave SIGNOFF PASS on all six configurations: `rosehip_tile_1200` (27
-checks), `rosehip_tile_1200_eco` (28), `rosehip_1200` (29),
-`rosehip_1200_eco` (30), `rosehip_tile_eco` (28) and `rosehip_eco` (30), and
-every own script of that run passed, 30 steps in all, among them the spare
-check (35.7 um against 40 um at the top), scan, reset, Vt, floorplan, flat
-timing, skew, views, the model check and the integrator run. `make release`
-on the same builds then gave, with the release bars and the record compared,
-SIGNOFF PASS `rosehip_tile_1200_eco` (29 checks), `rosehip_tile_eco` (29),
-`rosehip_1200_eco` (31) and `rosehip_eco` (31 at 1.125 GHz), 01:13 to 02:00
-(runs/17_clean_release_2_0.rst, runs/excerpts/clean_release_2_0.txt). That
-run's integrator run read the integration notes' clock table of the earlier
-layout at a9ef1cd and passed; the notes now give the arrivals of the 6a2e19a
-layout, the integrator run fails where the notes and the views' clock
-reports differ by over 1 ps (commit 5bda941), and with the new table it
-passes on the clean run's views (smallest setup +44.2 ps, AHB-Lite input
-hold +23.2 ps at FF). The commits after 6a2e19a change probes, the
-integrator run's notes check, the integration notes and documents, and no
-layout or sign-off input. An earlier clean run at a9ef1cd passed the command
-on all six configurations but missed the spare reach at the top (49.8 um)
-and read release 1.2's arrivals in the integrator run; the flow fixes after
-it are in runs/16_release_2_0.rst.
-
-Releases 1.3 and 1.2 rebuild from commit 7e8d76d in a fresh clone with an
-empty `build/`: `make signoff`, then `make -o tile-vt-eco -o tile-eco-views
+Release 2.0 rebuilds from commit 6bbdc90 in a fresh clone with an empty
+`build/`: `make signoff`, then `make -o tile-vt-eco -o tile-eco-views -o
+top-vt-eco release` (runs/17_clean_release_2_0.rst). Releases 1.3 and 1.2
+rebuild from commit 7e8d76d in a fresh clone with an empty `build/`: `make signoff`, then `make -o tile-vt-eco -o tile-eco-views
 -o top-vt-eco -o release-1-3-sources -o metal-eco -o top-metal-eco-synth
 release` (runs/15_clean_release_1_3.rst). Release 1.1 rebuilds from fefd3fc
 and release 1.0 from 99add4c the same way (runs/08_release_1_1.rst,
 runs/07_clean_signoff.rst). The specification's lock now holds the 1.2 GHz
-limits and the release 1.3 testbench, so at any of these earlier commits the
-sign-off command's `lock` check fails on those newly locked files alone, and
-every configuration of that commit then reads FAIL. Their other checks are
-unchanged.
+limits, the release 1.3 testbench and the AHB-Lite model that wants the
+stale phase dropped in the fifth cycle in reset, so at any of these earlier
+commits the sign-off command's `lock` check fails on the newly locked files
+alone, and every configuration of that commit then reads FAIL. Their other
+checks are unchanged.
 
 ## Targets and results
 
 Figures are at SS, 0.63 V, 100 C with 5% OCV unless noted. Each comes from
-the sign-off command's report or the own script of the release 2.0 clean
-run named above, commit 6a2e19a, unless the row names another run.
+the sign-off command's report or the own script of the release 2.0.1 clean
+run at commit 02375be, unless the row names another run.
 
 | Target | Specification | 1.2 GHz grade | 1.125 GHz grade | Run |
 |---|---|---|---|---|
 | Compute clock, setup at SS | 833 ps / 889 ps | +10.0 ps tile, +15.0 ps top | +66.0 ps tile, +71.0 ps top | post-ECO sign-off runs of each grade |
-| Hold at FF | met | +8.5 ps tile, +8.5 ps top | the same layouts and hold | post-ECO sign-off runs |
-| Frozen levels at SS (Vt ECO start margins +10 / +15 ps) | met | +31.9 ps tile, +17.5 ps top (hold +8.5 / +8.8 ps) | judged at 1.2 GHz only | `rosehip_tile_1200`, `rosehip_1200` |
-| Layout tool's end-of-stage setup beside sign-off | | frozen +23.8 / +15.0 ps, post-ECO -1.0 / +0.6 ps (tile / top); with tied gate inputs timed one by one, as sign-off times them, the post-ECO register paths read +9.94 / +14.96 ps | | each level's `final.summary` and the ECO's `final.log`; `make stage-gap` run at a077abb on the clean run's builds |
+| Hold at FF | met | +8.3 ps tile, +5.8 ps top | the same layouts and hold | post-ECO sign-off runs |
+| Frozen levels at SS (Vt ECO start margins +10 / +15 ps) | met | +29.3 ps tile, +26.3 ps top (hold +8.4 / +5.8 ps) | judged at 1.2 GHz only | `rosehip_tile_1200`, `rosehip_1200` |
+| Layout tool's end-of-stage setup beside sign-off | | frozen +24.5 / +26.2 ps (tile / top), against +29.3 / +26.3 ps | | each level's `final.log`; release 2.0's post-ECO gap and its cause are in runs/17_clean_release_2_0.rst |
 | Fabric clock | 2 ns | met | met | post-ECO top sign-off |
 | Luma samples per 1,000 cycles, queue never empty | at least 7,100 | 7,984 | 7,984 | post-ECO top sign-off (bench) |
 | Cost latency, no other cost waiting | at most 30 cycles | 22 | 22 | post-ECO top sign-off (bench) |
 | Costs bit-exact against the model | all | all, 12 runs, RTL and both netlists | all | sign-off bench and gatesim, every configuration |
 | Tile unit bench (tile's share at most 20 cycles) | pass | 99 costs, 0 failed | | `make tile-unit` |
-| Clock skew, each level's own registers | at most 100 ps | 17.9 ps tile, 48.4 ps top (port registers 9.0 and 28.6 ps, against 41.65 ps) | the same | post-ECO sign-off runs |
-| Clock skew across tiles and top (flat) | at most 100 ps | 60.4 ps SS, 54.3 ps FF | the same tree | `make clock-skew-eco` |
-| Flat setup and hold across the hierarchy | met | +10.0 ps setup SS, +8.5 ps hold FF between registers; with the ports +10.0 ps and -0.9 ps (one input, timed against the mean of all registers, tiles included) | | `make flat-timing-eco` |
-| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 478.3 ps SS, 333.0 ps FF | met | post-ECO top sign-off (sdc, clocks), the ECO's clock report |
+| Clock skew, each level's own registers | at most 100 ps | 23.1 ps tile, 42.4 ps top (port registers 14.2 and 30.6 ps, against 41.65 ps) | the same | post-ECO sign-off runs |
+| Clock skew across tiles and top (flat) | at most 100 ps | not run on release 2.0.1 before the session ended; release 2.0 (6a2e19a): 60.4 ps SS, 54.3 ps FF | the same tree | `make clock-skew-eco` |
+| Flat setup and hold across the hierarchy | met | not finished on release 2.0.1 before the session ended; release 2.0 (6a2e19a): +10.0 ps setup SS, +8.5 ps hold FF between registers | | `make flat-timing-eco` |
+| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 526.5 ps SS, 366.2 ps FF | met | post-ECO top sign-off (sdc, clocks), the ECO's clock report |
 | ECO timing against sign-off | every path group within 1 ps | within 1 ps at both levels | | `make eco-timing` |
-| Timing models | minimum period at or under the clock | met on every arc of both modes at SS, TT and FF; clk minimum period at SS 823.06 ps tile, 818.04 ps top (sign-off 822.99 and 817.98) | | `make model-check` |
-| Port budgets seen from the SoC | met | met in both modes; smallest setup +44.2 ps (command and fetch inputs), AHB-Lite input hold +23.2 ps at FF | | `make integrator-run` of 5bda941 on the clean run's views, with the notes' arrivals of that layout (the clean run itself read the a9ef1cd table and passed: +29.1 ps, +33.4 ps) |
+| Timing models | minimum period at or under the clock | not run on release 2.0.1 before the session ended; release 2.0 (6a2e19a): met on every arc of both modes at SS, TT and FF, minimum period 823.06 ps tile, 818.04 ps top | | `make model-check` |
+| Port budgets seen from the SoC | met | not run on release 2.0.1 before the session ended; release 2.0 (6a2e19a): met in both modes, smallest setup +44.2 ps, AHB-Lite input hold +23.2 ps at FF | | `make integrator-run` |
 | Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 61.884 x 124.2 um (7,686 um2), release 1.2's | | goals of every run |
-| Cells as placed | about 230,000 | 245,397 (8 x 27,133 + 28,333), of which 4,318 spares | | frozen sign-off runs (placement) |
-| Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | 29 clusters a tile, 22 at the top; top reach 35.7 um | | `make check-spares` |
-| Top hold cells | about 700 planned | 1,561 (1,017 behind input ports); 1,140 at a9ef1cd | | `checks/cell_classes.py` run at a077abb on the clean run's post-ECO top DEF (and on that of a9ef1cd) |
-| Tile utilization | 58% | 60.5% with spares, 60.0% without (58.3% at the floorplan) | | the frozen tile's end-of-stage summary |
-| Static IR drop | 1% tile, 2% top | 0.55% tile, 1.03% top | 0.51% tile, 0.96% top | post-ECO sign-off runs |
-| Vt mix, tile | SLVT at most 25%, RVT at least 30% | 4.4% SLVT, 77.1% RVT (13.9% and 57.2% before the ECO) | the same cells | `make vt-report` |
-| Vt mix, top | SLVT at most 25%, RVT at least 30% | 3.8% SLVT, 84.2% RVT (21.3% and 66.9% before the ECO) | the same cells | `make vt-report` |
-| Leakage at TT on the workload | recovered by the Vt ECO; goals 0.041 mW tile, 1.350 mW top | tile 0.0526 to 0.0355 mW, top 1.3760 to 1.3370 mW (SRAMs 1.289 mW) | the same | frozen and post-ECO sign-off runs |
-| Power at TT on the workload | | 158.8 mW (estimate 156.5 mW) | 150.7 mW | post-ECO top sign-off of each grade |
-| Scan | every register on a chain but the synchronizers | 36 chains shift; fabric chain 115 registers, inverting; off the chains 4 synchronizer flops and the 254 spare flops | | `make check-scan-top` |
+| Cells as placed | about 230,000 | 245,050 (8 x 27,224 + 27,258), of which 4,318 spares | | frozen sign-off runs (placement) |
+| Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | **missed at the top**: 29 clusters a tile, tile reach 18.2 um; 22 at the top, top reach 44.2 um (`u_config_copy.holding[2]`) against 40 um | | `make check-spares` (fails) |
+| Top hold cells | about 700 planned | 1,016 (605 behind input ports); 1,561 in release 2.0 | | `checks/cell_classes.py` on the post-ECO top DEF |
+| Tile utilization | 58% | 60.6% with spares, 60.1% without (58.9% at the floorplan) | | the frozen tile's end-of-stage summary |
+| Static IR drop | 1% tile, 2% top | 0.556% tile, 0.838% top | 0.521% tile, 0.785% top | post-ECO sign-off runs |
+| Vt mix, tile | SLVT at most 25%, RVT at least 30% | 4.3% SLVT, 76.5% RVT (13.0% and 57.7% before the ECO) | the same cells | `make vt-report` |
+| Vt mix, top | SLVT at most 25%, RVT at least 30% | 3.3% SLVT, 85.2% RVT (20.8% and 64.3% before the ECO) | the same cells | `make vt-report` |
+| Leakage at TT on the workload | recovered by the Vt ECO; goals 0.041 mW tile, 1.350 mW top | tile 0.0485 to 0.0340 mW, top 1.3680 to 1.3317 mW | the same | frozen and post-ECO sign-off runs |
+| Power at TT on the workload | | 155.9 mW | 147.9 mW | post-ECO top sign-off of each grade |
+| Scan | every register on a chain but the synchronizers | 36 chains shift; top compute chains 2,009, 2,010 and 2,010 flops (bit 32 inverting), fabric chain 114, not inverting; tile chains 1,465 and 1,466; off the chains 4 synchronizer flops and the 254 spare flops | | `make check-scan-top` |
 | Coverage, mutants | 90% lines and branches; mutant bars | 99.4% lines, 98.9% branches (top); mutants 100% and 95% caught (top), 96.7% and 85% (tile) | | post-ECO sign-off runs |
 
 ## What is closed and what is open
 
-Closed: the specification with its 1.2 GHz section, the interface, the
-review table (rows 1 to 19, R13 and R20 rows) and the integration notes; the
-reference model and its cases; the RTL of both levels at full size with
-three horizontal lanes, frozen for release 2.0 with the ERROR response
-applied in place (commit 77898b5); the locked testbench; the tile unit bench
-in `make` and CI; one period figure for each grade; both levels taken to GDS
-at 833 ps on release 1.2's outline, with chains stitched along the clock
-tree and spare clusters in their base layers within the plan's reach; the
-Vt ECO of both levels at 833 ps with leakage goals planned before the first
-ECO run; sign-off of the frozen and post-ECO levels at 1.2 GHz and of the
-post-ECO levels at 1.125 GHz, all six configurations with every own script
-in one clean run at 6a2e19a, and `make release` on its four post-ECO
-configurations; the hand-off views of both levels and both modes with the
-1.125 GHz constraints beside them; the cause of the layout tool's post-ECO
-setup gap (runs/17_clean_release_2_0.rst); CI (`make ci`, 14 steps: `.ci/run`
-with an empty HOME in a fresh clone passed 14 of 14 in 707 s at a077abb,
-beside the release runs, and in 724 s at 85eaba2).
+Closed: the specification with its 1.2 GHz section and release 2.0.1's
+figures, the interface, the review table (rows 1 to 23, R13 and R20 rows)
+and the integration notes; the reference model and its cases; the RTL of
+both levels at full size with three horizontal lanes, with release 2.0.1's
+register file and 3-bit broadcast of the first candidate's position; the
+locked testbench, copied again with its new AHB-Lite model; the tile unit
+bench in `make` and CI; one period figure for each grade; both levels laid
+out again at 833 ps on release 1.2's outline, with chains stitched along the
+clock tree and off every synchronizer first stage; the Vt ECO of both
+levels; SIGNOFF PASS of all six configurations (frozen and post-ECO levels at 1.2 GHz, post-ECO levels at 1.125 GHz) in the clean run at 02375be;
+release 2.0's signed-off state at 6a2e19a (runs/17_clean_release_2_0.rst);
+CI (`make ci`, 14 steps, 14 of 14 in the development tree at f0502ef).
 
 Open:
 
+* Release 2.0.1 is not signed off in full: the clean run at 02375be did
+  not finish its flat timing, skew, views, model check and integrator run,
+  or the release runs of the two post-ECO tops, before the session ended,
+  and its spare check failed at the top (next item). The integration notes'
+  clock table still gives release 2.0's arrivals, and the mended spare check
+  test has run on that build by hand only.
+* The top's spare reach: `make check-spares` fails on the release 2.0.1
+  top, where `u_config_copy.holding[2]` lies 44.2 um from the nearest
+  complete cluster against the plan's 40 um. The clusters are placed at
+  global placement, and the register ended in the channel between tiles 1
+  and 2 at the north edge. A spare placement that judges the detailed
+  placement, and a new layout, are needed.
 * The SRAMs have typical-only views and no GDS, so SRAM timing, SRAM power
   and the GDS over the SRAMs are estimates or unchecked.
 * The sign-off command's mutant draw places one mutant in the register file
   (a clock gate enable) and none in the ERROR logic. The testbench's own
   eleven mutants of that logic, from release 1.3, are each caught
   (tb/README.rst), but none is planted by the command.
-* The top holds 1,561 hold cells in release 2.0 (1,140 in the clean run at
-  a9ef1cd, 1,114 in release 1.2, 1,308 in release 1.1) against the 700
-  planned, 1,017 of them behind input ports, whose budgets start at 0 ps
-  from the mean port-register arrival. Two causes are seen: the
-  global-route stage's hold repair after the sizing of all cells brings
-  every endpoint to the 5 ps margin (495 cells at 6a2e19a, 289 at a9ef1cd,
-  the difference not traced), and the layout tool pads endpoints whose
-  hold slack it counts too small for crosstalk and variation beyond that margin (141
-  cells in the top's routed ECO at 6a2e19a, after it took back 2). Sign-off
-  hold is +8.5 ps, so the cost is area and power, not a miss
-  (runs/17_clean_release_2_0.rst).
+* The top holds 1,016 hold cells in release 2.0.1 (1,561 in release 2.0,
+  1,114 in release 1.2) against the 700 planned, 605 of them behind input
+  ports, whose budgets start at 0 ps from the mean port-register arrival.
+  380 come from the global-route stage's hold repair (495 in release 2.0);
+  the routed ECO added none. Sign-off hold at FF is +5.8 ps, so the cost is
+  area and power, not a miss.
 * Both ECOs keep the full and half adders at their flavour, because
   OpenROAD's incremental timing misread a swapped adder's arc between its
   outputs.
 * The layout tool times gate inputs tied to one net as switching together,
   and an output delay's register clock at the early derate with
-  reconvergence credit; sign-off's timer does neither. On the post-ECO
-  layouts its end-of-stage report therefore reads -1.0 ps (tile) and +0.6 ps
-  (top) where sign-off reads +10.0 and +15.0 ps; timed one input at a time
+  reconvergence credit; sign-off's timer does neither. On release 2.0's
+  post-ECO layouts (6a2e19a) its end-of-stage report therefore read -1.0 ps
+  (tile) and +0.6 ps (top) where sign-off read +10.0 and +15.0 ps; timed one input at a time
   its register paths read +9.94 and +14.96 ps, and `fetch_ready` reads
   30.9 ps under sign-off (`make stage-gap`, `make timer-ports`). The report
   is left out of the judgement. The layout stages still repair against the
@@ -176,7 +190,7 @@ Open:
   sign-off time inputs one at a time (runs/11_view_arcs.rst). Changing the
   layout stages would change every layout and needs a clean run of its own;
   no check of the flow covers the effect.
-* Flat timing with the ports reads -0.9 ps of hold at FF on `fetch_last`,
+* In release 2.0's clean run, flat timing with the ports read -0.9 ps of hold at FF on `fetch_last`,
   because the flat session takes the input delays from the mean arrival of
   all registers, tiles included (the input launches at 291.2 ps at FF
   there), where the top's
@@ -209,8 +223,11 @@ Open:
   the layout tool, where a margin test sees them fail, but would need the
   same change to run in OpenROAD.
 
-No item of the sign-off command and no own script fails in the clean run
-at 6a2e19a. `signoff/pending` and `tb/pending` are empty.
+In the clean run at 02375be no item of the sign-off command fails; the
+own scripts `check-spares` (top reach) and `test-spares` (mended since)
+fail, and the parts named above did not finish. `signoff/pending` and
+`tb/pending` are empty: the spare reach is a miss of the own spare plan,
+which the sign-off command does not judge.
 
 ## Building
 
