@@ -265,8 +265,9 @@ Release 2.0.1
 -------------
 
 Release 2.0.1 is a new layout of both levels in release 2.0's outline,
-floorplan, pins, power grid, IR split and spare plan, with the same views
-and both speed grades. For an SoC that holds release 2.0, it changes:
+floorplan, pins, power grid, IR split and spare plan, with the same set of
+view files for both speed grades. For an SoC that holds release 2.0, it
+changes:
 
 * Masks: every mask changes.
 * Ports: none is added, removed or moved. An AHB-Lite phase that has waited

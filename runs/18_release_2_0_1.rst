@@ -34,6 +34,10 @@ spare plan:
 The first clean run
 -------------------
 
+``make ci`` in the development tree at f0502ef passed 14 of 14 steps (the
+command's bench, coverage and mutants of both 1.2 GHz levels among them)
+before the clean run started.
+
 A ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of f0502ef
 with an empty ``build/`` ran from 08:40 and was stopped by hand at 09:50
 (``runs/excerpts/clean_release_2_0_1_stopped.txt``). The frozen tile passed
@@ -189,8 +193,8 @@ the cluster nearest to the tile's farthest register, and on this tile a
 second cluster lay 19.8 um from it, inside the 20 um bound, so the damaged
 layout passed. The test now removes every cluster within 1.5 times the
 bound of that register; on this run's tile it removes six, the check fails
-as it must, and the three tests pass (commit after 02375be, run by hand on
-the clean build).
+as it must, and the three tests pass (commit 6135c97, run by hand on the
+clean build, not yet in a clean run).
 
 Release runs
 ------------

@@ -602,6 +602,17 @@ otherwise. A record of each run is in the file named in the last column.
      - not run
      - not run
      - 17_clean_release_2_0.rst
+   * - CI (make ci) in the development tree, before the first clean run
+     - f0502ef
+     - function checks of the 1.2 GHz configurations, flow, equivalence, early sign-off
+     - 14 passed, 0 failed
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 18_release_2_0_1.rst
    * - Release 2.0.1, first clean run (make signoff --record, fresh clone), stopped by hand
      - f0502ef
      - tile and top, frozen

@@ -62,8 +62,7 @@ class SpareCheck(unittest.TestCase):
     def test_removed_cluster_fails(self):
         # Remove every cluster whose centre lies within 1.5 times the bound of the register
         # farthest from any, together with their nets and listing lines, so that only the
-        # distance can fail. The nearest cluster alone is not enough where a second one lies
-        # almost as near: on the release 2.0.1 tile that left 19.8 um against 20 um.
+        # distance can fail; the nearest cluster alone may leave a second one within the bound.
         self.assertIsNotNone(self.farthest, self.output[-3000:])
         centres = {}
         for line in self.output.splitlines():

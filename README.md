@@ -144,18 +144,18 @@ locked testbench, copied again with its new AHB-Lite model; the tile unit
 bench in `make` and CI; one period figure for each grade; both levels laid
 out again at 833 ps on release 1.2's outline, with chains stitched along the
 clock tree and off every synchronizer first stage; the Vt ECO of both
-levels; SIGNOFF PASS of all six configurations (frozen and post-ECO levels at 1.2 GHz, post-ECO levels at 1.125 GHz) in the clean run at 02375be;
-release 2.0's signed-off state at 6a2e19a (runs/17_clean_release_2_0.rst);
+levels; SIGNOFF PASS of all six configurations (frozen and post-ECO
+levels at 1.2 GHz, post-ECO levels at 1.125 GHz) in the clean run at
+02375be; release 2.0's signed-off state at 6a2e19a (runs/17_clean_release_2_0.rst);
 CI (`make ci`, 14 steps, 14 of 14 in the development tree at f0502ef).
 
 Open:
 
-* Release 2.0.1 is not signed off in full: the clean run at 02375be did
-  not finish its flat timing, skew, views, model check and integrator run,
-  or the release runs of the two post-ECO tops, before the session ended,
-  and its spare check failed at the top (next item). The integration notes'
-  clock table still gives release 2.0's arrivals, and the mended spare check
-  test has run on that build by hand only.
+* Release 2.0.1 is not signed off in full (Status above). Besides the
+  parts that did not finish and the spare reach (next item), the
+  integration notes' clock table still gives release 2.0's arrivals, and
+  the mended spare check test has run on the clean run's build by hand
+  only.
 * The top's spare reach: `make check-spares` fails on the release 2.0.1
   top, where `u_config_copy.holding[2]` lies 44.2 um from the nearest
   complete cluster against the plan's 40 um. The clusters are placed at
