@@ -454,49 +454,161 @@ proc insert_spares {reach margin share side density} {
   # Create, tie and place each cluster
   set number 0
   foreach index [lsort -integer $chosen] {
-    set cluster [format "spare_c%02d" [incr number]]
-    set nets [dict create]
-    set insts {}
-    foreach {level master} $spare_ties {
-      set net [odb::dbNet_create $block ${cluster}_$level]
-      dict set nets $level $net
-      set tie [odb::dbInst_create $block [$db findMaster $master] ${cluster}_tie_$level]
-      foreach iterm [$tie getITerms] {
-        if {[$iterm isOutputSignal]} {
-          $iterm connect $net
-        }
-      }
-      lappend insts $tie
-    }
-    foreach {type master count level} $spare_mix {
-      for {set item 1} {$item <= $count} {incr item} {
-        set inst [odb::dbInst_create $block [$db findMaster $master] ${cluster}_${type}_$item]
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal]} {
-            $iterm connect [dict get $nets $level]
-          }
-        }
-        lappend insts $inst
-      }
-    }
-
-    # Keep the gates, ties and tie nets as they are
-    # Flops stay free, because a fixed flop stops the clock tree builder.
-    foreach inst $insts {
-      if {![string match *_flop_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-      }
-    }
-    dict for {level net} $nets {
-      $net setDoNotTouch 1
-    }
     lassign [bin_centre $bins $index] x y
-    place_spare_cluster $cluster $insts $x $y
+    create_spare_cluster [format "spare_c%02d" [incr number]] $x $y
   }
   global_connect
   lassign [standard_cell_areas] design_area spare_area
   puts [format "spares: %d clusters, %.1f um2, %.2f %% of the standard-cell area" \
     $number $spare_area [expr {100 * $spare_area / ($design_area + $spare_area)}]]
+}
+
+# Create one cluster, tie its inputs and place it at a point
+proc create_spare_cluster {cluster x y} {
+  global spare_mix spare_ties
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set nets [dict create]
+  set insts {}
+  foreach {level master} $spare_ties {
+    set net [odb::dbNet_create $block ${cluster}_$level]
+    dict set nets $level $net
+    set tie [odb::dbInst_create $block [$db findMaster $master] ${cluster}_tie_$level]
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    lappend insts $tie
+  }
+  foreach {type master count level} $spare_mix {
+    for {set item 1} {$item <= $count} {incr item} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${cluster}_${type}_$item]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect [dict get $nets $level]
+        }
+      }
+      lappend insts $inst
+    }
+  }
+
+  # Keep the gates, ties and tie nets as they are
+  # Flops stay free, because a fixed flop stops the clock tree builder.
+  foreach inst $insts {
+    if {![string match *_flop_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  dict for {level net} $nets {
+    $net setDoNotTouch 1
+  }
+  place_spare_cluster $cluster $insts $x $y
+}
+
+# Centres of the clusters, each the mean of its cells' centres
+proc spare_cluster_centres {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sums [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[dict exists $sums $cluster]} {
+      lassign [dict get $sums $cluster] sx sy n
+    } else {
+      lassign {0.0 0.0 0} sx sy n
+    }
+    dict set sums $cluster [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+  }
+  set centres [dict create]
+  dict for {cluster sum} $sums {
+    lassign $sum sx sy n
+    dict set centres $cluster [list [expr {$sx / $n}] [expr {$sy / $n}]]
+  }
+  return $centres
+}
+
+# Registers farther than a distance from every cluster
+# Returns the farthest register's name and distance, and the centres of those beyond.
+proc registers_beyond {distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clusters [dict values [spare_cluster_centres]]
+  if {$clusters eq {}} {
+    error "spares: the design holds no spare cluster"
+  }
+  set worst_name {}
+  set worst -1.0
+  set beyond {}
+  foreach cell [all_registers -edge_triggered -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match spare* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest 1e9
+    foreach centre $clusters {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+    if {$nearest > $distance} {
+      lappend beyond $x $y
+    }
+  }
+  return [list $worst_name $worst $beyond]
+}
+
+# Cover the registers again after legalisation
+# Global placement may leave a register over a macro, and legalisation and repair move
+# registers, so the clusters chosen at global placement are judged again on the legal
+# places. Where a register lies farther than reach less the given margin from every
+# cluster, clusters are added as at global placement, aimed margin um closer, and the
+# design is legalised again. The flow stops if a register is still out of reach.
+proc cover_placed_registers {reach placed_margin margin side density} {
+  lassign [registers_beyond [expr {$reach - $placed_margin}]] name worst beyond
+  puts [format "spares: after legalisation the farthest register, %s, lies %.1f um from a cluster" $name $worst]
+  if {$beyond eq {}} {
+    return 0
+  }
+  puts [format "spares: %d registers lie over %.1f um from a cluster" [expr {[llength $beyond] / 2}]     [expr {$reach - $placed_margin}]]
+
+  # Choose bins for the registers beyond
+  lassign [standard_cell_areas] design_area spare_area
+  set most [expr {int(floor(0.01 * $design_area / (1 - 0.01) / [spare_cluster_area]))}]
+  set bins [spare_bins $side]
+  set chosen [choose_spare_bins $bins $beyond [expr {$reach - $margin}] 0 $density]
+  set existing [dict size [spare_cluster_centres]]
+  if {$existing + [llength $chosen] > $most} {
+    error "spares: [expr {$existing + [llength $chosen]}] clusters are needed to reach every register, more than the $most that 1 percent allows"
+  }
+
+  # Add the clusters and legalise
+  set number $existing
+  foreach index [lsort -integer $chosen] {
+    lassign [bin_centre $bins $index] x y
+    set cluster [format "spare_c%02d" [incr number]]
+    create_spare_cluster $cluster $x $y
+    puts [format "spares: %s added at (%.1f, %.1f)" $cluster $x $y]
+  }
+  global_connect
+  detailed_placement
+  check_placement
+
+  # Judge the result
+  lassign [registers_beyond $reach] name worst beyond
+  if {$beyond ne {}} {
+    error [format "spares: %d registers still lie over %.1f um from a cluster, the farthest %s at %.1f um"       [expr {[llength $beyond] / 2}] $reach $name $worst]
+  }
+  lassign [standard_cell_areas] design_area spare_area
+  puts [format "spares: %d clusters, %.2f %% of the standard-cell area; the farthest register, %s, lies %.1f um from one"     $number [expr {100 * $spare_area / ($design_area + $spare_area)}] $name $worst]
+  return [llength $chosen]
 }
 
 # Fix the legalised spares in place

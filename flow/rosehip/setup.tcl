@@ -49,9 +49,11 @@ set place_density 0.60
 # Spares
 # Every register of the top's own logic lies within 40 um of a complete cluster, aimed
 # 5 um closer. The clusters take 0.75% of the standard-cell area, in bins of 5 um, half
-# the width of a channel between tiles.
+# the width of a channel between tiles. After legalisation every register must lie within
+# 39 um, or clusters are added.
 set spare_reach 40
 set spare_margin 5
+set spare_placed_margin 1
 set spare_share 0.0075
 set spare_bin 5
 

@@ -18,6 +18,9 @@ detailed_placement
 improve_placement
 check_placement
 
+# Judge the clusters' reach on the legal places, and add clusters where it falls short
+cover_placed_registers $spare_reach $spare_placed_margin $spare_margin $spare_bin $place_density
+
 # Fix the spares where they were legalised
 fix_spares
 

@@ -29,9 +29,11 @@ set place_density 0.66
 # Spares
 # Every register lies within 20 um of a complete cluster, aimed 2.5 um closer to leave
 # room for legalisation and repair. The clusters take 0.75% of the standard-cell area,
-# in bins of 4 um.
+# in bins of 4 um. After legalisation every register must lie within 19 um, or clusters
+# are added.
 set spare_reach 20
 set spare_margin 2.5
+set spare_placed_margin 1
 set spare_share 0.0075
 set spare_bin 4
 
