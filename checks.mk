@@ -104,6 +104,12 @@ check-spares-top: $(addsuffix .def,$(TOP_SPARE_LAYOUTS))
 test-spares: $(TILE_BUILD)/$(TILE_CHECK_STAGE).def
 	TILE_BUILD=$(TILE_BUILD) TILE_CHECK_STAGE=$(TILE_CHECK_STAGE) python3 tests/test_spare_check.py
 
+# The placement stage's spare cover on the placed top: it adds nothing at the flow's reach
+# and stops the stage at a reach that no bin can serve. Run by hand, outside sign-off.
+.PHONY: test-spare-cover
+test-spare-cover: $(TOP_BUILD)/place.odb
+	$(call layout,tests/spare_cover_probe.tcl,$(TOP_BUILD),spare_cover_probe,TILE_VIEWS=$(TILE_BUILD),$(TOP_LAYOUT_FLAGS))
+
 # Failing-input demonstrations of the checks above
 # The tests damage copies of the netlists, the tile's DEF and the RTL, and run these targets on them.
 test-checks: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb

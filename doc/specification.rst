@@ -562,8 +562,14 @@ takes as candidates the bins that are mostly free rows and below the
 global placement's target density. It covers the registers from the one
 that the fewest candidates reach, aiming 2.5 um (tile) or 5 um (top) inside
 the bound to leave room for legalisation and repair, and then spreads more
-clusters, farthest first, up to 0.75% of the area. The detailed placer
-legalises the clusters with the rest of the design, and they are then fixed
+clusters, farthest first, up to 0.75% of the area. A register that global
+placement leaves over a macro counts at the nearest bin with rows. The
+detailed placer legalises the clusters with the rest of the design. The
+placement script then judges the reach again on the legal places: where a
+register lies more than 19 um (tile) or 39 um (top) from every cluster, it
+adds clusters as before, for those registers alone, and legalises again.
+It stops the flow if a register is still beyond the bound, or if the
+clusters would need more than 1% of the area. The clusters are then fixed
 in place.
 
 Every spare is named ``spare_cNN_TYPE_N``, its ties ``spare_cNN_tie_lo`` and
