@@ -397,9 +397,9 @@ measured.
 Release 2.0.1
 -------------
 
-Three faults of the delivered release 2.0 and one of the flow that its first
-clean run showed. Each row's run is the release 2.0.1 clean run at commit
-02375be unless it names another.
+Three faults of the delivered release 2.0 and two of the flow that the
+release 2.0.1 clean runs showed. Each row's run is the release 2.0.1 clean run
+at commit 02375be unless it names another.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +430,8 @@ clean run showed. Each row's run is the release 2.0.1 clean run at commit
      - medium
      - The patterns are braced list elements, and the clock-tree stage stops where a pattern matches no scan flop.
      - Crossings of every top configuration; the new stop fails on the old list and passes on the new one, which matches all seven first stages (placed top of commit f0502ef).
+   * - 24
+     - The spare clusters were chosen at global placement alone. A register that global placement left over a tile counted at the nearest bin with rows, and legalisation put ``u_config_copy.holding[2]`` 44.5 um from every cluster, beyond the top's 40 um.
+     - low
+     - After legalisation the placement stage judges the reach again on the legal places, adds clusters where a register lies over 39 um (19 um in the tile) from every cluster, legalises again, and stops the flow if a register is still beyond the bound.
+     - The spare check of the frozen and post-ECO top, which failed on the 02375be run at 44.2 um; ``make test-spare-cover``, which fails on that run's placed top and passes on the same global placement placed at commit 6db4a1c (``runs/excerpts/spare_cover_probe.txt``).

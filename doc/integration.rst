@@ -572,14 +572,12 @@ Both levels hold spare cells in their base layers, so that a functional fix
 after tape-out needs new metal and via masks only. They sit in clusters of
 17 RVT cells (four inverters, a buffer, three NAND2, two NOR2, two AOI22, an
 OAI22, an XNOR2, an ``SDFHx1`` scan flop and a low and a high tie cell),
-named ``spare_cNN_*``. In release 1.2 each tile holds 28 clusters, so that
-every tile register lies within 20 um of one, and the top holds 22, within
-40 um of every register of its own logic. The placement script sizes the set
-for each layout, so the count changes with the base. Release 2.0.1 holds 29
-clusters in each tile (every register within 18.2 um of one) and 22 at the
-top, where one register, ``u_config_copy.holding[2]``, lies 44.2 um from the
-nearest complete cluster, beyond the plan's 40 um (What was not checked).
-The specification's section on spare cells gives the plan and its reasons.
+named ``spare_cNN_*``. Release 2.0.1 holds 29 clusters in each tile, so
+that every tile register lies within 18.2 um of one (the plan gives 20 um),
+and 23 at the top, within 37.0 um of every register of its own logic (the
+plan gives 40 um). The placement script sizes the set for each layout, so
+the count changes with the base. The specification's section on spare cells
+gives the plan and its reasons.
 The pictures below mark the clusters of the release 2.0.1 post-ECO builds in
 yellow.
 
@@ -643,6 +641,3 @@ What was not checked
   are proven to shift, not to capture.
 * The IR-drop split holds for the feed on both long edges only. A package
   or bump plan was not analysed.
-* In the release 2.0.1 layouts, the top register ``u_config_copy.holding[2]``
-  lies 44.2 um from a complete spare cluster, beyond the 40 um of the spare
-  plan, so a metal fix near it would reach farther for its spares.

@@ -9,7 +9,9 @@ draw the frozen levels), and ImageMagick scales them down::
     convert build/flow/rosehip_eco/final.png -resize 1400x doc/images/rosehip_final.png
     convert build/flow/rosehip_tile_eco/final.png -resize 300x doc/images/rosehip_tile_final.png
 
-The placed pictures were drawn the same way from ``place.def`` before the
+The tile's post-ECO DEF of the clean run at 6db4a1c is byte-identical to
+that of 02375be, so its two pictures were not drawn again. The placed
+pictures were drawn the same way from ``place.def`` before the
 flow had a clock tree.
 
 .. list-table::
@@ -20,14 +22,14 @@ flow had a clock tree.
      - Commit
    * - ``rosehip_final.png``
      - Top, routed, after the Vt ECO of release 2.0.1 (release 2.0.1 clean run)
-     - 02375be
+     - 6db4a1c
    * - ``rosehip_tile_final.png``
      - Tile, routed, after the Vt ECO of release 2.0.1 (release 2.0.1 clean run)
      - 02375be
    * - ``rosehip_spares.png``
      - Post-ECO top of release 2.0.1 with the spare clusters marked, drawn by
        ``flow/spare_picture.py`` as ``make spare-pictures`` draws it
-     - 02375be
+     - 6db4a1c
    * - ``rosehip_tile_spares.png``
      - Post-ECO tile of release 2.0.1 with the spare clusters marked, drawn the
        same way
