@@ -109,8 +109,10 @@ tile-handoff: $(rosehip_tile_HANDOFF_FILES) checks/views.py
 # cell of its own. The SRAMs have typical views only, and no GDS.
 TILE_HANDOFF_VIEWS := $(TILE_HANDOFF)/rosehip_tile.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/rosehip_tile_$(corner).lib $(TILE_HANDOFF)/rosehip_tile_shift_$(corner).lib)
+# The top's layout flags hold commas, so they are passed by name and expanded in the recipes
+# alone: expanded here, each comma would split the rules' inner calls into more arguments.
 $(eval $(call handoff_rules,rosehip,$(TOP_VIEW_BUILD),$(TOP_HANDOFF),$(VIEW_TOP_SETUP),$(TILE_HANDOFF_VIEWS),\
-	TILE_VIEWS=$(TILE_HANDOFF),$(TOP_LAYOUT_FLAGS),$(TOP_VIEW_PARASITICS)))
+	TILE_VIEWS=$(TILE_HANDOFF),$$(TOP_LAYOUT_FLAGS),$(TOP_VIEW_PARASITICS)))
 
 $(TOP_HANDOFF)/rosehip.gds: $(TOP_VIEW_BUILD)/final.def $(TILE_HANDOFF)/rosehip_tile.gds $(TILE_HANDOFF)/rosehip_tile.lef \
 		flow/pin_metal.py
