@@ -280,12 +280,11 @@ changes:
   invert on bit 32 only, where release 2.0's held 2,046, 2,046 and 2,047 and
   inverted on bit 34; the fabric chain holds 114 and does not invert, where
   release 2.0's held 115 and inverted (Test). The tile chains are unchanged.
-* Timing: the mean clock arrival at the port registers moves. The table in
-  Clocks still gives release 2.0's arrivals, since the release 2.0.1 views
-  have not been written and checked against it yet; the ECO's
-  own clock report of the release 2.0.1 top gives 526.5 ps at SS and
-  366.2 ps at FF for the ``clk`` port registers (478.3 and 333.0 ps in
-  release 2.0). Do not take the table's figures for release 2.0.1.
+* Timing: the mean clock arrival at the port registers moves to 505.6,
+  409.4 and 358.2 ps on ``clk`` and 152.6, 119.0 and 101.3 ps on ``hclk``
+  (SS, TT, FF; Clocks), from release 2.0's 464.8, 373.9 and 326.6 ps and
+  170.4, 133.7 and 114.4 ps. Clock the neighbours' registers at the new
+  figures.
 
 Release 2.0
 -----------
@@ -434,8 +433,8 @@ master's at the ``hclk`` arrival after the edge at ``hclk``. Aligning the
 clock pin itself with the neighbours' registers leaves the insertion delay
 of the block's tree out of the budget.
 
-The arrivals below are release 2.0's, at both grades, because the two grades
-share the layout.
+The arrivals below are release 2.0.1's, at both grades, because the two
+grades share the layout.
 
 .. list-table::
    :header-rows: 1
@@ -444,35 +443,28 @@ share the layout.
      - ``clk``, command, result and fetch registers
      - ``hclk``, AHB-Lite registers
    * - SS
-     - 464.8 ps
-     - 170.4 ps
+     - 505.6 ps
+     - 152.6 ps
    * - TT
-     - 373.9 ps
-     - 133.7 ps
+     - 409.4 ps
+     - 119.0 ps
    * - FF
-     - 326.6 ps
-     - 114.4 ps
+     - 358.2 ps
+     - 101.3 ps
 
 The figures are the mean arrival at the port registers for an ideal edge at
 the clock pin, as the hand-off build writes them into
-``build/views/rosehip/rosehip_CORNER_clock.rpt`` (424 ``clk`` and 62
-``hclk`` port registers, from 433.6 to 475.2 ps and from 167.4 to 176.7 ps
-at SS), from the post-ECO top of the release 2.0 clean-checkout run at
-commit 6a2e19a. Sign-off drives the clock pins through the specified BUFx2
-cell from an ideal source, and there counts the budgets from the register
-nearest the mean arrival at each corner (478.3 ps on ``clk`` at SS and
-333.0 ps at FF, from the ECO's clock report of the same build). ``make
+``build/views/rosehip/rosehip_CORNER_clock.rpt`` (424 ``clk`` and 61
+``hclk`` port registers, from 459.4 to 517.7 ps and from 151.6 to 153.3 ps
+at SS), from the post-ECO top of the release 2.0.1 clean run at commit
+6db4a1c, written by the view rules of commit 7b0bdcd. Sign-off drives the
+clock pins through the specified BUFx2 cell from an ideal source, and there
+counts the budgets from the register nearest the mean arrival at each
+corner; the ECO's clock report of the same build gives that mean as
+526.6 ps on ``clk`` at SS and 367.2 ps at FF. ``make
 integrator-run`` reads this table and fails where it lies more than 1 ps
-from the views' clock reports. The clean run at a9ef1cd gave 448.6, 362.0
-and 317.0 ps on ``clk`` and 177.5, 142.4 and 124.5 ps on ``hclk`` (SS, TT,
-FF); the top laid out again at 6a2e19a reaches the port registers 10 to 16 ps
-later on ``clk`` and 7 to 10 ps earlier on ``hclk``. Release 1.2's arrivals
-were 450.6, 360.2 and 312.9 ps on ``clk`` and 132.0, 106.1 and 92.8 ps on
-``hclk``, and the release 2.0 clean run at a9ef1cd, which still read release
-1.2's table, missed hold on the AHB-Lite inputs by 5.3 ps for that reason.
-The clean run at 6a2e19a read the table of a9ef1cd and passed; it held no
-comparison with the views yet. Before the closure (commit acfa945) the ``clk`` arrival was 709 ps
-at SS and 404 ps at FF.
+from the views' clock reports. Release 2.0's arrivals were 464.8, 373.9 and
+326.6 ps on ``clk`` and 170.4, 133.7 and 114.4 ps on ``hclk`` (SS, TT, FF).
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +540,7 @@ flops (see Spare cells) are the only registers off the chains.
      - no
 
 The lengths are release 2.0.1's, as the scan stitch of its layouts
-reported them after the clock tree in the clean run at commit 02375be, and
+reported them after the clock tree in the clean run at commit 6db4a1c, and
 ``make check-scan-top`` shifts every chain of the final netlists at
 sign-off. Each chain is stitched along its clock tree after the tree is
 built, and none ends on a synchronizer's first stage. The ECO swaps

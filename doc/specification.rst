@@ -898,25 +898,25 @@ the broadcast carries only the bits of ``bcast_first_x`` and
 allowance of the six sign-off configurations names its bits. Both levels are
 laid out again in release 2.0's outline, floorplan, pins, power grid, IR
 split and spare plan, the Vt ECO runs on both, and the six configurations
-of Release 2.0 sign them off. The layouts of the clean run at commit 02375be
+of Release 2.0 sign them off. The layouts of the clean run at commit 6db4a1c
 hold:
 
 ==================================== ============================ ==================================================
 Figure                               Tile                         Top
 ==================================== ============================ ==================================================
-Placed cells (spares)                27,224 (493)                 27,258 (374)
-Registers (spare flops)              5,861 (29)                   6,147 (22)
-Hold cells                           not counted                  1,016, of which 605 behind input ports
+Placed cells (spares)                27,224 (493)                 27,966 (391)
+Registers (spare flops)              5,861 (29)                   6,147 (23)
+Hold cells                           not counted                  1,086, of which 569 behind input ports
 Scan chains                          1,465, 1,465, 1,465, 1,466   2,009, 2,010, 2,010 on ``clk``; 114 on ``hclk``
-Frozen, setup SS / hold FF           +29.3 / +8.4 ps              +26.3 / +5.8 ps
-Post-ECO, setup SS / hold FF         +10.0 / +8.3 ps              +15.0 / +5.8 ps
+Frozen, setup SS / hold FF           +29.3 / +8.4 ps              +25.6 / +5.9 ps
+Post-ECO, setup SS / hold FF         +10.0 / +8.3 ps              +15.0 / +5.9 ps
 Post-ECO at 889 ps, setup SS         +66.0 ps                     +71.0 ps
-Leakage at TT, frozen to post-ECO    0.0485 to 0.0340 mW          1.3680 to 1.3317 mW
-Power at TT, post-ECO, 833 ps        10.30 mW                     155.87 mW
+Leakage at TT, frozen to post-ECO    0.0485 to 0.0340 mW          1.3946 to 1.3384 mW
+Power at TT, post-ECO, 833 ps        10.30 mW                     156.26 mW
 Static IR drop, post-ECO             0.556%                       0.838%
 ==================================== ============================ ==================================================
 
-The block holds 245,050 placed cells (8 x 27,224 + 27,258). The top's hold
+The block holds 245,758 placed cells (8 x 27,224 + 27,966). The top's hold
 cells are counted by ``checks/cell_classes.py`` on its post-ECO DEF.
 
 Sizes and margins
