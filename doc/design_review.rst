@@ -397,7 +397,7 @@ measured.
 Release 2.0.1
 -------------
 
-Three faults of the delivered release 2.0 and two of the flow that the
+Three faults of the delivered release 2.0 and three of the flow that the
 release 2.0.1 clean runs showed. Each row's run is the release 2.0.1 clean run
 at commit 02375be unless it names another.
 
@@ -435,3 +435,8 @@ at commit 02375be unless it names another.
      - low
      - After legalisation the placement stage judges the reach again on the legal places, adds clusters where a register lies over 39 um (19 um in the tile) from every cluster, legalises again, and stops the flow if a register is still beyond the bound.
      - The spare check of the frozen and post-ECO top, which failed on the 02375be run at 44.2 um; ``make test-spare-cover``, which fails on that run's placed top and passes on the same global placement placed at commit 6db4a1c (``runs/excerpts/spare_cover_probe.txt``).
+   * - 25
+     - Since the layout tool's allowance named each ``cost_value`` bit (row 22), the top's layout flags held commas, and the view rules expanded them inside an ``eval``, so each comma split their inner calls into more arguments. The top's abstract session got a command line with an unmatched quote, and ``make views`` failed, with the model check and the integrator run behind it. CI builds no top view.
+     - medium
+     - The top's flags reach the view rules by name and expand in the recipes alone.
+     - ``make views`` failed in the clean run at 6db4a1c (``unexpected EOF while looking for matching``) and passed on the same builds at 7b0bdcd, as did ``test-views``, the integrator run and its test at 30562f9; the model check had not finished at the landing (``runs/excerpts/clean_release_2_0_1_6db4a1c.txt``).

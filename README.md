@@ -31,20 +31,31 @@ spare plan, at both speed grades:
   `cost_value[31:24]` (tools/README.rst).
 * The top's chain restitch recognises every synchronizer first stage, and
   the clock-tree stage stops where a first-stage pattern matches no flop.
+* The placement stage judges the spare clusters' reach again on the legal
+  places and adds a cluster where a register lies beyond it; the top gained
+  one (`make test-spare-cover`).
+* `make views` passes the top's layout flags, which hold commas, whole.
 
-Status: Release 2.0.1 is not signed off in full. One `make
-signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 02375be with an
-empty `build/` (from 09:51) gave SIGNOFF PASS on all six configurations:
-`rosehip_tile_1200` (27 checks), `rosehip_1200` (29),
+Status: Release 2.0.1 is signed off by the sign-off command at
+commit 6db4a1c. One `make signoff SIGNOFF_FLAGS=--record` from a fresh
+clone with an empty `build/` (from 14:26) gave SIGNOFF PASS on all six
+configurations: `rosehip_tile_1200` (27 checks), `rosehip_1200` (29),
 `rosehip_tile_1200_eco` (28), `rosehip_1200_eco` (30), `rosehip_tile_eco`
-(28) and `rosehip_eco` (30). Of its own scripts, 13 passed, `make
-check-spares` failed on the top's spare reach (44.2 um against 40 um) and
-`make test-spares` failed on a test too weak for the new tile (mended after
-the run), and flat timing, skew, views, the model check and the integrator
-run had not finished when the session ended. `make release` passed both
-post-ECO tiles; the two tops' release runs had not finished
-(runs/18_release_2_0_1.rst, runs/excerpts/clean_release_2_0_1.txt). Release
-2.0, signed off at 6a2e19a, is described below and rebuilds from 6bbdc90.
+(28) and `rosehip_eco` (30). `make release`'s commands on the same builds
+gave SIGNOFF PASS with the release bars on all four post-ECO
+configurations (29, 31, 29 and 31 checks). Of the own scripts, 19 passed
+in the run, among them `check-spares` (top reach 37.0 um) and the mended
+`test-spares`; `make views` failed on the top's
+layout flags, fixed at 7b0bdcd, and the views, model check and integrator
+run then ran on the same builds at 7b0bdcd and 30562f9: `views`,
+`test-views`, `integrator-run` (smallest setup +20.1 ps at SS, AHB-Lite
+input hold +19.6 ps at FF) and its test passed, and `model-check` and its
+test had not finished when the session landed
+(runs/19_clean_release_2_0_1.rst,
+runs/excerpts/clean_release_2_0_1_6db4a1c.txt). The tile is byte-identical
+to that of 02375be; the top gained one spare cluster and was laid out
+again from the clock tree on. Release 2.0, signed off at 6a2e19a, is
+described below and rebuilds from 6bbdc90.
 
 ## Release 2.0
 
@@ -100,80 +111,82 @@ checks are unchanged.
 
 Figures are at SS, 0.63 V, 100 C with 5% OCV unless noted. Each comes from
 the sign-off command's report or the own script of the release 2.0.1 clean
-run at commit 02375be, unless the row names another run.
+run at commit 6db4a1c, unless the row names another run.
 
 | Target | Specification | 1.2 GHz grade | 1.125 GHz grade | Run |
 |---|---|---|---|---|
 | Compute clock, setup at SS | 833 ps / 889 ps | +10.0 ps tile, +15.0 ps top | +66.0 ps tile, +71.0 ps top | post-ECO sign-off runs of each grade |
-| Hold at FF | met | +8.3 ps tile, +5.8 ps top | the same layouts and hold | post-ECO sign-off runs |
-| Frozen levels at SS (Vt ECO start margins +10 / +15 ps) | met | +29.3 ps tile, +26.3 ps top (hold +8.4 / +5.8 ps) | judged at 1.2 GHz only | `rosehip_tile_1200`, `rosehip_1200` |
-| Layout tool's end-of-stage setup beside sign-off | | frozen +24.5 / +26.2 ps (tile / top), against +29.3 / +26.3 ps | | each level's `final.log`; release 2.0's post-ECO gap and its cause are in runs/17_clean_release_2_0.rst |
+| Hold at FF | met | +8.3 ps tile, +5.9 ps top | the same layouts and hold | post-ECO sign-off runs |
+| Frozen levels at SS (Vt ECO start margins +10 / +15 ps) | met | +29.3 ps tile, +25.6 ps top (hold +8.4 / +5.9 ps) | judged at 1.2 GHz only | `rosehip_tile_1200`, `rosehip_1200` |
+| Layout tool's end-of-stage setup beside sign-off | | frozen +24.5 / +20.8 ps (tile / top), against +29.3 / +25.6 ps | | each level's `final.log`; release 2.0's post-ECO gap and its cause are in runs/17_clean_release_2_0.rst |
 | Fabric clock | 2 ns | met | met | post-ECO top sign-off |
 | Luma samples per 1,000 cycles, queue never empty | at least 7,100 | 7,984 | 7,984 | post-ECO top sign-off (bench) |
 | Cost latency, no other cost waiting | at most 30 cycles | 22 | 22 | post-ECO top sign-off (bench) |
 | Costs bit-exact against the model | all | all, 12 runs, RTL and both netlists | all | sign-off bench and gatesim, every configuration |
 | Tile unit bench (tile's share at most 20 cycles) | pass | 99 costs, 0 failed | | `make tile-unit` |
-| Clock skew, each level's own registers | at most 100 ps | 23.1 ps tile, 42.4 ps top (port registers 14.2 and 30.6 ps, against 41.65 ps) | the same | post-ECO sign-off runs |
-| Clock skew across tiles and top (flat) | at most 100 ps | not run on release 2.0.1 before the session ended; release 2.0 (6a2e19a): 60.4 ps SS, 54.3 ps FF | the same tree | `make clock-skew-eco` |
-| Flat setup and hold across the hierarchy | met | not finished on release 2.0.1 before the session ended; release 2.0 (6a2e19a): +10.0 ps setup SS, +8.5 ps hold FF between registers | | `make flat-timing-eco` |
-| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 526.5 ps SS, 366.2 ps FF | met | post-ECO top sign-off (sdc, clocks), the ECO's clock report |
+| Clock skew, each level's own registers | at most 100 ps | 23.1 ps tile, 39.9 ps top (port registers 14.2 and 28.0 ps, against 41.65 ps) | the same | post-ECO sign-off runs |
+| Clock skew across tiles and top (flat) | at most 100 ps | 63.9 ps SS, 59.1 ps FF | the same tree | `make clock-skew-eco` |
+| Flat setup and hold across the hierarchy | met | +10.0 ps setup SS, +5.9 ps hold FF between registers | | `make flat-timing-eco` |
+| Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 526.6 ps SS, 367.2 ps FF | met | post-ECO top sign-off (sdc, clocks), the ECO's clock report |
 | ECO timing against sign-off | every path group within 1 ps | within 1 ps at both levels | | `make eco-timing` |
-| Timing models | minimum period at or under the clock | not run on release 2.0.1 before the session ended; release 2.0 (6a2e19a): met on every arc of both modes at SS, TT and FF, minimum period 823.06 ps tile, 818.04 ps top | | `make model-check` |
-| Port budgets seen from the SoC | met | not run on release 2.0.1 before the session ended; release 2.0 (6a2e19a): met in both modes, smallest setup +44.2 ps, AHB-Lite input hold +23.2 ps at FF | | `make integrator-run` |
+| Timing models | minimum period at or under the clock | not finished on release 2.0.1 when the session landed; release 2.0 (6a2e19a): met on every arc of both modes at SS, TT and FF, minimum period 823.06 ps tile, 818.04 ps top | | `make model-check` |
+| Port budgets seen from the SoC | met | met in both modes, smallest setup +20.1 ps (result outputs at SS), AHB-Lite input hold +19.6 ps at FF; the top model's minimum period 818.1 ps at SS | | `make integrator-run` |
 | Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 61.884 x 124.2 um (7,686 um2), release 1.2's | | goals of every run |
-| Cells as placed | about 230,000 | 245,050 (8 x 27,224 + 27,258), of which 4,318 spares | | frozen sign-off runs (placement) |
-| Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | **missed at the top**: 29 clusters a tile, tile reach 18.2 um; 22 at the top, top reach 44.2 um (`u_config_copy.holding[2]`) against 40 um | | `make check-spares` (fails) |
-| Top hold cells | about 700 planned | 1,016 (605 behind input ports); 1,561 in release 2.0 | | `checks/cell_classes.py` on the post-ECO top DEF |
+| Cells as placed | about 230,000 | 245,758 (8 x 27,224 + 27,966), of which 4,335 spares | | frozen sign-off runs (placement) |
+| Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | met: 29 clusters a tile, tile reach 18.2 um; 23 at the top, top reach 37.0 um | | `make check-spares` |
+| Top hold cells | about 700 planned | 1,086 (569 behind input ports); 1,561 in release 2.0 | | `checks/cell_classes.py` on the post-ECO top DEF |
 | Tile utilization | 58% | 60.6% with spares, 60.1% without (58.9% at the floorplan) | | the frozen tile's end-of-stage summary |
 | Static IR drop | 1% tile, 2% top | 0.556% tile, 0.838% top | 0.521% tile, 0.785% top | post-ECO sign-off runs |
 | Vt mix, tile | SLVT at most 25%, RVT at least 30% | 4.3% SLVT, 76.5% RVT (13.0% and 57.7% before the ECO) | the same cells | `make vt-report` |
-| Vt mix, top | SLVT at most 25%, RVT at least 30% | 3.3% SLVT, 85.2% RVT (20.8% and 64.3% before the ECO) | the same cells | `make vt-report` |
-| Leakage at TT on the workload | recovered by the Vt ECO; goals 0.041 mW tile, 1.350 mW top | tile 0.0485 to 0.0340 mW, top 1.3680 to 1.3317 mW | the same | frozen and post-ECO sign-off runs |
-| Power at TT on the workload | | 155.9 mW | 147.9 mW | post-ECO top sign-off of each grade |
-| Scan | every register on a chain but the synchronizers | 36 chains shift; top compute chains 2,009, 2,010 and 2,010 flops (bit 32 inverting), fabric chain 114, not inverting; tile chains 1,465 and 1,466; off the chains 4 synchronizer flops and the 254 spare flops | | `make check-scan-top` |
+| Vt mix, top | SLVT at most 25%, RVT at least 30% | 4.2% SLVT, 84.0% RVT (26.9% and 61.7% before the ECO, over the SLVT bound, which only the post-ECO top must meet) | the same cells | `make vt-report` |
+| Leakage at TT on the workload | recovered by the Vt ECO; goals 0.041 mW tile, 1.350 mW top | tile 0.0485 to 0.0340 mW, top 1.3946 to 1.3384 mW | the same | frozen and post-ECO sign-off runs |
+| Power at TT on the workload | | 156.3 mW | 148.3 mW | post-ECO top sign-off of each grade |
+| Scan | every register on a chain but the synchronizers | 36 chains shift; top compute chains 2,009, 2,010 and 2,010 flops (bit 32 inverting), fabric chain 114, not inverting; tile chains 1,465 and 1,466; off the chains 4 synchronizer flops and the 255 spare flops | | `make check-scan-top` |
 | Coverage, mutants | 90% lines and branches; mutant bars | 99.4% lines, 98.9% branches (top); mutants 100% and 95% caught (top), 96.7% and 85% (tile) | | post-ECO sign-off runs |
 
 ## What is closed and what is open
 
 Closed: the specification with its 1.2 GHz section and release 2.0.1's
-figures, the interface, the review table (rows 1 to 23, R13 and R20 rows)
-and the integration notes; the reference model and its cases; the RTL of
-both levels at full size with three horizontal lanes, with release 2.0.1's
-register file and 3-bit broadcast of the first candidate's position; the
-locked testbench, copied again with its new AHB-Lite model; the tile unit
-bench in `make` and CI; one period figure for each grade; both levels laid
-out again at 833 ps on release 1.2's outline, with chains stitched along the
-clock tree and off every synchronizer first stage; the Vt ECO of both
-levels; SIGNOFF PASS of all six configurations (frozen and post-ECO
-levels at 1.2 GHz, post-ECO levels at 1.125 GHz) in the clean run at
-02375be; release 2.0's signed-off state at 6a2e19a (runs/17_clean_release_2_0.rst);
-CI (`make ci`, 14 steps, 14 of 14 in the development tree at f0502ef).
+figures, the interface, the review table (rows 1 to 25, R13 and R20 rows)
+and the integration notes with release 2.0.1's clock table; the reference
+model and its cases; the RTL of both levels at full size with three
+horizontal lanes, with release 2.0.1's register file and 3-bit broadcast of
+the first candidate's position; the locked testbench, copied again with its
+new AHB-Lite model; the tile unit bench in `make` and CI; one period figure
+for each grade; both levels laid out again at 833 ps on release 1.2's
+outline, with chains stitched along the clock tree and off every
+synchronizer first stage, and spares within the plan's reach at both
+levels; the Vt ECO of both levels; SIGNOFF PASS of all six configurations
+(frozen and post-ECO levels at 1.2 GHz, post-ECO levels at 1.125 GHz) and
+of the four post-ECO release runs in the clean run at 6db4a1c; release
+2.0's signed-off state at 6a2e19a (runs/17_clean_release_2_0.rst); CI
+(`make ci`, 14 steps, 14 of 14 in the development tree at f0502ef).
 
 Open:
 
-* Release 2.0.1 is not signed off in full (Status above). Besides the
-  parts that did not finish and the spare reach (next item), the
-  integration notes' clock table still gives release 2.0's arrivals, and
-  the mended spare check test has run on the clean run's build by hand
-  only.
-* The top's spare reach: `make check-spares` fails on the release 2.0.1
-  top, where `u_config_copy.holding[2]` lies 44.2 um from the nearest
-  complete cluster against the plan's 40 um. The clusters are placed at
-  global placement, and the register ended in the channel between tiles 1
-  and 2 at the north edge. A spare placement that judges the detailed
-  placement, and a new layout, are needed.
+* `make model-check` and `make test-model-check` have not finished on the
+  release 2.0.1 views: the model check was still in its sessions when the
+  session landed, so the timing models of release 2.0.1 are not compared
+  with flat timing yet.
+* The clean run at 6db4a1c did not pass in one piece: `make views` failed
+  on the top's layout flags (fixed at 7b0bdcd), and the views, the model
+  check, the integrator run and their tests then ran on the same builds
+  after the clone was fast-forwarded to 30562f9, which changed no layout or
+  sign-off input (runs/19_clean_release_2_0_1.rst). One `make signoff` of
+  the landed tree from an empty `build/` has not been run.
 * The SRAMs have typical-only views and no GDS, so SRAM timing, SRAM power
   and the GDS over the SRAMs are estimates or unchecked.
 * The sign-off command's mutant draw places one mutant in the register file
   (a clock gate enable) and none in the ERROR logic. The testbench's own
   eleven mutants of that logic, from release 1.3, are each caught
   (tb/README.rst), but none is planted by the command.
-* The top holds 1,016 hold cells in release 2.0.1 (1,561 in release 2.0,
-  1,114 in release 1.2) against the 700 planned, 605 of them behind input
+* The top holds 1,086 hold cells in release 2.0.1 (1,561 in release 2.0,
+  1,114 in release 1.2) against the 700 planned, 569 of them behind input
   ports, whose budgets start at 0 ps from the mean port-register arrival.
-  380 come from the global-route stage's hold repair (495 in release 2.0);
-  the routed ECO added none. Sign-off hold at FF is +5.8 ps, so the cost is
-  area and power, not a miss.
+  366 come from the global-route stage's hold repair (495 in release 2.0);
+  the routed ECO added none. Sign-off hold at FF is +5.9 ps, so the cost is
+  area and power, not a miss. The frozen top before the Vt ECO holds 26.9%
+  SLVT, over the 25% bound that the released top meets (4.2%).
 * Both ECOs keep the full and half adders at their flavour, because
   OpenROAD's incremental timing misread a swapped adder's arc between its
   outputs.
@@ -190,13 +203,15 @@ Open:
   sign-off time inputs one at a time (runs/11_view_arcs.rst). Changing the
   layout stages would change every layout and needs a clean run of its own;
   no check of the flow covers the effect.
-* In release 2.0's clean run, flat timing with the ports read -0.9 ps of hold at FF on `fetch_last`,
-  because the flat session takes the input delays from the mean arrival of
-  all registers, tiles included (the input launches at 291.2 ps at FF
-  there), where the top's
-  constraints take them from the top's registers; the top's own sign-off
-  hold with the ports is +8.5 ps and the SoC view of the ports passes.
-  The flat check judges paths between registers (+8.5 ps).
+* Flat timing with the ports reads -13.8 ps of hold at FF on
+  `fetch_data[92]` and -14.2 ps of setup at SS on `res_valid` and
+  `fetch_ready` in release 2.0.1 (-0.9 ps of hold in release 2.0), because
+  the flat session takes the port delays from the mean clock arrival of all
+  registers, tiles included (313.8 ps at FF there), where the top's
+  constraints take them from the top's port registers (367.2 ps); the top's
+  own sign-off with the ports passes (+15.0 / +5.9 ps) and the SoC view of
+  the ports is judged by `make integrator-run`. The flat check judges paths
+  between registers (+10.0 ps setup, +5.9 ps hold).
 * The top model's minimum period covers the top's own register paths; the
   tiles' own figure stands in the tile's model. The shift models also hold
   the functional paths, and their `scan_en` and `test_mode` arcs are timed
@@ -210,6 +225,9 @@ Open:
   in the command's bench. `tb/run_bench.sh` is locked and runs `clk` at
   889 ps only.
 * No ATPG was run, so the chains' fault coverage is unknown.
+* No CI step builds the top's views, so a fault in their rules shows only in
+  a full run: the layout flags' commas broke them from 1a049c4 until the
+  clean run at 6db4a1c reached them.
 * Code duplication found by the duplicates tool remains in the horizontal
   and vertical filter RTL, the per-level layout scripts, the session
   runners of the model check and the integrator run, which repeat parts of
@@ -223,11 +241,11 @@ Open:
   the layout tool, where a margin test sees them fail, but would need the
   same change to run in OpenROAD.
 
-In the clean run at 02375be no item of the sign-off command fails; the
-own scripts `check-spares` (top reach) and `test-spares` (mended since)
-fail, and the parts named above did not finish. `signoff/pending` and
-`tb/pending` are empty: the spare reach is a miss of the own spare plan,
-which the sign-off command does not judge.
+In the clean run at 6db4a1c no item of the sign-off command fails, in the
+six sign-off runs or the four release runs. `signoff/pending` and
+`tb/pending` are empty. Every own script passed on the run's builds but
+`model-check` and `test-model-check`, which had not finished when the
+session landed.
 
 ## Building
 
