@@ -439,4 +439,4 @@ at commit 02375be unless it names another.
      - Since the layout tool's allowance named each ``cost_value`` bit (row 22), the top's layout flags held commas, and the view rules expanded them inside an ``eval``, so each comma split their inner calls into more arguments. The top's abstract session got a command line with an unmatched quote, and ``make views`` failed, with the model check and the integrator run behind it. CI builds no top view.
      - medium
      - The top's flags reach the view rules by name and expand in the recipes alone.
-     - ``make views`` failed in the clean run at 6db4a1c (``unexpected EOF while looking for matching``) and passed on the same builds at 7b0bdcd, as did ``test-views``, the integrator run and its test at 30562f9; the model check had not finished at the landing (``runs/excerpts/clean_release_2_0_1_6db4a1c.txt``).
+     - ``make views`` failed in the clean run at 6db4a1c (``unexpected EOF while looking for matching``) and passed on the same builds at 7b0bdcd, as did ``test-views``, the model check, the integrator run and their tests at 30562f9 (``runs/excerpts/clean_release_2_0_1_6db4a1c.txt``).

@@ -47,13 +47,15 @@ the record that ``--record`` wrote is ``runs/signoff.csv``.
 
 The release runs are ``make release``'s commands (signoff.mk,
 ``release_pair``), run by hand one configuration at a time in the same
-clone as soon as each one's record row and, for a top, its tile's release
-run existed, so that they ran beside the sign-off lanes and ended within
-the session: ``rosehip_tile_1200_eco`` from 15:58, ``rosehip_tile_eco`` from
-16:32, ``rosehip_1200_eco`` from 18:04 and ``rosehip_eco`` from 18:34 (its sign-off run had ended at
-18:23).
-Each top release run started after its configuration's sign-off run had
-written its row. From 18:04 the cores were oversubscribed at times.
+clone, beside the sign-off lanes, so that they ended within the session:
+``rosehip_tile_1200_eco`` from 15:58 (its verdict at 16:22),
+``rosehip_tile_eco`` from 16:32 (17:08), ``rosehip_1200_eco`` from 18:04
+(19:04) and ``rosehip_eco`` from 18:34 (19:34). Each top's release run
+started after its configuration's sign-off run had written its record row.
+The tiles' figures did not change, so their rows were the same before and
+after ``--record``; ``rosehip_tile_eco``'s release run ended before its
+sign-off run wrote that same row again at 17:28. From 18:04 the cores were
+oversubscribed at times.
 
 The tile's synthesized netlist, its DEFs at every stage and its post-ECO DEF
 are byte-identical to those of 02375be: the tile's farthest register lies
@@ -209,25 +211,15 @@ and ``test-integrator-run`` (OK). The integrator run met every budget in
 both modes: the smallest setup margin is +20.1 ps on the result outputs at
 SS (+44.2 ps in release 2.0), the smallest hold margin +19.6 ps on the
 AHB-Lite inputs at FF (+23.2 ps), and the top model's minimum period on
-``clk`` is 818.1 ps at SS. ``model-check`` had run 5 of its 12 sessions at
-19:51 and had not finished when the session landed, so it and
-``test-model-check`` have no verdict on release 2.0.1.
-
-Release runs
-------------
-
-All four post-ECO configurations passed with the release bars and the
-record compared against the rows that this run's ``--record`` wrote:
-``rosehip_tile_1200_eco`` and ``rosehip_tile_eco`` (SIGNOFF PASS, 29 checks
-each) and ``rosehip_1200_eco`` and ``rosehip_eco`` (SIGNOFF PASS, 31 checks
-each). The tops' record items compare 4,421.1 um2 of cell area with 4,421.1
-recorded (release 2.0.1's first clean run recorded 4,304.45 um2, 2.7% less,
-outside the 2% bar), so each top's release run read its new row.
+``clk`` is 818.1 ps at SS. ``model-check`` passed at 20:13 (TIMING VIEWS PASS: every arc of both
+levels' models of both modes within its bound at SS, TT and FF; minimum
+period on ``clk`` at SS 823.12 ps against sign-off's 822.99 ps in the tile
+and 818.07 against 817.99 ps at the top), and ``test-model-check`` after
+it; the lane's order then ran ``integrator-run`` and its test once more.
 
 What stays open
 ---------------
 
-* ``make model-check`` and its test have no verdict on release 2.0.1.
 * The run did not pass in one piece: the views and what follows them ran
   again on its builds at 7b0bdcd and 30562f9, which changed no layout or
   sign-off input. One ``make signoff`` of the landed tree from an empty

@@ -649,7 +649,7 @@ otherwise. A record of each run is in the file named in the last column.
    * - Release 2.0.1 clean run with the spare cover (make signoff --record, fresh clone), make release's commands beside its lanes, the views and what follows run again after the view rules' fix
      - 6db4a1c (views 7b0bdcd, model check and integrator run 30562f9)
      - both levels, six configurations, own scripts
-     - SIGNOFF PASS on all six (27, 29, 28, 30, 28, 30 checks); own scripts: 19 passed in the run, views failed (flag fault, fixed at 7b0bdcd); views, test-views, integrator-run and its test passed when run again, model-check and its test unfinished at the landing; release: all four post-ECO configurations PASS (29, 31, 29, 31)
+     - SIGNOFF PASS on all six (27, 29, 28, 30, 28, 30 checks); own scripts: 19 passed in the run, views failed (flag fault, fixed at 7b0bdcd); views, test-views, model-check, integrator-run and their tests passed when run again; release: all four post-ECO configurations PASS (29, 31, 29, 31)
      - +10.0 tile, +15.0 top (833 ps)
      - 0
      - +8.3 tile, +5.9 top

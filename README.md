@@ -49,8 +49,7 @@ in the run, among them `check-spares` (top reach 37.0 um) and the mended
 layout flags, fixed at 7b0bdcd, and the views, model check and integrator
 run then ran on the same builds at 7b0bdcd and 30562f9: `views`,
 `test-views`, `integrator-run` (smallest setup +20.1 ps at SS, AHB-Lite
-input hold +19.6 ps at FF) and its test passed, and `model-check` and its
-test had not finished when the session landed
+input hold +19.6 ps at FF), `model-check` and their tests passed
 (runs/19_clean_release_2_0_1.rst,
 runs/excerpts/clean_release_2_0_1_6db4a1c.txt). The tile is byte-identical
 to that of 02375be; the top gained one spare cluster and was laid out
@@ -129,7 +128,7 @@ run at commit 6db4a1c, unless the row names another run.
 | Flat setup and hold across the hierarchy | met | +10.0 ps setup SS, +5.9 ps hold FF between registers | | `make flat-timing-eco` |
 | Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 526.6 ps SS, 367.2 ps FF | met | post-ECO top sign-off (sdc, clocks), the ECO's clock report |
 | ECO timing against sign-off | every path group within 1 ps | within 1 ps at both levels | | `make eco-timing` |
-| Timing models | minimum period at or under the clock | not finished on release 2.0.1 when the session landed; release 2.0 (6a2e19a): met on every arc of both modes at SS, TT and FF, minimum period 823.06 ps tile, 818.04 ps top | | `make model-check` |
+| Timing models | minimum period at or under the clock | met on every arc of both modes at SS, TT and FF, minimum period 823.12 ps tile, 818.07 ps top at SS | | `make model-check` |
 | Port budgets seen from the SoC | met | met in both modes, smallest setup +20.1 ps (result outputs at SS), AHB-Lite input hold +19.6 ps at FF; the top model's minimum period 818.1 ps at SS | | `make integrator-run` |
 | Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 61.884 x 124.2 um (7,686 um2), release 1.2's | | goals of every run |
 | Cells as placed | about 230,000 | 245,758 (8 x 27,224 + 27,966), of which 4,335 spares | | frozen sign-off runs (placement) |
@@ -164,10 +163,6 @@ of the four post-ECO release runs in the clean run at 6db4a1c; release
 
 Open:
 
-* `make model-check` and `make test-model-check` have not finished on the
-  release 2.0.1 views: the model check was still in its sessions when the
-  session landed, so the timing models of release 2.0.1 are not compared
-  with flat timing yet.
 * The clean run at 6db4a1c did not pass in one piece: `make views` failed
   on the top's layout flags (fixed at 7b0bdcd), and the views, the model
   check, the integrator run and their tests then ran on the same builds
@@ -243,9 +238,7 @@ Open:
 
 In the clean run at 6db4a1c no item of the sign-off command fails, in the
 six sign-off runs or the four release runs. `signoff/pending` and
-`tb/pending` are empty. Every own script passed on the run's builds but
-`model-check` and `test-model-check`, which had not finished when the
-session landed.
+`tb/pending` are empty. Every own script passed on the run's builds.
 
 ## Building
 
