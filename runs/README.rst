@@ -646,6 +646,17 @@ otherwise. A record of each run is in the file named in the last column.
      - 0
      - 245,050 placed cells; 1,016 top hold cells; top spare reach 44.2 um (fails 40 um)
      - 18_release_2_0_1.rst
+   * - Spare cover probe (make test-spare-cover, by hand, 4 threads)
+     - 85c343e, on the placed tops of 02375be and 6db4a1c
+     - top, placement
+     - fails on 02375be's placed top (the cover still adds spare_c23), passes on 6db4a1c's (adds none at 40 um, stops the stage at 28 um)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - top spare reach 44.5 um before, 37.0 um after
+     - 19_clean_release_2_0_1.rst
    * - Release 2.0.1 clean run with the spare cover (make signoff --record, fresh clone), make release's commands beside its lanes, the views and what follows run again after the view rules' fix
      - 6db4a1c (views 7b0bdcd, model check and integrator run 30562f9)
      - both levels, six configurations, own scripts

@@ -128,8 +128,8 @@ run at commit 6db4a1c, unless the row names another run.
 | Flat setup and hold across the hierarchy | met | +10.0 ps setup SS, +5.9 ps hold FF between registers | | `make flat-timing-eco` |
 | Port budgets (cmd/res 356 ps, fetch 445 ps, AHB 900 ps) | met against the mean port-register arrival | met; arrival 526.6 ps SS, 367.2 ps FF | met | post-ECO top sign-off (sdc, clocks), the ECO's clock report |
 | ECO timing against sign-off | every path group within 1 ps | within 1 ps at both levels | | `make eco-timing` |
-| Timing models | minimum period at or under the clock | met on every arc of both modes at SS, TT and FF, minimum period 823.12 ps tile, 818.07 ps top at SS | | `make model-check` |
-| Port budgets seen from the SoC | met | met in both modes, smallest setup +20.1 ps (result outputs at SS), AHB-Lite input hold +19.6 ps at FF; the top model's minimum period 818.1 ps at SS | | `make integrator-run` |
+| Timing models | minimum period at or under the clock | met on every arc of both modes at SS, TT and FF, minimum period 823.12 ps tile, 818.07 ps top at SS | | `make model-check`, run at 30562f9 on the 6db4a1c run's builds |
+| Port budgets seen from the SoC | met | met in both modes, smallest setup +20.1 ps (result outputs at SS), AHB-Lite input hold +19.6 ps at FF; the top model's minimum period 818.1 ps at SS | | `make integrator-run`, run at 30562f9 on the 6db4a1c run's builds |
 | Outline | 6:1; top at most 107,000 um2, tile at most 7,700 um2 | 815.2 x 131.2 um (106,968 um2), tile 61.884 x 124.2 um (7,686 um2), release 1.2's | | goals of every run |
 | Cells as placed | about 230,000 | 245,758 (8 x 27,224 + 27,966), of which 4,335 spares | | frozen sign-off runs (placement) |
 | Spare cells | every register within 20 um (tile) and 40 um (top) of a cluster | met: 29 clusters a tile, tile reach 18.2 um; 23 at the top, top reach 37.0 um | | `make check-spares` |
